@@ -1,0 +1,751 @@
+Interface specification
+=======================
+
+The burst-noise detector ``bnd`` takes the despread output of the S-CDMA/ATDMA
+demodulator for 24 upstream channels, decides which spreading intervals and
+which minislots were hit by burst noise, and sends erasure words to the trellis
+and Reed-Solomon decoders. Settings, burst descriptors and read requests arrive
+on a 64-bit stream from the MAC, and read answers leave on a 16-bit status
+stream. This document gives everything that is seen at the ports and is the
+reference for the testbench and the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_mac``
+     - in
+     - 1
+     -
+     - MAC clock, 62.5 MHz, asynchronous to ``clk_core``
+   * - ``rst_mac_n``
+     - in
+     - 1
+     - async
+     - MAC reset, active low
+   * - ``demod_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - qualifies ``demod_data``
+   * - ``demod_data``
+     - in
+     - 128
+     - ``clk_core``
+     - lane word of lane 0 in bits 63..0, lane 1 in bits 127..64
+   * - ``erase_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - qualifies ``erase_data``
+   * - ``erase_data``
+     - out
+     - 48
+     - ``clk_core``
+     - erasure word
+   * - ``mac_valid``
+     - in
+     - 1
+     - ``clk_mac``
+     - MAC packet valid
+   * - ``mac_data``
+     - in
+     - 64
+     - ``clk_mac``
+     - MAC packet
+   * - ``mac_ready``
+     - out
+     - 1
+     - ``clk_mac``
+     - packet accepted when ``mac_valid`` and ``mac_ready`` are high at an edge
+   * - ``stat_valid``
+     - out
+     - 1
+     - ``clk_mac``
+     - status word valid
+   * - ``stat_data``
+     - out
+     - 16
+     - ``clk_mac``
+     - status word
+   * - ``stat_ready``
+     - in
+     - 1
+     - ``clk_mac``
+     - status word taken when ``stat_valid`` and ``stat_ready`` are high at an edge
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - scan mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 6
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 6
+     -
+     - scan chain outputs, 0 in functional operation
+
+All ports are sampled and driven on rising edges. ``scan_en`` and ``scan_mode``
+are held at 0 in functional operation, and ``scan_out`` is then 0.
+
+Channels and lanes
+------------------
+
+The block serves global channels 0 to 23 in two lanes. Lane ``L`` serves global
+channels ``12 L`` to ``12 L + 11``, and the lane word carries the local channel
+number (0 to 11). The global channel is ``12 × lane + local``.
+
+Demodulator stream
+------------------
+
+``demod_data`` is sampled at every rising edge of ``clk_core`` at which
+``demod_valid`` is 1. There is no back-pressure: the block takes one lane word
+per lane in every cycle. Each lane word holds a chip sample and a code symbol,
+each with its own valid bit.
+
+.. list-table:: Lane word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``code_valid``
+     - code half valid
+   * - 62..59
+     - ``code_channel``
+     - local channel, 0 to 11
+   * - 58
+     - ``code_first``
+     - first code (code 0) of a spreading interval
+   * - 57
+     - ``code_unused``
+     - the code is not allocated to any burst
+   * - 56
+     - ``frame_first``
+     - the interval begins a frame (read with ``code_first``)
+   * - 55..53
+     - ``code_interval``
+     - the interval's index in its frame, modulo 8
+   * - 52..41
+     - ``code_i``
+     - in-phase value, signed 12 bits
+   * - 40..29
+     - ``code_q``
+     - quadrature value, signed 12 bits
+   * - 28
+     - ``chip_valid``
+     - chip half valid
+   * - 27..24
+     - ``chip_channel``
+     - local channel, 0 to 11
+   * - 23
+     - ``chip_first``
+     - first chip of a spreading interval
+   * - 22..20
+     - ``chip_interval``
+     - the interval's index in its frame, modulo 8
+   * - 19..10
+     - ``chip_i``
+     - in-phase value, signed 10 bits
+   * - 9..0
+     - ``chip_q``
+     - quadrature value, signed 10 bits
+
+A half whose channel is 12 to 15 is ignored. The demodulator delivers, for each
+channel, the 128 codes of each spreading interval in code order (code 0 carries
+``code_first``), and the 128 chips of each interval in order (chip 0 carries
+``chip_first``). Codes and chips of different channels may interleave in any
+order. The stream obeys these rules, and the block's behaviour outside them is
+given under `Malformed streams`_:
+
+* A channel's chips of interval ``n`` are all delivered at least 8 cycles before
+  the last code of interval ``n`` of that channel.
+* A channel's chips run at most one interval ahead of its codes: the first chip
+  of interval ``n + 2`` comes after the last code of interval ``n``.
+* ``frame_first`` is set only on intervals whose ``code_interval`` is 0.
+
+Whole intervals may be missing from the stream (a skipped interval), and a frame
+may start late. Both are handled by the interval index (see `Residual
+detection`_).
+
+Modulations
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Modulation
+     - Bits per symbol ``b``
+     - Step ``s`` (I / Q)
+     - Levels ``L`` (I / Q)
+     - Weight ``w``
+   * - 0
+     - QPSK
+     - 2
+     - 1024 / 1024
+     - 2 / 2
+     - 16
+   * - 1
+     - 8-QAM
+     - 3
+     - 512 / 512
+     - 4 / 2
+     - 16
+   * - 2
+     - 16-QAM
+     - 4
+     - 512 / 512
+     - 4 / 4
+     - 16
+   * - 3
+     - 32-QAM
+     - 5
+     - 256 / 256
+     - 6 / 6
+     - 14
+   * - 4
+     - 64-QAM
+     - 6
+     - 256 / 256
+     - 8 / 8
+     - 12
+   * - 5
+     - 128-QAM
+     - 7
+     - 128 / 128
+     - 12 / 12
+     - 10
+
+Codes 6 and 7 are treated as QPSK. The slicer works on each axis alone. For a
+value ``x`` on an axis with step ``s`` and ``L`` levels, the level index is
+``k = floor(x / 2s)`` clamped to ``-L/2 .. L/2 - 1``, the decision is
+``(2k + 1) s`` and the error is ``x - (2k + 1) s``. The cross constellations
+(32-QAM, 128-QAM) are sliced on the full square grid.
+
+Settings
+--------
+
+Each channel has interval settings and frame settings, written by MAC packets
+(see `MAC stream`_). The block forms the products below when a packet arrives,
+so no multiplication lies on the decision path. ``sat_n`` clamps to the
+unsigned range of ``n`` bits.
+
+.. list-table:: Per-channel settings
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Definition
+     - After core reset
+   * - ``env_prod``
+     - 16
+     - ``sat16((env_floor × k_env × 2^window_log2) >> 4)``
+     - 65535
+   * - ``window_log2``
+     - 3
+     - envelope window is ``W = 2^window_log2`` chips
+     - 0
+   * - ``unused_prod``
+     - 14
+     - ``sat14((code_floor × k_unused) >> 4)``
+     - 16383
+   * - ``active_base``
+     - 14
+     - ``sat14((code_floor × k_active) >> 4)``
+     - 16383
+   * - ``cpm_log2``
+     - 3
+     - codes per minislot ``C = 2^cpm_log2``; values 0 and 6, 7 are taken as 1
+       and 5
+     - 1
+   * - ``intervals``
+     - 5
+     - intervals per frame ``K``, 1 to 16 (the packet carries ``K - 1``)
+     - 1
+   * - ``ms_threshold``
+     - 24
+     - minislot energy threshold
+     - 16777215
+   * - ``ms_hits``
+     - 8
+     - minislot hit-count threshold, 0 disables it
+     - 0
+
+The active product of a modulation is ``active_prod = (active_base × w) >> 4``
+with the weight ``w`` of the table above.
+
+Envelope detection
+------------------
+
+For each chip of channel ``c``, the chip power is
+``p = (chip_i² + chip_q²) >> 4`` (0 to 32768). A chip with ``chip_first`` starts
+a new interval at chip index 0; later chips of the channel take the next
+index. A chip that arrives with index 128 or more, and every chip of a channel
+after a core reset until its first ``chip_first``, is ignored.
+
+The chips of an interval form windows of ``W`` chips, starting at chip index 0.
+The window sum ``S`` adds ``p`` of the window's chips, saturating at 65535. At
+the window's last chip the window hits if ``S > env_prod``. The interval's
+envelope result is the OR of its windows' hits. It is stored, with the
+interval's ``chip_interval`` tag, when chip index 127 is taken; each channel
+keeps its two newest results. A new ``chip_first`` before chip index 127
+discards the unfinished interval.
+
+Residual detection
+------------------
+
+Codes are counted per channel. A code with ``code_first`` has code index 0; each
+later code of the channel has the next index. A code with index 128 or more is
+ignored. After a core reset, every code of a channel is ignored until the
+channel's first code that has both ``code_first`` and ``frame_first``.
+
+**Interval index.** Each channel keeps the interval index ``v`` (0 to 15) of its
+current interval. At a code with ``frame_first``, ``v`` becomes 0. At any other
+code with ``code_first``, ``v`` advances by ``(code_interval - v) mod 8`` and
+saturates at 15; a skipped interval therefore keeps the index in step with the
+frame. The frame tag ``f`` (2 bits) advances by one at every ``frame_first``
+and is 3 after a core reset, so the first frame has tag 0.
+
+**Code energy.** For an unused code (``code_unused`` = 1) the energy is
+``e = (code_i² + code_q²) >> 10`` (0 to 8192). For an active code the burst is
+looked up (see `Bursts`_) and the code is sliced with the burst's modulation, or
+as QPSK if no burst covers the code's minislot; the energy is
+``e = (err_i² + err_q²) >> 10`` (0 to 3328).
+
+**Contribution.** An unused code contributes ``d = e - unused_prod``; an active
+code contributes ``d = e - active_prod`` of its modulation. A code is a *hit
+code* if ``d > 0``.
+
+**Margins.** Each channel keeps two 14-bit signed margins, ``mu`` for unused
+codes and ``ma`` for active codes, each saturating at -8192 and +8191. At code
+index 0 both start again: the code's own margin becomes ``sat(d)`` and the other
+becomes 0. At every later code, its own margin becomes ``sat(margin + d)``.
+
+**Interval decision.** At code index 127, the interval is *hit* if any of these
+holds:
+
+* the envelope result stored with tag ``code_interval`` for the channel is 1
+  (no stored result with that tag counts as 0);
+* ``mu > 0``;
+* ``ma > 0``.
+
+A hit interval gives one trellis word.
+
+Bursts
+------
+
+A burst descriptor gives a burst tag, a first and a last minislot and a
+modulation. A channel holds four descriptor slots for each frame parity; slot 0
+to 3 of a frame must be written in ascending, non-overlapping minislot order.
+The code's minislot is ``m = code index >> cpm_log2`` (0 to 63).
+
+Each channel keeps a burst pointer ``bp`` (0 to 3), set to 0 at every code
+index 0. At each active or unused code, if slot ``bp`` of the current frame's
+parity (``f mod 2``) is valid, ``m`` is above its last minislot and slot
+``bp + 1`` (``bp < 3``) is valid, ``bp`` advances by one; the code's burst is
+then slot ``bp`` if it is valid and ``first ≤ m ≤ last``, and no burst
+otherwise. Each code advances the pointer at most once.
+
+At each ``frame_first`` code the slots of the ending frame's parity are
+invalidated, so that the next frame's descriptors can be written there.
+
+Minislot map
+------------
+
+Each channel has a map of 64 minislot words for each frame parity. A word holds
+the minislot energy (bits 31..8, saturating at 16777215) and the hit count
+(bits 7..0, saturating at 255). A code updates the word of minislot ``m`` of the
+current parity when the channel is in step and ``v < K``:
+
+* at the first code of the minislot in interval 0 (``v = 0`` and
+  ``code index mod C = 0``) the word becomes ``{e, hit}``;
+* otherwise the word becomes ``{sat24(energy + e), sat8(count + hit)}``,
+
+where ``hit`` is 1 for a hit code. The first write of a minislot in a frame
+therefore replaces the old frame's value.
+
+**Minislot decision.** At the last code of a minislot in the last interval
+(``v = K - 1`` and ``code index mod C = C - 1``), if the code has a burst, the
+minislot is *erased* when the updated energy is greater than ``ms_threshold``,
+or when ``ms_hits`` is not 0 and the updated count is at least ``ms_hits``. An
+erased minislot gives one RS word.
+
+Erasure stream
+--------------
+
+A word is valid in each cycle in which ``erase_valid`` is 1. Bits 47..46 give
+its kind.
+
+.. list-table:: Trellis word (kind 01)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47..46
+     - ``01``
+   * - 45..41
+     - global channel
+   * - 40..39
+     - frame tag ``f``
+   * - 38..35
+     - interval index ``v``
+   * - 34
+     - envelope result was 1
+   * - 33
+     - ``mu > 0``
+   * - 32
+     - ``ma > 0``
+   * - 31..0
+     - 0
+
+A trellis word erases every symbol that interval ``v`` of frame ``f`` carries.
+In each burst's own symbol order, where the symbols of a minislot are numbered
+interval by interval and code by code within an interval, these are the symbols
+``v C`` to ``v C + C - 1`` of every minislot of every burst of the channel in
+that frame.
+
+.. list-table:: RS word (kind 10)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47..46
+     - ``10``
+   * - 45..41
+     - global channel
+   * - 40..33
+     - burst tag
+   * - 32
+     - 0
+   * - 31..16
+     - first erased byte of the burst
+   * - 15..0
+     - last erased byte of the burst
+
+For minislot ``m`` of a burst whose first minislot is ``m0`` and whose
+modulation has ``b`` bits per symbol, with ``N = C × K`` symbols per minislot
+and ``o = (m - m0) × N``, the first byte is ``floor(o b / 8)`` and the last byte
+is ``ceil((o + N) b / 8) - 1``. Bytes shared by two minislots belong to both.
+
+.. list-table:: Overflow word (kind 11)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47..46
+     - ``11``
+   * - 45..16
+     - 0
+   * - 15..0
+     - number of words lost at this point of the stream, saturating at 65535
+
+Kind 00 never occurs.
+
+Latency
+-------
+
+Edge 0 is the edge of ``clk_core`` that samples a code at ``demod_data``. With no
+other word waiting, the trellis word of an interval is loaded into the output
+register, and so appears at ``erase_data``, at edge 9 after the edge that
+sampled the interval's last code, and the RS word of a minislot at edge 10 after
+the edge that sampled the minislot's last code.
+
+Output queue and overload
+-------------------------
+
+Words are produced in the order below and pass a queue of 8 entries ahead of the
+output register. At each edge ``t``:
+
+1. The candidates of edge ``t`` are the trellis words whose last code was
+   sampled at edge ``t - 9`` and the RS words whose last code was sampled at
+   edge ``t - 10``, in the order: lane 0 trellis, lane 0 RS, lane 1 trellis,
+   lane 1 RS.
+2. The output register loads the queue's head; if the queue is empty, it loads
+   the first candidate; if there is none, ``erase_valid`` falls.
+3. The remaining candidates are appended in order. For each word:
+
+   a. an RS word whose queue tail is an RS word of the same channel and burst
+      tag, with ``first byte ≤ tail's last byte + 1``, is merged into the tail,
+      whose last byte becomes the larger of the two;
+   b. otherwise, with fewer than 7 words queued, the word is appended;
+   c. otherwise, if the tail is an overflow word, the word is lost and the
+      tail's count is incremented;
+   d. otherwise, with fewer than 8 words queued, an overflow word with count 1
+      is appended and the word is lost.
+
+Every lost word is also counted in the block's lost-word counter (see `Read
+requests`_). No word is lost without a count.
+
+MAC stream
+----------
+
+A packet is taken at each rising edge of ``clk_mac`` at which ``mac_valid`` and
+``mac_ready`` are both 1. ``mac_ready`` is low while either reset is active and
+until the core side can take packets, and whenever the input queue is full. A
+packet is never taken while the logic behind the port is in reset. Bits 63..62
+give its type. A packet for a channel above 23 is dropped and counted as
+refused.
+
+.. list-table:: Read request (type 00)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 61..60
+     - what: 0 map word, 1 settings, 2 counters, 3 reserved (answered with
+       status 2)
+   * - 59..55
+     - global channel
+   * - 54..49
+     - minislot (map word)
+   * - 48..47
+     - selector (settings)
+   * - 46..39
+     - request tag, returned in the answer
+
+.. list-table:: Burst descriptor (type 01)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 59..55
+     - global channel
+   * - 54..53
+     - frame tag of the frame the burst belongs to
+   * - 52..51
+     - slot
+   * - 50..43
+     - burst tag
+   * - 42..37
+     - first minislot
+   * - 36..31
+     - last minislot
+   * - 30..28
+     - modulation
+
+A descriptor is written into its slot only if its frame tag is one more
+(modulo 4) than the channel's current frame tag; otherwise it is refused and
+counted. The descriptors of a frame must therefore be sent while the frame
+before it runs.
+
+.. list-table:: Interval settings (type 10)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 59..55
+     - global channel
+   * - 54..52
+     - activation interval ``A``
+   * - 51..40
+     - ``env_floor``
+   * - 39..32
+     - ``k_env`` (4.4 fixed point)
+   * - 31..29
+     - ``window_log2``
+   * - 28..17
+     - ``code_floor``
+   * - 16..9
+     - ``k_unused`` (4.4 fixed point)
+   * - 8..1
+     - ``k_active`` (4.4 fixed point)
+
+.. list-table:: Frame settings (type 11)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 59..55
+     - global channel
+   * - 54..52
+     - activation interval ``A``
+   * - 51..49
+     - ``cpm_log2``
+   * - 48..45
+     - ``K - 1``
+   * - 44..21
+     - ``ms_threshold``
+   * - 20..13
+     - ``ms_hits``
+
+**When settings take effect.** A settings packet is held as the channel's
+pending copy until it takes effect, so that no decision mixes two settings.
+
+* Interval settings: the chip side (``env_prod``, ``window_log2``) takes the
+  pending copy at the first chip with ``chip_first`` and ``chip_interval = A``
+  that arrives after the packet; the code side (``unused_prod``,
+  ``active_base``) at the first code with ``code_first`` and
+  ``code_interval = A`` after the packet.
+* Frame settings take effect at the first ``frame_first`` code that comes at or
+  after the first code with ``code_first`` and ``code_interval = A`` after the
+  packet.
+
+The MAC must send a settings packet while the chip stream of the channel has not
+yet begun interval ``A``, which it can ensure by naming an interval two ahead of
+the codes, and must not send a second packet of the same type for a channel
+before the first has taken effect on both sides. A packet sent later takes
+effect one round of 8 intervals later. A second packet of the same type replaces
+the pending copy, and both sides then take the newer one at its own activation
+interval. A packet takes at most 12 ``clk_core`` cycles plus 4 ``clk_mac``
+cycles from acceptance to being pending.
+
+Read requests
+-------------
+
+Read requests go into a queue of 4 entries in the core, apart from the other
+packets, so that descriptors and settings never wait behind a read. The MAC
+must keep at most 4 reads unanswered; a read that finds the queue full is
+dropped and counted. Requests are answered in order. Each answer is three status
+words:
+
+.. list-table:: Answer header (first word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15..14
+     - what, as in the request
+   * - 13..12
+     - status: 0 good, 1 no data, 2 bad request
+   * - 11..4
+     - request tag
+   * - 3..2
+     - frame tag (map word), else 0
+   * - 1..0
+     - 0
+
+The second word carries data bits 31..16 and the third bits 15..0.
+
+.. list-table:: Answer data
+   :header-rows: 1
+
+   * - What
+     - Data
+   * - map word
+     - the minislot's word of the channel's last completed frame
+   * - settings, selector 0
+     - ``{env_prod, unused_prod, 2'b0}``
+   * - settings, selector 1
+     - ``{active_base, 2'b0, window_log2, cpm_log2, K - 1, 6'b0}``
+   * - settings, selector 2
+     - ``{ms_threshold, ms_hits}``
+   * - settings, selector 3
+     - ``{frame tag, in step, frame completed, 28'b0}``
+   * - counters
+     - ``{lost words, refused packets, dropped reads}``: 16, 8 and 8 bits,
+       saturating, cleared only by a core reset
+
+Settings reads return the settings in effect on the code side (``env_prod`` and
+``window_log2`` from the chip side).
+
+**Map reads.** The last completed frame of a channel is the frame before its
+current one; its frame tag is ``f - 1``. A map read answers *no data* until the
+channel has completed a frame since the last core reset. Otherwise it reads the
+minislot's word from the bank of the completed frame's parity, using the
+bank's read port in a cycle in which the lane does not read that bank, and never
+while a write to the same word is still in the lane's pipeline or is written at
+the same edge. The frame tag and the parity are taken in the cycle in which the
+read is issued, so a read that waits past a frame boundary returns the newer
+completed frame and says so in its frame tag. While the lane reads the bank in
+every cycle the read waits; at the channel rates of the demodulator (one code in
+two cycles per lane, on average) it waits a few cycles.
+
+Status stream
+-------------
+
+``stat_valid`` is 1 while a status word is waiting; the word is taken at an edge
+of ``clk_mac`` at which ``stat_valid`` and ``stat_ready`` are 1. The status queue
+holds 16 words, so the answers to 4 outstanding reads always fit, and a held
+``stat_ready`` stops only the answers, never the other packets.
+``stat_valid`` is 0 while either reset is active.
+
+Concurrent requests on one resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Map update and MAC map read of the same word
+     - The read waits until no write to that word is pending; the update wins
+   * - Map update and MAC map read of one bank, other words
+     - The update uses the read port; the read waits for a free cycle
+   * - Settings packet while the channel's lanes are in use
+     - The packet is pending; it takes effect at interval ``A`` on each side
+   * - Two lanes finish an interval or minislot in one cycle
+     - Both words are produced; lane 0's goes first
+   * - Trellis and RS words due in one cycle
+     - Order of `Output queue and overload`_
+   * - Descriptor for the current frame
+     - Refused and counted
+   * - Read requests beyond four
+     - Dropped and counted
+
+Resets
+------
+
+Both resets are asserted asynchronously and released in step with their own
+clock. Each must be held low for at least 16 cycles of ``clk_mac`` (256 ns),
+with both clocks running. That covers the reset synchronizers of both domains,
+the clearing of both queues between the clocks and the longest pipeline.
+
+**Core reset** (``rst_core_n`` low) clears all core state: lane state, settings
+(to the values in the settings table), descriptors, the output queue, the read
+queue, the counters and the completed-frame flags. ``erase_valid`` is 0 from the
+first edge of reset. Both queues between the clocks are cleared, so packets
+accepted and not yet applied, and answers not yet taken, are lost; ``mac_ready``
+and ``stat_valid`` are 0 from the assertion of ``rst_core_n`` until the core can
+take packets again. After release, each channel ignores its codes until a
+``frame_first`` code and its chips until a ``chip_first`` chip. Map words stay
+in the memories but are not readable until a new frame completes.
+
+**MAC reset** (``rst_mac_n`` low) clears the MAC side, both queues between the
+clocks and the core's read queue. Packets not yet applied and reads not yet
+answered are lost. ``mac_ready`` and ``stat_valid`` are 0 from its assertion
+until the MAC side is released and the core side can take packets. The lanes,
+settings, descriptors and the erasure stream carry on unchanged.
+
+After either release, the first packet can be accepted at the first edge at
+which ``mac_ready`` is 1, and the first lane word at the first edge of
+``clk_core`` after the core reset is released.
+
+Malformed streams
+-----------------
+
+* A code or chip with channel 12 to 15 is ignored.
+* A code or chip past index 127 is ignored.
+* An interval whose code 127 never arrives gives no decision; the next
+  ``code_first`` starts a new one.
+* Intervals with ``v ≥ K`` (a late frame start) are judged and give trellis
+  words with their index, saturating at 15, but do not update the map and give
+  no RS words.
+* If the last interval of a frame is missing, the frame gives no RS words.

@@ -1,0 +1,272 @@
+Burst-noise detector specification
+==================================
+
+The burst-noise detector ``bnd`` sits between the S-CDMA/ATDMA demodulator and
+the trellis and Reed-Solomon decoders of the 24-channel upstream burst receiver.
+It finds spreading intervals and minislots that were hit by burst noise and
+tells the decoders which symbols and bytes to erase. It runs at 115 MHz on IHP
+SG13G2 and is closed as one flat level, top module ``bnd``. What is seen at the
+ports is specified in the interface specification; this document gives the
+structure behind it, its sizes and margins, the floorplan and the clocking.
+
+Overview
+--------
+
+The block is built in two lanes of 12 channels. Each lane word carries one chip
+sample and one code symbol, so a lane takes 115 M codes/s and the two lanes
+230 M/s, against the 123 M/s that 24 channels at 5.12 Mchip/s produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Job
+   * - ``bnd_lane``
+     - 2
+     - one lane: input split, stage registers, units below
+   * - ``bnd_lane_context``
+     - per lane
+     - per-channel running state of 12 channels in flops
+   * - ``bnd_envelope``
+     - per lane
+     - chip power, window sums and window test against ``env_prod``
+   * - ``bnd_residual``
+     - per lane
+     - slicer, squared error or energy, contribution, margins
+   * - ``bnd_map``
+     - per lane
+     - read-modify-write of the minislot map in four banks, bank mux, bypass
+   * - ``bnd_config``
+     - 1
+     - settings with pending copies and activation, products, descriptor
+       slots, burst pointers, descriptor lookup
+   * - ``bnd_judge``
+     - 1
+     - interval and minislot decisions of both lanes
+   * - ``bnd_formatter``
+     - 1
+     - trellis words, RS byte ranges and words
+   * - ``bnd_output_queue``
+     - 1
+     - 8-entry queue, tail merge, overflow words, output register
+   * - ``bnd_parser``
+     - 1
+     - MAC packet intake (MAC side) and dispatch (core side)
+   * - ``bnd_reader``
+     - 1
+     - read queue, map reads, answers to the status queue
+   * - ``bnd_sram_2p``
+     - 8
+     - wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - ``bnd_async_fifo``
+     - 2
+     - Gray-pointer queue between the clocks (packets, answers)
+   * - ``bnd_sync``, ``bnd_reset_sync``, ``bnd_clock_gate``
+     -
+     - two-flop synchronizer, reset synchronizer, clock gate wrappers
+
+The lane count is the parameter ``LANES``. Only 2 fits the 128-bit demodulator
+word and the eight banks, and the RTL is written for 2.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk_core``
+     - 8.695 ns
+     - lanes, configuration, judge, formatter, output queue, reader, core
+       sides of both queues
+   * - ``clk_mac``
+     - 16.0 ns
+     - packet intake, MAC sides of both queues, status stream
+
+Every crossing goes through ``bnd_async_fifo`` (Gray pointers, two-flop
+synchronizers) or ``bnd_sync``. Each reset enters through ``bnd_reset_sync`` in
+each clock: ``rst_core_n`` gives a core reset in ``clk_core`` and a "core in
+reset" reset in ``clk_mac``; ``rst_mac_n`` gives a MAC reset in ``clk_mac`` and a
+"MAC in reset" reset in ``clk_core``. Each reset synchronizer asserts its
+output at once and releases it after two edges of its clock. ``scan_mode``
+selects the raw reset port in place of each synchronizer output, so that the
+tester controls every asynchronous reset.
+
+Both sides of both queues, the MAC-side intake and status registers, and the
+core's read queue are reset by either reset, each through the synchronizer of
+its own clock. Both pointers of a queue therefore restart together. Because the
+synchronizers assert at once, ``mac_ready`` and ``stat_valid`` fall in the same
+instant as the core's state clears, so no packet is accepted and no stale word
+is offered while either side is in reset. After release, ``mac_ready`` rises
+only when both MAC-side resets are released; the core-in-reset synchronizer in
+``clk_mac`` (two edges of 16 ns) releases after the core's own (two edges of
+8.695 ns), so the core can take packets when ``mac_ready`` rises.
+
+The lanes, settings and descriptors are reset by the core reset only, so a MAC
+reset does not disturb the erasure stream. Flops that drive the SRAM enables,
+addresses and data take a synchronous reset from the core reset synchronizer's
+output, so that an asynchronous assertion never moves a macro input near its
+clock edge.
+
+**Minimum reset length.** 16 cycles of ``clk_mac`` (256 ns), which is 29 cycles
+of ``clk_core``. The reset synchronizers need two edges of their clock, the
+queue pointers two more on the far side, and the synchronous reset of the SRAM
+drivers three edges of ``clk_core``. The longest pipeline (12 stages) is
+cleared by the asynchronous reset at once. 256 ns covers the sum (about 80 ns)
+with room for a tester's clock phase.
+
+Pipeline
+--------
+
+The code path of a lane, counted in edges from the edge that loads the input
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interval decision
+     - Minislot decision
+   * - 0
+     - input register at the west edge
+     - input register
+   * - 1
+     - context: code index, interval index, frame tag; settings registered
+     - context; map read address registered at the bank
+   * - 2
+     - burst lookup and pointer update
+     - burst lookup; read sampled by the bank (early clock)
+   * - 3
+     - slice and error
+     - slice; read register under the ``A_DOUT`` pins
+   * - 4
+     - square, first half
+     - square; gather register (bank mux); bypass compare
+   * - 5
+     - square, second half; contribution
+     - contribution; bypass select registered
+   * - 6
+     - margin add in the context (one-cycle loop)
+     - bypass mux, add, saturate (one-cycle loop)
+   * - 7
+     - judge: margin signs, envelope result
+     - judge: threshold compare; write register at the bank
+   * - 8
+     - formatter: trellis word (candidate)
+     - formatter: byte range; write sampled by the bank
+   * - 9
+     - output register at the east edge
+     - RS word (candidate)
+   * - 10
+     -
+     - output register
+
+The interval flag takes 9 cycles and the RS erasure 10, against budgets of 10
+and 12. The spare cycles are kept for the wire from the lanes in the west to the
+judge and formatter in the east. The threshold products are formed when a
+settings packet arrives, so the decision itself is a sign test or a compare.
+
+**Map loop.** A code's map word is read at edge 2 and written at edge 8. A later
+code of the same word whose read is sampled at or before edge 8 of the earlier
+one (up to six codes behind it) must see its sum. The bypass keeps the sums
+and addresses of the six codes ahead (stages 6 to 11) and picks the nearest
+match; the choice is compared at stage 4 and registered at stage 5, so the loop
+at stage 6 is one mux and one adder. The same-edge case (six codes apart) is
+covered, since the macro does not resolve a read and a write of one address at
+one edge.
+
+**Accumulators.** The margins and the window sum are read and written at one
+stage (6 and the envelope's sum stage), so back-to-back codes or chips of one
+channel see each other's updates. Each is a loop of a 12:1 mux, an adder and
+the write enable.
+
+Lane context
+------------
+
+.. list-table:: Per-channel context bits
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - chip index
+     - 8
+     - 0 to 127, 128 idle
+   * - window sum
+     - 16
+     - saturating
+   * - interval envelope result
+     - 1
+     - OR of window hits
+   * - envelope results
+     - 10
+     - two entries of valid, result and 3-bit tag
+   * - code index
+     - 8
+     - 0 to 127, 128 idle
+   * - interval index
+     - 4
+     - 0 to 15
+   * - frame tag
+     - 2
+     -
+   * - unused margin
+     - 14
+     - signed, saturating
+   * - active margin
+     - 14
+     - signed, saturating
+   * - in step
+     - 1
+     - a frame start seen since core reset
+   * - frame completed
+     - 1
+     - a frame completed since core reset
+
+That is 79 bits per channel and 948 per lane, within the plan's 83 and 1,000.
+The burst pointers (2 bits per channel) sit with the descriptors in
+``bnd_config``. A project script counts the context flops in the netlist.
+
+Memories
+--------
+
+Each lane keeps its minislot map in four ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+banks. A word is ``{energy[23:0], hits[7:0]}`` and its address within a bank is
+``local channel × 64 + minislot`` (channels 8 to 11 use ``(channel - 8) × 64 +
+minislot``).
+
+.. list-table:: Bank arrangement of one lane
+   :header-rows: 1
+
+   * - Bank
+     - Frame parity
+     - Local channels
+     - Words used
+   * - 0
+     - 0
+     - 0 to 7
+     - 512
+   * - 1
+     - 0
+     - 8 to 11
+     - 256
+   * - 2
+     - 1
+     - 0 to 7
+     - 512
+   * - 3
+     - 1
+     - 8 to 11
+     - 256
+
+Port A reads and port B writes. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are tied inactive and the write masks are all ones. The withdrawn
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is not used; the build leaves it out of the
+macro views, and a release check fails if it appears in the netlist, DEF or GDS.
+
+Clock to ``A_DOUT`` is 6.56 to 6.86 ns at the slow corner, so read data is
+registered in flops under the ``A_DOUT`` pins with no logic before them, and the
+bank mux follows in the next stage.
