@@ -1,0 +1,19 @@
+# SYNTHESIS AND LAYOUT TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
+
+# run_synth: netlist, cell and timing reports under $(SYNTH_DIR)
+define run_synth
+	$(STAGE_ENV) DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) \
+	DESIGN_FILES="$(DESIGN_FILES)" \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+endef
+
+# run_stage NAME: one layout stage, flow/NAME.tcl, logged to $(FLOW_DIR)/NAME.log
+define run_stage
+	$(STAGE_ENV) $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl \
+	> $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
