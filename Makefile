@@ -1,0 +1,122 @@
+# SETTINGS
+BUILD ?= build
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(BUILD)/stamps
+
+TOP := bnd
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_SDC := constraints/bnd_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(FLOW_DIR)/3_place.def
+
+include tools/tools.mk
+
+.PHONY: all kit synth floorplan pdn place check-release check-floorplan ci-flow ci FORCE
+all: place
+
+# CHECKSUMS
+# Each stage depends on a checksum file that is rewritten only when the content of its inputs
+# changes, so a touched file or a fresh checkout redoes nothing.
+define inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $(STAMPS)/$(1).sum.new
+	@if cmp -s $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).sum.new; \
+	else mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; fi
+endef
+
+# TECHNOLOGY SET-UP
+KIT_LISTS := $(KIT_DIR)/sram_lef.txt $(KIT_DIR)/sram_lib_slow.txt $(KIT_DIR)/sram_lib_typ.txt \
+	$(KIT_DIR)/sram_lib_fast.txt $(KIT_DIR)/sram_gds.txt $(KIT_DIR)/sram_verilog.txt
+
+$(STAMPS)/kit.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum flow/kit.sh; ls $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT_DIR)/stamp: $(STAMPS)/kit.sum
+	flow/kit.sh $(KIT_DIR)
+	@touch $@
+
+kit: $(KIT_DIR)/stamp
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: FORCE $(KIT_DIR)/stamp
+	$(call inputs,synth,$(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(KIT_LISTS))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(run_synth)
+	@tail -4 $(SYNTH_DIR)/cells.rpt | head -1; cat $(SYNTH_DIR)/wns.rpt
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+$(STAMPS)/floorplan.sum: FORCE $(NETLIST)
+	$(call inputs,floorplan,$(NETLIST) tools/tools.mk flow/floorplan.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/floorplan.tcl $(SDC_FILES) $(KIT_LISTS))
+
+$(FLOW_DIR)/1_floorplan.def: $(STAMPS)/floorplan.sum
+	@mkdir -p $(FLOW_DIR)
+	$(call run_stage,floorplan)
+	@grep '^floorplan:' $(FLOW_DIR)/floorplan.log
+
+floorplan: $(FLOW_DIR)/1_floorplan.def
+
+# POWER GRID
+$(STAMPS)/pdn.sum: FORCE $(FLOW_DIR)/1_floorplan.def
+	$(call inputs,pdn,$(FLOW_DIR)/1_floorplan.def tools/tools.mk flow/pdn.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl)
+
+$(FLOW_DIR)/2_pdn.def: $(STAMPS)/pdn.sum
+	$(call run_stage,pdn)
+	@grep '^pdn:' $(FLOW_DIR)/pdn.log
+
+pdn: $(FLOW_DIR)/2_pdn.def
+
+# PLACEMENT
+$(STAMPS)/place.sum: FORCE $(FLOW_DIR)/2_pdn.def
+	$(call inputs,place,$(FLOW_DIR)/2_pdn.def tools/tools.mk flow/place.tcl flow/stitch.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SDC_FILES))
+
+$(PLACED_DEF): $(STAMPS)/place.sum
+	$(call run_stage,place)
+	@grep '^place:' $(FLOW_DIR)/place.log
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+place: $(PLACED_DEF)
+
+# CHECKS
+RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/*.gds)
+
+check-release:
+	scripts/check_release.sh $(RELEASE_FILES)
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings \
+	--kit $(KIT_DIR) --platform $(PLATFORM_DIR)
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-release
+	$(MAKE) check-floorplan
+
+# CONTINUOUS INTEGRATION
+# Each step is a target of its own; .ci/run counts the result lines.
+CI_STEPS ?= ci-flow
+
+ci:
+	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	  echo "ci-step: $$step $$result" | tee -a $(BUILD)/ci/results.txt; \
+	done; ! grep -q ' failed$$' $(BUILD)/ci/results.txt
+
+FORCE:

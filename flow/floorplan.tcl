@@ -1,0 +1,196 @@
+source flow/settings/floorplan.tcl
+source flow/views.tcl
+source flow/strict_sdc.tcl
+
+set out $::env(FLOW_DIR)
+
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_sdc_strict $flow_sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um2 {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# AREA AFTER SCAN
+set cell_area 0.0
+set macros {}
+set flops 0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set area [um2 $master]
+    if {[dict exists $scan_twins [$master getName]]} {
+        incr flops
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth + [um2 $twin] - $area}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set scan_area [expr {$cell_area + $scan_growth}]
+
+set sram {}
+set macro_area 0.0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        error "floorplan: unexpected macro [$inst getName] ([[$inst getMaster] getName])"
+    }
+    lappend sram $inst
+    set macro_area [expr {$macro_area + [um2 [$inst getMaster]]}]
+}
+if {[llength $sram] != $macro_count} {
+    error "floorplan: found [llength $sram] $macro_master instances, expected $macro_count"
+}
+
+# OUTLINE
+set macro_master_db [$db findMaster $macro_master]
+set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
+foreach lib [$db getLibs] {
+    if {[set site_db [$lib findSite $site]] ne "NULL"} break
+}
+set site_width [expr {double([$site_db getWidth]) / $dbu}]
+set row_height [expr {double([$site_db getHeight]) / $dbu}]
+
+# The macro rows set the least width. Where 53% and the ratio ask for more, the spare width goes to
+# the west and east ends of the rows, beside the input and output registers.
+set row_width [expr {4 * $macro_width + 2 * $macro_spacing + $pin_gap}]
+set core_area [expr {($scan_area + $macro_area) / $core_utilization}]
+set core_width [snap_up [expr {max($row_width, sqrt($core_area * $core_ratio))}] $site_width]
+set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set ratio [expr {$core_width / $core_height}]
+set row_margin [snap_up [expr {($core_width - $row_width) / 2.0}] $site_width]
+if {2 * $row_margin > $core_width - $row_width + 1e-6} {
+    set row_margin [expr {$row_margin - $site_width}]
+}
+
+puts [format "floorplan: cells %.0f um2 (%d flops, +%.0f um2 for scan), macros %.0f um2" \
+    $cell_area $flops $scan_growth $macro_area]
+puts [format "floorplan: core %.2f x %.2f um = (%.0f + %.0f) / %.2f, ratio %.2f" \
+    $core_width $core_height $scan_area $macro_area $core_utilization $ratio]
+if {abs($ratio - $core_ratio) > $core_ratio_tolerance * $core_ratio} {
+    puts [format "floorplan: ratio miss: %.2f / %.2f = %.2f against %.2f, utilization kept at %.0f%%" \
+        $core_width $core_height $ratio $core_ratio [expr {100 * $core_utilization}]]
+}
+
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+
+# MACROS
+# Lane 0 takes the north row (R0) and lane 1 the south row (MX), so every pin edge faces the band of cells.
+set row_x0 [expr {$core_x0 + $row_margin}]
+set row_x1 [expr {$row_x0 + $row_width}]
+set macro_x [list $row_x0 \
+    [expr {$row_x0 + $macro_width + $macro_spacing}] \
+    [expr {$row_x1 - 2 * $macro_width - $macro_spacing}] \
+    [expr {$row_x1 - $macro_width}]]
+set gap_x0 [expr {[lindex $macro_x 1] + $macro_width}]
+set gap_x1 [lindex $macro_x 2]
+
+foreach {lane orientation y} [list 0 R0 [expr {$core_y1 - $macro_height}] 1 MX $core_y0] {
+    for {set bank 0} {$bank < 4} {incr bank} {
+        set found {}
+        foreach inst $sram {
+            if {[string match "*u_lane${lane}*u_map*u_bank${bank}*u_macro*" [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "floorplan: lane $lane bank $bank matches [llength $found] macros"
+        }
+        place_macro -macro_name [[lindex $found 0] getName] -location [list [lindex $macro_x $bank] $y] \
+            -orientation $orientation -exact
+        [lindex $found 0] setPlacementStatus FIRM
+    }
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set west {}
+set east {}
+set north {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -glob -- $name {
+        demod_* { lappend west $name }
+        erase_* { lappend east $name }
+        default { lappend north $name }
+    }
+}
+if {[llength $north] != $north_pin_count} {
+    error "floorplan: [llength $north] north pins, expected $north_pin_count"
+}
+
+set band_y0 [expr {$core_y0 + $macro_height + $macro_halo}]
+set band_y1 [expr {$core_y1 - $macro_height - $macro_halo}]
+set_io_pin_constraint -pin_names $north -region top:[format %.2f-%.2f $gap_x0 $gap_x1]
+set_io_pin_constraint -pin_names $west -region left:[format %.2f-%.2f $band_y0 $band_y1]
+set_io_pin_constraint -pin_names $east -region right:[format %.2f-%.2f $band_y0 $band_y1]
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -min_distance 1 -min_distance_in_tracks
+
+# SCAN FLOPS
+# The scan twin has two pins more, so each flop is replaced under its own name and rewired.
+# The chains are not stitched yet: each scan input reads its own flop until the stitch step.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} { error "floorplan: no scan_en net" }
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    if {![dict exists $nets RESET_B] || ![dict exists $nets Q]} {
+        error "floorplan: $name has no reset or output net"
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+    dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    [$scan_flop findITerm SCD] connect [dict get $nets Q]
+    incr swapped
+}
+puts "floorplan: $swapped flops swapped to scan flops"
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set placed_area [expr {$placed_area + [um2 [$inst getMaster]]}]
+}
+puts [format "floorplan: utilization %.1f%% of %.0f um2" \
+    [expr {100 * $placed_area / ($core_width * $core_height)}] [expr {$core_width * $core_height}]]
+
+set outline [open $out/outline.txt w]
+puts $outline [format "synthesized_area %.1f scan_area %.1f macro_area %.1f core_width %.2f core_height %.2f utilization %.4f" \
+    $cell_area $scan_area $macro_area $core_width $core_height [expr {$placed_area / ($core_width * $core_height)}]]
+close $outline
+
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def
+write_verilog $out/1_floorplan.v
