@@ -338,7 +338,7 @@ and is 3 after a core reset, so the first frame has tag 0.
 ``e = (code_i² + code_q²) >> 10`` (0 to 8192). For an active code the burst is
 looked up (see `Bursts`_) and the code is sliced with the burst's modulation, or
 as QPSK if no burst covers the code's minislot; the energy is
-``e = (err_i² + err_q²) >> 10`` (0 to 3328).
+``e = (err_i² + err_q²) >> 10`` (0 to 2560).
 
 **Contribution.** An unused code contributes ``d = e - unused_prod``; an active
 code contributes ``d = e - active_prod`` of its modulation. A code is a *hit

@@ -178,6 +178,20 @@ at stage 6 is one mux and one adder. The same-edge case (six codes apart) is
 covered, since the macro does not resolve a read and a write of one address at
 one edge.
 
+**Chip path.** The chip half has its own pipeline: the chip index at edge 1,
+the two half-squares at edge 2, the chip power at edge 3, the window sum (a
+one-cycle loop) at edge 4, and the interval result with its tag at edge 5. A
+code reads the stored results at its stage 1, which the demodulator's rule
+(chips of an interval at least 8 cycles before its last code) keeps safe.
+
+**Map reads.** Every code of a channel 0 to 11 reads its bank at stage 0, in
+step or not, and only codes that update the word enter the bypass history. A
+MAC map read is taken in a cycle in which no code reads its bank, and its
+answer comes four cycles later. The frame tag and the completed-frame flag are
+those before the stage-0 code's own update, so a read in the same cycle as the
+``frame_first`` code that completes the channel's first frame still answers no
+data.
+
 **Accumulators.** The margins and the window sum are read and written at one
 stage (6 and the envelope's sum stage), so back-to-back codes or chips of one
 channel see each other's updates. Each is a loop of a 12:1 mux, an adder and

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any design
+work, by reviewers who had no part in it, and a second time later from the plan
+and the requirements alone. Each finding below was worked through as a concrete
+case; the plan and then this specification were changed where the case held.
+Tests are runs of the top-level testbench (``+test=NAME``); runs are flow runs
+recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A MAC reset alone zeroes the packet queue's write pointer while the core
+       side still holds an old read pointer, so the core replays packets; the
+       status queue fails the same way on a core reset.
+     - serious
+     - Each queue side is reset by either reset through a synchronizer of its
+       own clock; ``mac_ready`` and ``stat_valid`` are low while either side is
+       in reset; minimum reset length covers the synchronizers and the queues.
+     - ``resets``, ``crossing``
+   * - DR-2
+     - A MAC map read is granted at the edge where the next frame's first write
+       of the same word lands on port B; the macro resolves nothing.
+     - serious
+     - The read waits while any write to the same word is pending or lands at
+       the same edge; the answer carries the frame tag of the data.
+     - ``mapread``
+   * - DR-3
+     - A threshold change crosses the clocks in mid-interval, so the interval's
+       margin mixes two settings at a cycle the model cannot predict.
+     - serious
+     - Settings go to a pending copy and take effect at a named activation
+       interval on each stream.
+     - ``settings``
+   * - DR-4
+     - An interval with every code active has an empty unused-code margin, so
+       an interval decision on that margin alone never fires.
+     - serious
+     - Active codes keep their own margin against a per-modulation product;
+       the decision is the OR of both margins and the envelope result.
+     - ``codesplit``
+   * - DR-5
+     - The pin gap of 200 um with 0.8 mm² of cells gives a 2.29:1 outline at
+       53%, off the 1.8:1 target.
+     - serious
+     - The gap is sized to the 102 north pins (about 80 um) and the outline is
+       derived from the synthesized area with both targets.
+     - floorplan report of each placement run
+   * - DR-6
+     - With one interval per frame, two codes per minislot and everything hit,
+       two lanes produce about 123 M words/s against 115 M.
+     - minor
+     - Tail merge of joining RS ranges, then overflow words with a count and a
+       lost-word counter on the status stream.
+     - ``overload``
+   * - DR-7
+     - An asynchronous core reset moves an SRAM enable or address near its
+       clock edge and a write lands on another channel's frame.
+     - minor
+     - SRAM driver flops take a synchronous reset; a core reset makes map reads
+       answer no data until a frame completes.
+     - ``resets``, ``mapread``
+   * - DR-8
+     - Context read at one stage and written three later splits a channel's
+       back-to-back codes into four partial sums.
+     - serious
+     - Every accumulator is read and written in one stage, a one-cycle loop.
+     - ``codesplit``
+   * - DR-9
+     - One modulation per channel slices a QPSK burst and a 64-QAM burst of one
+       interval with one slicer setting.
+     - serious
+     - A burst pointer per channel over descriptors in minislot order, with its
+       own pipeline stage.
+     - ``bursts``
+   * - DR-10
+     - Two bursts of one channel in one frame give identical words.
+     - serious
+     - RS words carry the burst tag; trellis words the frame tag and interval.
+     - ``bursts``
+   * - DR-11
+     - Per-burst trellis words leave over several cycles and the last misses
+       the 10-cycle budget.
+     - serious
+     - One trellis word per hit interval, naming the interval.
+     - ``bursts``, ``workload`` (latency figures)
+   * - DR-12
+     - The plan's context comes to 104 bits per channel at full precision.
+     - minor
+     - A bit table with truncations, 79 bits per channel; a script counts the
+       context flops in the netlist.
+     - context count of each placement run
+   * - DR-13
+     - Nothing in the stream pairs envelope results with code intervals, so a
+       skipped interval misaligns every later mark.
+     - minor
+     - First-chip, first-code and frame flags and a 3-bit interval tag on both
+       halves; envelope results are matched by tag.
+     - ``stream``
+   * - DR-14
+     - A flop beside an SRAM input gives 0.31 ns against 0.85 to 1.04 ns of
+       hold at the slow corner.
+     - serious
+     - The 16 SRAM clock pins are clocked about 0.8 ns early by script after
+       the clock tree.
+     - first routed run (open until then)
+   * - DR-15
+     - The latency table gave 8 and 9 cycles while claiming no spare stage.
+     - minor
+     - Recounted under one rule: 9 and 10 cycles.
+     - ``workload`` (cycle-exact latency checks)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - After a core reset in traffic, with chips 1.5 intervals ahead of codes,
+       every envelope result is joined to the interval before its own.
+     - serious
+     - Both halves carry a 3-bit interval tag; the code index is counted from a
+       first-code flag; each channel keeps its two newest envelope results and
+       the decision takes the one whose tag matches.
+     - ``stream``, ``resets``
+   * - R2-2
+     - Read requests share the packet queue with descriptors; a held
+       ``stat_ready`` blocks the descriptors behind them and can deadlock.
+     - serious
+     - Read requests have their own 4-entry queue in the core; the MAC keeps
+       at most 4 reads unanswered; the status queue holds all their answers.
+     - ``status``
+   * - R2-3
+     - A channel whose frames run opposite to its bank neighbours' can never
+       be read, because some write to the bank is always pending.
+     - serious
+     - A map read waits only for writes to the same word.
+     - ``mapread``
+   * - R2-4
+     - A MAC reset stops the lanes in mid-frame and the interval count goes out
+       of step; after a core reset minislots add to stale words.
+     - serious
+     - The lanes run through a MAC reset; after a core reset each channel
+       ignores codes until a frame start, so the first write of each minislot
+       replaces the stale word.
+     - ``resets``
+   * - R2-5
+     - Chips lead codes, so "next interval start" differs between the halves
+       and a decision joins old and new settings.
+     - serious
+     - Each packet names its activation interval; each half switches on
+       reaching that interval, the codes keep the old copy until then.
+     - ``settings``
+   * - R2-6
+     - The core clears at once while the "core in reset" flag needs two MAC
+       edges, so ``mac_ready`` accepts words into a queue being cleared and a
+       stale status word is offered.
+     - serious
+     - The flag comes from a reset synchronizer, which asserts at once, so
+       ``mac_ready`` and ``stat_valid`` fall with the core's reset.
+     - ``crossing``, ``resets``
