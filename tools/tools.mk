@@ -17,3 +17,9 @@ define run_stage
 	$(STAGE_ENV) $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl \
 	> $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
+
+# run_equiv NETLIST: equivalence of a netlist with the RTL, in $(EQUIV_DIR)
+define run_equiv
+	$(STAGE_ENV) DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) DESIGN_FILES="$(DESIGN_FILES)" \
+	tools/equiv.sh $(1) $(EQUIV_DIR)
+endef
