@@ -17,10 +17,14 @@ SYNTH_SDC := constraints/bnd_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
+PYTHON_EXE ?= python3
+comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place check-release check-floorplan ci-flow ci FORCE
+.PHONY: all kit synth floorplan pdn place check-release check-floorplan ci-flow equiv signoff-function signoff-early ci FORCE
 all: place
 
 # CHECKSUMS
@@ -93,6 +97,95 @@ $(PLACED_DEF): $(STAMPS)/place.sum
 
 place: $(PLACED_DEF)
 
+# CLOCK TREE
+$(STAMPS)/cts.sum: FORCE $(PLACED_DEF)
+	$(call inputs,cts,$(PLACED_DEF) tools/tools.mk flow/cts.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/4_cts.def: $(STAMPS)/cts.sum
+	$(call run_stage,cts)
+	@grep '^cts:' $(FLOW_DIR)/cts.log
+
+cts: $(FLOW_DIR)/4_cts.def
+
+# ROUTING
+$(STAMPS)/route.sum: FORCE $(FLOW_DIR)/4_cts.def
+	$(call inputs,route,$(FLOW_DIR)/4_cts.def tools/tools.mk flow/route.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_route.def: $(STAMPS)/route.sum
+	$(call run_stage,route)
+	@grep '^route:' $(FLOW_DIR)/route.log
+
+route: $(FLOW_DIR)/5_route.def
+
+# ROUTED REPAIR
+$(STAMPS)/eco.sum: FORCE $(FLOW_DIR)/5_route.def
+	$(call inputs,eco,$(FLOW_DIR)/5_route.def tools/tools.mk flow/eco.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_2_eco.def: $(STAMPS)/eco.sum
+	$(call run_stage,eco)
+	@grep '^eco:' $(FLOW_DIR)/eco.log
+
+eco: $(FLOW_DIR)/5_2_eco.def
+
+# FILL AND FINAL VIEWS
+$(STAMPS)/finish.sum: FORCE $(FLOW_DIR)/5_2_eco.def
+	$(call inputs,finish,$(FLOW_DIR)/5_2_eco.def tools/tools.mk flow/finish.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
+
+$(FINAL_DEF): $(STAMPS)/finish.sum
+	$(call run_stage,finish)
+	@grep '^finish:' $(FLOW_DIR)/finish.log
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
+
+finish: $(FINAL_DEF)
+
+# GDS
+$(STAMPS)/gds.sum: FORCE $(FINAL_DEF)
+	$(call inputs,gds,$(FINAL_DEF) flow/gds.py $(KIT_DIR)/sram_gds.txt)
+
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/gds.log
+	scripts/check_topmetal2.py $@
+
+gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+
+$(STAMPS)/handoff.sum: FORCE $(FINAL_DEF)
+	$(call inputs,handoff,$(FINAL_DEF) tools/tools.mk flow/handoff.tcl flow/views.tcl $(SDC_FILES))
+
+$(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call run_handoff,$$corner) || exit 1; \
+	done
+	@touch $@
+
+handoff: $(HANDOFF_DIR)/stamp
+
+# SIMULATION OF THE FINAL NETLIST
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+
+scan-sim: $(FINAL_DEF)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
+	--kit $(KIT_DIR) --work $(BUILD)/scan_sim
+
+fourstate-sim: $(FINAL_DEF)
+	$(PYTHON) scripts/fourstate_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
+	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(POPPY)"
+
+# SIGN-OFF GROUPS
+# make signoff ONLY=timing runs one group of the sign-off into a folder of its own.
+ONLY ?= timing
+
+signoff: $(FINAL_GDS)
+	signoff run signoff/bnd.toml --only $(ONLY) --out $(BUILD)/signoff-$(subst $(comma),-,$(ONLY))
+
 # CHECKS
 RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/*.gds)
 
@@ -108,9 +201,23 @@ ci-flow:
 	$(MAKE) check-release
 	$(MAKE) check-floorplan
 
+# EQUIVALENCE
+# The last netlist of the flow (placed, with scan flops stitched) against the RTL.
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(PLACED_DEF)
+	$(call run_equiv,$(FLOW_DIR)/3_place.v)
+
+# SIGN-OFF CHECKS IN CI
+signoff-function:
+	signoff run signoff/bnd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/bnd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= ci-flow
+CI_STEPS ?= signoff-function ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

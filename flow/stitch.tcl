@@ -68,12 +68,15 @@ foreach inst [$block getInsts] {
     dict set domain [$inst getName] $root
 }
 
-# A synchronizer's first stage reads a flop of the other clock, or a reset port.
+# A synchronizer's first stage reads a flop of the other clock. The first stage of a reset
+# synchronizer reads a constant, so the wrappers' name for their first stage finds those too.
 set first_stages {}
 foreach inst [concat [dict get $by_clock clk_mac] [dict get $by_clock clk_core]] {
     set source [data_source [[$inst findITerm D] getNet]]
     if {$source ne "" && [dict exists $domain [$source getName]] &&
         [dict get $domain [$source getName]] ne [dict get $domain [$inst getName]]} {
+        lappend first_stages [$inst getName]
+    } elseif {[string match "*.stage1_q*" [$inst getName]]} {
         lappend first_stages [$inst getName]
     }
 }
