@@ -353,7 +353,8 @@ becomes 0. At every later code, its own margin becomes ``sat(margin + d)``.
 holds:
 
 * the envelope result stored with tag ``code_interval`` for the channel is 1
-  (no stored result with that tag counts as 0);
+  (no stored result with that tag counts as 0, and where both stored results
+  carry the tag, the newer one counts);
 * ``mu > 0``;
 * ``ma > 0``.
 
@@ -614,8 +615,11 @@ the codes, and must not send a second packet of the same type for a channel
 before the first has taken effect on both sides. A packet sent later takes
 effect one round of 8 intervals later. A second packet of the same type replaces
 the pending copy, and both sides then take the newer one at its own activation
-interval. A packet takes at most 12 ``clk_core`` cycles plus 4 ``clk_mac``
-cycles from acceptance to being pending.
+interval. A packet that finds the packet queue empty takes at most 12
+``clk_core`` cycles plus 4 ``clk_mac`` cycles from acceptance to being pending.
+Interval-settings packets are taken from the queue at most one in 4
+``clk_core`` cycles, since their products share one multiplier, and the packets
+behind them wait.
 
 Read requests
 -------------
@@ -654,7 +658,8 @@ The second word carries data bits 31..16 and the third bits 15..0.
    * - settings, selector 0
      - ``{env_prod, unused_prod, 2'b0}``
    * - settings, selector 1
-     - ``{active_base, 2'b0, window_log2, cpm_log2, K - 1, 6'b0}``
+     - ``{active_base, 2'b0, window_log2, cpm_log2, K - 1, 6'b0}``, with
+       ``cpm_log2`` as clamped
    * - settings, selector 2
      - ``{ms_threshold, ms_hits}``
    * - settings, selector 3
@@ -665,6 +670,9 @@ The second word carries data bits 31..16 and the third bits 15..0.
 
 Settings reads return the settings in effect on the code side (``env_prod`` and
 ``window_log2`` from the chip side).
+
+A *no data* answer has frame tag 0 and data 0. A packet for a channel above 23
+is refused whatever its type, and a read request refused so gets no answer.
 
 **Map reads.** The last completed frame of a channel is the frame before its
 current one; its frame tag is ``f - 1``. A map read answers *no data* until the

@@ -118,6 +118,37 @@ drivers three edges of ``clk_core``. The longest pipeline (12 stages) is
 cleared by the asynchronous reset at once. 256 ns covers the sum (about 80 ns)
 with room for a tester's clock phase.
 
+Configuration storage
+---------------------
+
+``bnd_config`` holds, for each of the 24 channels, the chip-side, code-side and
+frame settings in force, the pending interval and frame copies with their
+activation intervals and flags, and eight descriptor slots (four for each frame
+parity) with their burst pointer. Each group of fields that has one source is
+clocked through its own ``bnd_clock_gate``: eight descriptor slots, three
+settings groups and two pending copies, 13 gates for each channel and 312 in
+all. The flags, slot valid bits and burst pointers stay on the free-running
+clock. Gating every group removes the hold multiplexers of about 9,000 flops,
+which halves the unit.
+
+The three products of an interval-settings packet share one multiplier and take
+4 cycles; the pending copy is written at the fourth edge. The activation test is
+a compare of the event's interval tag with the pending copy's, and the settings
+for each lane's events pass a 2:1 and a 12:1 multiplexer before the lane
+registers them at edge 1.
+
+Packets and answers
+-------------------
+
+The MAC side has no registers of its own: ``mac_ready`` is the AND of both
+MAC-side resets' release and the packet queue not being full, and an accepted
+packet is written straight into the queue entry. ``stat_valid`` is the status
+queue not being empty and ``stat_data`` its entry at the read pointer, which is
+stable while the pointer shows it. The core side takes one packet a cycle and
+dispatches it by type. A read request stays in the read queue until its three
+answer words are pushed, and the first is pushed only when three status entries
+are free.
+
 Pipeline
 --------
 
