@@ -1,0 +1,698 @@
+package bnd_model_pkg;
+
+  localparam int CHANNELS = 24;
+  localparam int GUARD_CYCLES = 24;  // packet acceptance to pending, with margin
+  localparam int QUEUE_DEPTH = 8;
+
+  // MODULATIONS
+  function automatic int mod_bits(int m);
+    case (m)
+      1: return 3;
+      2: return 4;
+      3: return 5;
+      4: return 6;
+      5: return 7;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int mod_weight(int m);
+    case (m)
+      3: return 14;
+      4: return 12;
+      5: return 10;
+      default: return 16;
+    endcase
+  endfunction
+
+  // log2 of twice the step
+  function automatic int mod_shift(int m);
+    case (m)
+      1, 2: return 10;
+      3, 4: return 9;
+      5: return 8;
+      default: return 11;
+    endcase
+  endfunction
+
+  function automatic int mod_levels(int m, bit q_axis);
+    case (m)
+      1: return q_axis ? 2 : 4;
+      2: return 4;
+      3: return 6;
+      4: return 8;
+      5: return 12;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int slice_error(int x, int m, bit q_axis);
+    int shift = mod_shift(m);
+    int step = 1 << (shift - 1);
+    int levels = mod_levels(m, q_axis);
+    int k = x >>> shift;
+    if (k < -levels / 2) k = -levels / 2;
+    if (k > levels / 2 - 1) k = levels / 2 - 1;
+    return x - (2 * k + 1) * step;
+  endfunction
+
+  function automatic longint sat_unsigned(longint x, int bits);
+    longint top = (longint'(1) << bits) - 1;
+    if (x > top) return top;
+    if (x < 0) return 0;
+    return x;
+  endfunction
+
+  function automatic int sat_margin(int x);
+    if (x > 8191) return 8191;
+    if (x < -8192) return -8192;
+    return x;
+  endfunction
+
+  function automatic int sign12(logic [11:0] x);
+    return int'(signed'(x));
+  endfunction
+
+  function automatic int sign10(logic [9:0] x);
+    return int'(signed'(x));
+  endfunction
+
+  // ERASURE WORDS
+  typedef struct {
+    logic [47:0] word;
+    int last_edge;  // edge that sampled the last code
+    int latency;    // 9 or 10
+  } erase_t;
+
+  // READ EXPECTATIONS
+  class read_expect;
+    logic [63:0] packet;
+    int what, channel, minislot, selector, tag;
+    logic [47:0] values[$];
+    logic [47:0] masks[$];
+    bit open = 1;
+    bit may_drop = 0;
+
+    function void add(logic [47:0] value, logic [47:0] mask);
+      foreach (values[i])
+        if (values[i] == value && masks[i] == mask) return;
+      if (values.size() < 256) begin
+        values.push_back(value);
+        masks.push_back(mask);
+      end
+    endfunction
+
+    function bit accepts(logic [47:0] seen);
+      foreach (values[i])
+        if (((seen ^ values[i]) & masks[i]) == 0) return 1;
+      return 0;
+    endfunction
+  endclass
+
+  class bnd_model;
+
+    int edge_count;
+    bit race_seen;
+    string race_text;
+
+    // CHIP SIDE
+    int chip_next[CHANNELS];
+    int window_sum[CHANNELS];
+    bit interval_env[CHANNELS];
+    bit result_valid[CHANNELS][2];  // entry 0 is the newest
+    bit result_value[CHANNELS][2];
+    int result_tag[CHANNELS][2];
+
+    // CODE SIDE
+    int code_next[CHANNELS];
+    int interval_index[CHANNELS];
+    int frame_tag[CHANNELS];
+    int margin_unused[CHANNELS];
+    int margin_active[CHANNELS];
+    bit in_step[CHANNELS];
+    bit frame_completed[CHANNELS];
+    int burst_pointer[CHANNELS];
+
+    // SETTINGS IN EFFECT
+    int env_prod[CHANNELS];
+    int window_log2[CHANNELS];
+    int unused_prod[CHANNELS];
+    int active_base[CHANNELS];
+    int cpm_log2[CHANNELS];
+    int intervals[CHANNELS];
+    int ms_threshold[CHANNELS];
+    int ms_hits[CHANNELS];
+
+    // PENDING SETTINGS
+    bit chip_pending[CHANNELS];
+    int chip_pending_at[CHANNELS];
+    int chip_pending_env[CHANNELS];
+    int chip_pending_window[CHANNELS];
+    bit code_pending[CHANNELS];
+    int code_pending_at[CHANNELS];
+    int code_pending_unused[CHANNELS];
+    int code_pending_active[CHANNELS];
+    bit frame_pending[CHANNELS];
+    bit frame_armed[CHANNELS];
+    int frame_pending_at[CHANNELS];
+    int frame_pending_cpm[CHANNELS];
+    int frame_pending_k[CHANNELS];
+    int frame_pending_threshold[CHANNELS];
+    int frame_pending_hits[CHANNELS];
+
+    // DESCRIPTORS
+    bit slot_valid[CHANNELS][2][4];
+    int slot_tag[CHANNELS][2][4];
+    int slot_first[CHANNELS][2][4];
+    int slot_last[CHANNELS][2][4];
+    int slot_mod[CHANNELS][2][4];
+
+    // MINISLOT MAP
+    longint map_word[CHANNELS][2][64];
+    bit map_known[CHANNELS][2][64];
+
+    // COUNTERS
+    int lost_words;
+    int refused_low, refused_high;
+    int dropped_reads;
+
+    // RACE GUARD
+    int guard_until[CHANNELS];
+    bit [7:0] guard_chip_tags[CHANNELS];
+    bit [7:0] guard_code_tags[CHANNELS];
+    bit guard_frame[CHANNELS];
+
+    // OUTPUT
+    erase_t candidates[16][4];
+    bit candidate_valid[16][4];
+    erase_t queue[$];
+    bit out_valid;
+    erase_t out_word;
+    bit out_direct;
+
+    // STATISTICS
+    int trellis_out, rs_out, overflow_out, merges;
+    int codes_taken, chips_taken;
+
+    read_expect reads[$];
+
+    function new();
+      foreach (map_known[c, p, m]) begin
+        map_known[c][p][m] = 0;
+        map_word[c][p][m] = 0;
+      end
+      edge_count = 0;
+      core_reset();
+    endfunction
+
+    // RESETS
+    function void core_reset();
+      for (int c = 0; c < CHANNELS; c++) begin
+        chip_next[c] = 128;
+        window_sum[c] = 0;
+        interval_env[c] = 0;
+        result_valid[c] = '{0, 0};
+        result_value[c] = '{0, 0};
+        result_tag[c] = '{0, 0};
+        code_next[c] = 128;
+        interval_index[c] = 0;
+        frame_tag[c] = 3;
+        margin_unused[c] = 0;
+        margin_active[c] = 0;
+        in_step[c] = 0;
+        frame_completed[c] = 0;
+        burst_pointer[c] = 0;
+        env_prod[c] = 65535;
+        window_log2[c] = 0;
+        unused_prod[c] = 16383;
+        active_base[c] = 16383;
+        cpm_log2[c] = 1;
+        intervals[c] = 1;
+        ms_threshold[c] = 24'hffffff;
+        ms_hits[c] = 0;
+        chip_pending[c] = 0;
+        code_pending[c] = 0;
+        frame_pending[c] = 0;
+        frame_armed[c] = 0;
+        for (int p = 0; p < 2; p++)
+          for (int s = 0; s < 4; s++) slot_valid[c][p][s] = 0;
+        guard_until[c] = -1;
+        guard_chip_tags[c] = 0;
+        guard_code_tags[c] = 0;
+        guard_frame[c] = 0;
+      end
+      queue_take_edge = 0;
+      interval_take_edge = -100;
+      lost_words = 0;
+      refused_low = 0;
+      refused_high = 0;
+      dropped_reads = 0;
+      foreach (candidate_valid[i, j]) candidate_valid[i][j] = 0;
+      queue.delete();
+      out_valid = 0;
+      reads.delete();
+    endfunction
+
+    function void mac_reset();
+      reads.delete();
+      queue_take_edge = 0;
+      interval_take_edge = -100;
+    endfunction
+
+    // PACKETS
+    function void note_race(string what);
+      if (!race_seen) race_text = what;
+      race_seen = 1;
+    endfunction
+
+    // Interval settings leave the packet queue at most one in 4 cycles and the packets behind them wait, so the
+    // latest edge at which a packet becomes pending is chained through the queue.
+    int queue_take_edge = 0;
+    int interval_take_edge = -100;
+    int last_take_edge;
+
+    function int take_edge(bit interval_kind);
+      int t = edge_count + GUARD_CYCLES;
+      if (t < queue_take_edge + 1) t = queue_take_edge + 1;
+      if (interval_kind && t < interval_take_edge + 4) t = interval_take_edge + 4;
+      queue_take_edge = t;
+      if (interval_kind) interval_take_edge = t;
+      return t;
+    endfunction
+
+    function void open_guard(int c);
+      if (guard_until[c] < edge_count) begin
+        guard_chip_tags[c] = 0;
+        guard_code_tags[c] = 0;
+        guard_frame[c] = 0;
+      end
+      if (guard_until[c] < last_take_edge) guard_until[c] = last_take_edge;
+    endfunction
+
+    // Applies a packet at its acceptance; the bench keeps activation events out of the guard window.
+    function void apply_packet(logic [63:0] p, bit uncertain = 0);
+      int kind = p[63:62];
+      int c = p[59:55];
+      last_take_edge = take_edge(kind == 2 && c <= 23);
+      if (c > 23) begin
+        if (uncertain) refused_high = (refused_high < 255) ? refused_high + 1 : 255;
+        else begin
+          refused_low = (refused_low < 255) ? refused_low + 1 : 255;
+          refused_high = (refused_high < 255) ? refused_high + 1 : 255;
+        end
+        return;
+      end
+      case (kind)
+        1: begin
+          int tag = p[54:53];
+          int slot = p[52:51];
+          open_guard(c);
+          guard_frame[c] = 1;
+          if (tag == ((frame_tag[c] + 1) % 4)) begin
+            slot_valid[c][tag % 2][slot] = 1;
+            slot_tag[c][tag % 2][slot] = p[50:43];
+            slot_first[c][tag % 2][slot] = p[42:37];
+            slot_last[c][tag % 2][slot] = p[36:31];
+            slot_mod[c][tag % 2][slot] = p[30:28];
+          end else begin
+            refused_low = (refused_low < 255) ? refused_low + 1 : 255;
+            refused_high = (refused_high < 255) ? refused_high + 1 : 255;
+          end
+        end
+        2: begin
+          longint env_floor = p[51:40];
+          longint k_env = p[39:32];
+          int window = p[31:29];
+          longint code_floor = p[28:17];
+          longint k_unused = p[16:9];
+          longint k_active = p[8:1];
+          open_guard(c);
+          if (chip_pending[c]) guard_chip_tags[c][chip_pending_at[c]] = 1;
+          if (code_pending[c]) guard_code_tags[c][code_pending_at[c]] = 1;
+          guard_chip_tags[c][p[54:52]] = 1;
+          guard_code_tags[c][p[54:52]] = 1;
+          chip_pending[c] = 1;
+          chip_pending_at[c] = p[54:52];
+          chip_pending_env[c] = int'(sat_unsigned((env_floor * k_env * (longint'(1) << window)) >> 4, 16));
+          chip_pending_window[c] = window;
+          code_pending[c] = 1;
+          code_pending_at[c] = p[54:52];
+          code_pending_unused[c] = int'(sat_unsigned((code_floor * k_unused) >> 4, 14));
+          code_pending_active[c] = int'(sat_unsigned((code_floor * k_active) >> 4, 14));
+        end
+        3: begin
+          int cpm = p[51:49];
+          if (cpm == 0) cpm = 1;
+          if (cpm > 5) cpm = 5;
+          open_guard(c);
+          if (frame_pending[c]) begin
+            guard_code_tags[c][frame_pending_at[c]] = 1;
+            if (frame_armed[c]) guard_frame[c] = 1;
+          end
+          guard_code_tags[c][p[54:52]] = 1;
+          if (p[54:52] == 0) guard_frame[c] = 1;
+          frame_pending[c] = 1;
+          frame_armed[c] = 0;
+          frame_pending_at[c] = p[54:52];
+          frame_pending_cpm[c] = cpm;
+          frame_pending_k[c] = int'(p[48:45]) + 1;
+          frame_pending_threshold[c] = p[44:21];
+          frame_pending_hits[c] = p[20:13];
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // READ ANSWERS
+    function void answer(int what, int c, int minislot, int selector, int tag,
+                         output logic [47:0] value, output logic [47:0] mask);
+      logic [15:0] header;
+      logic [31:0] data;
+      header = {what[1:0], 2'd0, tag[7:0], 2'd0, 2'd0};
+      data = 0;
+      mask = '1;
+      case (what)
+        0: begin
+          if (!frame_completed[c]) header[13:12] = 2'd1;
+          else begin
+            int last = (frame_tag[c] + 3) % 4;
+            header[3:2] = last[1:0];
+            data = map_word[c][last % 2][minislot][31:0];
+            if (!map_known[c][last % 2][minislot]) mask = {16'hffff, 32'h0};
+          end
+        end
+        1: begin
+          case (selector)
+            0: data = {env_prod[c][15:0], unused_prod[c][13:0], 2'b0};
+            1: data = {active_base[c][13:0], 2'b0, window_log2[c][2:0], cpm_log2[c][2:0],
+                       4'(intervals[c] - 1), 6'b0};
+            2: data = {ms_threshold[c][23:0], ms_hits[c][7:0]};
+            default: data = {frame_tag[c][1:0], in_step[c], frame_completed[c], 28'b0};
+          endcase
+        end
+        2: data = {lost_words[15:0], refused_low[7:0], dropped_reads[7:0]};
+        default: begin
+          header[13:12] = 2'd2;
+          mask = {16'hffff, 32'h0};
+        end
+      endcase
+      value = {header, data};
+    endfunction
+
+    function void note_read_values(read_expect r);
+      logic [47:0] value, mask;
+      answer(r.what, r.channel, r.minislot, r.selector, r.tag, value, mask);
+      if (r.what == 2 && refused_high != refused_low) begin
+        for (int n = refused_low; n <= refused_high; n++) begin
+          value[15:8] = n[7:0];
+          r.add(value, mask);
+        end
+      end else r.add(value, mask);
+    endfunction
+
+    // Registers a read request at its acceptance; returns null for one the block drops.
+    function read_expect read_accepted(logic [63:0] p);
+      read_expect r;
+      if (p[59:55] > 23) return null;
+      last_take_edge = take_edge(0);
+      r = new();
+      r.packet = p;
+      r.what = p[61:60];
+      r.channel = p[59:55];
+      r.minislot = p[54:49];
+      r.selector = p[48:47];
+      r.tag = p[46:39];
+      note_read_values(r);
+      reads.push_back(r);
+      return r;
+    endfunction
+
+    // CHIPS
+    function void take_chip(int lane, logic [63:0] w);
+      int c, index, power, width, tag;
+      bit first;
+      if (!w[28]) return;
+      if (w[27:24] > 11) return;
+      c = lane * 12 + w[27:24];
+      first = w[23];
+      tag = w[22:20];
+      if (first) begin
+        if (guard_until[c] >= edge_count && guard_chip_tags[c][tag])
+          note_race($sformatf("chip_first of channel %0d inside a packet window", c));
+        if (chip_pending[c] && chip_pending_at[c] == tag) begin
+          env_prod[c] = chip_pending_env[c];
+          window_log2[c] = chip_pending_window[c];
+          chip_pending[c] = 0;
+        end
+        index = 0;
+        interval_env[c] = 0;
+      end else begin
+        if (chip_next[c] >= 128) return;
+        index = chip_next[c];
+      end
+      chip_next[c] = index + 1;
+      chips_taken++;
+      power = (sign10(w[19:10]) * sign10(w[19:10]) + sign10(w[9:0]) * sign10(w[9:0])) >> 4;
+      width = 1 << window_log2[c];
+      if (index % width == 0) window_sum[c] = power;
+      else window_sum[c] = int'(sat_unsigned(window_sum[c] + power, 16));
+      if (index % width == width - 1 && window_sum[c] > env_prod[c]) interval_env[c] = 1;
+      if (index == 127) begin
+        result_valid[c][1] = result_valid[c][0];
+        result_value[c][1] = result_value[c][0];
+        result_tag[c][1] = result_tag[c][0];
+        result_valid[c][0] = 1;
+        result_value[c][0] = interval_env[c];
+        result_tag[c][0] = tag;
+      end
+    endfunction
+
+    int same_tag_edge = -1;  // last decision at which both stored results carried the tag
+
+    function bit envelope_result(int c, int tag);
+      if (result_valid[c][0] && result_tag[c][0] == tag && result_valid[c][1] && result_tag[c][1] == tag &&
+          result_value[c][0] != result_value[c][1])
+        same_tag_edge = edge_count;
+      if (result_valid[c][0] && result_tag[c][0] == tag) return result_value[c][0];
+      if (result_valid[c][1] && result_tag[c][1] == tag) return result_value[c][1];
+      return 0;
+    endfunction
+
+    // CODES
+    function void take_code(int lane, logic [63:0] w);
+      int c, index, tag, minislot, size, parity, burst, modulation, energy, delta;
+      int ci, cq;
+      bit first, unused, frame_start, hit;
+      if (!w[63]) return;
+      if (w[62:59] > 11) return;
+      c = lane * 12 + w[62:59];
+      first = w[58];
+      unused = w[57];
+      frame_start = w[56] && first;
+      tag = w[55:53];
+      // settings take effect at their activation interval whether or not the channel is in step
+      if (first) begin
+        if (guard_until[c] >= edge_count && guard_code_tags[c][tag])
+          note_race($sformatf("code_first of channel %0d inside a packet window", c));
+        if (frame_start && guard_until[c] >= edge_count && guard_frame[c])
+          note_race($sformatf("frame start of channel %0d inside a packet window", c));
+        if (code_pending[c] && code_pending_at[c] == tag) begin
+          unused_prod[c] = code_pending_unused[c];
+          active_base[c] = code_pending_active[c];
+          code_pending[c] = 0;
+        end
+        if (frame_pending[c] && !frame_armed[c] && frame_pending_at[c] == tag) frame_armed[c] = 1;
+        if (frame_start && frame_armed[c]) begin
+          cpm_log2[c] = frame_pending_cpm[c];
+          intervals[c] = frame_pending_k[c];
+          ms_threshold[c] = frame_pending_threshold[c];
+          ms_hits[c] = frame_pending_hits[c];
+          frame_pending[c] = 0;
+          frame_armed[c] = 0;
+        end
+      end
+      if (!in_step[c] && !frame_start) return;
+
+      if (first) begin
+        if (frame_start) begin
+          if (in_step[c]) frame_completed[c] = 1;
+          for (int s = 0; s < 4; s++) slot_valid[c][frame_tag[c] % 2][s] = 0;
+          frame_tag[c] = (frame_tag[c] + 1) % 4;
+          interval_index[c] = 0;
+          in_step[c] = 1;
+        end else begin
+          interval_index[c] += (tag - interval_index[c]) & 7;
+          if (interval_index[c] > 15) interval_index[c] = 15;
+        end
+        index = 0;
+      end else begin
+        if (code_next[c] >= 128) return;
+        index = code_next[c];
+      end
+      code_next[c] = index + 1;
+      codes_taken++;
+
+      // burst lookup
+      size = 1 << cpm_log2[c];
+      minislot = index >> cpm_log2[c];
+      parity = frame_tag[c] % 2;
+      if (index == 0) burst_pointer[c] = 0;
+      begin
+        int b = burst_pointer[c];
+        if (b < 3 && slot_valid[c][parity][b] && minislot > slot_last[c][parity][b] &&
+            slot_valid[c][parity][b + 1])
+          burst_pointer[c] = b + 1;
+      end
+      burst = -1;
+      begin
+        int b = burst_pointer[c];
+        if (slot_valid[c][parity][b] && slot_first[c][parity][b] <= minislot &&
+            minislot <= slot_last[c][parity][b])
+          burst = b;
+      end
+      modulation = (burst >= 0) ? slot_mod[c][parity][burst] : 0;
+      if (modulation > 5) modulation = 0;
+
+      // energy and contribution
+      ci = sign12(w[52:41]);
+      cq = sign12(w[40:29]);
+      if (unused) begin
+        energy = (ci * ci + cq * cq) >> 10;
+        delta = energy - unused_prod[c];
+      end else begin
+        int ei = slice_error(ci, modulation, 0);
+        int eq = slice_error(cq, modulation, 1);
+        energy = (ei * ei + eq * eq) >> 10;
+        delta = energy - ((active_base[c] * mod_weight(modulation)) >> 4);
+      end
+      hit = delta > 0;
+
+      // margins
+      if (index == 0) begin
+        margin_unused[c] = unused ? sat_margin(delta) : 0;
+        margin_active[c] = unused ? 0 : sat_margin(delta);
+      end else if (unused) margin_unused[c] = sat_margin(margin_unused[c] + delta);
+      else margin_active[c] = sat_margin(margin_active[c] + delta);
+
+      // minislot map and decision
+      if (interval_index[c] < intervals[c]) begin
+        longint word_energy, word_count;
+        if (interval_index[c] == 0 && index % size == 0) begin
+          word_energy = energy;
+          word_count = hit;
+          map_known[c][parity][minislot] = 1;
+        end else begin
+          word_energy = sat_unsigned(map_word[c][parity][minislot][31:8] + energy, 24);
+          word_count = sat_unsigned(map_word[c][parity][minislot][7:0] + hit, 8);
+        end
+        map_word[c][parity][minislot] = (word_energy << 8) | word_count;
+        if (interval_index[c] == intervals[c] - 1 && index % size == size - 1 && burst >= 0 &&
+            (word_energy > ms_threshold[c] || (ms_hits[c] != 0 && word_count >= ms_hits[c])))
+          make_rs(lane, c, minislot, burst, parity);
+      end
+
+      // interval decision
+      if (index == 127) begin
+        bit env = envelope_result(c, tag);
+        if (env || margin_unused[c] > 0 || margin_active[c] > 0) begin
+          erase_t e;
+          e.word = {2'b01, 5'(c), 2'(frame_tag[c]), 4'(interval_index[c]), env,
+                    margin_unused[c] > 0, margin_active[c] > 0, 32'b0};
+          e.last_edge = edge_count;
+          e.latency = 9;
+          candidates[(edge_count + 9) % 16][lane * 2] = e;
+          candidate_valid[(edge_count + 9) % 16][lane * 2] = 1;
+        end
+      end
+    endfunction
+
+    function void make_rs(int lane, int c, int minislot, int burst, int parity);
+      erase_t e;
+      longint symbols = longint'(1 << cpm_log2[c]) * intervals[c];
+      longint offset = (minislot - slot_first[c][parity][burst]) * symbols;
+      int bits = mod_bits(slot_mod[c][parity][burst]);
+      longint first_byte = (offset * bits) / 8;
+      longint last_byte = ((offset + symbols) * bits + 7) / 8 - 1;
+      e.word = {2'b10, 5'(c), 8'(slot_tag[c][parity][burst]), 1'b0, 16'(first_byte), 16'(last_byte)};
+      e.last_edge = edge_count;
+      e.latency = 10;
+      candidates[(edge_count + 10) % 16][lane * 2 + 1] = e;
+      candidate_valid[(edge_count + 10) % 16][lane * 2 + 1] = 1;
+    endfunction
+
+    // OUTPUT QUEUE
+    function void count_lost();
+      lost_words = (lost_words < 65535) ? lost_words + 1 : 65535;
+    endfunction
+
+    function void append(erase_t e);
+      int n = queue.size();
+      if (e.word[47:46] == 2'b10 && n > 0 && queue[n - 1].word[47:46] == 2'b10 &&
+          queue[n - 1].word[45:33] == e.word[45:33] &&
+          e.word[31:16] <= 17'(queue[n - 1].word[15:0]) + 1) begin
+        if (e.word[15:0] > queue[n - 1].word[15:0]) queue[n - 1].word[15:0] = e.word[15:0];
+        merges++;
+      end else if (n < QUEUE_DEPTH - 1) queue.push_back(e);
+      else if (queue[n - 1].word[47:46] == 2'b11) begin
+        if (queue[n - 1].word[15:0] != 16'hffff) queue[n - 1].word[15:0] += 1;
+        count_lost();
+      end else if (n < QUEUE_DEPTH) begin
+        erase_t o;
+        o.word = {2'b11, 30'b0, 16'd1};
+        o.last_edge = e.last_edge;
+        o.latency = 0;
+        queue.push_back(o);
+        count_lost();
+      end else count_lost();
+    endfunction
+
+    function void output_step();
+      int slot = edge_count % 16;
+      erase_t list[$];
+      for (int k = 0; k < 4; k++)
+        if (candidate_valid[slot][k]) begin
+          list.push_back(candidates[slot][k]);
+          candidate_valid[slot][k] = 0;
+        end
+      out_direct = 0;
+      if (queue.size() > 0) begin
+        out_word = queue.pop_front();
+        out_valid = 1;
+      end else if (list.size() > 0) begin
+        out_word = list.pop_front();
+        out_valid = 1;
+        out_direct = 1;
+      end else out_valid = 0;
+      foreach (list[i]) append(list[i]);
+      if (out_valid) begin
+        case (out_word.word[47:46])
+          2'b01: trellis_out++;
+          2'b10: rs_out++;
+          default: overflow_out++;
+        endcase
+      end
+    endfunction
+
+    // One rising edge of clk_core. In reset the words are discarded and the output is idle.
+    function void clock(bit in_reset, bit valid, logic [127:0] data);
+      edge_count++;
+      if (in_reset) begin
+        out_valid = 0;
+        return;
+      end
+      output_step();
+      if (valid) begin
+        take_chip(0, data[63:0]);
+        take_chip(1, data[127:64]);
+        take_code(0, data[63:0]);
+        take_code(1, data[127:64]);
+      end
+      while (reads.size() > 0 && !reads[0].open) void'(reads.pop_front());
+      foreach (reads[i])
+        if (reads[i].open) note_read_values(reads[i]);
+    endfunction
+
+
+  endclass
+
+endpackage

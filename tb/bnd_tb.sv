@@ -1,0 +1,1976 @@
+`timescale 1ns / 1ps
+
+module bnd_tb;
+  import bnd_model_pkg::*;
+
+  // PORTS
+  logic clk_core = 0;
+  logic clk_mac = 0;
+  logic rst_core_n = 1;
+  logic rst_mac_n = 1;
+  logic demod_valid = 0;
+  logic [127:0] demod_data = '0;
+  logic erase_valid;
+  logic [47:0] erase_data;
+  logic mac_valid = 0;
+  logic [63:0] mac_data = '0;
+  logic mac_ready;
+  logic stat_valid;
+  logic [15:0] stat_data;
+  logic stat_ready = 1;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [5:0] scan_in = '0;
+  logic [5:0] scan_out;
+
+  bnd dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_mac(clk_mac),
+    .rst_mac_n(rst_mac_n),
+    .demod_valid(demod_valid),
+    .demod_data(demod_data),
+    .erase_valid(erase_valid),
+    .erase_data(erase_data),
+    .mac_valid(mac_valid),
+    .mac_data(mac_data),
+    .mac_ready(mac_ready),
+    .stat_valid(stat_valid),
+    .stat_data(stat_data),
+    .stat_ready(stat_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  real core_period = 8.695;
+  int debug_words = 0;
+  bit trace_packets = 0;
+  real mac_period = 16.0;
+  real core_high, core_low;
+  string test_name = "workload";
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("debug_words=%d", debug_words));
+    trace_packets = $test$plusargs("trace_packets");
+    void'($value$plusargs("trace_channel=%d", trace_channel));
+    // Halves rounded to the picosecond in opposite directions keep the period exact.
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    forever begin
+      #(core_low) clk_core = 1;
+      #(core_high) clk_core = 0;
+    end
+  end
+
+  // Both resets start high and fall before the first clock edge, so every flop sees the assertion.
+  initial begin
+    #0.5;
+    rst_core_n = 0;
+    rst_mac_n = 0;
+  end
+
+  initial begin
+    #(3.3);
+    forever begin
+      #(mac_period / 2.0) clk_mac = 1;
+      #(mac_period / 2.0) clk_mac = 0;
+    end
+  end
+
+  // RANDOM NUMBERS
+  longint unsigned rng_state = 64'h9e3779b97f4a7c15;
+
+  function automatic int unsigned rnd32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd(int low, int high);
+    if (high <= low) return low;
+    return low + int'(rnd32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rnd(0, 99) < percent;
+  endfunction
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $error("%0t: %s", $realtime, text);
+    else if (errors == 21) $display("further mismatches not shown");
+  endfunction
+
+  bnd_model model = new();
+
+  // STREAM PLAN
+  typedef struct {
+    int tag;
+    bit frame_start;
+    bit frame_junk;
+    int codes;
+    int chips;
+    bit [127:0] unused;
+    int noise;
+    int burst_from;
+    int burst_to;
+    int burst_noise;
+    int chip_noise;
+    int chip_burst;
+    int extreme;
+    int cpm;
+    int bursts;
+    int burst_first[4];
+    int burst_last[4];
+    int burst_mod[4];
+    int burst_tag[4];
+    bit descriptors_sent;
+    longint chips_done;
+  } interval_t;
+
+  // One queue holds the intervals of every channel, found through a fixed table per channel, because the
+  // simulator loses writes to unpacked arrays of queues.
+  interval_t intervals[$];
+  int plan_slot[24][512];
+  int plan_size[24];
+  int code_plan[24], code_pos[24], chip_plan[24], chip_pos[24];
+  int max_lead[24];
+  bit chip_greedy[24];
+
+  // lane scheduling
+  bit lanes_on = 0;
+  int code_policy[2] = '{0, 0};  // 0 round robin, 1 random, 2 pattern
+  int code_idle[2] = '{0, 0};
+  int chip_idle[2] = '{0, 0};
+  int rr_pointer[2] = '{0, 0};
+  int chip_rr[2] = '{0, 0};
+  int priority_channel[2] = '{-1, -1};
+  int pattern[2][64];
+  int pattern_size[2] = '{0, 0};
+  int pattern_index[2] = '{0, 0};
+  bit junk_halves = 0;
+  int invalid_words = 0;  // percent of cycles with demod_valid low
+
+  // style of new intervals
+  int style_unused = 25;       // percent, or -1 for style_unused_count
+  int style_unused_count = 0;
+  int style_noise = 150;
+  int style_burst_chance = 30;
+  int style_burst_noise = 1500;
+  int style_chip_noise = 40;
+  int style_chip_burst_chance = 30;
+  int style_extreme = 0;
+  int style_bursts_max = 4;
+
+  function automatic void clear_plans();
+    seed_random();
+    for (int c = 0; c < 24; c++) begin
+      plan_size[c] = 0;
+      code_plan[c] = 0;
+      code_pos[c] = 0;
+      chip_plan[c] = 0;
+      chip_pos[c] = 0;
+      max_lead[c] = 120;  // chips never finish interval n + 1 before code 127 of n
+      chip_greedy[c] = 0;
+    end
+  endfunction
+
+  function automatic interval_t planned(int c, int p);
+    return intervals[plan_slot[c][p]];
+  endfunction
+
+  function automatic void plan_push(int c, interval_t iv);
+    intervals.push_back(iv);
+    plan_slot[c][plan_size[c]] = intervals.size() - 1;
+    plan_size[c]++;
+  endfunction
+
+  function automatic void plan_remove(int c, int p);
+    for (int k = p; k < plan_size[c] - 1; k++) plan_slot[c][k] = plan_slot[c][k + 1];
+    plan_size[c]--;
+  endfunction
+
+  function automatic void random_bursts(ref interval_t iv);
+    int minislots = 128 >> iv.cpm;
+    int next = rnd(0, 2);
+    iv.bursts = 0;
+    for (int s = 0; s < 4 && s < style_bursts_max; s++) begin
+      int first, last;
+      if (next > minislots - 1) break;
+      first = next + (chance(30) ? rnd(0, 2) : 0);
+      if (first > minislots - 1) break;
+      last = first + rnd(0, minislots / 3);
+      if (last > minislots - 1) last = minislots - 1;
+      iv.burst_first[s] = first;
+      iv.burst_last[s] = last;
+      iv.burst_mod[s] = rnd(0, 7);
+      iv.burst_tag[s] = rnd(0, 255);
+      iv.bursts = s + 1;
+      next = last + 1 + (chance(50) ? rnd(0, 3) : 0);
+    end
+  endfunction
+
+  function automatic interval_t new_interval(int tag, bit frame_start, int cpm);
+    interval_t iv;
+    iv.tag = tag & 7;
+    iv.frame_start = frame_start;
+    iv.frame_junk = 0;
+    iv.codes = 128;
+    iv.chips = 128;
+    iv.cpm = cpm;
+    iv.unused = '0;
+    if (style_unused < 0) begin
+      int placed = 0;
+      while (placed < style_unused_count) begin
+        int k = rnd(0, 127);
+        if (!iv.unused[k]) begin
+          iv.unused[k] = 1;
+          placed++;
+        end
+      end
+    end else
+      for (int k = 0; k < 128; k++) iv.unused[k] = chance(style_unused);
+    iv.noise = style_noise;
+    iv.burst_from = 200;
+    iv.burst_to = 0;
+    if (chance(style_burst_chance)) begin
+      iv.burst_from = rnd(0, 120);
+      iv.burst_to = iv.burst_from + rnd(4, 64);
+    end
+    iv.burst_noise = style_burst_noise;
+    iv.chip_noise = style_chip_noise;
+    iv.chip_burst = chance(style_chip_burst_chance) ? rnd(150, 511) : 0;
+    iv.extreme = style_extreme;
+    iv.bursts = 0;
+    iv.descriptors_sent = 0;
+    iv.chips_done = -1;
+    return iv;
+  endfunction
+
+  // Adds frames of k stream intervals; the first interval of each frame carries the bursts.
+  function automatic void add_frames(int c, int frames, int k, int cpm);
+    for (int f = 0; f < frames; f++) begin
+      interval_t first = new_interval(0, 1, cpm);
+      random_bursts(first);
+      plan_push(c, first);
+      for (int v = 1; v < k; v++) begin
+        interval_t iv = new_interval(v, 0, cpm);
+        iv.bursts = first.bursts;
+        iv.burst_first = first.burst_first;
+        iv.burst_last = first.burst_last;
+        iv.burst_mod = first.burst_mod;
+        iv.burst_tag = first.burst_tag;
+        plan_push(c, iv);
+      end
+    end
+  endfunction
+
+  function automatic bit plan_done(int c);
+    return code_plan[c] >= plan_size[c] && chip_plan[c] >= plan_size[c];
+  endfunction
+
+  function automatic bit all_done();
+    for (int c = 0; c < 24; c++)
+      if (!plan_done(c)) return 0;
+    return 1;
+  endfunction
+
+  // STREAM RULES
+  function automatic longint now_edge();
+    return model.edge_count + 1;
+  endfunction
+
+  function automatic bit code_ready(int c);
+    int p = code_plan[c];
+    if (p >= plan_size[c]) return 0;
+    if (code_pos[c] == 127) begin
+      if (chip_plan[c] <= p) return 0;
+      if (planned(c, p).chips_done < 0 || now_edge() - planned(c, p).chips_done < 8) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int lead(int c);
+    return (chip_plan[c] - code_plan[c]) * 128 + chip_pos[c] - code_pos[c];
+  endfunction
+
+  function automatic bit chip_ready(int c);
+    int p = chip_plan[c];
+    if (p >= plan_size[c]) return 0;
+    if (p > code_plan[c] + 1) return 0;
+    if (lead(c) >= max_lead[c]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void skip_empty_codes(int c);
+    while (code_plan[c] < plan_size[c] && intervals[plan_slot[c][code_plan[c]]].codes == 0) code_plan[c]++;
+  endfunction
+
+  function automatic void skip_empty_chips(int c);
+    while (chip_plan[c] < plan_size[c] && intervals[plan_slot[c][chip_plan[c]]].chips == 0) begin
+      intervals[plan_slot[c][chip_plan[c]]].chips_done = now_edge();
+      chip_plan[c]++;
+    end
+  endfunction
+
+  // SYMBOL VALUES
+  int code_extremes[] = '{-2048, 2047, -2047, 0, -1, 1, 1024, -1024, 1023, -1025, 2046, 512, -512,
+                          511, -513, 1536, -1536, 256, -256, 255, -257, 768, -768, 1280, -1280,
+                          1408, -1408, 128, -128, 127, -129, 1535, 1537, -1537};
+  int chip_extremes[] = '{-512, 511, -511, 0, -1, 1, 255, -256, 510};
+
+  function automatic int clamp(int x, int low, int high);
+    return x < low ? low : (x > high ? high : x);
+  endfunction
+
+  function automatic int point(int modulation, bit q_axis);
+    int shift = mod_shift(modulation);
+    int levels = mod_levels(modulation, q_axis);
+    int k = rnd(-levels / 2, levels / 2 - 1);
+    return (2 * k + 1) * (1 << (shift - 1));
+  endfunction
+
+  function automatic int modulation_at(interval_t iv, int index);
+    int minislot = index >> iv.cpm;
+    for (int s = 0; s < iv.bursts; s++)
+      if (minislot >= iv.burst_first[s] && minislot <= iv.burst_last[s]) return iv.burst_mod[s];
+    return 0;
+  endfunction
+
+  // Codes that drive both margins into saturation and back to exactly 1 (high) or 0 (low) with unused_prod 2000
+  // and active_prod 1000, so that the saturation values decide the interval.
+  function automatic void scripted_code(bit low, int index, output bit unused, output int vi, output int vq);
+    int u_high[] = '{-2048, -2048, 0, 0, 0, 0, 1361};
+    int u_high_q[] = '{-2048, -2048, 0, 0, 0, 0, 34};
+    int u_low[] = '{0, 0, 0, 0, 0, -2048, 2024};
+    int u_low_q[] = '{0, 0, 0, 0, 0, -2048, 0};
+    unused = index < 7 || (index >= 24 && index % 2 == 0);
+    if (index < 7) begin
+      vi = low ? u_low[index] : u_high[index];
+      vq = low ? u_low_q[index] : u_high_q[index];
+    end else if (index < 24) begin
+      int k = index - 7;
+      if (!low) begin
+        vi = (k < 8) ? 0 : (k < 16) ? 1024 : 1935;
+        vq = (k < 8) ? 0 : 1024;
+      end else begin
+        vi = (k < 9) ? 1024 : (k < 16) ? 0 : 2043;
+        vq = (k < 9) ? 1024 : (k < 16) ? 0 : 1953;
+      end
+    end else if (unused) begin
+      vi = 1431;
+      vq = 16;
+    end else begin
+      vi = 2036;
+      vq = 1024;
+    end
+  endfunction
+
+  function automatic logic [63:0] code_half(int c);
+    interval_t iv = intervals[plan_slot[c][code_plan[c]]];
+    int index = code_pos[c];
+    bit unused = (index < 128) ? iv.unused[index] : chance(50);
+    bit scripted_unused;
+    int amplitude = (index >= iv.burst_from && index <= iv.burst_to) ? iv.burst_noise : iv.noise;
+    int vi, vq;
+    logic [63:0] w = '0;
+    if (iv.extreme == 2) begin
+      vi = -2048;
+      vq = -2048;
+    end else if (iv.extreme >= 3) begin
+      scripted_code(iv.extreme == 4, index, scripted_unused, vi, vq);
+      unused = scripted_unused;
+    end else if (iv.extreme != 0) begin
+      vi = code_extremes[rnd(0, code_extremes.size() - 1)];
+      vq = code_extremes[rnd(0, code_extremes.size() - 1)];
+    end else begin
+      int m = modulation_at(iv, index);
+      vi = clamp((unused ? 0 : point(m, 0)) + rnd(-amplitude, amplitude), -2048, 2047);
+      vq = clamp((unused ? 0 : point(m, 1)) + rnd(-amplitude, amplitude), -2048, 2047);
+    end
+    w[63] = 1;
+    w[62:59] = c % 12;
+    w[58] = index == 0;
+    w[57] = unused;
+    w[56] = iv.frame_start && (index == 0 || iv.frame_junk);
+    w[55:53] = iv.tag;
+    w[52:41] = vi;
+    w[40:29] = vq;
+    return w;
+  endfunction
+
+  function automatic logic [28:0] chip_half(int c);
+    interval_t iv = intervals[plan_slot[c][chip_plan[c]]];
+    int index = chip_pos[c];
+    int amplitude = iv.chip_noise;
+    int vi, vq;
+    logic [28:0] w = '0;
+    if (iv.chip_burst != 0 && index >= 32 && index < 96) amplitude = iv.chip_burst;
+    if (iv.extreme != 0) begin
+      vi = chip_extremes[rnd(0, chip_extremes.size() - 1)];
+      vq = chip_extremes[rnd(0, chip_extremes.size() - 1)];
+    end else begin
+      vi = clamp(rnd(-amplitude, amplitude), -512, 511);
+      vq = clamp(rnd(-amplitude, amplitude), -512, 511);
+    end
+    w[28] = 1;
+    w[27:24] = c % 12;
+    w[23] = index == 0;
+    w[22:20] = iv.tag;
+    w[19:10] = vi;
+    w[9:0] = vq;
+    return w;
+  endfunction
+
+  // LANE SCHEDULER
+  function automatic int pick_code(int lane);
+    int base = lane * 12;
+    int ready[$];
+    if (priority_channel[lane] >= 0 && code_ready(priority_channel[lane])) begin
+      int c = priority_channel[lane];
+      priority_channel[lane] = -1;
+      return c;
+    end
+    if (code_policy[lane] == 2) begin
+      int c;
+      if (pattern_size[lane] == 0) return -1;
+      c = pattern[lane][pattern_index[lane]];
+      if (c < 0 || code_plan[c] >= plan_size[c]) begin
+        pattern_index[lane] = (pattern_index[lane] + 1) % pattern_size[lane];
+        return -1;
+      end
+      if (!code_ready(c)) return -1;
+      pattern_index[lane] = (pattern_index[lane] + 1) % pattern_size[lane];
+      return c;
+    end
+    if (chance(code_idle[lane])) return -1;
+    for (int k = 0; k < 12; k++)
+      if (code_ready(base + (rr_pointer[lane] + k) % 12)) ready.push_back(base + (rr_pointer[lane] + k) % 12);
+    if (ready.size() == 0) return -1;
+    if (code_policy[lane] == 1) return ready[rnd(0, ready.size() - 1)];
+    rr_pointer[lane] = (ready[0] - base + 1) % 12;
+    return ready[0];
+  endfunction
+
+  function automatic int pick_chip(int lane);
+    int base = lane * 12;
+    int best = -1;
+    if (chance(chip_idle[lane])) return -1;
+    for (int k = 0; k < 12; k++)
+      if (chip_greedy[base + k] && chip_ready(base + k) && chance(60)) return base + k;
+    for (int k = 0; k < 12; k++) begin
+      int c = base + (chip_rr[lane] + k) % 12;
+      if (chip_ready(c) && (best < 0 || lead(c) < lead(best))) best = c;
+    end
+    if (best >= 0) chip_rr[lane] = (best - base + 1) % 12;
+    return best;
+  endfunction
+
+  int cycle_codes[2];
+
+  function automatic logic [63:0] lane_word(int lane);
+    logic [63:0] w = {rnd32(), rnd32()};
+    int c, k;
+    w[63] = 0;
+    w[28] = 0;
+    if (junk_halves && chance(20)) begin
+      w[63] = 1;
+      w[62:59] = 12 + rnd(0, 3);
+    end
+    if (junk_halves && chance(20)) begin
+      w[28] = 1;
+      w[27:24] = 12 + rnd(0, 3);
+    end
+    cycle_codes[lane] = 0;
+    if (!lanes_on) return w;
+    c = pick_code(lane);
+    if (c >= 0) begin
+      w[63:29] = code_half(c)[63:29];
+      cycle_codes[lane] = 1;
+      code_pos[c]++;
+      if (code_pos[c] >= intervals[plan_slot[c][code_plan[c]]].codes) begin
+        code_plan[c]++;
+        code_pos[c] = 0;
+        skip_empty_codes(c);
+      end
+    end
+    k = pick_chip(lane);
+    if (k >= 0) begin
+      w[28:0] = chip_half(k);
+      chip_pos[k]++;
+      if (chip_pos[k] >= intervals[plan_slot[k][chip_plan[k]]].chips) begin
+        intervals[plan_slot[k][chip_plan[k]]].chips_done = now_edge();
+        chip_plan[k]++;
+        chip_pos[k] = 0;
+        skip_empty_chips(k);
+      end
+    end
+    return w;
+  endfunction
+
+  // DISTANCES IN THE PLAN
+  function automatic int codes_to_frame_start(int c);
+    int d = 0;
+    for (int p = code_plan[c]; p < plan_size[c]; p++) begin
+      if (planned(c, p).frame_start && planned(c, p).codes > 0 && !(p == code_plan[c] && code_pos[c] > 0))
+        return d;
+      d += planned(c, p).codes - ((p == code_plan[c]) ? code_pos[c] : 0);
+    end
+    return 1 << 20;
+  endfunction
+
+  function automatic int codes_since_frame_start(int c);
+    int d = code_pos[c];
+    for (int p = code_plan[c] - ((code_pos[c] == 0) ? 1 : 0); p >= 0; p--) begin
+      if (p >= plan_size[c]) continue;
+      if (p != code_plan[c]) d += planned(c, p).codes;
+      if (planned(c, p).frame_start && planned(c, p).codes > 0) return d;
+    end
+    return 1 << 20;
+  endfunction
+
+  function automatic int codes_to_first(int c, int tag);
+    int d = 0;
+    for (int p = code_plan[c]; p < plan_size[c]; p++) begin
+      if (planned(c, p).tag == tag && planned(c, p).codes > 0 && !(p == code_plan[c] && code_pos[c] > 0))
+        return d;
+      d += planned(c, p).codes - ((p == code_plan[c]) ? code_pos[c] : 0);
+    end
+    return 1 << 20;
+  endfunction
+
+  function automatic int chips_to_first(int c, int tag);
+    int d = 0;
+    for (int p = chip_plan[c]; p < plan_size[c]; p++) begin
+      if (planned(c, p).tag == tag && planned(c, p).chips > 0 && !(p == chip_plan[c] && chip_pos[c] > 0))
+        return d;
+      d += planned(c, p).chips - ((p == chip_plan[c]) ? chip_pos[c] : 0);
+    end
+    return 1 << 20;
+  endfunction
+
+  function automatic int next_frame_plan(int c);
+    for (int p = code_plan[c] + ((code_pos[c] > 0) ? 1 : 0); p < plan_size[c]; p++)
+      if (planned(c, p).frame_start && planned(c, p).codes > 0) return p;
+    return -1;
+  endfunction
+
+  // PACKETS
+  function automatic logic [63:0] read_packet(int what, int c, int minislot, int selector, int tag);
+    logic [63:0] p = '0;
+    p[63:62] = 0;
+    p[61:60] = what;
+    p[59:55] = c;
+    p[54:49] = minislot;
+    p[48:47] = selector;
+    p[46:39] = tag;
+    return p;
+  endfunction
+
+  function automatic logic [63:0] descriptor_packet(int c, int frame, int slot, int tag, int first, int last,
+                                                    int modulation);
+    logic [63:0] p = '0;
+    p[63:62] = 1;
+    p[59:55] = c;
+    p[54:53] = frame;
+    p[52:51] = slot;
+    p[50:43] = tag;
+    p[42:37] = first;
+    p[36:31] = last;
+    p[30:28] = modulation;
+    return p;
+  endfunction
+
+  function automatic logic [63:0] interval_packet(int c, int at, int env_floor, int k_env, int window,
+                                                  int code_floor, int k_unused, int k_active);
+    logic [63:0] p = '0;
+    p[63:62] = 2;
+    p[59:55] = c;
+    p[54:52] = at;
+    p[51:40] = env_floor;
+    p[39:32] = k_env;
+    p[31:29] = window;
+    p[28:17] = code_floor;
+    p[16:9] = k_unused;
+    p[8:1] = k_active;
+    return p;
+  endfunction
+
+  function automatic logic [63:0] frame_packet(int c, int at, int cpm, int k, int threshold, int hits);
+    logic [63:0] p = '0;
+    p[63:62] = 3;
+    p[59:55] = c;
+    p[54:52] = at;
+    p[51:49] = cpm;
+    p[48:45] = k - 1;
+    p[44:21] = threshold;
+    p[20:13] = hits;
+    return p;
+  endfunction
+
+  bit junk_fields = 0;
+
+  // Fills the bits that no field uses, which the block must ignore.
+  function automatic logic [63:0] with_junk(logic [63:0] p);
+    logic [63:0] j = {rnd32(), rnd32()};
+    if (!junk_fields) return p;
+    case (p[63:62])
+      2'd0: p[38:0] = j[38:0];
+      2'd1: p[27:0] = j[27:0];
+      2'd2: p[0] = j[0];
+      default: p[12:0] = j[12:0];
+    endcase
+    return p;
+  endfunction
+
+  // MAC DRIVER
+  logic [63:0] mac_queue[$];
+  int mac_gap = 0;
+  int packets_accepted = 0;
+  logic [63:0] history_packet[$];
+  longint history_edge[$];
+  int read_tag = 0;
+  int mac_reads_queued = 0;
+
+  function automatic void send(logic [63:0] p);
+    mac_queue.push_back(with_junk(p));
+    if (p[63:62] == 0) mac_reads_queued++;
+  endfunction
+
+  always @(negedge clk_mac) begin
+    if (mac_queue.size() > 0 && !chance(mac_gap)) begin
+      mac_valid <= 1;
+      mac_data <= mac_queue[0];
+    end else begin
+      mac_valid <= 0;
+      mac_data <= {rnd32(), rnd32()};
+    end
+  end
+
+  // READ TRACKING
+  read_expect outstanding[$];
+  bit drops_allowed = 0;
+  int answer_word = 0;
+  logic [47:0] answer_seen;
+  int answers_checked = 0;
+  int status_good = 0, status_no_data = 0, status_bad = 0;
+
+  function automatic int reads_unanswered();
+    return outstanding.size() + mac_reads_queued;
+  endfunction
+
+  function automatic void accept_packet(logic [63:0] p);
+    packets_accepted++;
+    if (trace_packets)
+      $display("%0t accepted %h at edge %0d, refused %0d..%0d", $realtime, p, model.edge_count, model.refused_low,
+               model.refused_high);
+
+    if (history_packet.size() > 64) begin
+      void'(history_packet.pop_front());
+      void'(history_edge.pop_front());
+    end
+    if (p[63:62] == 0) begin
+      read_expect r;
+      mac_reads_queued--;
+      r = model.read_accepted(p);
+      if (r == null) model.apply_packet(p);
+      else begin
+        r.may_drop = drops_allowed;
+        outstanding.push_back(r);
+      end
+    end else model.apply_packet(p);
+    history_packet.push_back(p);
+    history_edge.push_back(model.last_take_edge);
+  endfunction
+
+  function automatic void take_status(logic [15:0] w);
+    if (answer_word == 0) begin
+      if (outstanding.size() == 0) begin
+        fail($sformatf("status word %h with no read outstanding", w));
+        return;
+      end
+      while (outstanding.size() > 1 && outstanding[0].may_drop && outstanding[0].tag != w[11:4]) begin
+        void'(outstanding.pop_front());
+        model.dropped_reads = (model.dropped_reads < 255) ? model.dropped_reads + 1 : 255;
+      end
+      outstanding[0].open = 0;
+      answer_seen[47:32] = w;
+    end else if (answer_word == 1) answer_seen[31:16] = w;
+    else answer_seen[15:0] = w;
+    answer_word++;
+    if (trace_packets) $display("%0t status word %h", $realtime, w);
+    if (answer_word == 3) begin
+      read_expect r = outstanding.pop_front();
+      answer_word = 0;
+      answers_checked++;
+      case (answer_seen[45:44])
+        2'd0: status_good++;
+        2'd1: status_no_data++;
+        default: status_bad++;
+      endcase
+      if (r.what == 2 && model.refused_low != model.refused_high && answer_seen[15:8] >= model.refused_low &&
+          answer_seen[15:8] <= model.refused_high) begin
+        model.refused_low = answer_seen[15:8];
+        model.refused_high = answer_seen[15:8];
+      end
+      if (!r.accepts(answer_seen)) begin
+        string options = "";
+        for (int i = 0; i < r.values.size() && i < 4; i++)
+          options = {options, $sformatf(" %h/%h", r.values[i], r.masks[i])};
+        fail($sformatf("read what=%0d channel=%0d minislot=%0d selector=%0d tag=%0d answered %h, expected one of%s",
+                       r.what, r.channel, r.minislot, r.selector, r.tag, answer_seen, options));
+      end
+    end
+  endfunction
+
+  // Declares the reads still open at quiescence as dropped.
+  function automatic void settle_drops();
+    while (outstanding.size() > 0 && outstanding[0].may_drop && answer_word == 0) begin
+      void'(outstanding.pop_front());
+      model.dropped_reads = (model.dropped_reads < 255) ? model.dropped_reads + 1 : 255;
+    end
+  endfunction
+
+  // MAC SIDE MONITOR
+  int stat_ready_mode = 0;  // 0 always, 1 random, 2 held low
+  int ready_waits = 0;
+
+  // Outputs are judged once the first reset has acted, because flops start from unknown values.
+  bit judge = 0;
+
+  always @(posedge clk_mac) begin
+    if (!judge) ;
+    else if (!rst_core_n || !rst_mac_n) begin
+      if (mac_ready !== 1'b0) fail("mac_ready high while a reset is active");
+      if (stat_valid !== 1'b0) fail("stat_valid high while a reset is active");
+    end else begin
+      if ($isunknown(mac_ready) || $isunknown(stat_valid)) fail("mac_ready or stat_valid unknown");
+      if (mac_valid && !mac_ready) ready_waits++;
+      if (mac_valid && mac_ready) begin
+        accept_packet(mac_data);
+        void'(mac_queue.pop_front());
+      end
+      if (stat_valid && stat_ready) take_status(stat_data);
+    end
+  end
+
+  always @(negedge clk_mac) begin
+    if (judge && (!rst_core_n || !rst_mac_n)) begin
+      if (mac_ready !== 1'b0) fail("mac_ready high while a reset is active");
+      if (stat_valid !== 1'b0) fail("stat_valid high while a reset is active");
+    end
+    case (stat_ready_mode)
+      0: stat_ready <= 1;
+      1: stat_ready <= chance(60);
+      default: stat_ready <= 0;
+    endcase
+  end
+
+  // CORE SIDE: MODEL STEP AND OUTPUT CHECK
+  longint direct_latency[2] = '{0, 0};
+  int words_checked = 0;
+  bit measuring = 0, measured = 0;
+  longint measure_codes = 0, measure_cycles = 0;
+  real measure_start, measure_end;
+  bit count_window = 0;
+
+  int trace_channel = -1;
+
+  always @(posedge clk_core) begin
+    if (trace_channel >= 0 && demod_valid && rst_core_n) begin
+      logic [63:0] w;
+      w = demod_data[64 * (trace_channel / 12) +: 64];
+      if (w[28] && w[27:24] == trace_channel % 12)
+        $display("edge %0d chip first %b tag %0d", model.edge_count + 1, w[23], w[22:20]);
+      if (w[63] && w[62:59] == trace_channel % 12 && (w[58] || model.code_next[trace_channel] >= 126))
+        $display("edge %0d code first %b frame %b tag %0d next %0d", model.edge_count + 1, w[58], w[56], w[55:53],
+                 model.code_next[trace_channel]);
+    end
+    model.clock(!rst_core_n, demod_valid, demod_data);
+    if (model.race_seen) begin
+      fail($sformatf("bench stimulus race: %s", model.race_text));
+      model.race_seen = 0;
+    end
+    if (rst_core_n && demod_valid && count_window) begin
+      if (cycle_codes[0] && cycle_codes[1] && !measured) begin
+        if (!measuring) measure_start = $realtime;
+        measuring = 1;
+        measure_cycles++;
+        measure_codes += 2;
+        measure_end = $realtime;
+      end else if (measuring) measured = 1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (!judge) ;
+    else if (scan_out !== 6'd0) fail($sformatf("scan_out %h in functional operation", scan_out));
+    if (!judge) ;
+    else if (!rst_core_n) begin
+      if (erase_valid !== 1'b0) fail("erase_valid high during core reset");
+    end else if (erase_valid !== model.out_valid) begin
+      fail($sformatf("edge %0d: erase_valid %b, expected %b (expected word %h)", model.edge_count, erase_valid,
+                     model.out_valid, model.out_word.word));
+    end else if (!model.out_valid) begin
+      if (erase_data !== 48'd0)
+        fail($sformatf("edge %0d: erase_data %h while erase_valid is low", model.edge_count, erase_data));
+    end else begin
+      if (erase_data !== model.out_word.word)
+        fail($sformatf("edge %0d: erase_data %h, expected %h (last code at edge %0d%s)", model.edge_count,
+                       erase_data, model.out_word.word, model.out_word.last_edge,
+                       model.same_tag_edge == model.out_word.last_edge ?
+                       ", both stored envelope results carry its tag and differ" : ""));
+      else begin
+        words_checked++;
+        if (model.out_direct) begin
+          int k;
+          k = (erase_data[47:46] == 2'b01) ? 0 : 1;
+          if (model.edge_count - model.out_word.last_edge > direct_latency[k])
+            direct_latency[k] = model.edge_count - model.out_word.last_edge;
+        end
+      end
+    end
+    if (chance(invalid_words)) begin
+      demod_valid <= 0;
+      demod_data <= {rnd32(), rnd32(), rnd32(), rnd32()};
+      cycle_codes = '{0, 0};
+    end else begin
+      logic [63:0] w0, w1;
+      w0 = lane_word(0);
+      w1 = lane_word(1);
+      demod_valid <= 1;
+      demod_data <= {w1, w0};
+      if (debug_words > 0 && lanes_on) begin
+        debug_words--;
+        $display("edge %0d lane0 %h lane1 %h", model.edge_count + 1, w0, w1);
+      end
+    end
+  end
+
+  // RESETS
+  task automatic core_reset_assert();
+    if (trace_packets) $display("%0t core reset at edge %0d", $realtime, model.edge_count);
+    rst_core_n = 0;
+    model.core_reset();
+    outstanding.delete();
+    answer_word = 0;
+  endtask
+
+  // Packets accepted shortly before a MAC reset may or may not be applied.
+  task automatic mac_reset_assert();
+    rst_mac_n = 0;
+    model.mac_reset();
+    outstanding.delete();
+    answer_word = 0;
+    for (int i = 0; i < history_packet.size(); i++)
+      if (history_edge[i] >= model.edge_count && rst_core_n) begin
+        logic [63:0] p = history_packet[i];
+        if (p[59:55] > 23) begin
+          if (model.refused_low > 0 && model.refused_low < 255) model.refused_low--;
+        end else if (p[63:62] != 0)
+          fail($sformatf("bench: packet %h in flight at a MAC reset", p));
+      end
+  endtask
+
+  task automatic release_core();
+    @(negedge clk_core);
+    #0.1 rst_core_n = 1;
+    if (trace_packets) $display("%0t core reset released after edge %0d", $realtime, model.edge_count);
+  endtask
+
+  task automatic release_mac();
+    @(negedge clk_mac);
+    #0.1 rst_mac_n = 1;
+  endtask
+
+  // Holds the core reset for exactly the given time, ending just after a clk_core falling edge.
+  task automatic core_reset_exact(real hold_ns);
+    int cycles = $ceil(hold_ns / core_period);
+    @(negedge clk_core);
+    #(cycles * core_period - hold_ns + 0.1);
+    core_reset_assert();
+    #(hold_ns);
+    rst_core_n = 1;
+  endtask
+
+  task automatic mac_reset_exact(real hold_ns);
+    int cycles = $ceil(hold_ns / mac_period);
+    @(negedge clk_mac);
+    #(cycles * mac_period - hold_ns + 0.1);
+    mac_reset_assert();
+    #(hold_ns);
+    rst_mac_n = 1;
+  endtask
+
+  task automatic wait_core(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_mac(int n);
+    repeat (n) @(posedge clk_mac);
+  endtask
+
+  task automatic wait_mac_idle();
+    while (mac_queue.size() > 0) @(posedge clk_mac);
+    while (model.edge_count <= model.queue_take_edge + 2) @(posedge clk_core);
+  endtask
+
+  task automatic wait_answers(int limit = 4000);
+    int n = 0;
+    while ((outstanding.size() > 0 || mac_reads_queued > 0 || mac_queue.size() > 0) && n < limit) begin
+      @(posedge clk_mac);
+      n++;
+    end
+    if (n >= limit) settle_drops();
+    if (outstanding.size() > 0) begin
+      read_expect r = outstanding[0];
+      fail($sformatf("%0d reads never answered, first what=%0d channel=%0d minislot=%0d tag=%0d", outstanding.size(),
+                     r.what, r.channel, r.minislot, r.tag));
+    end
+  endtask
+
+  task automatic wait_lanes_done(int limit = 400000);
+    int n = 0;
+    while (!all_done() && n < limit) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (n >= limit) fail("stream plan did not finish");
+    wait_core(40);
+  endtask
+
+  // SETTINGS HELPERS
+  typedef struct {
+    int env_floor, k_env, window, code_floor, k_unused, k_active;
+  } profile_t;
+
+  profile_t profile[24];
+  int frame_cpm[24], frame_k[24], frame_threshold[24], frame_hits[24];
+
+  function automatic profile_t normal_profile();
+    profile_t p;
+    p.env_floor = rnd(150, 260);
+    p.k_env = rnd(12, 20);
+    p.window = rnd(2, 5);
+    p.code_floor = rnd(20, 60);
+    p.k_unused = rnd(12, 24);
+    p.k_active = rnd(10, 30);
+    return p;
+  endfunction
+
+  function automatic logic [63:0] profile_packet(int c, int at);
+    profile_t p = profile[c];
+    return interval_packet(c, at, p.env_floor, p.k_env, p.window, p.code_floor, p.k_unused, p.k_active);
+  endfunction
+
+  function automatic void normal_frame(int c, int cpm, int k);
+    frame_cpm[c] = cpm;
+    frame_k[c] = k;
+    frame_threshold[c] = rnd(60, 400) * (1 << cpm) * k;
+    frame_hits[c] = chance(50) ? 0 : rnd(1, ((1 << cpm) * k + 1) / 2);
+  endfunction
+
+  function automatic logic [63:0] frame_settings_packet(int c, int at);
+    return frame_packet(c, at, frame_cpm[c], frame_k[c], frame_threshold[c], frame_hits[c]);
+  endfunction
+
+  // Sends the first frame's settings and descriptors before the lanes start.
+  task automatic configure_start(int first, int last);
+    for (int c = first; c <= last; c++) begin
+      if (plan_size[c] == 0) continue;
+      send(profile_packet(c, 0));
+      send(frame_settings_packet(c, 0));
+    end
+    for (int c = first; c <= last; c++) send_descriptors_first(c);
+    wait_mac_idle();
+  endtask
+
+  function automatic void send_descriptors_first(int c);
+    int p = next_frame_plan(c);
+    interval_t iv;
+    if (p < 0) return;
+    iv = intervals[plan_slot[c][p]];
+    for (int s = 0; s < iv.bursts; s++)
+      send(descriptor_packet(c, (model.frame_tag[c] + 1) % 4, s, iv.burst_tag[s], iv.burst_first[s], iv.burst_last[s],
+                             iv.burst_mod[s]));
+    intervals[plan_slot[c][p]].descriptors_sent = 1;
+  endfunction
+
+  // AGENT
+  bit agent_descriptors = 0;
+  int agent_read_chance = 0;
+  int agent_settings_chance = 0;
+  bit agent_quiet = 0;
+  int refused_descriptors_chance = 0;
+  bit agent_reads_map_only = 0;
+  int refused_sent = 0;
+
+  function automatic void agent_read();
+    int what = rnd(0, 9);
+    int c = rnd(0, 23);
+    read_tag = (read_tag + 1) % 256;
+    if (agent_reads_map_only || what < 5) send(read_packet(0, c, rnd(0, 63), 0, read_tag));
+    else if (what < 8) send(read_packet(1, c, 0, rnd(0, 3), read_tag));
+    else if (what < 9) send(read_packet(2, c, 0, 0, read_tag));
+    else send(read_packet(3, c, rnd(0, 63), rnd(0, 3), read_tag));
+  endfunction
+
+  function automatic bit settings_safe(int c, int at);
+    return chips_to_first(c, at) >= 64 && codes_to_first(c, at) >= 64;
+  endfunction
+
+  function automatic void agent_step();
+    if (agent_quiet || !rst_core_n || !rst_mac_n) return;
+    if (mac_queue.size() > 2) return;
+    for (int c = 0; c < 24; c++) begin
+      if (agent_descriptors) begin
+        int p = next_frame_plan(c);
+        if (p >= 0 && !planned(c, p).descriptors_sent && codes_to_frame_start(c) >= 64 &&
+            codes_since_frame_start(c) >= 12 && (model.in_step[c] || code_plan[c] > 0)) begin
+          int tag = (model.frame_tag[c] + 1) % 4;
+          interval_t iv = intervals[plan_slot[c][p]];
+          for (int s = 0; s < iv.bursts; s++)
+            send(descriptor_packet(c, tag, s, iv.burst_tag[s], iv.burst_first[s], iv.burst_last[s], iv.burst_mod[s]));
+          if (chance(refused_descriptors_chance)) begin
+            send(descriptor_packet(c, chance(50) ? model.frame_tag[c] : (model.frame_tag[c] + 2) % 4,
+                                   rnd(0, 3), rnd(0, 255), rnd(0, 63), rnd(0, 63), rnd(0, 7)));
+            refused_sent++;
+          end
+          intervals[plan_slot[c][p]].descriptors_sent = 1;
+          return;
+        end
+      end
+    end
+    if (agent_settings_chance > 0 && chance(agent_settings_chance)) begin
+      int c = rnd(0, 23);
+      int p = code_plan[c] + 2;
+      bit frame_kind = chance(50);
+      if (p < plan_size[c] && model.in_step[c] && !frame_kind && !model.chip_pending[c] &&
+          !model.code_pending[c]) begin
+        int at = planned(c, p).tag;
+        if (settings_safe(c, at)) begin
+          profile[c] = normal_profile();
+          send(profile_packet(c, at));
+        end
+      end
+      // frame settings keep the stream's interval count and change the rest
+      if (p < plan_size[c] && model.in_step[c] && frame_kind && !model.frame_pending[c]) begin
+        int at = planned(c, p).tag;
+        if (codes_to_first(c, at) >= 48 && codes_to_frame_start(c) >= 48) begin
+          normal_frame(c, rnd(0, 7), model.intervals[c]);
+          send(frame_settings_packet(c, at));
+        end
+      end
+    end
+    if (agent_read_chance > 0 && chance(agent_read_chance) && reads_unanswered() < 4) agent_read();
+  endfunction
+
+  always @(posedge clk_mac) agent_step();
+
+  // WATCHDOG
+  real watchdog_ns = 6.0e5;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog after %0.0f ns in test %s", watchdog_ns, test_name);
+    $finish;
+  end
+
+  // COMMON START
+  task automatic reset_both();
+    rst_core_n = 0;
+    rst_mac_n = 0;
+    model.core_reset();
+    model.mac_reset();
+    wait_mac(4);
+    judge = 1;
+    wait_mac(16);
+    release_core();
+    release_mac();
+    wait_mac(4);
+  endtask
+
+  task automatic finish_test();
+    agent_quiet = 1;
+    wait_answers();
+    wait_core(30);
+    if (model.race_seen) fail(model.race_text);
+    $display("test %s: %0d words checked (%0d trellis, %0d RS, %0d overflow, %0d merges), %0d lost, %0d answers checked",
+             test_name, words_checked, model.trellis_out, model.rs_out, model.overflow_out, model.merges,
+             model.lost_words, answers_checked);
+    $display("codes taken %0d, chips taken %0d, packets accepted %0d, %0d cycles held by mac_ready",
+             model.codes_taken, model.chips_taken, packets_accepted, ready_waits);
+    $display("answers good/no data/bad %0d/%0d/%0d", status_good, status_no_data, status_bad);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // Reads every settings selector and the counters of one channel.
+  task automatic read_one(int what, int c, int minislot, int selector);
+    while (reads_unanswered() >= 4) @(posedge clk_mac);
+    read_tag = (read_tag + 1) % 256;
+    send(read_packet(what, c, minislot, selector, read_tag));
+  endtask
+
+  task automatic read_all(int c);
+    for (int s = 0; s < 4; s++) read_one(1, c, 0, s);
+    read_one(2, c, 0, 0);
+    wait_answers();
+  endtask
+
+  // TESTS
+  task automatic lanes_start(int warmup = 150);
+    int keep[2] = code_idle;
+    code_idle = '{100, 100};
+    lanes_on = 1;
+    wait_core(warmup);
+    code_idle = keep;
+  endtask
+
+  task automatic wait_channels_done(int first, int last, int limit = 400000);
+    int n = 0;
+    bit done = 0;
+    while (!done && n < limit) begin
+      done = 1;
+      for (int c = first; c <= last; c++)
+        if (!plan_done(c)) done = 0;
+      @(posedge clk_core);
+      n++;
+    end
+    if (n >= limit) fail("stream plan did not finish");
+  endtask
+
+  // Sends interval and frame settings with activation at tag 0 once each channel is safely clear of it.
+  task automatic resend_settings(int first, int last);
+    bit done[24];
+    int left = 0;
+    for (int c = first; c <= last; c++) begin
+      done[c] = plan_done(c);
+      if (!done[c]) left++;
+    end
+    while (left > 0) begin
+      @(posedge clk_mac);
+      for (int c = first; c <= last; c++)
+        if (!done[c] && mac_queue.size() < 2 && settings_safe(c, 0) && codes_to_frame_start(c) >= 48) begin
+          send(profile_packet(c, 0));
+          send(frame_settings_packet(c, 0));
+          done[c] = 1;
+          left--;
+        end
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      int cpm = rnd(1, 4);
+      profile[c] = normal_profile();
+      normal_frame(c, cpm, 2);
+      add_frames(c, 4, 2, cpm);
+    end
+    code_policy = '{0, 1};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 30;
+    agent_settings_chance = 6;
+    lanes_start(150);
+    count_window = 1;
+    wait_lanes_done();
+    count_window = 0;
+    if (measure_cycles < 5000) fail($sformatf("sustained window only %0d cycles", measure_cycles));
+    $display("FIGURE code_msps %0.2f", measure_codes / ((measure_end - measure_start + core_period) / 1000.0));
+    $display("FIGURE flag_latency_cycles %0d", direct_latency[0]);
+    $display("FIGURE rs_latency_cycles %0d", direct_latency[1]);
+    if (direct_latency[0] == 0 || direct_latency[1] == 0) fail("no uncontended trellis or RS word");
+    if (direct_latency[0] > 10 || direct_latency[1] > 12) fail("latency over budget");
+    if (model.trellis_out == 0 || model.rs_out == 0) fail("workload gave no trellis or RS words");
+    finish_test();
+  endtask
+
+  // RESETS
+  task automatic fresh_channel_at_release(int c);
+    clear_channel_plan(c);
+    add_frames(c, 4, 1, frame_cpm[c]);
+    priority_channel[c / 12] = c;
+  endtask
+
+  function automatic void clear_channel_plan(int c);
+    plan_size[c] = 0;
+    code_plan[c] = 0;
+    code_pos[c] = 0;
+    chip_plan[c] = 0;
+    chip_pos[c] = 0;
+  endfunction
+
+  function automatic void forget_descriptors();
+    for (int c = 0; c < 24; c++)
+      for (int p = code_plan[c]; p < plan_size[c]; p++) intervals[plan_slot[c][p]].descriptors_sent = 0;
+  endfunction
+
+  task automatic after_core_reset_checks();
+    read_all(0);
+    read_all(11);
+    read_one(0, 5, rnd(0, 63), 0);
+    read_one(0, 17, rnd(0, 63), 0);
+    wait_answers();
+  endtask
+
+  task automatic test_resets();
+    int far_ahead[] = '{4, 9, 16, 21};
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      int cpm = rnd(1, 3);
+      profile[c] = normal_profile();
+      normal_frame(c, cpm, 1);
+      if (c != 11 && c != 23) add_frames(c, 12, 1, cpm);
+    end
+    foreach (far_ahead[i]) begin
+      int c = far_ahead[i];
+      chip_greedy[c] = 1;
+      for (int p = 0; p < plan_size[c]; p++) intervals[plan_slot[c][p]].chip_burst = 300;
+    end
+    code_idle = '{10, 10};
+    code_policy = '{1, 0};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 20;
+    lanes_start(150);
+    wait_core(2500);
+
+    // core reset alone at its minimum length
+    agent_quiet = 1;
+    wait_mac_idle();
+    wait_answers();
+    fork
+      core_reset_exact(256.0);
+      begin
+        wait_core(2);
+        read_tag = (read_tag + 1) % 256;
+        send(read_packet(1, 0, 0, 1, read_tag));
+        wait_core(20);
+        fresh_channel_at_release(11);
+        fresh_channel_at_release(23);
+      end
+    join
+    forget_descriptors();
+    after_core_reset_checks();
+    resend_settings(0, 23);
+    agent_quiet = 0;
+    wait_core(3000);
+
+    // MAC reset alone at its minimum length
+    agent_quiet = 1;
+    wait_mac_idle();
+    wait_answers();
+    fork
+      mac_reset_exact(256.0);
+      begin
+        wait_mac(2);
+        read_tag = (read_tag + 1) % 256;
+        send(read_packet(1, 3, 0, 2, read_tag));
+      end
+    join
+    wait_answers();
+    read_all(3);
+    read_one(2, 0, 0, 0);
+    agent_quiet = 0;
+    wait_core(2000);
+
+    // both together, longer
+    agent_quiet = 1;
+    wait_mac_idle();
+    @(negedge clk_core);
+    #(1.3);
+    core_reset_assert();
+    mac_reset_assert();
+    read_tag = (read_tag + 1) % 256;
+    send(read_packet(2, 0, 0, 0, read_tag));
+    wait_mac(40);
+    fork
+      release_core();
+      release_mac();
+    join
+    forget_descriptors();
+    wait_answers();
+    after_core_reset_checks();
+    resend_settings(0, 23);
+    agent_quiet = 0;
+    wait_core(2500);
+
+    // MAC reset alone, longer, then core reset alone, longer
+    agent_quiet = 1;
+    wait_mac_idle();
+    @(negedge clk_mac);
+    #(2.7);
+    mac_reset_assert();
+    wait_mac(37);
+    release_mac();
+    read_all(7);
+    agent_quiet = 0;
+    wait_core(1500);
+    agent_quiet = 1;
+    wait_mac_idle();
+    @(posedge clk_core);
+    #(2.0);
+    core_reset_assert();
+    wait_mac(53);
+    release_core();
+    forget_descriptors();
+    after_core_reset_checks();
+    resend_settings(0, 23);
+    agent_quiet = 0;
+    wait_lanes_done();
+    finish_test();
+  endtask
+
+  // CROSSING
+  task automatic test_crossing();
+    clear_plans();
+    for (int c = 0; c < 24; c += 12) begin
+      profile[c] = normal_profile();
+      normal_frame(c, 2, 1);
+      add_frames(c, 3, 1, 2);
+    end
+    code_idle = '{30, 30};
+    reset_both();
+    configure_start(0, 23);
+    lanes_start(150);
+    stat_ready_mode = 1;
+    for (int k = 0; k < 64; k++) begin
+      bit mac_side = k % 2 == 0;
+      real offset = 0.053 + (k / 2) * 0.51;
+      // traffic in flight: refused packets and reads
+      for (int n = 0; n < 5 + k % 4; n++) begin
+        logic [63:0] p = {rnd32(), rnd32()};
+        p[59:55] = 24 + rnd(0, 7);
+        if (p[63:62] == 0) p[63:62] = 1;
+        send(p);
+        if (n % 2 == 0 && reads_unanswered() < 3) begin
+          read_tag = (read_tag + 1) % 256;
+          send(read_packet(rnd(1, 2), rnd(0, 23), 0, rnd(0, 3), read_tag));
+        end
+      end
+      wait_mac(3 + k % 3);
+      @(posedge clk_mac);
+      #(offset);
+      if (trace_packets) $display("%0t crossing step %0d: %s reset asserted", $realtime, k, mac_side ? "MAC" : "core");
+      if (mac_side) mac_reset_assert();
+      else core_reset_assert();
+      mac_queue.delete();
+      mac_reads_queued = 0;
+      wait_mac(16 + k % 3);
+      if (mac_side) release_mac();
+      else release_core();
+      // exactly-once check of packets accepted after release
+      wait_mac(2);
+      read_one(2, 0, 0, 0);
+      wait_answers();
+      if (model.refused_high != model.refused_low) fail("refused count still uncertain after a read");
+      for (int n = 0; n < 3; n++) begin
+        logic [63:0] p = {rnd32(), rnd32()};
+        p[59:55] = 24 + rnd(0, 7);
+        if (p[63:62] == 0) p[63:62] = 2;
+        send(p);
+      end
+      read_one(2, 0, 0, 0);
+      read_one(1, 12, 0, 3);
+      wait_answers();
+      if (!mac_side) begin
+        forget_descriptors();
+        resend_settings(0, 23);
+        wait_mac_idle();
+      end
+    end
+    stat_ready_mode = 0;
+    lanes_on = 0;
+    finish_test();
+  endtask
+
+  // MAP READS
+  task automatic test_mapread();
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = normal_profile();
+      normal_frame(c, 1, 1);
+      if (c == 5 || c == 17) begin
+        interval_t lead_in = new_interval(0, 0, 1);
+        plan_push(c, lead_in);
+        add_frames(c, 5, 1, 1);
+      end else add_frames(c, 6, 1, 1);
+    end
+    code_policy = '{0, 1};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 60;
+    agent_reads_map_only = 1;
+    lanes_start(150);
+    // reads around frame boundaries of the target channels
+    while (!all_done()) begin
+      @(posedge clk_mac);
+      for (int t = 0; t < 4; t++) begin
+        int c = (t == 0) ? 5 : (t == 1) ? 4 : (t == 2) ? 17 : 20;
+        int d = codes_to_frame_start(c);
+        if (d <= 3 && reads_unanswered() < 4) begin
+          read_tag = (read_tag + 1) % 256;
+          send(read_packet(0, c, rnd(0, 2), 0, read_tag));
+        end
+      end
+    end
+    wait_core(40);
+    finish_test();
+  endtask
+
+  // SETTINGS
+  task automatic test_settings();
+    int position[24];
+    int changes[24];
+    int active[$] = '{0, 1, 2, 3, 12, 13, 14, 15};
+    clear_plans();
+    foreach (active[i]) begin
+      int c = active[i];
+      profile[c] = normal_profile();
+      normal_frame(c, 2, 2);
+      add_frames(c, 18, 2, 2);
+      max_lead[c] = 24;
+      position[c] = i;
+      changes[c] = 0;
+    end
+    style_burst_chance = 60;
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 0;
+    lanes_start(120);
+    // one change per channel at code positions i, i + 8, i + 16 ...
+    while (!all_done()) begin
+      @(posedge clk_mac);
+      foreach (active[i]) begin
+        int c = active[i];
+        int p = code_plan[c] + 2;
+        if (p >= plan_size[c] || position[c] > 127) continue;
+        if (code_pos[c] >= position[c] && code_pos[c] <= position[c] + 2 && !model.chip_pending[c] &&
+            !model.code_pending[c] &&
+            mac_queue.size() < 2 && settings_safe(c, planned(c, p).tag)) begin
+          if (changes[c] % 2 == 0) begin
+            profile[c].window = rnd(0, 7);
+            profile[c].env_floor = rnd(20, 400);
+            profile[c].code_floor = rnd(5, 30);
+          end else begin
+            profile[c].window = (profile[c].window + 4) % 8;
+            profile[c].code_floor = rnd(40, 120);
+            profile[c].k_active = rnd(1, 60);
+          end
+          send(profile_packet(c, planned(c, p).tag));
+          changes[c]++;
+          position[c] += 8;
+          if (c == 3 && changes[c] % 4 == 1 && p + 1 < plan_size[c] &&
+              settings_safe(c, planned(c, p + 1).tag)) begin
+            // replaced while pending
+            profile[c] = normal_profile();
+            send(profile_packet(c, planned(c, p + 1).tag));
+          end
+          if (changes[c] % 3 == 0 && !model.frame_pending[c] && codes_to_first(c, 1) >= 48) begin
+            normal_frame(c, rnd(0, 7), 2);
+            send(frame_settings_packet(c, 1));
+            if (chance(50)) begin
+              normal_frame(c, rnd(1, 4), 2);
+              send(frame_settings_packet(c, 1));
+            end
+          end
+          if (reads_unanswered() == 0) read_one(1, c, 0, rnd(0, 3));
+        end
+      end
+    end
+    wait_core(40);
+    foreach (active[i])
+      if (position[active[i]] <= 127)
+        fail($sformatf("channel %0d reached only position %0d", active[i], position[active[i]]));
+    read_all(0);
+    read_all(13);
+    finish_test();
+  endtask
+
+  // CODE SPLIT
+  task automatic test_codesplit();
+    int counts[] = '{0, 1, 127, 128, 64, 0, 128, 1};
+    clear_plans();
+    profile[0] = normal_profile();
+    normal_frame(0, 3, 2);
+    for (int i = 0; i < counts.size(); i++) begin
+      style_unused = -1;
+      style_unused_count = counts[i];
+      if (i % 2 == 0) begin
+        interval_t iv = new_interval(0, 1, 3);
+        random_bursts(iv);
+        plan_push(0, iv);
+      end else begin
+        interval_t iv = new_interval(1, 0, 3);
+        iv.bursts = planned(0, i - 1).bursts;
+        iv.burst_first = planned(0, i - 1).burst_first;
+        iv.burst_last = planned(0, i - 1).burst_last;
+        iv.burst_mod = planned(0, i - 1).burst_mod;
+        iv.burst_tag = planned(0, i - 1).burst_tag;
+        plan_push(0, iv);
+      end
+    end
+    max_lead[0] = 20;
+    style_unused = 30;
+    profile[12] = normal_profile();
+    normal_frame(12, 5, 1);
+    add_frames(12, 4, 1, 5);
+    for (int c = 13; c < 19; c++) begin
+      profile[c] = normal_profile();
+      normal_frame(c, rnd(1, 3), 1);
+      add_frames(c, 6, 1, frame_cpm[c]);
+    end
+    // lane 0 gives one channel every cycle, lane 1 repeats channel 12 at distances 1 to 7
+    code_policy = '{2, 2};
+    pattern[0][0] = 0;
+    pattern_size[0] = 1;
+    for (int d = 1; d <= 7; d++) begin
+      pattern[1][pattern_size[1]++] = 12;
+      for (int k = 1; k < d; k++) pattern[1][pattern_size[1]++] = 13 + (d + k) % 6;
+    end
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 10;
+    lanes_start(60);
+    wait_channels_done(0, 0);
+    wait_channels_done(12, 12);
+    lanes_on = 0;
+    wait_core(40);
+    finish_test();
+  endtask
+
+  // OVERLOAD
+  task automatic test_overload();
+    clear_plans();
+    style_burst_chance = 100;
+    style_burst_noise = 2000;
+    style_noise = 1200;
+    style_chip_burst_chance = 100;
+    for (int c = 0; c < 24; c++) begin
+      interval_t iv;
+      profile[c].env_floor = 1;
+      profile[c].k_env = 1;
+      profile[c].window = 0;
+      profile[c].code_floor = 0;
+      profile[c].k_unused = 0;
+      profile[c].k_active = 0;
+      frame_cpm[c] = 1;
+      frame_k[c] = 1;
+      frame_threshold[c] = 0;
+      frame_hits[c] = 1;
+      add_frames(c, (c == 0) ? 5 : 3, 1, 1);
+      for (int p = 0; p < plan_size[c]; p++) begin
+        intervals[plan_slot[c][p]].bursts = 4;
+        intervals[plan_slot[c][p]].burst_first = '{0, 16, 32, 48};
+        intervals[plan_slot[c][p]].burst_last = '{15, 31, 47, 63};
+        intervals[plan_slot[c][p]].burst_mod = '{rnd(0, 7), rnd(0, 7), rnd(0, 7), rnd(0, 7)};
+        intervals[plan_slot[c][p]].burst_tag = '{rnd(0, 255), rnd(0, 255), rnd(0, 255), rnd(0, 255)};
+        intervals[plan_slot[c][p]].burst_from = 0;
+        intervals[plan_slot[c][p]].burst_to = 127;
+      end
+    end
+    code_policy = '{1, 1};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 0;
+    lanes_start(150);
+    while (!all_done()) begin
+      wait_core(300);
+      read_one(2, rnd(0, 23), 0, 0);
+    end
+    wait_core(60);
+    read_one(2, 0, 0, 0);
+    wait_answers();
+    if (model.lost_words == 0 || model.overflow_out == 0 || model.merges == 0)
+      fail($sformatf("overload reached lost %0d, overflow words %0d, merges %0d", model.lost_words,
+                     model.overflow_out, model.merges));
+    finish_test();
+  endtask
+
+  // BURSTS
+  task automatic test_bursts();
+    clear_plans();
+    style_burst_chance = 45;
+    style_chip_burst_chance = 20;
+    for (int c = 0; c < 24; c++) begin
+      if (c % 2 == 1) continue;
+      profile[c] = normal_profile();
+      normal_frame(c, rnd(1, 3), 3);
+      frame_threshold[c] = frame_threshold[c] / 2;
+      add_frames(c, 4, 3, frame_cpm[c]);
+      // every minislot with a burst is erased, and frames alternate between four slots and one, so a slot
+      // left valid from two frames before shows as extra RS words
+      if (c % 4 == 2) begin
+        int frame = 0;
+        frame_threshold[c] = 0;
+        for (int p = 0; p < plan_size[c]; p++) begin
+          if (planned(c, p).frame_start) frame++;
+          if ((frame - 1) / 2 % 2 == 0) begin
+            intervals[plan_slot[c][p]].bursts = 4;
+            intervals[plan_slot[c][p]].burst_first = '{0, 4, 9, 13};
+            intervals[plan_slot[c][p]].burst_last = '{3, 8, 12, (128 >> frame_cpm[c]) - 1};
+          end else begin
+            intervals[plan_slot[c][p]].bursts = 1;
+            intervals[plan_slot[c][p]].burst_first[0] = 2;
+            intervals[plan_slot[c][p]].burst_last[0] = 2;
+          end
+        end
+      end
+    end
+    code_policy = '{1, 0};
+    code_idle = '{20, 5};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    refused_descriptors_chance = 100;
+    agent_read_chance = 10;
+    lanes_start(100);
+    wait_lanes_done();
+    read_one(2, 0, 0, 0);
+    wait_answers();
+    if (refused_sent == 0 || model.refused_low == 0) fail("no descriptor was refused");
+    finish_test();
+  endtask
+
+  // STREAM
+  task automatic test_stream();
+    interval_t iv;
+    int tags[] = '{0, 1, 7, 0, 7, 0, 3, 4};
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = normal_profile();
+      normal_frame(c, 2, 3);
+    end
+    style_burst_chance = 50;
+    // skipped interval
+    add_frames(0, 1, 3, 2);
+    add_frames(0, 1, 3, 2);
+    plan_remove(0, 4);
+    add_frames(0, 1, 3, 2);
+    // late frame start with the index saturating
+    add_frames(1, 1, 3, 2);
+    foreach (tags[i]) begin
+      iv = new_interval(tags[i], i == 0, 2);
+      plan_push(1, iv);
+    end
+    add_frames(1, 1, 3, 2);
+    // chips a whole interval ahead
+    add_frames(2, 3, 3, 2);
+    max_lead[2] = 250;
+    chip_greedy[2] = 1;
+    // partial intervals
+    add_frames(3, 3, 3, 2);
+    intervals[plan_slot[3][1]].codes = 60;
+    intervals[plan_slot[3][2]].chips = 100;
+    intervals[plan_slot[3][4]].codes = 127;
+    intervals[plan_slot[3][5]].codes = 1;
+    intervals[plan_slot[3][5]].chips = 0;
+    // codes and chips past index 127
+    add_frames(4, 3, 3, 2);
+    intervals[plan_slot[4][0]].codes = 140;
+    intervals[plan_slot[4][2]].codes = 131;
+    intervals[plan_slot[4][2]].chips = 150;
+    intervals[plan_slot[4][4]].chips = 129;
+    // frame_first on every code of the first interval
+    add_frames(5, 3, 3, 2);
+    intervals[plan_slot[5][0]].frame_junk = 1;
+    intervals[plan_slot[5][3]].frame_junk = 1;
+    // last interval of a frame missing
+    add_frames(6, 1, 3, 2);
+    add_frames(6, 1, 2, 2);
+    add_frames(6, 1, 3, 2);
+    // lane 1 mixes the same cases
+    add_frames(12, 1, 3, 2);
+    add_frames(12, 1, 5, 2);
+    add_frames(13, 3, 3, 2);
+    intervals[plan_slot[13][3]].codes = 0;
+    intervals[plan_slot[13][3]].chips = 0;
+    add_frames(14, 3, 3, 2);
+    intervals[plan_slot[14][1]].chips = 40;
+    intervals[plan_slot[14][2]].codes = 200;
+    add_frames(15, 2, 3, 2);
+    max_lead[15] = 250;
+    chip_greedy[15] = 1;
+    intervals[plan_slot[15][2]].codes = 90;
+    junk_halves = 1;
+    invalid_words = 5;
+    code_policy = '{1, 1};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 15;
+    lanes_start(100);
+    wait_lanes_done();
+    finish_test();
+  endtask
+
+  // EXTREMES
+  task automatic test_extremes();
+    int extreme_pattern[] = '{0, 0, 0, 1, 0, 0, 2, 0, 0, 3, 0, 4, 0, 5, 0, 6};
+    interval_t iv;
+    clear_plans();
+    // channel 0: minislot map energy and count saturate across frames of one parity
+    profile[0] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
+    frame_cpm[0] = 5;
+    frame_k[0] = 16;
+    frame_threshold[0] = 24'hfffffe;
+    frame_hits[0] = 0;
+    style_unused = 100;
+    style_extreme = 2;
+    for (int f = 0; f < 10; f++) begin
+      for (int v = 0; v < 16; v++) begin
+        iv = new_interval(v, v == 0, 5);
+        iv.codes = (v == 0 && f >= 2) ? 32 : 64;
+        iv.chips = 64;
+        if (v == 0) begin
+          iv.bursts = 1;
+          iv.burst_first[0] = 0;
+          iv.burst_last[0] = 3;
+          iv.burst_mod[0] = 5;
+          iv.burst_tag[0] = 8'ha5;
+        end else begin
+          iv.bursts = 1;
+          iv.burst_first = intervals[plan_slot[0][plan_size[0] - 1]].burst_first;
+          iv.burst_last = intervals[plan_slot[0][plan_size[0] - 1]].burst_last;
+          iv.burst_mod = intervals[plan_slot[0][plan_size[0] - 1]].burst_mod;
+          iv.burst_tag = intervals[plan_slot[0][plan_size[0] - 1]].burst_tag;
+        end
+        plan_push(0, iv);
+      end
+    end
+    style_unused = 40;
+    style_extreme = 1;
+    // channels 1 to 6: corners of every modulation, window 1 and 128, cpm 0, 6 and 7
+    for (int c = 1; c <= 6; c++) begin
+      profile[c] = normal_profile();
+      profile[c].window = (c % 2) ? 0 : 7;
+      profile[c].env_floor = (c % 2) ? rnd(100, 2000) : 4095;
+      profile[c].k_env = (c == 2) ? 255 : rnd(1, 40);
+      if (c == 2) profile[c] = '{env_floor: 1057, k_env: 124, window: 3, code_floor: 40, k_unused: 16, k_active: 16};
+      frame_cpm[c] = (c == 3) ? 0 : (c == 4) ? 6 : (c == 5) ? 7 : (c == 6) ? 5 : 1;
+      frame_k[c] = (c % 3 == 0) ? 1 : 16;
+      frame_threshold[c] = rnd(0, 3000000);
+      frame_hits[c] = (c == 4) ? 255 : rnd(0, 200);
+      add_frames(c, (frame_k[c] == 1) ? 6 : 1, frame_k[c], frame_cpm[c] == 0 ? 1 : frame_cpm[c] > 5 ? 5 : frame_cpm[c]);
+      for (int p = 0; p < plan_size[c]; p++) intervals[plan_slot[c][p]].burst_mod[0] = p % 8;
+    end
+    // channel 12: margins saturate high, channel 13 low
+    profile[12] = '{env_floor: 0, k_env: 0, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
+    profile[13] = '{env_floor: 4095, k_env: 255, window: 3, code_floor: 4095, k_unused: 255, k_active: 255};
+    for (int c = 12; c <= 13; c++) begin
+      frame_cpm[c] = 5;
+      frame_k[c] = 1;
+      frame_threshold[c] = (c == 12) ? 24'hffffff : 0;
+      frame_hits[c] = (c == 12) ? 255 : 0;
+      add_frames(c, 6, 1, 5);
+    end
+    // channel 18: margins saturate and return to exactly 1 or 0
+    profile[18] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 2000, k_unused: 16, k_active: 8};
+    frame_cpm[18] = 2;
+    frame_k[18] = 1;
+    frame_threshold[18] = 24'hffffff;
+    frame_hits[18] = 0;
+    for (int f = 0; f < 6; f++) begin
+      iv = new_interval(0, 1, 2);
+      iv.extreme = 3 + f % 2;
+      iv.bursts = 0;
+      iv.chip_noise = 20;
+      iv.chip_burst = 0;
+      plan_push(18, iv);
+    end
+    for (int c = 14; c <= 17; c++) begin
+      profile[c] = normal_profile();
+      profile[c].window = c % 8;
+      frame_cpm[c] = c - 13;
+      frame_k[c] = 16 - (c - 14) * 5;
+      frame_threshold[c] = rnd(0, 200000);
+      frame_hits[c] = rnd(1, 255);
+      add_frames(c, 1, frame_k[c], frame_cpm[c]);
+    end
+    code_policy = '{2, 1};
+    foreach (extreme_pattern[i]) pattern[0][i] = extreme_pattern[i];
+    pattern_size[0] = extreme_pattern.size();
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 10;
+    lanes_start(100);
+    wait_channels_done(0, 0);
+    for (int m = 0; m < 4; m++) read_one(0, 0, m, 0);
+    wait_answers();
+    lanes_on = 0;
+    wait_core(40);
+    finish_test();
+  endtask
+
+  // STATUS
+  task automatic test_status();
+    clear_plans();
+    for (int c = 0; c < 24; c += 3) begin
+      profile[c] = normal_profile();
+      normal_frame(c, 2, 2);
+      add_frames(c, 6, 2, 2);
+    end
+    code_idle = '{40, 40};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_settings_chance = 10;
+    lanes_start(100);
+    // answers held while descriptors and settings flow
+    stat_ready_mode = 2;
+    for (int n = 0; n < 4; n++) begin
+      read_tag = (read_tag + 1) % 256;
+      send(read_packet(n % 3, 3 * n, rnd(0, 63), rnd(0, 3), read_tag));
+      wait_core(200);
+    end
+    wait_core(3000);
+    if (answers_checked != 0) fail("answers taken while stat_ready was low");
+    stat_ready_mode = 0;
+    wait_answers();
+    // flood: reads beyond the queue are dropped and counted
+    stat_ready_mode = 2;
+    drops_allowed = 1;
+    for (int n = 0; n < 14; n++) begin
+      read_tag = (read_tag + 1) % 256;
+      send(read_packet(1, rnd(0, 23), 0, rnd(0, 3), read_tag));
+    end
+    wait_mac_idle();
+    wait_core(400);
+    stat_ready_mode = 1;
+    wait_answers(3000);
+    drops_allowed = 0;
+    stat_ready_mode = 0;
+    if (model.dropped_reads == 0) fail("no read was dropped in the flood");
+    read_one(2, 0, 0, 0);
+    wait_answers();
+    // interval settings back to back fill the packet queue; idle channels keep them pending
+    for (int n = 0; n < 40; n++) begin
+      int c = 1 + 3 * (n % 8) + (n / 8) % 2;
+      send(interval_packet(c, rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 7), rnd(0, 4095), rnd(0, 255),
+                           rnd(0, 255)));
+    end
+    wait_mac_idle();
+    read_one(1, 1, 0, 0);
+    read_one(1, 2, 0, 1);
+    read_one(1, 22, 0, 0);
+    wait_answers();
+    // bad requests and channels above 23
+    read_one(3, 4, 0, 0);
+    read_one(3, 23, 7, 2);
+    for (int n = 0; n < 6; n++) begin
+      logic [63:0] p = {rnd32(), rnd32()};
+      p[59:55] = 24 + n;
+      send(p);
+    end
+    read_tag = (read_tag + 1) % 256;
+    send(read_packet(0, 31, 3, 0, read_tag));
+    read_one(2, 1, 0, 0);
+    wait_answers();
+    stat_ready_mode = 1;
+    agent_read_chance = 30;
+    wait_lanes_done();
+    agent_read_chance = 0;
+    stat_ready_mode = 0;
+    read_one(2, 0, 0, 0);
+    wait_answers();
+    finish_test();
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    clear_plans();
+    junk_fields = 1;
+    junk_halves = chance(50);
+    invalid_words = rnd(0, 10);
+    style_burst_chance = rnd(10, 60);
+    style_unused = rnd(0, 60);
+    for (int c = 0; c < 24; c++) begin
+      int k = rnd(1, 4);
+      int cpm = rnd(1, 5);
+      if (chance(25)) continue;
+      profile[c] = normal_profile();
+      normal_frame(c, cpm, k);
+      add_frames(c, rnd(2, 3), k, cpm);
+      if (chance(20)) intervals[plan_slot[c][rnd(1, plan_size[c] - 1)]].codes = rnd(1, 127);
+    end
+    code_policy = '{rnd(0, 1), rnd(0, 1)};
+    code_idle = '{rnd(0, 40), rnd(0, 40)};
+    chip_idle = '{rnd(0, 10), rnd(0, 10)};
+    mac_gap = rnd(0, 50);
+    stat_ready_mode = rnd(0, 1);
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = rnd(5, 40);
+    agent_settings_chance = rnd(0, 10);
+    refused_descriptors_chance = rnd(0, 30);
+    lanes_start(150);
+    wait_lanes_done();
+    stat_ready_mode = 0;
+    read_one(2, 0, 0, 0);
+    finish_test();
+  endtask
+
+  // MAIN
+  function automatic bit selected(string name);
+    string given = "workload";
+    void'($value$plusargs("test=%s", given));
+    return given == name;
+  endfunction
+
+  function automatic void seed_random();
+    int given = 1;
+    void'($value$plusargs("seed=%d", given));
+    rng_state ^= longint'(given) * 64'h2545f4914f6cdd1d;
+    repeat (8) void'(rnd32());
+  endfunction
+
+  initial begin
+    static string names[] = '{"workload", "resets", "crossing", "mapread", "settings", "codesplit", "overload",
+                       "bursts", "stream", "extremes", "status", "random"};
+    bit known;
+    known = 0;
+    foreach (names[i]) if (selected(names[i])) known = 1;
+    if (!known) begin
+      $display("BENCH FAIL unknown test");
+      $finish;
+    end
+  end
+
+  initial if (selected("workload")) test_workload();
+  initial if (selected("resets")) test_resets();
+  initial if (selected("crossing")) test_crossing();
+  initial if (selected("mapread")) test_mapread();
+  initial if (selected("settings")) test_settings();
+  initial if (selected("codesplit")) test_codesplit();
+  initial if (selected("overload")) test_overload();
+  initial if (selected("bursts")) test_bursts();
+  initial if (selected("stream")) test_stream();
+  initial if (selected("extremes")) test_extremes();
+  initial if (selected("status")) test_status();
+  initial if (selected("random")) test_random();
+
+endmodule
