@@ -190,6 +190,9 @@ given under `Malformed streams`_:
 * A channel's chips run at most one interval ahead of its codes: the first chip
   of interval ``n + 2`` comes after the last code of interval ``n``.
 * ``frame_first`` is set only on intervals whose ``code_interval`` is 0.
+* With one interval per frame every interval carries tag 0, so there the chips of
+  interval ``n + 1`` must not all be delivered before the last code of
+  interval ``n``.
 
 Whole intervals may be missing from the stream (a skipped interval), and a frame
 may start late. Both are handled by the interval index (see `Residual
@@ -402,8 +405,8 @@ erased minislot gives one RS word.
 Erasure stream
 --------------
 
-A word is valid in each cycle in which ``erase_valid`` is 1. Bits 47..46 give
-its kind.
+A word is valid in each cycle in which ``erase_valid`` is 1, and
+``erase_data`` is 0 in every other cycle. Bits 47..46 give its kind.
 
 .. list-table:: Trellis word (kind 01)
    :header-rows: 1
@@ -496,7 +499,8 @@ output register. At each edge ``t``:
    a. an RS word whose queue tail is an RS word of the same channel and burst
       tag, with ``first byte ≤ tail's last byte + 1``, is merged into the tail,
       whose last byte becomes the larger of the two;
-   b. otherwise, with fewer than 7 words queued, the word is appended;
+   b. otherwise, with fewer than 7 words queued (counted after step 2), the
+      word is appended;
    c. otherwise, if the tail is an overflow word, the word is lost and the
       tail's count is incremented;
    d. otherwise, with fewer than 8 words queued, an overflow word with count 1
@@ -598,7 +602,8 @@ before it runs.
      - ``ms_hits``
 
 **When settings take effect.** A settings packet is held as the channel's
-pending copy until it takes effect, so that no decision mixes two settings.
+pending copy until it takes effect, so that no decision mixes two settings. The
+activation events below count whether or not the channel is in step.
 
 * Interval settings: the chip side (``env_prod``, ``window_log2``) takes the
   pending copy at the first chip with ``chip_first`` and ``chip_interval = A``
@@ -609,9 +614,8 @@ pending copy until it takes effect, so that no decision mixes two settings.
   after the first code with ``code_first`` and ``code_interval = A`` after the
   packet.
 
-The MAC must send a settings packet while the chip stream of the channel has not
-yet begun interval ``A``, which it can ensure by naming an interval two ahead of
-the codes, and must not send a second packet of the same type for a channel
+The MAC must send a settings packet at least 64 ``clk_core`` cycles before the
+chip stream of the channel begins interval ``A``, and must not send a second packet of the same type for a channel
 before the first has taken effect on both sides. A packet sent later takes
 effect one round of 8 intervals later. A second packet of the same type replaces
 the pending copy, and both sides then take the newer one at its own activation
@@ -690,7 +694,8 @@ Status stream
 -------------
 
 ``stat_valid`` is 1 while a status word is waiting; the word is taken at an edge
-of ``clk_mac`` at which ``stat_valid`` and ``stat_ready`` are 1. The status queue
+of ``clk_mac`` at which ``stat_valid`` and ``stat_ready`` are 1. ``stat_data`` is
+not defined while ``stat_valid`` is 0. The status queue
 holds 16 words, so the answers to 4 outstanding reads always fit, and a held
 ``stat_ready`` stops only the answers, never the other packets.
 ``stat_valid`` is 0 while either reset is active.

@@ -269,37 +269,39 @@ module bnd_config (
       logic frame_pending_clk;
       logic [7:0] slot_clk;
 
+      // Every gate also opens while the core reset is asserted, so the gated flops are cleared by a
+      // clock edge too. A simulation that starts with the reset already low sees no falling edge.
       bnd_clock_gate u_chip_gate (
         .clk       (clk),
-        .enable    (chip_take),
+        .enable    (chip_take || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (chip_clk)
       );
 
       bnd_clock_gate u_code_gate (
         .clk       (clk),
-        .enable    (code_take),
+        .enable    (code_take || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (code_clk)
       );
 
       bnd_clock_gate u_frame_gate (
         .clk       (clk),
-        .enable    (frame_apply),
+        .enable    (frame_apply || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (frame_clk)
       );
 
       bnd_clock_gate u_interval_pending_gate (
         .clk       (clk),
-        .enable    (interval_pending_write),
+        .enable    (interval_pending_write || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (interval_pending_clk)
       );
 
       bnd_clock_gate u_frame_pending_gate (
         .clk       (clk),
-        .enable    (frame_pending_write),
+        .enable    (frame_pending_write || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (frame_pending_clk)
       );
@@ -307,7 +309,7 @@ module bnd_config (
       for (genvar slot = 0; slot < 8; slot++) begin : g_slot
         bnd_clock_gate u_slot_gate (
           .clk       (clk),
-          .enable    (descriptor_hit && {descriptor_parity, descriptor_slot} == 3'(slot)),
+          .enable    (descriptor_hit && {descriptor_parity, descriptor_slot} == 3'(slot) || !rst_n),
           .scan_en   (scan_en),
           .gated_clk (slot_clk[slot])
         );

@@ -203,7 +203,13 @@ module bnd_output_queue (
       erase_data_q <= '0;
     end else begin
       erase_valid_q <= queued || candidate_valid != 4'd0;
-      erase_data_q <= queued ? entry_q[head_q] : candidate[first_candidate];
+      if (queued) begin
+        erase_data_q <= entry_q[head_q];
+      end else if (candidate_valid != 4'd0) begin
+        erase_data_q <= candidate[first_candidate];
+      end else begin
+        erase_data_q <= '0;
+      end
     end
   end
 
