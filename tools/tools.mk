@@ -1,6 +1,7 @@
 # SYNTHESIS AND LAYOUT TOOLS
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+SIMULATOR ?= $(CURDIR)/tools/simulate.sh
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
@@ -22,4 +23,10 @@ endef
 define run_equiv
 	$(STAGE_ENV) DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) DESIGN_FILES="$(DESIGN_FILES)" \
 	tools/equiv.sh $(1) $(EQUIV_DIR)
+endef
+
+# run_handoff CORNER: the block's views at one corner, in a session of its own
+define run_handoff
+	$(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $(LAYPNR) -threads $(THREADS) -no_init -no_splash \
+	-exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 || { tail -30 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
 endef
