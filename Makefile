@@ -24,8 +24,8 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place check-release check-floorplan ci-flow equiv signoff-function signoff-early ci FORCE
-all: place
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+all: gds handoff
 
 # CHECKSUMS
 # Each stage depends on a checksum file that is rewritten only when the content of its inputs
@@ -161,6 +161,7 @@ $(STAMPS)/handoff.sum: FORCE $(FINAL_DEF)
 
 $(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/scan_chains.scandef $(HANDOFF_DIR)/$(TOP).scandef
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call run_handoff,$$corner) || exit 1; \
 	done
@@ -173,21 +174,38 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 
 scan-sim: $(FINAL_DEF)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
-	--kit $(KIT_DIR) --work $(BUILD)/scan_sim
+	--kit $(KIT_DIR) --work $(BUILD)/scan_sim --simulator "$(SIMULATOR)"
 
 fourstate-sim: $(FINAL_DEF)
 	$(PYTHON) scripts/fourstate_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
-	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(POPPY)"
+	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(SIMULATOR)"
 
-# SIGN-OFF GROUPS
-# make signoff ONLY=timing runs one group of the sign-off into a folder of its own.
+# SIGN-OFF
+# The whole sign-off on the GDS and hand-off views, then the project's own checks of what the
+# command does not measure. Every check runs, and the target fails if any of them failed.
+SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim
+SIGNOFF_ARGS ?=
+
+signoff: $(FINAL_GDS) $(HANDOFF_DIR)/stamp
+	@status=0; \
+	signoff run signoff/bnd.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
 
-signoff: $(FINAL_GDS)
+signoff-group: $(FINAL_GDS)
 	signoff run signoff/bnd.toml --only $(ONLY) --out $(BUILD)/signoff-$(subst $(comma),-,$(ONLY))
 
+check-topmetal2: $(FINAL_GDS)
+	scripts/check_topmetal2.py $(FINAL_GDS)
+
 # CHECKS
-RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/*.gds)
+RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/6_final.v \
+	$(FLOW_DIR)/6_final.def $(FLOW_DIR)/*.gds)
 
 check-release:
 	scripts/check_release.sh $(RELEASE_FILES)
@@ -210,7 +228,7 @@ equiv: $(PLACED_DEF)
 
 # SIGN-OFF CHECKS IN CI
 signoff-function:
-	signoff run signoff/bnd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/bnd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/bnd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early

@@ -315,3 +315,84 @@ macro views, and a release check fails if it appears in the netlist, DEF or GDS.
 Clock to ``A_DOUT`` is 6.56 to 6.86 ns at the slow corner, so read data is
 registered in flops under the ``A_DOUT`` pins with no logic before them, and the
 bank mux follows in the next stage.
+
+Size
+----
+
+The planned size was about 32,000 instances. The first synthesis of the full
+RTL (run ``place-trial`` in ``runs/``) gave 52,133 cells with 16,619 flops and
+1,149,974 um² of standard cells; the configuration unit alone is 21,900 cells
+and 9,100 flops, because each of the 24 channels holds its settings in force,
+two pending copies and eight descriptor slots in flops. Nothing was cut or
+padded, and the planned size is corrected to about 52,000 cells, within the
+specification's allowance of 64,000. After scan, the clock trees, repair and
+buffers, the routed block holds about 67,500 instances.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area. The scan flops add
+241,228 um², so the cells take 1,391,202 um² and the macros 1,205,201 um². At
+53% starting utilization the core is 4,898,900 um², and at 1.8:1 it is
+2,969.76 um wide and 1,651.86 um high (rounded up to whole sites and rows), a
+ratio of 1.80 (run ``place-trial``). The die adds 10.08 um on each side and
+11.34 um at top and bottom: 2,989.92 x 1,674.54 um.
+
+Each macro row needs 4 x 685.49 um, 10.08 um between the two macros of each
+pair and an 80.16 um gap in the middle of the north row for the 102 north pins
+on Metal4, which is 2,842.28 um. The spare 127 um go to the west and east ends
+of the rows, beside the input and output registers. Both targets therefore hold
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north row, R0, flush with the core's top edge
+     - lane 0 banks 0 to 3, west to east, pins facing south
+   * - south row, MX, flush with the core's bottom edge, same x
+     - lane 1 banks 0 to 3, pins facing north
+   * - north gap between banks 1 and 2
+     - MAC, status, scan, clock and reset pins
+   * - west edge, between the rows
+     - demodulator pins and the input register
+   * - east edge, between the rows
+     - erasure pins and the output register
+   * - band between the rows
+     - all standard cells
+
+Every macro has a 10 um halo in which no cell is placed. Signals route on
+Metal1 to Metal5 with tracks at 0.48 um (vertical) and 0.42 um (horizontal).
+
+Power grid
+----------
+
+The grid uses Metal1 rails (0.44 um) for the cells, Metal5 straps of 2.0 um
+every 20 um across the macros, which cross their ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins on Metal4, and TopMetal1 straps of 4.0 um every 50.4 um, which
+are the block's supply pins. TopMetal2 is left to the chip. The static drop is
+taken with the chip's straps landing on every second TopMetal1 strap at
+y = 200 um and y = 1,500 um; with the workload's activity it is 0.28% (3.4 mV)
+against the 3% limit.
+
+Clock trees and test
+--------------------
+
+Both trees start at the north pin gap and are built with clusters of at most 8
+sinks, since the Liberty fanout limit of 8 also binds clock nets. The 16 SRAM
+clock pins are taken off the tree before it is built and hung afterwards on an
+earlier level of the branch that clocks the flops nearest each macro, through a
+feed buffer, so that the SRAMs are clocked 0.79 to 0.97 ns ahead of the flops'
+mean arrival at the slow corner. That meets their 0.85 to 1.04 ns input hold
+without delay cells and adds the lead to the read path. One delay cell at the
+``clk_mac`` root brings its mean arrival to that of ``clk_core``, for the
+shift mode, where both clocks come from one tester source.
+
+Full scan uses six chains of ``sg13g2_sdfrbpq_1`` flops, stitched by location
+after global placement, 2,769 to 2,770 flops each. The ``clk_mac`` flops come
+first, so each chain changes clock at most once, through an
+``sg13g2_dllrq_1`` lock-up latch. No chain ends on a synchronizer's first
+stage. Each chain's last flop drives ``scan_out`` through an AND with
+``scan_mode``, so the port is 0 in functional operation as the RTL states. The
+312 clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on their test enable.

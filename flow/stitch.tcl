@@ -165,5 +165,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SCAN-CHAIN DESCRIPTION
+# An ordered SCANDEF of the chains as stitched, for the hand-off and the shift simulation.
+set scandef [open $out/scan_chains.scandef w]
+puts $scandef "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;\n"
+puts $scandef "SCANCHAINS $scan_chain_count ;"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    puts $scandef "- chain$chain\n  + START PIN scan_in\[$chain\]"
+    puts $scandef "  + ORDERED"
+    foreach inst [lindex $chains $chain] {
+        puts $scandef "    [$inst getName] ( IN SCD ) ( OUT Q )"
+    }
+    puts $scandef "  + STOP PIN scan_out\[$chain\] ;"
+}
+puts $scandef "END SCANCHAINS\n\nEND DESIGN"
+close $scandef
+
 set lengths [lmap members $chains { llength $members }]
 puts "stitch: $scan_chain_count chains of [join $lengths {, }] flops, $latches lock-up latches"

@@ -13,6 +13,7 @@ FLOP_CELLS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_df
 SCAN_CHAINS = 6
 CHAIN_BALANCE = 0.10
 TOLERANCE = 0.005
+CONTEXT_BITS = 12 * 83
 
 
 class Report:
@@ -269,13 +270,20 @@ def main():
                  f"{': not ' + ', '.join(plain[:3]) if plain else ''}")
     chains = trace_chains(design, {cell["name"] for cell in flops})
     if chains is None:
-        report.note("scan chains are not stitched yet")
+        report.check(False, "scan chains are stitched")
     else:
         lengths = [len(chain) for chain in chains]
         report.check(len(chains) == SCAN_CHAINS, f"{len(chains)} scan chains (want {SCAN_CHAINS})")
         if lengths:
             report.check(max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths),
                          f"chain lengths {min(lengths)} to {max(lengths)} within {100 * CHAIN_BALANCE:.0f}%")
+
+    # LANE CONTEXT
+    # The specification's context table gives 79 bits a channel; the plan allows 83, under 1,000 a lane.
+    for lane in ("u_lane0", "u_lane1"):
+        context = [cell for cell in flops if cell["name"].startswith(f"{lane}.u_ctx.")]
+        report.check(0 < len(context) <= CONTEXT_BITS,
+                     f"{len(context)} context flops in {lane} (at most {CONTEXT_BITS})")
 
     print(f"check_floorplan: {report.failures} failed")
     return 1 if report.failures else 0

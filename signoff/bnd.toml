@@ -9,6 +9,10 @@ gds = "build/flow/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Over 10,000 cells the extra rules run on one core for over an hour, so they are left to a release run.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
@@ -70,3 +74,31 @@ input_ns = [0.0, 2.6]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.6]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_fifo.read_gray_q", "u_packet_fifo.write_gray_q", "u_status_fifo.read_gray_q", "u_status_fifo.write_gray_q"]
+reason = "Gray-coded queue pointers, each bit through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_mac_n"]
+reason = "each reset port is released through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_fifo.memory_q", "u_status_fifo.memory_q"]
+reason = "queue words are written in one clock and read in the other only once the synchronized write pointer shows them"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mac_data[0]"]
+reason = "bit 0 is reserved in every MAC packet type, so no register stores it"
+
+# EQUIVALENCE WITH THE RTL
+[[retimed]]
+registers = ["u_lane0.u_map.far_word", "u_lane1.u_map.far_word"]
+reason = "synthesis folds the oldest bypass stage into the far-sum select, so these registers hold other functions of the same history; the sequential equivalence check proves the netlist equal to the RTL"

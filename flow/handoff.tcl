@@ -1,0 +1,46 @@
+source flow/settings/finish.tcl
+
+set out $::env(FLOW_DIR)
+set handoff $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set timing_corners [list $corner]
+read_db $out/6_final.odb
+source flow/views.tcl
+source flow/strict_sdc.tcl
+
+# CONSTRAINTS
+# The chip times its own drivers, so the copies leave out set_driving_cell, which also names the
+# slow library. Every copy sources its neighbours from the hand-off folder.
+file mkdir $handoff/sdc
+foreach file [glob constraints/*.sdc] {
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set kept {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        lappend kept [regsub {^(\s*source\s+)constraints/} $line "\\1$handoff/sdc/"]
+    }
+    set output [open $handoff/sdc/[file tail $file] w]
+    puts -nonewline $output [join $kept "\n"]
+    close $output
+}
+
+set ::clock_tree_built 1
+read_sdc_strict $handoff/sdc/bnd_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef $out/6_final_$corner.spef
+file copy -force $out/6_final_$corner.spef $handoff/bnd_$corner.spef
+
+# TIMING VIEW
+write_timing_model -library_name bnd_$corner -cell_name bnd $handoff/bnd_$corner.lib
+puts [format "handoff: %s view written, setup WNS %.3f ns, hold WNS %.3f ns in the session" $corner \
+    [lindex [corner_slack $corner max] 0] [lindex [corner_slack $corner min] 0]]
+
+# ABSTRACT AND NETLIST
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/bnd.lef
+    file copy -force $out/6_final.v $handoff/bnd.v
+    puts "handoff: abstract, netlist and constraints written"
+}
