@@ -36,3 +36,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {mac_ready stat_valid stat_data
 # The tester holds the resets released while it shifts, so they are bounded and not hold-checked.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_mac_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mac_n}]
+
+# SYNCHRONIZERS
+# With scan_en at 1 every flop captures its scan input, so the functional data input of a
+# synchronizer's first stage, which alone takes data from the other clock, captures nothing in shift.
+set_false_path -hold -to [get_pins {*stage1_q*/D}]

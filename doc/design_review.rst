@@ -56,7 +56,8 @@ First review
      - serious
      - The gap is sized to the 102 north pins (about 80 um) and the outline is
        derived from the synthesized area with both targets.
-     - floorplan report of each placement run
+     - floorplan report of each placement run; run ``place-outline``:
+       1.80:1 at 52.9%
    * - DR-6
      - With one interval per frame, two codes per minislot and everything hit,
        two lanes produce about 123 M words/s against 115 M.
@@ -100,7 +101,7 @@ First review
      - minor
      - A bit table with truncations, 79 bits per channel; a script counts the
        context flops in the netlist.
-     - context count of each placement run
+     - context count of each placement run: 948 flops per lane
    * - DR-13
      - Nothing in the stream pairs envelope results with code intervals, so a
        skipped interval misaligns every later mark.
@@ -114,7 +115,8 @@ First review
      - serious
      - The 16 SRAM clock pins are clocked about 0.8 ns early by script after
        the clock tree.
-     - first routed run (open until then)
+     - routed run ``final``: worst SRAM input hold +0.066 ns at the fast
+       corner (record on early SRAM clocks in ``runs/``)
    * - DR-15
      - The latency table gave 8 and 9 cycles while claiming no spare stage.
      - minor

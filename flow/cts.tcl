@@ -47,22 +47,9 @@ for {set chain 0} {[set buffer [$block findInst "scan_out_buffer_$chain"]] ne "N
 puts "cts: $chain scan outputs gated by scan_mode"
 
 # PORT BUFFERS
-# Every port that switches gets a cell of its own. buffer_ports leaves out the inputs under case
-# analysis, so whatever port still meets logic directly gets a buffer by hand.
+# Every port that switches gets a cell of its own.
 buffer_ports -inputs -outputs
-set clock_ports {clk_core clk_mac}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set direct 0
-    foreach iterm [$net getITerms] {
-        set buffered [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
-        if {[$bterm getIoType] eq "INPUT" ? !$buffered : ([$iterm isOutputSignal] && !$buffered)} { set direct 1 }
-    }
-    if {$direct} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer
-    }
-}
+buffer_bare_ports
 detailed_placement
 
 # MACRO CLOCK PINS
@@ -246,6 +233,7 @@ estimate_parasitics -placement
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

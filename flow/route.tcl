@@ -35,6 +35,7 @@ report_corners route-global $timing_corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 check_supplies route

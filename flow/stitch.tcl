@@ -85,7 +85,14 @@ foreach inst [concat [dict get $by_clock clk_mac] [dict get $by_clock clk_core]]
 # The clk_mac flops come first and the clk_core flops after them, so a chain changes clock at most
 # once, from clk_mac to clk_core, where a lock-up latch holds the data for the later edge.
 set band [expr {round($chain_band * $dbu)}]
-set order [concat [serpentine [dict get $by_clock clk_mac] $band] [serpentine [dict get $by_clock clk_core] $band]]
+set mac_order [serpentine [dict get $by_clock clk_mac] $band]
+# The last clk_mac flop drives the lock-up latch, whose data input no case analysis blocks, so it may
+# not be a synchronizer's first stage either: such a flop trades places inward.
+for {set end [expr {[llength $mac_order] - 1}]} {$end > 0} {incr end -1} {
+    if {[[lindex $mac_order end] getName] ni $first_stages} break
+    set mac_order [linsert [lrange $mac_order 0 end-1] $end-1 [lindex $mac_order end]]
+}
+set order [concat $mac_order [serpentine [dict get $by_clock clk_core] $band]]
 set total [llength $order]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {

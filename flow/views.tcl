@@ -110,3 +110,22 @@ proc read_extraction {spef_stem corners} {
         }
     }
 }
+
+# PORT BUFFERS
+# buffer_ports leaves out the inputs under case analysis, and repair can hang loads back on a port
+# net, so whatever port still meets logic directly gets a buffer by hand after each repair.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_mac}} continue
+        set direct 0
+        foreach iterm [$net getITerms] {
+            set buffered [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
+            if {[$bterm getIoType] eq "INPUT" ? !$buffered : ([$iterm isOutputSignal] && !$buffered)} { set direct 1 }
+        }
+        if {$direct} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer
+        }
+    }
+}

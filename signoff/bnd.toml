@@ -97,8 +97,3 @@ reason = "queue words are written in one clock and read in the other only once t
 what = "unread_input"
 names = ["mac_data[0]"]
 reason = "bit 0 is reserved in every MAC packet type, so no register stores it"
-
-# EQUIVALENCE WITH THE RTL
-[[retimed]]
-registers = ["u_lane0.u_map.far_word", "u_lane1.u_map.far_word"]
-reason = "synthesis folds the oldest bypass stage into the far-sum select, so these registers hold other functions of the same history; the sequential equivalence check proves the netlist equal to the RTL"
