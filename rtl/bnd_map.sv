@@ -34,7 +34,7 @@ module bnd_map (
 
   localparam int LAST = 10;             // oldest stage kept for the bypass
 
-  logic        valid [1:LAST];          // the code at this stage writes its word
+  logic [LAST:1] valid;                 // the code at this stage writes its word
   logic [10:0] key [1:LAST];
   logic [31:0] sum [7:LAST];            // older sums, after the loop register
   logic [31:0] bank_data [4];

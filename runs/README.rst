@@ -94,6 +94,7 @@ Records
 -------
 
 - First synthesis, outline and placed timing: runs place-trial and place-outline.
+- Register comparison with the RTL: runs signoff-1 and rtl-packed.
 - Clock tree without a fixed buffer distance: run cts-distance.
 - Early clocks for the SRAMs: runs macro-nearest-tap and macro-branch-walk.
 - Shift-mode hold, port buffers and scan outputs: runs first-final and final.
