@@ -115,8 +115,8 @@ First review
      - serious
      - The 16 SRAM clock pins are clocked about 0.8 ns early by script after
        the clock tree.
-     - routed run ``final``: worst SRAM input hold +0.066 ns at the fast
-       corner (record on early SRAM clocks in ``runs/``)
+     - routed run ``signoff-2``: worst SRAM input hold +0.073 ns at the
+       fast corner, and sign-off hold met at both corners
    * - DR-15
      - The latency table gave 8 and 9 cycles while claiming no spare stage.
      - minor

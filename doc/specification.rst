@@ -326,7 +326,7 @@ and 9,100 flops, because each of the 24 channels holds its settings in force,
 two pending copies and eight descriptor slots in flops. Nothing was cut or
 padded, and the planned size is corrected to about 52,000 cells, within the
 specification's allowance of 64,000. After scan, the clock trees, repair and
-buffers, the routed block holds about 67,500 instances.
+buffers, the routed block holds 70,562 instances (run ``signoff-2``).
 
 Floorplan
 ---------

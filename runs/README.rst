@@ -90,16 +90,48 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 1,550,474
      - uncommitted
 
+   * - signoff-1
+     - 2026-12-25
+     - whole sign-off
+     - 1.195
+     - 0.000
+     - -0.080 (shift)
+     - 0
+     - 0
+     - 1,548,033
+     - 08f23dc
+   * - rtl-packed
+     - 2026-12-25
+     - GDS, register comparison
+     - 0.990
+     - 0.000
+     - 0.073
+     - 0
+     - 0
+     - about 1,569,000
+     - 762d9fe
+   * - signoff-2
+     - 2026-12-25
+     - whole sign-off, SIGNOFF PASS
+     - 1.033
+     - 0.000
+     - 0.086
+     - 0
+     - 0
+     - 1,569,091
+     - 762d9fe
+
 Records
 -------
 
 - First synthesis, outline and placed timing: runs place-trial and place-outline.
 - Register comparison with the RTL: runs signoff-1 and rtl-packed.
+- Whole sign-off: runs signoff-1 and signoff-2.
 - Clock tree without a fixed buffer distance: run cts-distance.
 - Early clocks for the SRAMs: runs macro-nearest-tap and macro-branch-walk.
 - Shift-mode hold, port buffers and scan outputs: runs first-final and final.
 
-On the final run the sign-off groups timing (58 of 58 items) and layout (30 of 30) pass. The group
-logic passes size, equiv and crossings, and fails structure (mac_data[0] is never read) and rtl
-(148 registers of ``u_lane*.u_map.far_word`` differ from the RTL, while equiv holds the routed netlist
-equal to synthesis). The decks were not run.
+On run ``final`` the sign-off groups timing and layout passed and logic failed structure
+(``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the
+decks were not run. Run signoff-1 was the first whole sign-off; run signoff-2, at the RTL freeze,
+gave SIGNOFF PASS (record on the whole sign-off runs).
