@@ -748,8 +748,10 @@ until the MAC side is released and the core side can take packets. The lanes,
 settings, descriptors and the erasure stream carry on unchanged.
 
 After either release, the first packet can be accepted at the first edge at
-which ``mac_ready`` is 1, and the first lane word at the first edge of
-``clk_core`` after the core reset is released.
+which ``mac_ready`` is 1. The core reset leaves the design through its
+synchronizer, so lane words sampled at the first two rising edges of
+``clk_core`` after ``rst_core_n`` rises are still ignored, and the first lane
+word is taken at the third.
 
 Malformed streams
 -----------------

@@ -797,7 +797,10 @@ module bnd_tb;
         $display("edge %0d code first %b frame %b tag %0d next %0d", model.edge_count + 1, w[58], w[56], w[55:53],
                  model.code_next[trace_channel]);
     end
-    model.clock(!rst_core_n, demod_valid, demod_data);
+    // The core reset leaves the design two edges after rst_core_n rises (its synchronizer).
+    if (!rst_core_n) core_edges_released = 0;
+    else if (core_edges_released < 3) core_edges_released++;
+    model.clock(core_edges_released < 3, demod_valid, demod_data);
     if (model.race_seen) begin
       fail($sformatf("bench stimulus race: %s", model.race_text));
       model.race_seen = 0;
@@ -841,7 +844,11 @@ module bnd_tb;
         end
       end
     end
-    if (chance(invalid_words)) begin
+    if (forced_words.size() > 0) begin
+      demod_valid <= 1;
+      demod_data <= forced_words.pop_front();
+      cycle_codes = '{0, 0};
+    end else if (chance(invalid_words)) begin
       demod_valid <= 0;
       demod_data <= {rnd32(), rnd32(), rnd32(), rnd32()};
       cycle_codes = '{0, 0};
@@ -859,6 +866,23 @@ module bnd_tb;
   end
 
   // RESETS
+  logic [127:0] forced_words[$];       // lane words driven ahead of the stream plans
+  int core_edges_released = 0;         // clk_core edges since rst_core_n rose, up to 3
+  bit force_release_words = 0;         // the next exact core reset ends with frame_starts_at_release
+
+  // A first code that starts a frame, on lane 0 channel 10, at each of the first three edges after
+  // the core reset ends: only the third may be taken.
+  task automatic frame_starts_at_release();
+    logic [63:0] w;
+    w = '0;
+    w[63] = 1;
+    w[62:59] = 4'd10;
+    w[58] = 1;
+    w[57] = 1;
+    w[56] = 1;
+    repeat (3) forced_words.push_back({64'd0, w});
+  endtask
+
   task automatic core_reset_assert();
     if (trace_packets) $display("%0t core reset at edge %0d", $realtime, model.edge_count);
     rst_core_n = 0;
@@ -900,7 +924,10 @@ module bnd_tb;
     @(negedge clk_core);
     #(cycles * core_period - hold_ns + 0.1);
     core_reset_assert();
-    #(hold_ns);
+    #(hold_ns - 1.0);
+    if (force_release_words) frame_starts_at_release();
+    force_release_words = 0;
+    #1.0;
     rst_core_n = 1;
   endtask
 
@@ -1253,10 +1280,11 @@ module bnd_tb;
     lanes_start(150);
     wait_core(2500);
 
-    // core reset alone at its minimum length
+    // core reset alone at its minimum length, with frame starts at the first three edges after it
     agent_quiet = 1;
     wait_mac_idle();
     wait_answers();
+    force_release_words = 1;
     fork
       core_reset_exact(256.0);
       begin
