@@ -127,6 +127,7 @@ Records
 - First synthesis, outline and placed timing: runs place-trial and place-outline.
 - Register comparison with the RTL: runs signoff-1 and rtl-packed.
 - Whole sign-off: runs signoff-1 and signoff-2.
+- The project's own checks on bad inputs: run own-checks-bad.
 - Clock tree without a fixed buffer distance: run cts-distance.
 - Early clocks for the SRAMs: runs macro-nearest-tap and macro-branch-walk.
 - Shift-mode hold, port buffers and scan outputs: runs first-final and final.
