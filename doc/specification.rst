@@ -331,16 +331,18 @@ buffers, the routed block holds 70,562 instances (run ``signoff-2``).
 Floorplan
 ---------
 
-The outline is derived from the synthesized area. The scan flops add
-241,228 um², so the cells take 1,391,202 um² and the macros 1,205,201 um². At
-53% starting utilization the core is 4,898,900 um², and at 1.8:1 it is
-2,969.76 um wide and 1,651.86 um high (rounded up to whole sites and rows), a
-ratio of 1.80 (run ``place-trial``). The die adds 10.08 um on each side and
-11.34 um at top and bottom: 2,989.92 x 1,674.54 um.
+The outline is derived from the synthesized area, and is fixed at the RTL
+freeze (run ``signoff-2``). Synthesis gives 1,155,056 um² of standard cells and
+the scan flops add 241,228 um², so the cells take 1,396,284 um² and the macros
+1,205,201 um². At 53% starting utilization the core is 4,910,385 um², and at
+1.8:1 it is 2,972.64 um wide and 1,651.86 um high (rounded up to whole sites
+and rows), a ratio of 1.80. The die adds 10.08 um on each side and 11.34 um at
+top and bottom: 2,992.80 x 1,674.54 um, 5.01 mm². The first placement (run
+``place-outline``) gave 2,969.76 x 1,651.86 um by the same rule.
 
 Each macro row needs 4 x 685.49 um, 10.08 um between the two macros of each
 pair and an 80.16 um gap in the middle of the north row for the 102 north pins
-on Metal4, which is 2,842.28 um. The spare 127 um go to the west and east ends
+on Metal4, which is 2,842.28 um. The spare 130 um go to the west and east ends
 of the rows, beside the input and output registers. Both targets therefore hold
 together.
 

@@ -121,12 +121,23 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 1,569,091
      - 762d9fe
 
+   * - signoff-3
+     - 2026-12-25
+     - whole sign-off, SIGNOFF PASS, record compared
+     - 1.033
+     - 0.000
+     - 0.086
+     - 0
+     - 0
+     - 1,569,091
+     - 1fa6791
+
 Records
 -------
 
 - First synthesis, outline and placed timing: runs place-trial and place-outline.
 - Register comparison with the RTL: runs signoff-1 and rtl-packed.
-- Whole sign-off: runs signoff-1 and signoff-2.
+- Whole sign-off: runs signoff-1, signoff-2 and signoff-3.
 - The project's own checks on bad inputs: run own-checks-bad.
 - Clock tree without a fixed buffer distance: run cts-distance.
 - Early clocks for the SRAMs: runs macro-nearest-tap and macro-branch-walk.

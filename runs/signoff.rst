@@ -82,3 +82,15 @@ At commit 762d9fe (the RTL freeze), every check passed:
 Not run: the kit's extra DRC rules (off for a block of over 10,000 cells, as at
 a release) and the density rules, since the block carries no metal fill of its
 own.
+
+signoff-3
+---------
+
+At commit 1fa6791 the bench gained frame starts at each of the first three edges
+after a core reset. The layout was not rebuilt, since nothing it depends on
+changed, and the run compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bnd: 30 passed; not applicable: frozen, rebuilt, levels, faults

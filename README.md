@@ -15,9 +15,11 @@ entering on the west and the erasure stream leaving on the east.
 
 ## Status
 
-Signed off: `make signoff` at commit 762d9fe (run `signoff-2` in
-[runs/](runs/README.rst)) gave `SIGNOFF PASS bnd: 29 passed`, and the project's
-own checks passed. What was not checked: the kit's extra DRC rules (off for a
+Signed off: `make signoff` at commit 762d9fe, the RTL freeze (run `signoff-2`
+in [runs/](runs/README.rst)), gave `SIGNOFF PASS bnd: 29 passed`, and the
+project's own checks passed. Run `signoff-3` at commit 1fa6791, with a stronger
+reset test in the bench and the same layout, gave `SIGNOFF PASS bnd: 30 passed`,
+its figures within 2% of the recorded ones. What was not checked: the kit's extra DRC rules (off for a
 block of over 10,000 cells, as at a release) and its density rules (the block
 carries no metal fill of its own); the IR drop assumes the chip's straps land on
 every second TopMetal1 strap at y = 200 and 1,500 um. Nothing is pending.
