@@ -2,9 +2,9 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before any design
-work, by reviewers who had no part in it, and a second time later from the plan
-and the requirements alone. Each finding below was worked through as a concrete
-case; the plan and then this specification were changed where the case held.
+work, from the requirements and the plan alone, and a second time later in the
+same way. Each finding below was worked through as a concrete case; the plan
+and then this specification were changed where the case held.
 Tests are runs of the top-level testbench (``+test=NAME``); runs are flow runs
 recorded in ``runs/``.
 

@@ -977,7 +977,7 @@ module bnd_tb;
     wait_core(40);
   endtask
 
-  // SETTINGS HELPERS
+  // SETTINGS PACKETS
   typedef struct {
     int env_floor, k_env, window, code_floor, k_unused, k_active;
   } profile_t;
