@@ -65,13 +65,19 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site_db getWidth]) / $dbu}]
 set row_height [expr {double([$site_db getHeight]) / $dbu}]
 
-# The macro rows set the least width. Where 53% and the ratio ask for more, the spare width goes to
-# the west and east ends of the rows, beside the input and output registers.
+# The core comes from the settings. The spare width beyond the macro rows goes to the west and east
+# ends of the rows, beside the input and output registers.
 set row_width [expr {4 * $macro_width + 2 * $macro_spacing + $pin_gap}]
-set core_area [expr {($scan_area + $macro_area) / $core_utilization}]
-set core_width [snap_up [expr {max($row_width, sqrt($core_area * $core_ratio))}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+foreach {value step what} [list $core_width $site_width sites $core_height $row_height rows] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "floorplan: core size $value um is not a whole number of $what"
+    }
+}
+if {$core_width < $row_width} {
+    error "floorplan: core width $core_width um is below the macro rows' $row_width um"
+}
 set ratio [expr {$core_width / $core_height}]
+set start_utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
 set row_margin [snap_up [expr {($core_width - $row_width) / 2.0}] $site_width]
 if {2 * $row_margin > $core_width - $row_width + 1e-6} {
     set row_margin [expr {$row_margin - $site_width}]
@@ -79,11 +85,15 @@ if {2 * $row_margin > $core_width - $row_width + 1e-6} {
 
 puts [format "floorplan: cells %.0f um2 (%d flops, +%.0f um2 for scan), macros %.0f um2" \
     $cell_area $flops $scan_growth $macro_area]
-puts [format "floorplan: core %.2f x %.2f um = (%.0f + %.0f) / %.2f, ratio %.2f" \
-    $core_width $core_height $scan_area $macro_area $core_utilization $ratio]
+puts [format "floorplan: core %.2f x %.2f um from the settings, ratio %.3f, starting utilization %.2f%% = (%.0f + %.0f) / %.0f" \
+    $core_width $core_height $ratio [expr {100 * $start_utilization}] $scan_area $macro_area \
+    [expr {$core_width * $core_height}]]
+if {abs($start_utilization - $core_utilization) > $core_utilization_tolerance} {
+    puts [format "floorplan: utilization miss: %.2f%% against %.0f%% +- %.0f" [expr {100 * $start_utilization}] \
+        [expr {100 * $core_utilization}] [expr {100 * $core_utilization_tolerance}]]
+}
 if {abs($ratio - $core_ratio) > $core_ratio_tolerance * $core_ratio} {
-    puts [format "floorplan: ratio miss: %.2f / %.2f = %.2f against %.2f, utilization kept at %.0f%%" \
-        $core_width $core_height $ratio $core_ratio [expr {100 * $core_utilization}]]
+    puts [format "floorplan: ratio miss: %.3f against %.2f" $ratio $core_ratio]
 }
 
 set core_x0 $core_margin_x

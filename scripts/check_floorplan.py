@@ -145,7 +145,10 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     ratio = core_width / core_height
     report.check(abs(settings["core_utilization"] - 0.53) < 1e-6,
-                 f"starting utilization setting {settings['core_utilization']:.2f}")
+                 f"starting utilization target {settings['core_utilization']:.2f}")
+    report.check(abs(core_width - settings["core_width"]) < 0.005 and abs(core_height - settings["core_height"]) < 0.005,
+                 f"core {core_width:.2f} x {core_height:.2f} um (frozen {settings['core_width']:.2f} x "
+                 f"{settings['core_height']:.2f})")
     components = design["components"]
     unknown = sorted({one["master"] for one in components} - sizes.keys())
     report.check(not unknown, f"every master has a LEF size{': missing ' + ', '.join(unknown[:5]) if unknown else ''}")
@@ -158,18 +161,18 @@ def main():
     if outline.exists():
         words = outline.read_text().split()
         start = float(dict(zip(words[::2], words[1::2]))["utilization"])
-        report.check(abs(start - settings["core_utilization"]) <= 0.01,
-                     f"utilization at the floorplan {100 * start:.1f}% (target {100 * settings['core_utilization']:.0f}%)")
+        report.check(abs(start - settings["core_utilization"]) <= settings["core_utilization_tolerance"] + 1e-9,
+                     f"starting utilization that the netlist gives {100 * start:.2f}% "
+                     f"(target {100 * settings['core_utilization']:.0f}% +- "
+                     f"{100 * settings['core_utilization_tolerance']:.0f} point)")
     else:
         report.check(False, f"{outline} is missing, so the starting utilization is unknown")
     report.check(settings["core_utilization"] <= utilization <= settings["core_utilization"] + 0.10,
                  f"placed utilization {100 * utilization:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 "
                  f"over {core_width:.2f} x {core_height:.2f} um)")
-    if abs(ratio - settings["core_ratio"]) > settings["core_ratio_tolerance"] * settings["core_ratio"]:
-        report.note(f"ratio miss: {core_width:.2f} / {core_height:.2f} = {ratio:.2f} against {settings['core_ratio']:.2f}, "
-                    f"utilization takes precedence")
-    else:
-        report.check(True, f"ratio {ratio:.2f} (target {settings['core_ratio']:.2f})")
+    report.check(abs(ratio - settings["core_ratio"]) <= settings["core_ratio_tolerance"] * settings["core_ratio"],
+                 f"ratio {ratio:.3f} (target {settings['core_ratio']:.2f} +- "
+                 f"{100 * settings['core_ratio_tolerance']:.0f}%)")
 
     # MACROS
     report.check(len(macros) == settings["macro_count"], f"{len(macros)} {settings['macro_master']} macros")

@@ -78,3 +78,10 @@ max = 10
 [[goal]]
 figure = "bench_rs_latency_cycles"
 max = 12
+
+# OUTLINE
+# Frozen with the RTL: 53% starting utilization at 1.80:1 gives a core of 2,972.64 x 1,651.86 um
+# and a die of 2,992.80 x 1,674.54 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5011600

@@ -1,5 +1,11 @@
 # OUTLINE
-set core_utilization 0.53
+# The core is the one frozen with the RTL: 53% starting utilization at 1.80:1 for the netlist of that
+# freeze. The floorplan takes it as given, so that cells added later keep the outline, and reports the
+# utilization that the netlist gives in it; the floorplan check holds both within their tolerances.
+set core_width 2972.64           ;# 6193 sites of 0.48 um
+set core_height 1651.86          ;# 438 rows of 3.78 um
+set core_utilization 0.53        ;# target of the starting utilization
+set core_utilization_tolerance 0.01
 set core_ratio 1.8               ;# width over height
 set core_ratio_tolerance 0.03
 set core_margin_x 10.08          ;# 21 sites
