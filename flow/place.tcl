@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_repairs
 
 # SCAN CHAINS
 if {$stitch_chains} {

@@ -12,6 +12,9 @@ set clock_layers Metal3-Metal5
 
 # GLOBAL PLACEMENT
 set place_density 0.60
+# The placer's repair passes buffer the wires of a placement that has not spread yet, and their
+# buffers stay. Repair waits for the legal placement instead.
+set place_keep_repairs 0
 
 # SCAN CHAINS
 set stitch_chains 1
