@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -138,7 +138,22 @@ $(FINAL_DEF): $(STAMPS)/finish.sum
 	$(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
 
-finish: $(FINAL_DEF)
+finish: $(FINAL_DEF) $(FLOW_DIR)/units.png
+
+# PICTURE OF THE UNITS
+$(STAMPS)/units.sum: FORCE $(FINAL_DEF)
+	$(call inputs,units,$(FINAL_DEF) flow/unit_image.py $(KIT_DIR)/sram_lef.txt)
+
+$(FLOW_DIR)/units.png: $(STAMPS)/units.sum
+	$(PYTHON) flow/unit_image.py --def $(FINAL_DEF) \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(cat $(KIT_DIR)/sram_lef.txt) \
+	--out $@ > $(FLOW_DIR)/unit_image.log 2>&1 || { tail -20 $(FLOW_DIR)/unit_image.log; exit 1; }
+	@grep '^unit_image:' $(FLOW_DIR)/unit_image.log
+
+# ORIGIN OF THE FLOW'S CELLS
+cell-origin: $(FINAL_DEF)
+	$(PYTHON) scripts/cell_origin.py --flow $(FLOW_DIR) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(KIT_DIR)/sram_lef.txt --macro RM_IHPSG13_2P_512x32_c2_bm_bist --out $(BUILD)/cell_origin
 
 # GDS
 $(STAMPS)/gds.sum: FORCE $(FINAL_DEF)
@@ -156,39 +171,60 @@ gds: $(FINAL_GDS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
 
-$(STAMPS)/handoff.sum: FORCE $(FINAL_DEF)
-	$(call inputs,handoff,$(FINAL_DEF) tools/tools.mk flow/handoff.tcl flow/views.tcl $(SDC_FILES))
+RUN ?= local
+
+$(STAMPS)/handoff.sum: FORCE $(FINAL_DEF) $(FINAL_GDS)
+	$(call inputs,handoff,$(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/scan_chains.scandef tools/tools.mk flow/handoff.tcl flow/views.tcl $(SDC_FILES))
 
 $(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/scan_chains.scandef $(HANDOFF_DIR)/$(TOP).scandef
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call run_handoff,$$corner) || exit 1; \
 	done
 	@touch $@
 
+# The README names the commit and run of the views, so it is written on every call.
 handoff: $(HANDOFF_DIR)/stamp
+	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) --run $(RUN)
 
 # SIMULATION OF THE FINAL NETLIST
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 
-scan-sim: $(FINAL_DEF)
+scan-sim: $(FINAL_DEF) $(HANDOFF_DIR)/stamp
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
-	--kit $(KIT_DIR) --work $(BUILD)/scan_sim --simulator "$(SIMULATOR)"
+	--kit $(KIT_DIR) --work $(BUILD)/scan_sim --simulator "$(SIMULATOR)" \
+	--scandef $(HANDOFF_DIR)/$(TOP).scandef
 
 fourstate-sim: $(FINAL_DEF)
 	$(PYTHON) scripts/fourstate_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
 	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(SIMULATOR)"
 
+# CLOCK TREES AND WORST PATHS
+clock-report: $(FINAL_DEF)
+	$(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(FLOW_DIR)/6_final_slow.spef \
+	--spef-fast $(FLOW_DIR)/6_final_fast.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--sdc-dir constraints --openroad $(OPENROAD) --out $(BUILD)/clock_report
+
+# The sign-off's own parasitics, so that the slacks are the sign-off's.
+SIGNOFF_DIR := $(BUILD)/signoff/bnd
+
+worst-paths: $(FINAL_DEF)
+	$(PYTHON) scripts/worst_paths.py --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--out $(BUILD)/worst_paths
+
 # SIGN-OFF
-# The whole sign-off on the GDS and hand-off views, then the project's own checks of what the
+# The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
-SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim
+SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim clock-report worst-paths \
+	cell-origin
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS) $(HANDOFF_DIR)/stamp
+signoff: $(FINAL_GDS) handoff
 	@status=0; \
-	signoff run signoff/bnd.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/bnd.toml --release $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -205,7 +241,7 @@ check-topmetal2: $(FINAL_GDS)
 
 # CHECKS
 RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/6_final.v \
-	$(FLOW_DIR)/6_final.def $(FLOW_DIR)/*.gds)
+	$(FLOW_DIR)/6_final.def $(FLOW_DIR)/*.gds $(addprefix $(HANDOFF_DIR)/,*.gds *.lef *.lib *.v *.spef *.scandef README.txt sdc/*.sdc) handoff/*.*)
 
 check-release:
 	scripts/check_release.sh $(RELEASE_FILES)

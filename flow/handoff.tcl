@@ -8,6 +8,19 @@ read_db $out/6_final.odb
 source flow/views.tcl
 source flow/strict_sdc.tcl
 
+# The writers open each view with their own line; it is replaced by one that names the generator.
+proc mark_generated {file open close text} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    if {![string match "${open}generated-by:*" [lindex $lines 0]]} {
+        error "handoff: $file does not open with the writer's line"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join [lreplace $lines 0 0 "$open$text$close"] "\n"]
+    close $handle
+}
+
 # CONSTRAINTS
 # The chip times its own drivers, so the copies leave out set_driving_cell, which also names the
 # slow library. Every copy sources its neighbours from the hand-off folder.
@@ -35,12 +48,16 @@ file copy -force $out/6_final_$corner.spef $handoff/bnd_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name bnd_$corner -cell_name bnd $handoff/bnd_$corner.lib
+mark_generated $handoff/bnd_$corner.lib "/* " " */" \
+    "Timing model of bnd at the $corner corner in mode func, written by flow/handoff.tcl from the routed block and its extracted parasitics. Do not edit."
 puts [format "handoff: %s view written, setup WNS %.3f ns, hold WNS %.3f ns in the session" $corner \
     [lindex [corner_slack $corner max] 0] [lindex [corner_slack $corner min] 0]]
 
 # ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/bnd.lef
+    mark_generated $handoff/bnd.lef "# " "" \
+        "Abstract of bnd, written by flow/handoff.tcl from the routed block. Do not edit."
     file copy -force $out/6_final.v $handoff/bnd.v
     puts "handoff: abstract, netlist and constraints written"
 }

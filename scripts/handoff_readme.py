@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+FILES = [
+    ("bnd.gds", "layout of the block with the SRAM cells merged"),
+    ("bnd.lef", "abstract: outline, pins, obstructions on Metal1 to Metal5"),
+    ("bnd_slow.lib", "timing model, slow corner (1.08 V, 125 C), mode func"),
+    ("bnd_fast.lib", "timing model, fast corner (1.32 V, -40 C), mode func"),
+    ("bnd.v", "routed netlist"),
+    ("bnd_slow.spef", "extracted parasitics, slow corner"),
+    ("bnd_fast.spef", "extracted parasitics, fast corner"),
+    ("sdc/bnd_func.sdc", "constraints of mode func"),
+    ("sdc/bnd_shift.sdc", "constraints of mode shift"),
+    ("sdc/bnd_environment.sdc", "port loads and reset bounds, sourced by both modes"),
+    ("sdc/bnd_interfaces.sdc", "port budgets of mode func"),
+    ("bnd.scandef", "scan chains in stitched order"),
+]
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
+                              check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        print(f"handoff_readme: FAIL no commit: {error}")
+        sys.exit(1)
+    return head + (" with uncommitted changes" if changed else "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True, help="the hand-off folder")
+    parser.add_argument("--run", required=True, help="name of the run that built it")
+    arguments = parser.parse_args()
+
+    folder = Path(arguments.dir)
+    made = commit()
+    rows = []
+    for name, what in FILES:
+        path = folder / name
+        if not path.is_file() or path.stat().st_size == 0:
+            print(f"handoff_readme: FAIL {path} is missing or empty")
+            return 1
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
+        rows.append((name, what, path.stat().st_size, digest))
+
+    width = max(len(name) for name, *_ in rows)
+    lines = [
+        "Hand-off of bnd",
+        "===============",
+        "",
+        f"Built from commit {made} by `make handoff`, run {arguments.run}.",
+        "Every file below was made by that build. The Liberty and LEF are also committed under handoff/",
+        "in the repository, and the sign-off compares them with these.",
+        "",
+        f"{'File':{width}}  {'Bytes':>11}  {'SHA-256 (first 16)':18}  Contents",
+    ]
+    for name, what, size, digest in rows:
+        lines.append(f"{name:{width}}  {size:11d}  {digest:18}  {what}")
+    (folder / "README.txt").write_text("\n".join(lines) + "\n")
+    print(f"handoff_readme: {len(rows)} files listed, commit {made}, run {arguments.run}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
