@@ -24,19 +24,22 @@ proc mark_generated {file open close text} {
 # CONSTRAINTS
 # The chip times its own drivers, so the copies leave out set_driving_cell, which also names the
 # slow library. Every copy sources its neighbours from the hand-off folder.
-file mkdir $handoff/sdc
-foreach file [glob constraints/*.sdc] {
-    set input [open $file]
-    set text [read $input]
-    close $input
-    set kept {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*set_driving_cell\s} $line]} continue
-        lappend kept [regsub {^(\s*source\s+)constraints/} $line "\\1$handoff/sdc/"]
+# The slow session runs first and writes them; the fast one reads its copies.
+if {$corner eq "slow"} {
+    file mkdir $handoff/sdc
+    foreach file [glob constraints/*.sdc] {
+        set input [open $file]
+        set text [read $input]
+        close $input
+        set kept {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*set_driving_cell\s} $line]} continue
+            lappend kept [regsub {^(\s*source\s+)constraints/} $line "\\1$handoff/sdc/"]
+        }
+        set output [open $handoff/sdc/[file tail $file] w]
+        puts -nonewline $output [join $kept "\n"]
+        close $output
     }
-    set output [open $handoff/sdc/[file tail $file] w]
-    puts -nonewline $output [join $kept "\n"]
-    close $output
 }
 
 set ::clock_tree_built 1
@@ -45,6 +48,31 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $out/6_final_$corner.spef
 file copy -force $out/6_final_$corner.spef $handoff/bnd_$corner.spef
+
+# The port budgets count from a register pin at the mean clock arrival, which a helper of the
+# sign-off command finds. The chip may not have it, so the slow session writes the pin it found
+# into the copies in place of the helper.
+if {$corner eq "slow"} {
+    set references {}
+    foreach clock {clk_core clk_mac} {
+        set found [at_mean_arrival $clock]
+        set index [lsearch -exact $found -reference_pin]
+        if {$index < 0} { error "handoff: no reference pin for $clock" }
+        set pin [string map {[ \\[ ] \\]} [get_full_name [lindex $found [expr {$index + 1}]]]]
+        lappend references "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        puts "handoff: $clock budgets count from $pin"
+    }
+    foreach file [glob $handoff/sdc/*.sdc] {
+        set input [open $file]
+        set text [string map $references [read $input]]
+        close $input
+        regsub -all -line {^\s*source\s+\S*sdc\.tcl\s*$} $text "" text
+        if {[string match "*at_mean_arrival*" $text]} { error "handoff: $file still calls the helper" }
+        set output [open $file w]
+        puts -nonewline $output $text
+        close $output
+    }
+}
 
 # TIMING VIEW
 write_timing_model -library_name bnd_$corner -cell_name bnd $handoff/bnd_$corner.lib
