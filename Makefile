@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -189,6 +189,11 @@ $(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
 handoff: $(HANDOFF_DIR)/stamp
 	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) --run $(RUN)
 
+# READ-BACK OF THE HAND-OFF VIEWS
+views-check: handoff
+	$(PYTHON) scripts/read_views.py --handoff $(HANDOFF_DIR) --flow $(FLOW_DIR) --kit $(KIT_DIR) \
+	--platform $(PLATFORM_DIR) --openroad $(OPENROAD) --work $(BUILD)/views
+
 # SIMULATION OF THE FINAL NETLIST
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 
@@ -219,7 +224,7 @@ worst-paths: $(FINAL_DEF)
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim clock-report worst-paths \
-	cell-origin
+	cell-origin views-check
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS) handoff

@@ -23,21 +23,30 @@ proc mark_generated {file open close text} {
 
 # CONSTRAINTS
 # The chip times its own drivers, so the copies leave out set_driving_cell, which also names the
-# slow library. Every copy sources its neighbours from the hand-off folder.
+# slow library. Each mode's copy takes in the files that it sources, so that it stands alone.
 # The slow session runs first and writes them; the fast one reads its copies.
-if {$corner eq "slow"} {
-    file mkdir $handoff/sdc
-    foreach file [glob constraints/*.sdc] {
-        set input [open $file]
-        set text [read $input]
-        close $input
-        set kept {}
-        foreach line [split $text "\n"] {
-            if {[regexp {^\s*set_driving_cell\s} $line]} continue
-            lappend kept [regsub {^(\s*source\s+)constraints/} $line "\\1$handoff/sdc/"]
+proc constraint_lines {file} {
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set kept {}
+    foreach line [split [string trimright $text] "\n"] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> neighbour]} {
+            lappend kept "# [file tail $neighbour]" {*}[constraint_lines $neighbour] ""
+            continue
         }
-        set output [open $handoff/sdc/[file tail $file] w]
-        puts -nonewline $output [join $kept "\n"]
+        lappend kept $line
+    }
+    return $kept
+}
+
+if {$corner eq "slow"} {
+    file delete -force $handoff/sdc
+    file mkdir $handoff/sdc
+    foreach mode {func shift} {
+        set output [open $handoff/sdc/bnd_$mode.sdc w]
+        puts $output [join [constraint_lines constraints/bnd_$mode.sdc] "\n"]
         close $output
     }
 }

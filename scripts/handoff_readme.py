@@ -13,10 +13,8 @@ FILES = [
     ("bnd.v", "routed netlist"),
     ("bnd_slow.spef", "extracted parasitics, slow corner"),
     ("bnd_fast.spef", "extracted parasitics, fast corner"),
-    ("sdc/bnd_func.sdc", "constraints of mode func"),
-    ("sdc/bnd_shift.sdc", "constraints of mode shift"),
-    ("sdc/bnd_environment.sdc", "port loads and reset bounds, sourced by both modes"),
-    ("sdc/bnd_interfaces.sdc", "port budgets of mode func"),
+    ("sdc/bnd_func.sdc", "constraints of mode func, standalone"),
+    ("sdc/bnd_shift.sdc", "constraints of mode shift, standalone"),
     ("bnd.scandef", "scan chains in stitched order"),
 ]
 
