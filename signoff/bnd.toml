@@ -9,6 +9,15 @@ gds = "build/flow/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/bnd.lef"
+built = "build/handoff/bnd.lef"
+
+[[rebuilt]]
+committed = "handoff/bnd_*.lib"
+built = "build/handoff/bnd_*.lib"
+
 # Over 10,000 cells the extra rules run on one core for over an hour, so they are left to a release run.
 [decks]
 extra_rules = false
