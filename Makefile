@@ -207,13 +207,14 @@ fourstate-sim: $(FINAL_DEF)
 	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(SIMULATOR)"
 
 # CLOCK TREES AND WORST PATHS
-clock-report: $(FINAL_DEF)
-	$(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(FLOW_DIR)/6_final_slow.spef \
-	--spef-fast $(FLOW_DIR)/6_final_fast.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--sdc-dir constraints --openroad $(OPENROAD) --out $(BUILD)/clock_report
-
-# The sign-off's own parasitics, so that the slacks are the sign-off's.
+# Both read the sign-off's own parasitics, so that their figures are the sign-off's. The flow's
+# extraction, which the hand-off views carry, gives the clock nets about 4% less delay.
 SIGNOFF_DIR := $(BUILD)/signoff/bnd
+
+clock-report: $(FINAL_DEF)
+	$(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--sdc-dir constraints --openroad $(OPENROAD) --out $(BUILD)/clock_report
 
 worst-paths: $(FINAL_DEF)
 	$(PYTHON) scripts/worst_paths.py --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
