@@ -51,12 +51,13 @@ if {$corner eq "slow"} {
     }
 }
 
-set ::clock_tree_built 1
-read_sdc_strict $handoff/sdc/bnd_func.sdc
-set_propagated_clock [all_clocks]
+# The parasitics come first, since the SDC picks its reference pins by clock arrival.
 source $platform/setRC.tcl
 read_spef $out/6_final_$corner.spef
 file copy -force $out/6_final_$corner.spef $handoff/bnd_$corner.spef
+set ::clock_tree_built 1
+read_sdc_strict $handoff/sdc/bnd_func.sdc
+set_propagated_clock [all_clocks]
 
 # The port budgets count from a register pin at the mean clock arrival, which a helper of the
 # sign-off command finds. The chip may not have it, so the slow session writes the pin it found

@@ -56,6 +56,11 @@ def main():
                 failed += 1
                 continue
             rows.append(found.groups())
+            name, mode, corner, side = found.groups()[:4]
+            report = arguments.out / f"{mode}_{corner}_{name}_{side}.rpt"
+            if not report.is_file() or "slack" not in report.read_text():
+                print(f"worst_paths: FAIL {report} holds no path")
+                failed += 1
     print(f"{'paths':10} {'mode':5} {'corner':6} {'check':5} {'slack ns':>9}  endpoint")
     for name, mode, corner, side, slack, pin in rows:
         print(f"{name:10} {mode:5} {corner:6} {'setup' if side == 'max' else 'hold':5} {float(slack):9.3f}  {pin}")

@@ -20,11 +20,12 @@ set cells [dict get {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell
 read_liberty $platform/lib/$cells
 foreach lib [listed $kit/sram_lib_$corner.txt] { read_liberty $lib }
 read_def $::env(PATHS_DEF)
+# The parasitics come first, since the SDC picks its reference pins by clock arrival.
+read_spef $::env(PATHS_SPEF)
 source flow/strict_sdc.tcl
 set ::clock_tree_built 1
 read_sdc_strict constraints/bnd_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 
 # PATHS
 set groups [list worst {}]
@@ -49,12 +50,8 @@ foreach {name selection} $groups {
         }
         puts $summary [format "%-10s %-5s %-4s %-3s %8.3f %s" $name $mode $corner $side [expr {$slack * 1e9}] \
             [get_full_name [[lindex $paths 0] pin]]]
-        sta::with_output_to_variable text {
-            report_checks -path_delay $side {*}$selection -group_path_count 1 -format full -digits 3
-        }
-        set handle [open $out/${mode}_${corner}_${name}_$side.rpt w]
-        puts $handle $text
-        close $handle
+        report_checks -path_delay $side {*}$selection -group_path_count 1 -format full -digits 3 \
+            > $out/${mode}_${corner}_${name}_$side.rpt
     }
 }
 close $summary
