@@ -41,13 +41,13 @@
       "+test=crossing",
       "+test=mapread",
       "+test=settings",
-      "+test=codesplit",
       "+test=overload",
       "+test=bursts",
       "+test=stream",
       "+test=extremes",
       "+test=status",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=resetsweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,7 +49,7 @@ First review
      - serious
      - Active codes keep their own margin against a per-modulation product;
        the decision is the OR of both margins and the envelope result.
-     - ``codesplit``
+     - ``stream`` (its first phase)
    * - DR-5
      - The pin gap of 200 um with 0.8 mm² of cells gives a 2.29:1 outline at
        53%, off the 1.8:1 target.
@@ -77,7 +77,7 @@ First review
        back-to-back codes into four partial sums.
      - serious
      - Every accumulator is read and written in one stage, a one-cycle loop.
-     - ``codesplit``
+     - ``stream`` (its first phase)
    * - DR-9
      - One modulation per channel slices a QPSK burst and a 64-QAM burst of one
        interval with one slicer setting.

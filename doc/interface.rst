@@ -700,6 +700,36 @@ holds 16 words, so the answers to 4 outstanding reads always fit, and a held
 ``stat_ready`` stops only the answers, never the other packets.
 ``stat_valid`` is 0 while either reset is active.
 
+Map-read answer timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edge 0 is the rising edge of ``clk_mac`` that takes a map read request. The read
+meets no contention when no earlier read is unanswered, ``stat_ready`` is held
+at 1, the channel starts no frame from 8 ``clk_core`` cycles before edge 0 until
+the answer, and the lane takes no code that reads the bank of the requested
+word. A code reads a
+bank in the cycle after the edge that samples it. Its bank is that of its
+channel's current frame parity, and a map read uses the bank of the completed
+frame's parity, for the same group of local channels (0 to 7, or 8 to 11).
+
+Such a read has its header written into the status queue at the tenth
+``clk_core`` edge after edge 0. ``stat_valid`` shows it from the second
+``clk_mac`` edge after that write, so the header is taken at the third. Each
+clock crossing can add one edge of its far clock when the first synchronizer
+stage samples a changing pointer bit and resolves it late. The write then moves
+to the eleventh ``clk_core`` edge, and the header to the fourth ``clk_mac`` edge
+after the write. With the nominal clocks the header is therefore at ``stat_valid`` at
+edge 7 or 8, where it is taken, and edge 9 is reached only through a late
+synchronizer. ``stat_valid`` stays 0 for this answer before edge 7. A
+simulation has no late synchronizer, so the testbench holds the header to edges
+7 and 8.
+
+A read that finds its bank busy waits for the first cycle in which the lane
+does not read that bank, and then goes on as above. Reads of the bank by the
+lane after that cycle do not delay it. While the lane reads the bank in runs of
+at most ``w`` consecutive ``clk_core`` cycles, the header is therefore taken at
+edge ``8 + ceil(w × 8.695 / 16)`` at the latest (in simulation).
+
 Concurrent requests on one resource
 -----------------------------------
 
@@ -748,10 +778,14 @@ until the MAC side is released and the core side can take packets. The lanes,
 settings, descriptors and the erasure stream carry on unchanged.
 
 After either release, the first packet can be accepted at the first edge at
-which ``mac_ready`` is 1. The core reset leaves the design through its
-synchronizer, so lane words sampled at the first two rising edges of
-``clk_core`` after ``rst_core_n`` rises are still ignored, and the first lane
-word is taken at the third.
+which ``mac_ready`` is 1. Each reset reaches the MAC side through a two-stage
+synchronizer in ``clk_mac``. ``mac_ready`` and ``stat_valid`` therefore stay 0
+at the first two rising edges of ``clk_mac`` after ``rst_core_n`` or
+``rst_mac_n`` rises, and the first packet is accepted at the third edge at the
+earliest. The core reset leaves the design through its synchronizer, so lane
+words sampled at the first two rising edges of ``clk_core`` after
+``rst_core_n`` rises are still ignored, and the first lane word is taken at the
+third.
 
 Malformed streams
 -----------------

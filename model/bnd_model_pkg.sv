@@ -4,6 +4,10 @@ package bnd_model_pkg;
   localparam int GUARD_CYCLES = 24;  // packet acceptance to pending, with margin
   localparam int QUEUE_DEPTH = 8;
 
+  // Map-read answer header at stat_valid, in clk_mac edges after the edge that takes the request, with no contention
+  localparam int MAP_ANSWER_FIRST = 7;
+  localparam int MAP_ANSWER_LAST = 8;
+
   // MODULATIONS
   function automatic int mod_bits(int m);
     case (m)
@@ -92,6 +96,8 @@ package bnd_model_pkg;
     logic [47:0] masks[$];
     bit open = 1;
     bit may_drop = 0;
+    int accepted_edge = -1;  // clk_mac edge that took the request
+    int header_latest = -1;  // latest clk_mac edge for the header, -1 for no bound
 
     function void add(logic [47:0] value, logic [47:0] mask);
       foreach (values[i])
@@ -411,7 +417,7 @@ package bnd_model_pkg;
     endfunction
 
     // Registers a read request at its acceptance; returns null for one the block drops.
-    function read_expect read_accepted(logic [63:0] p);
+    function read_expect read_accepted(logic [63:0] p, int mac_edge = -1);
       read_expect r;
       if (p[59:55] > 23) return null;
       last_take_edge = take_edge(0);
@@ -422,6 +428,7 @@ package bnd_model_pkg;
       r.minislot = p[54:49];
       r.selector = p[48:47];
       r.tag = p[46:39];
+      r.accepted_edge = mac_edge;
       note_read_values(r);
       reads.push_back(r);
       return r;

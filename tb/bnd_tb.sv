@@ -69,15 +69,20 @@ module bnd_tb;
     end
   end
 
-  // Both resets start high and fall before the first clock edge, so every flop sees the assertion.
+  // Both resets start high and fall before the first clock edge, so every flop sees the assertion. The reset
+  // sweep places its own first reset.
   initial begin
     #0.5;
-    rst_core_n = 0;
-    rst_mac_n = 0;
+    if (!selected("resetsweep")) begin
+      rst_core_n = 0;
+      rst_mac_n = 0;
+    end
   end
 
+  real mac_start = 3.3;  // clk_mac rises at mac_start + mac_period / 2 and every period after
+
   initial begin
-    #(3.3);
+    #(mac_start);
     forever begin
       #(mac_period / 2.0) clk_mac = 1;
       #(mac_period / 2.0) clk_mac = 0;
@@ -85,7 +90,8 @@ module bnd_tb;
   end
 
   // RANDOM NUMBERS
-  longint unsigned rng_state = 64'h9e3779b97f4a7c15;
+  localparam longint unsigned RNG_START = 64'h9e3779b97f4a7c15;
+  longint unsigned rng_state = RNG_START;
 
   function automatic int unsigned rnd32();
     rng_state ^= rng_state << 13;
@@ -665,6 +671,12 @@ module bnd_tb;
   logic [47:0] answer_seen;
   int answers_checked = 0;
   int status_good = 0, status_no_data = 0, status_bad = 0;
+  int mac_edges = 0;                         // rising edges of clk_mac since the start
+  int map_wait_core = 0;                     // longest run of cycles in which the lane holds the read's bank
+  bit map_answer_timed = 0;                  // map reads accepted now carry the upper bound
+  int map_delay_low = 1 << 30, map_delay_high = -1;
+  int map_delays_seen = 0;
+  int map_delay_last = -1;
 
   function automatic int reads_unanswered();
     return outstanding.size() + mac_reads_queued;
@@ -683,10 +695,12 @@ module bnd_tb;
     if (p[63:62] == 0) begin
       read_expect r;
       mac_reads_queued--;
-      r = model.read_accepted(p);
+      r = model.read_accepted(p, mac_edges);
       if (r == null) model.apply_packet(p);
       else begin
         r.may_drop = drops_allowed;
+        if (r.what == 0 && map_answer_timed)
+          r.header_latest = mac_edges + MAP_ANSWER_LAST + $ceil(map_wait_core * core_period / mac_period);
         outstanding.push_back(r);
       end
     end else model.apply_packet(p);
@@ -706,6 +720,7 @@ module bnd_tb;
       end
       outstanding[0].open = 0;
       answer_seen[47:32] = w;
+      if (outstanding[0].what == 0) check_map_answer_time(outstanding[0]);
     end else if (answer_word == 1) answer_seen[31:16] = w;
     else answer_seen[15:0] = w;
     answer_word++;
@@ -734,6 +749,24 @@ module bnd_tb;
     end
   endfunction
 
+  // MAP ANSWER TIMING
+  function automatic void check_map_answer_time(read_expect r);
+    int delay = mac_edges - r.accepted_edge;
+    if (r.accepted_edge < 0) return;
+    if (delay < MAP_ANSWER_FIRST)
+      fail($sformatf("map read channel=%0d tag=%0d answered at clk_mac edge %0d after the request, earliest is %0d",
+                     r.channel, r.tag, delay, MAP_ANSWER_FIRST));
+    if (r.header_latest >= 0 && mac_edges > r.header_latest)
+      fail($sformatf("map read channel=%0d tag=%0d answered at clk_mac edge %0d after the request, latest is %0d",
+                     r.channel, r.tag, delay, r.header_latest - r.accepted_edge));
+    map_delay_last = delay;
+    if (r.header_latest - r.accepted_edge == MAP_ANSWER_LAST) begin
+      if (delay < map_delay_low) map_delay_low = delay;
+      if (delay > map_delay_high) map_delay_high = delay;
+      map_delays_seen++;
+    end
+  endfunction
+
   // Declares the reads still open at quiescence as dropped.
   function automatic void settle_drops();
     while (outstanding.size() > 0 && outstanding[0].may_drop && answer_word == 0) begin
@@ -750,6 +783,7 @@ module bnd_tb;
   bit judge = 0;
 
   always @(posedge clk_mac) begin
+    mac_edges++;
     if (!judge) ;
     else if (!rst_core_n || !rst_mac_n) begin
       if (mac_ready !== 1'b0) fail("mac_ready high while a reset is active");
@@ -775,6 +809,39 @@ module bnd_tb;
       1: stat_ready <= chance(60);
       default: stat_ready <= 0;
     endcase
+  end
+
+  // The ports fall with the assertion itself, not at the next edge.
+  always @(negedge rst_core_n or negedge rst_mac_n) begin
+    #0.001;
+    if (judge && (!rst_core_n || !rst_mac_n) && (mac_ready !== 1'b0 || stat_valid !== 1'b0))
+      fail($sformatf("mac_ready %b, stat_valid %b just after a reset assertion", mac_ready, stat_valid));
+  end
+
+  always @(posedge mac_ready or posedge stat_valid)
+    if (judge && (!rst_core_n || !rst_mac_n))
+      fail($sformatf("mac_ready %b, stat_valid %b rose while a reset is active", mac_ready, stat_valid));
+
+  // Both ports stay low at the first two clk_mac edges after a release, the time the reset synchronizers in clk_mac
+  // take. The ports are sampled at the edge and the resets looked at 50 ps later, so that a release that comes
+  // with the edge counts it as the first.
+  int core_release_edges = 0;  // clk_mac edges since rst_core_n rose
+  int mac_release_edges = 0;   // clk_mac edges since rst_mac_n rose
+  int core_alone_releases = 0, mac_alone_releases = 0;
+
+  always @(posedge clk_mac) begin
+    logic ready, valid;
+    ready = mac_ready;
+    valid = stat_valid;
+    #0.05;
+    core_release_edges = !rst_core_n ? 0 : core_release_edges < 3 ? core_release_edges + 1 : 3;
+    mac_release_edges = !rst_mac_n ? 0 : mac_release_edges < 3 ? mac_release_edges + 1 : 3;
+    if (judge && core_release_edges == 1 && mac_release_edges == 3) core_alone_releases++;
+    if (judge && mac_release_edges == 1 && core_release_edges == 3) mac_alone_releases++;
+    if (judge && rst_core_n && rst_mac_n && (core_release_edges <= 2 || mac_release_edges <= 2) &&
+        (ready !== 1'b0 || valid !== 1'b0))
+      fail($sformatf("mac_ready %b, stat_valid %b at clk_mac edge %0d after rst_core_n and %0d after rst_mac_n rose",
+                     ready, valid, core_release_edges, mac_release_edges));
   end
 
   // CORE SIDE: MODEL STEP AND OUTPUT CHECK
@@ -1364,6 +1431,216 @@ module bnd_tb;
     resend_settings(0, 23);
     agent_quiet = 0;
     wait_lanes_done();
+    $display("releases watched at the MAC ports: %0d of the core reset alone, %0d of the MAC reset alone",
+             core_alone_releases, mac_alone_releases);
+    if (core_alone_releases < 2 || mac_alone_releases < 2) fail("a reset released alone was not watched");
+    finish_test();
+  endtask
+
+  // RESET SWEEP
+  // A release is in step with its own clock when it comes at least 0.1 ns after and 1 ns before a rising edge.
+  function automatic bit release_in_step(real at, bit core, bit mac);
+    real phase;
+    if (core) begin
+      phase = at - core_low - core_period * $floor((at - core_low) / core_period);
+      if (phase < 0.1 || phase > core_period - 1.0) return 0;
+    end
+    if (mac) begin
+      phase = at - mac_start - mac_period / 2.0;
+      phase = phase - mac_period * $floor(phase / mac_period);
+      if (phase < 0.1 || phase > mac_period - 1.0) return 0;
+    end
+    return 1;
+  endfunction
+
+  bit answer_open_at_reset = 0;   // the answer in flight when the last sweep reset fell
+  int answer_words_at_reset = 0;
+
+  // Holds the chosen resets low for exactly the minimum length, starting a fraction of a nanosecond from now
+  // and moved later only as far as needed to release each in step with its own clock.
+  task automatic minimum_reset(bit core, bit mac);
+    real delay = 0.2;
+    while (!release_in_step($realtime + delay + 256.0, core, mac)) delay += 0.3;
+    if (delay > 4.0) fail($sformatf("no in-step release within %0.1f ns", delay));
+    #(delay);
+    answer_open_at_reset = outstanding.size() > 0;
+    answer_words_at_reset = answer_word;
+    if (core) core_reset_assert();
+    if (mac) mac_reset_assert();
+    #(256.0);
+    if (core) rst_core_n = 1;
+    if (mac) rst_mac_n = 1;
+  endtask
+
+  // Both resets from the start of simulation, at exactly the minimum length.
+  task automatic reset_both_minimum();
+    #(2.0);
+    rst_core_n = 0;
+    rst_mac_n = 0;
+    model.core_reset();
+    model.mac_reset();
+    // From a random start, a reset derived from a flop that starts at 0 has no falling edge, so the flops it
+    // drives clear only at their first clock edge. Outputs are judged from just after that edge.
+    @(posedge clk_mac);
+    #0.1 judge = 1;
+    #(258.0 - $realtime);
+    if (!release_in_step($realtime, 1, 1)) fail("first release not in step with the clocks");
+    rst_core_n = 1;
+    rst_mac_n = 1;
+  endtask
+
+  int swept_applied = 0, swept_lost = 0, swept_later = 0;
+  int swept_complete = 0, swept_cut = 0, swept_unseen = 0;
+
+  task automatic sweep_settle();
+    int n = 0;
+    while (mac_ready !== 1'b1 && n < 64) begin
+      @(posedge clk_mac);
+      n++;
+    end
+    if (n >= 64) fail("mac_ready still low 64 clk_mac cycles after the release");
+    wait_mac_idle();
+    read_one(2, 0, 0, 0);
+    read_one(1, rnd(0, 23), 0, 3);
+    wait_answers();
+    if (model.refused_low != model.refused_high) fail("refused count still uncertain after a counters read");
+  endtask
+
+  // One refused packet (channel above 23), so its effect is one count in the refused counter. Offset -1 puts
+  // the reset after the clk_mac falling edge that drives the packet, so mac_ready is low at the write edge and
+  // the packet must be taken once after the release. Offset 0 puts it after the write edge (the entry and the
+  // write pointer hold it), offsets 1 and 2 after the clk_core edges at which the two synchronizer stages take
+  // the write pointer, 3 after the core's read edge, which applies the packet, and 4 and 5 after it.
+  task automatic sweep_packet(bit core, bit mac, int offset);
+    int accepted = packets_accepted;
+    int high;
+    bit taken;
+    logic [63:0] p = {rnd32(), rnd32()};
+    p[59:55] = 24 + rnd(0, 7);
+    send(p);
+    if (offset < 0) @(negedge clk_mac);
+    else begin
+      wait (packets_accepted > accepted);
+      repeat (offset) @(posedge clk_core);
+    end
+    minimum_reset(core, mac);
+    taken = packets_accepted > accepted;
+    if (!taken) swept_later++;
+    high = model.refused_high;
+    sweep_settle();
+    if (mac && !core && taken) begin
+      if (model.refused_low == high) swept_applied++;
+      else swept_lost++;
+    end
+    if (trace_packets)
+      $display("sweep packet offset %0d core %b mac %b: %s", offset, core, mac,
+               !taken ? "taken after the release" : core ? "cleared by the core reset" :
+               model.refused_low == high ? "counted" : "not counted");
+  endtask
+
+  // One read request, and the reset after the given number of edges of either clock from its write edge. The
+  // request reaches the core as a packet does (clk_core offsets 1 to 3). A map answer's header is written into
+  // the status queue at clk_core offset 10 and its data words at 11 and 12 (interface specification, Map-read
+  // answer timing), counters and settings a few edges earlier. The answer's write pointer then passes two
+  // synchronizer stages at clk_mac edges and the MAC reads one word at each edge after them, which clk_mac
+  // offsets 3 to 7 hit for counters and settings and 5 to 10 for a map word.
+  task automatic sweep_answer(bit core, bit mac, bit mac_edges_count, int offset, int what);
+    int accepted = packets_accepted;
+    read_tag = (read_tag + 1) % 256;
+    send(read_packet(what, rnd(0, 23), rnd(0, 63), rnd(0, 3), read_tag));
+    wait (packets_accepted > accepted);
+    if (mac_edges_count) repeat (offset) @(posedge clk_mac);
+    else repeat (offset) @(posedge clk_core);
+    minimum_reset(core, mac);
+    if (!answer_open_at_reset) swept_complete++;
+    else if (answer_words_at_reset > 0) swept_cut++;
+    else swept_unseen++;
+    sweep_settle();
+  endtask
+
+  // A map read held in the read queue through a MAC reset: the lane reads its bank in every cycle until after
+  // the release, so a read queue that survived the reset would answer then.
+  task automatic sweep_read_queue(int offset);
+    int accepted = packets_accepted;
+    int target = -1, blocker = -1;
+    for (int a = 0; a < 24; a++)
+      for (int b = 0; b < 24; b++)
+        if (target < 0 && shares_bank(a, b)) begin
+          target = a;
+          blocker = b;
+        end
+    if (target < 0) begin
+      fail("no channel pair shares a bank for the read queue step");
+      return;
+    end
+    forced_words.delete();
+    repeat (90) forced_words.push_back(blocker < 12 ? {64'd0, spent_code(blocker)} : {spent_code(blocker), 64'd0});
+    read_tag = (read_tag + 1) % 256;
+    send(read_packet(0, target, rnd(0, 63), 0, read_tag));
+    wait (packets_accepted > accepted);
+    repeat (offset) @(posedge clk_core);
+    minimum_reset(0, 1);
+    wait (forced_words.size() == 0);
+    wait_core(20);
+    sweep_settle();
+  endtask
+
+  task automatic test_resetsweep();
+    int busy[] = '{0, 9, 12, 21};
+    clear_plans();
+    foreach (busy[i]) begin
+      int c = busy[i];
+      profile[c] = normal_profile();
+      normal_frame(c, 2, 2);
+      add_frames(c, 3, 2, 2);
+    end
+    code_idle = '{20, 20};
+    stat_ready_mode = 0;
+
+    // from a random start state, both resets at the minimum length
+    reset_both_minimum();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 20;
+    lanes_start(100);
+    wait_lanes_done();
+    agent_quiet = 1;
+    agent_read_chance = 0;
+    read_all(0);
+    read_one(0, 12, rnd(0, 63), 0);
+    wait_answers();
+
+    for (int offset = 4; offset <= 7; offset++) sweep_read_queue(offset);
+
+    // MAC reset, core reset, then both, each at the minimum length in every cycle of a transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core = kind > 0;
+      bit mac = kind != 1;
+      for (int offset = -1; offset <= 5; offset++) begin
+        wait_core(rnd(0, 3));
+        sweep_packet(core, mac, offset);
+      end
+      for (int offset = 0; offset <= 12; offset++)
+        for (int what = 0; what < 2; what++) begin
+          wait_core(rnd(0, 3));
+          sweep_answer(core, mac, 0, offset, what ? 1 + offset % 2 : 0);
+        end
+      for (int offset = 1; offset <= 12; offset++)
+        for (int what = 0; what < 2; what++) begin
+          wait_core(rnd(0, 3));
+          sweep_answer(core, mac, 1, offset, what ? 1 + offset % 2 : 0);
+        end
+    end
+    $display("swept packets: %0d applied and %0d lost at a MAC reset, %0d taken after the release", swept_applied,
+             swept_lost, swept_later);
+    $display("swept answers: %0d complete before the reset, %0d cut after their first word, %0d lost before it",
+             swept_complete, swept_cut, swept_unseen);
+    $display("releases watched at the MAC ports: %0d of the core reset alone, %0d of the MAC reset alone",
+             core_alone_releases, mac_alone_releases);
+    if (core_alone_releases < 25 || mac_alone_releases < 25) fail("a reset released alone was not watched");
+    if (swept_later != 3) fail($sformatf("%0d packets held off by mac_ready, expected 3", swept_later));
+    if (swept_applied == 0 || swept_lost == 0 || swept_complete == 0 || swept_cut == 0 || swept_unseen == 0)
+      fail("the sweep missed a stage of the transfer");
     finish_test();
   endtask
 
@@ -1462,7 +1739,81 @@ module bnd_tb;
       end
     end
     wait_core(40);
+    map_answer_timing();
     finish_test();
+  endtask
+
+  // A code of channel c past its index 127: the model ignores it, but it still reads its bank.
+  function automatic logic [63:0] spent_code(int c);
+    logic [63:0] w = '0;
+    w[63] = 1;
+    w[62:59] = c % 12;
+    w[57] = chance(50);
+    w[55:53] = rnd(0, 7);
+    w[52:29] = rnd32();
+    return w;
+  endfunction
+
+  // The codes of b read the bank that a map read of a uses.
+  function automatic bit shares_bank(int a, int b);
+    return a != b && a / 12 == b / 12 && (a % 12 >= 8) == (b % 12 >= 8) && model.frame_completed[a] &&
+           model.frame_tag[b] % 2 == (model.frame_tag[a] + 3) % 2 && model.code_next[b] >= 128;
+  endfunction
+
+  task automatic map_answer_timing();
+    int target[2] = '{-1, -1};
+    int blocker[2] = '{-1, -1};
+    int busy[] = '{4, 6, 5, 2, 3};
+    int idle[] = '{4, 2, 3, 6, 1};
+    lanes_on = 0;
+    agent_read_chance = 0;
+    agent_quiet = 1;
+    wait_answers();
+    wait_core(40);
+
+    // no contention, one read at a time at varied clock phases
+    map_answer_timed = 1;
+    map_wait_core = 0;
+    for (int n = 0; n < 48; n++) begin
+      wait_core(rnd(0, 15));
+      read_one(0, rnd(0, 23), rnd(0, 63), 0);
+      wait_answers();
+    end
+    if (map_delays_seen < 48) fail($sformatf("only %0d uncontended map answers timed", map_delays_seen));
+    $display("map answer header at clk_mac edges %0d to %0d after the request, uncontended", map_delay_low,
+             map_delay_high);
+
+    // the lane holds the read's bank in runs of busy[s] cycles separated by idle[s] free ones
+    for (int a = 0; a < 24; a++)
+      for (int b = 0; b < 24; b++)
+        if (target[a / 12] < 0 && shares_bank(a, b)) begin
+          target[a / 12] = a;
+          blocker[a / 12] = b;
+        end
+    if (target[0] < 0 || target[1] < 0) fail("no channel pair shares a bank for the contention reads");
+    foreach (busy[s]) begin
+      int slowest = 0;
+      for (int phase = 0; phase < 8; phase++) begin
+        int lane = (s + phase) % 2;
+        if (target[lane] < 0) continue;
+        forced_words.delete();
+        for (int i = 0; i < 800; i++) begin
+          logic [63:0] w = (i % (busy[s] + idle[s]) < busy[s]) ? spent_code(blocker[lane]) : 64'd0;
+          forced_words.push_back(lane ? {w, 64'd0} : {64'd0, w});
+        end
+        map_wait_core = busy[s];
+        wait_core(phase);
+        read_one(0, target[lane], rnd(0, 63), 0);
+        wait_answers();
+        if (map_delay_last > slowest) slowest = map_delay_last;
+        forced_words.delete();
+        wait_core(20);
+      end
+      $display("map answer header at clk_mac edge %0d at the latest with the bank held %0d cycles in %0d", slowest,
+               busy[s], busy[s] + idle[s]);
+    end
+    map_answer_timed = 0;
+    map_wait_core = 0;
   endtask
 
   // SETTINGS
@@ -1536,7 +1887,7 @@ module bnd_tb;
   endtask
 
   // CODE SPLIT
-  task automatic test_codesplit();
+  task automatic code_split();
     int counts[] = '{0, 1, 127, 128, 64, 0, 128, 1};
     clear_plans();
     profile[0] = normal_profile();
@@ -1585,7 +1936,10 @@ module bnd_tb;
     wait_channels_done(12, 12);
     lanes_on = 0;
     wait_core(40);
-    finish_test();
+    agent_quiet = 1;
+    wait_answers();
+    $display("code split: %0d words checked (%0d trellis, %0d RS), %0d answers checked", words_checked,
+             model.trellis_out, model.rs_out, answers_checked);
   endtask
 
   // OVERLOAD
@@ -1683,9 +2037,14 @@ module bnd_tb;
   endtask
 
   // STREAM
+  // The code split runs first and the stream cases follow after a reset of both sides. Each phase starts the
+  // random numbers from the same state, so that neither plan depends on the other.
   task automatic test_stream();
     interval_t iv;
     int tags[] = '{0, 1, 7, 0, 7, 0, 3, 4};
+    code_split();
+    rng_state = RNG_START;
+    style_unused = 25;
     clear_plans();
     for (int c = 0; c < 24; c++) begin
       profile[c] = normal_profile();
@@ -1745,7 +2104,10 @@ module bnd_tb;
     junk_halves = 1;
     invalid_words = 5;
     code_policy = '{1, 1};
+    @(negedge clk_core);
+    #(1.3);
     reset_both();
+    agent_quiet = 0;
     configure_start(0, 23);
     agent_descriptors = 1;
     agent_read_chance = 15;
@@ -1977,8 +2339,8 @@ module bnd_tb;
   endfunction
 
   initial begin
-    static string names[] = '{"workload", "resets", "crossing", "mapread", "settings", "codesplit", "overload",
-                       "bursts", "stream", "extremes", "status", "random"};
+    static string names[] = '{"workload", "resets", "resetsweep", "crossing", "mapread", "settings", "overload",
+                              "bursts", "stream", "extremes", "status", "random"};
     bit known;
     known = 0;
     foreach (names[i]) if (selected(names[i])) known = 1;
@@ -1990,10 +2352,10 @@ module bnd_tb;
 
   initial if (selected("workload")) test_workload();
   initial if (selected("resets")) test_resets();
+  initial if (selected("resetsweep")) test_resetsweep();
   initial if (selected("crossing")) test_crossing();
   initial if (selected("mapread")) test_mapread();
   initial if (selected("settings")) test_settings();
-  initial if (selected("codesplit")) test_codesplit();
   initial if (selected("overload")) test_overload();
   initial if (selected("bursts")) test_bursts();
   initial if (selected("stream")) test_stream();
