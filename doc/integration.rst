@@ -1,81 +1,599 @@
 Integration notes
 =================
 
-``bnd`` is a hard block for the headend receiver chip. It is delivered as GDS,
-LEF, Liberty at the slow and fast corners, the routed netlist, SPEF, the SDC of
-both modes and the scan-chain description. These notes say what the chip level
-must provide and respect.
+``bnd`` is a flat hard block of 2,992.80 x 1,674.54 um on IHP SG13G2, placed
+in the headend receiver chip between the demodulator and the trellis and
+Reed-Solomon decoders. We deliver it as GDS, an abstract LEF, Liberty at the
+slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the routed netlist,
+SPEF at both corners, the SDC of the functional and shift modes and a SCANDEF
+of the six chains.
 
-Clocks and resets
------------------
+Every figure below names the run that made it (the runs are listed in the
+record of layout runs). The delivered build is the layout of run
+``release-1.0``. Positions
+are in um from the lower left corner of the die.
 
-* ``clk_core`` is 115 MHz and ``clk_mac`` 62.5 MHz, with no phase relation.
-  Both must run while either reset is asserted.
-* ``rst_core_n`` and ``rst_mac_n`` are asynchronous, active low, and are
-  synchronized inside the block. Each must be held for at least 256 ns.
-  They may be asserted in any order and at any time, alone or together.
-* In scan, ``scan_mode`` = 1 routes both reset ports straight to the flops, and
-  both clock ports are driven by the tester at 25 MHz.
+Ports
+-----
 
-Port timing
------------
-
-The budgets below are counted from the mean clock arrival at the block's
-registers, so the chip's clock tree must deliver the block's clock pins with
-the insertion delay that the block's Liberty states.
+Pins are 0.72 x 0.20 um shapes on Metal3 at the west and east edges (centres at
+x = 0.36 and x = 2,992.44) and 0.20 x 0.72 um shapes on Metal4 at the north
+edge (centres at y = 1,674.18). The south edge has no pins. The table gives the
+span of pin centres along the edge, from the routed DEF of run ``release-1.0``.
+Within a bus the bits are not in order, so the LEF gives each bit's place.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 6 7 8 18 11 30
 
-   * - Interface
-     - Clock
+   * - Port
+     - Dir
      - Edge
-     - Budget inside the block
-   * - ``demod_valid``, ``demod_data``
-     - ``clk_core``
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget
+   * - ``clk_core``
+     - in
+     - north
+     - Metal4
+     - x 1,472.16
+     -
+     - 115 MHz (8.695 ns)
+   * - ``clk_mac``
+     - in
+     - north
+     - Metal4
+     - x 1,499.04
+     -
+     - 62.5 MHz (16.0 ns), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - north
+     - Metal4
+     - x 1,500.48
+     - async
+     - low for at least 256 ns
+   * - ``rst_mac_n``
+     - in
+     - north
+     - Metal4
+     - x 1,487.52
+     - async
+     - low for at least 256 ns
+   * - ``demod_valid``
+     - in
      - west
-     - input arrives by 3.5 ns after the clock
-   * - ``erase_valid``, ``erase_data``
+     - Metal3
+     - y 824.46
      - ``clk_core``
+     - input delay 0 to 3.5 ns
+   * - ``demod_data[63:0]`` (lane 0)
+     - in
+     - west
+     - Metal3
+     - y 908.88 to 1,247.40
+     - ``clk_core``
+     - input delay 0 to 3.5 ns
+   * - ``demod_data[127:64]`` (lane 1)
+     - in
+     - west
+     - Metal3
+     - y 355.32 to 718.62
+     - ``clk_core``
+     - input delay 0 to 3.5 ns
+   * - ``erase_valid``
+     - out
      - east
-     - output needed 3.9 ns before the clock
-   * - ``mac_*``
-     - ``clk_mac``
+     - Metal3
+     - y 770.70
+     - ``clk_core``
+     - output delay 0 to 3.9 ns
+   * - ``erase_data[47:0]``
+     - out
+     - east
+     - Metal3
+     - y 653.52 to 823.62
+     - ``clk_core``
+     - output delay 0 to 3.9 ns
+   * - ``mac_valid``
+     - in
      - north
-     - 8.0 ns each way
-   * - ``stat_*``
+     - Metal4
+     - x 1,500.00
      - ``clk_mac``
+     - input delay 0 to 8.0 ns
+   * - ``mac_data[63:0]``
+     - in
      - north
-     - 8.0 ns each way
-   * - ``scan_*``
+     - Metal4
+     - x 1,464.96 to 1,536.00
+     - ``clk_mac``
+     - input delay 0 to 8.0 ns
+   * - ``mac_ready``
+     - out
+     - north
+     - Metal4
+     - x 1,499.52
+     - ``clk_mac``
+     - output delay 0 to 8.0 ns
+   * - ``stat_ready``
+     - in
+     - north
+     - Metal4
+     - x 1,464.00
+     - ``clk_mac``
+     - input delay 0 to 8.0 ns
+   * - ``stat_valid``
+     - out
+     - north
+     - Metal4
+     - x 1,464.48
+     - ``clk_mac``
+     - output delay 0 to 8.0 ns
+   * - ``stat_data[15:0]``
+     - out
+     - north
+     - Metal4
+     - x 1,456.32 to 1,463.52
+     - ``clk_mac``
+     - output delay 0 to 8.0 ns, and at most 16.0 ns from ``clk_core``
+   * - ``scan_en``
+     - in
+     - north
+     - Metal4
+     - x 1,498.56
+     -
+     - static in each mode
+   * - ``scan_mode``
+     - in
+     - north
+     - Metal4
+     - x 1,498.08
+     -
+     - static in each mode
+   * - ``scan_in[5:0]``
+     - in
+     - north
+     - Metal4
+     - x 1,472.64 to 1,475.52
      - shift clock
+     - input delay 0 to 10 ns in shift, 0 to 2.6 ns against ``clk_core`` otherwise
+   * - ``scan_out[5:0]``
+     - out
      - north
-     - 10 ns each way in shift mode
+     - Metal4
+     - x 1,487.04 to 1,492.80
+     - shift clock
+     - output delay 0 to 10 ns in shift, 0 to 2.6 ns against ``clk_core`` otherwise
 
-Every port is modelled as driven by ``sg13g2_buf_4`` and loaded with 20 fF.
-The input register of the demodulator stream sits at the west edge and the
-output register of the erasure stream at the east edge, so the chip routes
-these buses to the matching edges.
+The budgets are those of the SDC (interface and shift constraints) and of the
+specification's port targets. Every input is modelled as driven by
+``sg13g2_buf_4`` and every output as loaded with 20 fF. The hand-off copies of
+the SDC keep the load and leave out the driving cell, so that the chip times
+its own drivers. In shift mode the demodulator, erasure, MAC and status ports
+are also held to 10 ns each way against the 40 ns tester clock.
 
-Power
------
+``stat_data`` is read from the status queue, whose words are written in
+``clk_core`` and settle two ``clk_mac`` cycles before the synchronized write
+pointer shows them. The SDC bounds that path by one ``clk_mac`` period
+(16.0 ns) and the Liberty shows it as an arc from ``clk_core``, which the chip
+should constrain the same way rather than time as a synchronous path.
 
-The block's supply pins are TopMetal1 straps. The chip's grid joins them from
-TopMetal2, which the block leaves free. The block's own static IR drop stays
-within the share of the chip's budget stated in the specification. Metal1 to
-Metal5 inside the outline are the block's.
+The demodulator input register sits at the west edge and the erasure output
+register at the east edge. The chip should route those buses to the matching
+edges, lane 1's half of ``demod_data`` entering the southern half of the west
+edge.
+
+Clocks
+------
+
+Both clocks must run while either reset is asserted. Both trees start at the
+north pin gap. The 16 SRAM clock pins hang on earlier levels of the
+``clk_core`` tree, so that the macros are clocked ahead of the flops, and one
+delay cell at the ``clk_mac`` root brings that tree's mean arrival close to
+``clk_core``'s for the shift mode, in which the tester drives both clock ports
+from one source.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, not from the clock pins. The constraints find a register whose
+arrival is closest to that mean, and the hand-off SDC names it as the
+reference pin of each clock (``u_config.g_position[20].g_channel.g_slot[3].tag_q[3]``
+for ``clk_core`` and ``u_packet_fifo.memory_q[3][14]`` for ``clk_mac``), so
+the SDC of each mode stands alone. To budget a port by hand against the clock
+pin, add the mean insertion delay of the table below.
+
+**Insertion delay.** The figures are from the clock-tree report of run
+``release-1.0`` (``make clock-report``), in ns, on the sign-off's own
+parasitics. The shift mode gives the same trees. Each register figure is the
+midpoint of the early and late arrival at a register clock pin, over the
+16,075 ``clk_core`` flops and the 544 ``clk_mac`` flops with the lock-up latch
+(clock gates and SRAMs are not counted). The SRAM lead is that mean less the
+arrival at each of the 16 SRAM clock pins.
+
+.. list-table:: Clock insertion delay, run ``release-1.0``
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - SRAM lead on the mean
+   * - ``clk_core``
+     - slow 1.08 V 125 C
+     - 1.614
+     - 1.724
+     - 1.845
+     - 0.231
+     - 0.793 to 1.114
+   * - ``clk_core``
+     - fast 1.32 V -40 C
+     - 0.731
+     - 0.776
+     - 0.817
+     - 0.086
+     - 0.345 to 0.478
+   * - ``clk_mac``
+     - slow 1.08 V 125 C
+     - 1.638
+     - 1.649
+     - 1.668
+     - 0.030
+     -
+   * - ``clk_mac``
+     - fast 1.32 V -40 C
+     - 0.667
+     - 0.674
+     - 0.685
+     - 0.018
+     -
+
+The sign-off's mean arrivals at the typical corner are 1.124 ns (``clk_core``)
+and 1.023 ns (``clk_mac``). The worst slew in either tree is 0.36 ns at the
+slow corner, at the feed of an SRAM clock buffer and at the ``clk_mac`` root
+behind its delay cell, and 0.11 ns at any register clock pin.
+
+**What the Liberty models.** Both clock pins carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, so the insertion delay is in the model. Every
+setup, hold and clock-to-output arc of the other ports is counted from the
+clock pin, insertion included. The views were written with the flow's own
+extraction, which gives the clock nets about 4% less delay than the sign-off's
+(a ``clk_core`` mean of 1.656 against 1.724 ns at the slow corner).
+
+.. list-table:: Clock tree paths of the hand-off Liberty, rising edge, ns
+   :header-rows: 1
+
+   * - Liberty
+     - Clock
+     - Min
+     - Max
+   * - ``bnd_slow.lib``
+     - ``clk_core``
+     - 0.448
+     - 1.643
+   * - ``bnd_slow.lib``
+     - ``clk_mac``
+     - 1.594
+     - 1.619
+   * - ``bnd_fast.lib``
+     - ``clk_core``
+     - 0.227
+     - 0.676
+   * - ``bnd_fast.lib``
+     - ``clk_mac``
+     - 0.642
+     - 0.651
+
+These are not the extremes of the insertion table. The minimum for
+``clk_core`` lies near the earliest SRAM clock, and the maximum below the
+latest register. The chip should balance its trees with the insertion table
+and time the interface with the Liberty. Read back beside the routed block
+with its SPEF (``make views-check``), the Liberty gives each interface's setup
+and hold slack within 4 ps of the routed block's once the reference pin's
+arrival is taken out.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_mac_n`` are active low and asynchronous. Each is
+asserted at once inside the block and released through a reset synchronizer
+in each clock, so the chip may assert and release them at any time. Each must
+be held low for at least 256 ns (16 cycles of ``clk_mac``) with both clocks
+running, which covers the synchronizers of both clocks, the clearing of both
+queues between the clocks and the longest pipeline (the interface
+specification, section Resets).
+
+The interface specification sets no order of assertion or release. Either
+reset may be asserted alone, and when both are asserted either may be released
+first. ``mac_ready`` and ``stat_valid`` are 0 from the assertion of either
+reset. After a release:
+
+* ``mac_ready`` rises only when both MAC-side resets are released and the core
+  can take packets, and the first packet is taken at the first edge at which it
+  is 1.
+* lane words sampled at the first two rising edges of ``clk_core`` after
+  ``rst_core_n`` rises are ignored, and the first lane word is taken at the
+  third.
+
+Inside the block the reset ports are bounded to one ``clk_core`` period
+(8.695 ns) to every flop in functional mode and to 20 ns in shift mode, and
+none is checked for hold. The Liberty shows them as setup arcs against both
+clocks, which the chip should treat as asynchronous. With ``scan_mode`` = 1
+both ports drive the flops directly, past the synchronizers, and the tester
+holds them released while it shifts.
 
 Scan
 ----
 
-Six chains, balanced within 10%, from ``scan_in[n]`` to ``scan_out[n]``,
-shifted with ``scan_en`` = 1 and ``scan_mode`` = 1. The order of each chain is
-in the scan-chain description of the hand-off. ``scan_out`` is 0 in functional
-operation.
+The block has six full-scan chains of ``sg13g2_sdfrbpq_1`` flops, 16,619 in
+all, from ``scan_in[n]`` to ``scan_out[n]``. The order of each chain is in the
+SCANDEF of the hand-off, which lists the flops only. The lengths and clocks
+below are taken from that SCANDEF and the netlist of run ``release-1.0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - ``clk_mac`` flops
+     - Clock change
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 2,769
+     - 544 (positions 1 to 544)
+     - lock-up latch ``scan_lockup_0`` between positions 544 and 545
+   * - 1
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - 2,770
+     - 0
+     - none
+   * - 2
+     - ``scan_in[2]`` to ``scan_out[2]``
+     - 2,770
+     - 0
+     - none
+   * - 3
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - 2,770
+     - 0
+     - none
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - 2,770
+     - 0
+     - none
+   * - 5
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - 2,770
+     - 0
+     - none
+
+All 544 ``clk_mac`` flops lead chain 0, so it changes clock once. The lock-up
+latch ``scan_lockup_0`` (``sg13g2_dllrq_1``, transparent while ``clk_mac`` is
+low) takes the output of position 544 (``u_reset_core_in_mac.stage2_q``) and
+feeds position 545 (``u_lane1.u_map.gathered[20]``). It is placed at
+(1,510.56, 1,470.42) in the DEF and adds no shift cycle, so a load takes 2,770
+shift cycles. Each chain's last flop drives ``scan_out`` through an AND with
+``scan_mode``, so the outputs are 0 in functional operation. The 312 clock
+gates take ``scan_en`` on their test enable and are open while shifting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Resets
+   * - functional
+     - 0
+     - 0
+     - through the synchronizers
+   * - shift
+     - 1
+     - 1
+     - from the pins, held released
+   * - capture
+     - 0
+     - 1
+     - from the pins
+
+Shift runs at 25 MHz (40 ns) with both clock ports driven from one tester
+source, and the shift SDC times it with 10 ns each way at the scan ports. Run
+``release-1.0`` gives a shift setup slack of +7.864 ns (slow) and a hold slack of
++0.077 ns (fast). In the same run the shift simulation of the final netlist
+passed on all six chains, and every flop held the bit that its SCANDEF
+position predicts.
+
+The shift mode's analysis also times the flops' functional data inputs at
+40 ns from one clock source, which covers a capture at the shift frequency,
+except for the hold of the synchronizer first stages (flops named
+``*stage1_q*``), which no mode checks. Test patterns should mask what those
+flops capture. No capture was simulated and no fault coverage was measured.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, vertical, 4.0 um wide, 59
+for each net at a pitch of 50.4 um, VSS and VDD alternating 25.2 um apart.
+They run over the core height (y 10.71 to 1,663.83). The settings give width
+4.0, pitch 50.4 and offset 12.0 um, which puts the first VSS centre line at
+x = 22.08, and the DEF's special nets and pins agree. Inside, Metal1 rails
+(0.44 um) feed the cells and Metal5 straps (2.0 um every 20 um) cross the SRAM
+supply pins. Metal1 to Metal5 and TopMetal1 within the outline are the
+block's.
+
+.. list-table:: TopMetal1 supply straps, run ``release-1.0`` DEF
+   :header-rows: 1
+
+   * - Net
+     - Centre lines x (um)
+     - Count
+   * - VSS
+     - 22.08 + 50.4 n, n = 0 to 58 (22.08 to 2,945.28)
+     - 59
+   * - VDD
+     - 47.28 + 50.4 n, n = 0 to 58 (47.28 to 2,970.48)
+     - 59
+
+TopMetal2 is left to the chip, and the GDS of run ``release-1.0`` has no shape
+on TopVia2 or TopMetal2. The chip's straps join the block's from TopMetal2.
+They must keep the kit's TopMetal2 spacing of the main DRC rules, which is
+TM2.b (2.0 um) and TM2.bR (5.0 um between lines of which one is wider than
+5.0 um and the parallel run is longer than 50.0 um). TM2.bR is a recommended
+rule and is not checked within IND regions.
+
+The static IR drop below holds if the chip's straps land on the block's
+straps at least at these points, every second strap of each net at y = 200 and
+y = 1,500 um:
+
+.. list-table:: Landing points assumed by the IR-drop analysis
+   :header-rows: 1
+
+   * - Net
+     - Strap centre lines x (um)
+     - y (um)
+     - Points
+   * - VDD
+     - 47.28 + 100.8 k, k = 0 to 27 (47.28 to 2,768.88)
+     - 200 and 1,500
+     - 56
+   * - VSS
+     - 22.08 + 100.8 k, k = 0 to 28 (22.08 to 2,844.48)
+     - 200 and 1,500
+     - 58
+
+The list stops short of the east end, so the straps at x = 2,869.68 and
+2,970.48 (VDD) and 2,945.28 (VSS), which the every-second pattern would
+include, are not fed in the analysis. Landing on more straps only lowers the
+static drop.
+
+.. list-table:: Power and IR drop, run ``release-1.0``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power, workload test, functional mode, typical corner (1.20 V, 25 C)
+     - 74.22 mW (internal 57.00, switching 17.20, leakage 0.02)
+   * - of which clock network, sequential, combinational, SRAMs
+     - 16.52, 43.63, 8.69, 5.38 mW
+   * - static IR drop, VDD
+     - 0.26% (3.09 mV)
+   * - static IR drop, VSS
+     - 0.27% (3.24 mV)
+   * - limit per rail
+     - 3%
 
 Memories
 --------
 
-The eight banks are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` of the current memory
-release. Their BIST ports are tied inactive inside the block and are not
-brought out. The arrangement of the banks is in the bank note.
+The eight banks are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (512 words of 32
+bits, two ports, column mux 2, 685.49 x 219.77 um) from the kit's SRAM library
+under ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``. That library carries no
+release or version file. The shape's datasheet there was generated on
+27 August 2025.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+   * - ``u_lane0.u_map.u_bank0.u_macro`` to ``u_bank3``
+     - N (R0), north row
+     - x 74.88, 770.45, 1,536.10, 2,231.67 at y 1,443.43
+   * - ``u_lane1.u_map.u_bank0.u_macro`` to ``u_bank3``
+     - FS (MX), south row
+     - x 74.88, 770.45, 1,536.10, 2,231.67 at y 11.34
+
+The withdrawn ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is not used. The kit still
+holds its views, so the flow leaves it out of its macro lists, and the
+project's release check scans the files for its name. Run on the synthesized
+and final netlists, the final DEF and the GDS of run ``release-1.0`` and on
+every file of the hand-off, it finds no mention.
+
+Each bank reads on port A and writes on port B, with ``A_DLY`` and ``B_DLY``
+tied to 1 and the write masks all ones. Every BIST input (``*_BIST_EN``,
+``*_BIST_CLK`` and the BIST address, data, enables and masks of both ports) is
+tied inactive inside the block and none is brought out, so the chip has no
+memory test access through this block. The macros are not in the scan chains,
+though the flops at their inputs and read data outputs are.
+
+What the views leave out
+------------------------
+
+* The Liberty models the functional mode only. ``scan_en`` and ``scan_mode``
+  have no arcs and ``scan_out`` none either, so the shift mode must be timed
+  with the netlist, the SPEF and the shift SDC.
+* The Liberty has no typical corner and no recovery or removal arcs for the
+  resets, and its clock tree paths differ from the register extremes (see
+  Clocks).
+* The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C,
+  the only fast SRAM model in the kit.
+* The extraction rules are nominal. The slow and fast parasitics are their
+  capacitance scaled by 1.12 and 0.88.
+* The abstract LEF blocks Metal1 to TopMetal1 over the whole outline, pins
+  included, so the chip reaches the signal pins from outside the outline and
+  the supply pins from TopMetal2, which is free.
+* The power figure leaves out glitch power, since the activity comes from a
+  run without cell delays, and covers the typical corner only.
+* The IR drop is static, with ideal supplies at the landing points above.
+  Current density is not judged and no dynamic drop was computed.
+
+Checks not run or limited
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Check
+     - State
+     - Reason
+   * - the kit's extra DRC rules
+     - not run
+     - over 10,000 cells they take over an hour on one core, and the release
+       sign-off leaves them out at this size
+   * - the kit's density rules
+     - not run
+     - the block carries no metal fill of its own, so density is left to the
+       chip's fill and check over the block
+   * - the kit's KLayout antenna deck
+     - not run
+     - antennas were checked by the router's check with the technology LEF's
+       rules (0 nets in run ``release-1.0``)
+   * - DRC and LVS inside the SRAMs
+     - not checked
+     - the kit's macros are black boxes, whose pins, spacing and shorts are
+       checked
+   * - IR drop
+     - static, with assumed sources
+     - the landing points belong to the chip's grid, so the analysis assumes
+       those listed above
+   * - equivalence with the RTL
+     - with ``scan_en`` = 0, ``scan_out`` not compared
+     - scan is inserted in the layout flow, and 5 of 52,420 compare points
+       rest on 20,000 random cycles rather than a proof
+   * - clock crossings
+     - structure only, functional mode
+     - shift only shifts the chains and was not searched, and Gray coding and
+       data stability are left to the testbench
+   * - router's design-rule check
+     - partial
+     - it skips some LEF58_ENCLOSURE rules and holds nets with a non-default
+       rule to the LEF's spacing, while the kit's main DRC rules passed with
+       0 markers
+   * - hold between ``clk_core`` and ``clk_mac``, from the reset ports, and
+       into synchronizer first stages in shift
+     - excepted in the SDC
+     - every crossing ends in a synchronizer, the resets are released through
+       synchronizers, and in shift a first stage captures its scan input
+   * - structure
+     - two findings allowed
+     - the lock-up latch ``scan_lockup_0``, and ``mac_data[0]``, which is
+       reserved in every packet type and never read
+   * - capture and fault coverage
+     - not run
+     - only the shift was simulated, and no test patterns were generated

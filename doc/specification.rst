@@ -320,19 +320,24 @@ Size
 ----
 
 The planned size was about 32,000 instances. The first synthesis of the full
-RTL (run ``place-trial`` in ``runs/``) gave 52,133 cells with 16,619 flops and
+RTL (run ``place-trial`` in the record of layout runs) gave 52,133 cells with 16,619 flops and
 1,149,974 um² of standard cells; the configuration unit alone is 21,900 cells
 and 9,100 flops, because each of the 24 channels holds its settings in force,
 two pending copies and eight descriptor slots in flops. Nothing was cut or
 padded, and the planned size is corrected to about 52,000 cells, within the
 specification's allowance of 64,000. After scan, the clock trees, repair and
-buffers, the routed block holds 70,562 instances (run ``signoff-2``).
+buffers, the routed block holds 68,224 instances (run ``release-1.0``). The
+record "Where the flow's cells come from" breaks the added cells down by
+origin.
 
 Floorplan
 ---------
 
-The outline is derived from the synthesized area, and is fixed at the RTL
-freeze (run ``signoff-2``). Synthesis gives 1,155,056 um² of standard cells and
+The outline was derived from the synthesized area and is frozen with the RTL
+(run ``signoff-2``). The floorplan now takes the core below from its settings,
+so that cells added later keep the outline, and its check fails where the
+netlist's starting utilization strays more than one point from 53% or the
+ratio more than 3% from 1.80. Synthesis gives 1,155,056 um² of standard cells and
 the scan flops add 241,228 um², so the cells take 1,396,284 um² and the macros
 1,205,201 um². At 53% starting utilization the core is 4,910,385 um², and at
 1.8:1 it is 2,972.64 um wide and 1,651.86 um high (rounded up to whole sites
@@ -375,8 +380,8 @@ every 20 um across the macros, which cross their ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins on Metal4, and TopMetal1 straps of 4.0 um every 50.4 um, which
 are the block's supply pins. TopMetal2 is left to the chip. The static drop is
 taken with the chip's straps landing on every second TopMetal1 strap at
-y = 200 um and y = 1,500 um; with the workload's activity it is 0.28% (3.4 mV)
-against the 3% limit.
+y = 200 um and y = 1,500 um; with the workload's activity it is 0.27% (3.2 mV)
+against the 3% limit (run ``release-1.0``).
 
 Clock trees and test
 --------------------
@@ -385,9 +390,10 @@ Both trees start at the north pin gap and are built with clusters of at most 8
 sinks, since the Liberty fanout limit of 8 also binds clock nets. The 16 SRAM
 clock pins are taken off the tree before it is built and hung afterwards on an
 earlier level of the branch that clocks the flops nearest each macro, through a
-feed buffer, so that the SRAMs are clocked 0.79 to 0.97 ns ahead of the flops'
-mean arrival at the slow corner. That meets their 0.85 to 1.04 ns input hold
-without delay cells and adds the lead to the read path. One delay cell at the
+feed buffer, so that the SRAMs are clocked 0.79 to 1.11 ns ahead of the flops'
+mean arrival at the slow corner (run ``release-1.0``). That meets most of their
+0.85 to 1.04 ns input hold, leaves 250 hold buffers on SRAM inputs, and adds
+the lead to the read path. One delay cell at the
 ``clk_mac`` root brings its mean arrival to that of ``clk_core``, for the
 shift mode, where both clocks come from one tester source.
 

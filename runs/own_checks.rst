@@ -39,3 +39,48 @@ reset, as the specification asks, and that input was not bad in that sense.
 
 The bad inputs other than ``tests/cases/withdrawn_shape.v`` are made by hand
 from the build and are not kept.
+
+Checks added at the release
+---------------------------
+
+Each of these was run on the build of the release layout (runs ``release-trial``
+and ``release-1.0``), where it passed, and once on a bad input, where it failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - floorplan outline
+     - the floorplan's outline record with the starting utilization set to
+       54.2%
+     - ``FAIL starting utilization that the netlist gives 54.20% (target 53% +- 1 point)``
+   * - scan-chain description against netlist and shift simulation
+     - the hand-off SCANDEF with positions 100 and 2000 of chain 3 swapped
+     - ``FAIL chain 3 order (chain3): ... 2 positions differ``,
+       ``FAIL chain 3 states: 2 of 2770 flops differ from their SCANDEF position``
+   * - clock-tree report
+     - a slow-corner SPEF with the net of ``clkbuf_leaf_10_clk_core`` cut out
+     - ``FAIL func/slow: 1 clock nets lack parasitics in the SPEF``
+   * - hand-off read-back
+     - a copy of the LEF with ``stat_valid``'s shape moved by 0.96 um; a
+       Liberty copy with one setup arc of ``demod_data[120]`` scaled by 1.1
+     - ``FAIL LEF pin stat_valid: the LEF shapes differ from the DEF's``;
+       ``FAIL slow demod_* inputs setup: the Liberty is 63 ps pessimistic``
+   * - worst paths
+     - a DEF path that does not exist
+     - ``worst_paths: FAIL ... is missing``
+   * - cell origin
+     - the stage DEFs without ``4_cts.def``; a final DEF with one master renamed
+     - ``FAIL .../4_cts.def is missing``; ``FAIL no direction for fanout67660/A``
+   * - reset release at the MAC ports (testbench)
+     - a copy of the bench with the edge count after each release switched off
+     - ``a reset released alone was not watched``, ``BENCH FAIL 1 errors``
+
+The testbench checks of the reset sweep and the map-read answer timing were
+also seen failing on mutated copies of the RTL: the reader that never takes its
+wait state (``answered at clk_mac edge 438 after the request, latest is 11``)
+and the core reset's synchronizer in ``clk_mac`` bypassed (``mac_ready 1,
+stat_valid 0 at clk_mac edge 1 after rst_core_n``). The bad inputs were made by
+hand from the build and are not kept.
