@@ -165,7 +165,7 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	@grep '^gds:' $(FLOW_DIR)/gds.log
 	scripts/check_topmetal2.py $@
 
-gds: $(FINAL_GDS)
+gds: $(FINAL_GDS) $(FLOW_DIR)/units.png
 
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD)/handoff
@@ -228,7 +228,7 @@ SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-
 	cell-origin views-check
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS) handoff
+signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff
 	@status=0; \
 	signoff run signoff/bnd.toml --release $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
