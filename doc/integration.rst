@@ -251,9 +251,10 @@ arrival at each of the 16 SRAM clock pins.
      -
 
 The sign-off's mean arrivals at the typical corner are 1.124 ns (``clk_core``)
-and 1.023 ns (``clk_mac``). The worst slew in either tree is 0.36 ns at the
-slow corner, at the feed of an SRAM clock buffer and at the ``clk_mac`` root
-behind its delay cell, and 0.11 ns at any register clock pin.
+and 1.023 ns (``clk_mac``). The worst slew in the trees at the slow corner is
+0.36 ns on ``clk_core``, at the feed of an SRAM clock buffer, and 0.50 ns on
+``clk_mac``, at its root behind the delay cell. At register clock pins it is
+0.11 ns at most.
 
 **What the Liberty models.** Both clock pins carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so the insertion delay is in the model. Every
@@ -312,7 +313,9 @@ reset. After a release:
 
 * ``mac_ready`` rises only when both MAC-side resets are released and the core
   can take packets, and the first packet is taken at the first edge at which it
-  is 1.
+  is 1. Each reset reaches the MAC side through a two-stage synchronizer, so
+  ``mac_ready`` and ``stat_valid`` are still 0 at the first two rising edges of
+  ``clk_mac`` after either reset rises.
 * lane words sampled at the first two rising edges of ``clk_core`` after
   ``rst_core_n`` rises are ignored, and the first lane word is taken at the
   third.

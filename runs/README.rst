@@ -132,6 +132,57 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 1,569,091
      - 1fa6791
 
+   * - release-try
+     - 2026-12-25
+     - release sign-off of run signoff-3's layout, SIGNOFF PASS
+     - 1.033
+     - 0.000
+     - 0.086
+     - 0
+     - 0
+     - 1,569,091
+     - 14b3c49
+   * - placement-repairs
+     - 2026-12-25
+     - GDS, hand-off views
+     - 0.840
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 1,549,937
+     - 87e30a2
+   * - scan-en-budget
+     - 2026-12-25
+     - detailed route
+     - 1.173
+     - 0.000
+     - 0.100
+     - 0
+     - n/a
+     - n/a
+     - uncommitted
+   * - release-trial
+     - 2026-12-25
+     - release sign-off from a clean clone, SIGNOFF FAIL on the record only
+     - 0.882
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,549,937
+     - ffe191d
+   * - release-1.0
+     - 2026-12-25
+     - release sign-off from a clean clone, SIGNOFF PASS, record written
+     - 0.882
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,549,937
+     - 0f34dda
+
 Records
 -------
 
@@ -142,6 +193,10 @@ Records
 - Clock tree without a fixed buffer distance: run cts-distance.
 - Early clocks for the SRAMs: runs macro-nearest-tap and macro-branch-walk.
 - Shift-mode hold, port buffers and scan outputs: runs first-final and final.
+- Where the flow's cells come from, and the placer's kept repairs: runs release-try,
+  placement-repairs and scan-en-budget.
+- Release sign-off, worst paths and clock trees: runs release-trial and release-1.0.
+- Hand-off views read back: run release-1.0.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

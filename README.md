@@ -5,69 +5,108 @@ cable headend burst receiver. It sits between the S-CDMA/ATDMA demodulator and
 the trellis and Reed-Solomon decoders, finds spreading intervals and minislots
 hit by burst noise, and tells the decoders which symbols and bytes to erase. It
 is one flat block on IHP SG13G2 at 115 MHz: two lanes of 12 channels, eight
-two-port 512x32 SRAMs for the minislot maps, and 70,562 instances as routed.
+two-port 512x32 SRAMs for the minislot maps, and 68,224 cells as routed.
+
+![Placed cells by unit](doc/units.png)
+
+The picture shows every placed cell coloured by its unit, without wires or
+fill, with the eight SRAMs as grey boxes: lane 0's banks along the north edge,
+lane 1's along the south, the demodulator bus entering on the west and the
+erasure stream leaving on the east. It is drawn from the routed DEF of run
+`release-1.0` by `flow/unit_image.py`. Cells with flat names (synthesized
+logic, and the buffers that the flow added) take the unit that holds most of
+the cells they share nets with; the 7 that reach no unit are grey. The routed
+layout, drawn by `flow/final_image.tcl`, is below.
 
 ![Routed layout](doc/layout.png)
 
-The picture is drawn from the routed DEF by `flow/final_image.tcl`: lane 0's
-banks along the north edge, lane 1's along the south, the demodulator bus
-entering on the west and the erasure stream leaving on the east.
+## Release 1.0
 
-## Status
+Release 1.0 is commit 211bd14. From a clean checkout with an empty
+`build/`, `make signoff` ran the release sign-off (`signoff run --release`) and
+the project's own checks as run `release-1.0` and gave
+`SIGNOFF PASS bnd: 31 passed; not applicable: frozen, levels, faults`, with
+every own check passing. The run record "Release sign-off" in `runs/` gives
+its verdict, the worst paths and the clock trees, and `runs/signoff.csv` holds
+its figures.
 
-Signed off: `make signoff` at commit 762d9fe, the RTL freeze (run `signoff-2`
-in [runs/](runs/README.rst)), gave `SIGNOFF PASS bnd: 29 passed`, and the
-project's own checks passed. Run `signoff-3` at commit 1fa6791, with a stronger
-reset test in the bench and the same layout, gave `SIGNOFF PASS bnd: 30 passed`,
-its figures within 2% of the recorded ones. What was not checked: the kit's extra DRC rules (off for a
-block of over 10,000 cells, as at a release) and its density rules (the block
-carries no metal fill of its own); the IR drop assumes the chip's straps land on
-every second TopMetal1 strap at y = 200 and 1,500 um. Nothing is pending.
+Closed: every check of the release sign-off, including the locked limits, the
+frozen outline, the committed hand-off views against the ones just built, the
+latency goals and the withdrawn SRAM shape; and the project's own checks of the
+floorplan and scan targets, TopMetal2, the scan-chain description against the
+netlist and a shift simulation, a four-state simulation of the final netlist,
+the clock trees, the worst paths and the hand-off views read back.
+
+Open or unchecked:
+
+- The kit's extra DRC rules are not run (the release sign-off leaves them out
+  above 10,000 cells), and neither are its density rules, since the block
+  carries no metal fill of its own.
+- The static IR drop assumes the chip's straps land on every second TopMetal1
+  strap at y = 200 and 1,500 um. The chip team must confirm the landing points.
+- The stricter antenna deck of the kit's KLayout rules was not run; the
+  sign-off's antenna check passes.
+- No capture-mode simulation, test patterns or fault coverage.
+- Two mutants of 30 survive, both argued in the release record to change no
+  output under the specification's reset rules: a lane's envelope `valid_4`
+  without reset (it loads a reset register at every edge of the minimum
+  reset), and the reader's answer header loaded while idle (overwritten before
+  it is written out).
 
 ## Targets and results
 
-Figures are from run `signoff-2` at commit 762d9fe unless another run is named.
+Figures are from run `release-1.0` unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +1.033 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.224 ns slow, +0.086 ns fast |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +0.882 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.158 ns slow, +0.077 ns fast |
 | MAC clock | 62.5 MHz, asynchronous | 16.0 ns, crossings check passes |
-| Scan shift | 25 MHz, both modes timed | shift setup +7.770 ns, hold +0.086 ns |
-| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; port skew 82 ps |
+| Scan shift | 25 MHz, both modes timed | shift setup +7.864 ns, hold +0.077 ns |
+| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; worst interface slack +0.077 ns (demodulator hold, fast) |
 | Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) |
 | Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) |
 | Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) |
-| Outline | about 1.8:1, 53% starting utilization | 2,972.64 x 1,651.86 um core, 1.80:1, 53.0% at the floorplan, 56.5% routed |
+| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | die 5,011,563 um2; 52.98% at the floorplan, ratio 1.800; 56.1% routed |
 | Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | floorplan check, 0 failed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape |
-| Static IR drop | <= 3% per rail | 0.27% (3.3 mV) |
-| Withdrawn SRAM shape | absent from netlist, DEF and GDS | release check: absent from all six files |
+| Static IR drop | <= 3% per rail | 0.27% (3.2 mV) |
+| Withdrawn SRAM shape | absent from netlist, DEF, GDS and every hand-off file | release check: absent from all 20 files |
 | Lane context | < 1,000 bits per lane | 948 flops per lane |
-| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; shift simulation passes all six |
+| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation |
 | DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10 |
-| Size | about 32,000 instances (estimate) | 52,637 cells synthesized, 70,562 placed; the estimate is corrected in the specification |
-| Coverage | 90% lines and branches | 99.8% lines, 98.7% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
-| Power (workload, typical) | none stated | 74.6 mW |
+| Size | about 32,000 instances (estimate, corrected in the specification) | 52,637 cells synthesized, 68,224 routed |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | `clk_core` 1.724 ns slow, 0.776 ns fast (mean); `clk_mac` 1.649 and 0.674 ns |
+| Power (workload, typical) | none stated | 74.2 mW |
+
+The flow added 17,514 cells to the synthesized netlist and removed 1,927; the
+record "Where the flow's cells come from" in `runs/` breaks them down by
+origin. Keeping the placer's repair passes out of the netlist took the routed
+block from 70,562 to 68,224 cells.
 
 ## Building and testing
 
 Required tools, all on the `chip` machine: the sign-off command `signoff`,
 which is the project's sign-off; the synthesis, place-and-route, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst);
-OpenROAD (pictures), KLayout (GDS merge), Verilator, and the
-IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder with room
-(about 5 GB), or let the build create it.
+OpenROAD (pictures, clock and path reports, view read-back), KLayout (GDS
+merge), Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link
+to a folder with room (about 6 GB), or let the build create it.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
-| `make gds handoff` | the whole flow to a filled GDS and the hand-off views in `build/handoff/` (LEF, Liberty at slow and fast, netlist, SPEF, SDC, scan chains) |
-| `make signoff` | rebuilds what changed, runs the whole sign-off and the project's own checks |
+| `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
+| `make signoff` | rebuilds what changed, runs the release sign-off and the project's own checks: release, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back |
 | `make signoff-group ONLY=timing` | some groups of the sign-off, into a folder of their own |
 
-Stages redo only when the content of their inputs changes.
+Stages redo only when the content of their inputs changes. A whole rebuild
+and release sign-off from an empty `build/` took 18.5 minutes at 8 threads.
+
+The LEF and both Liberty files of the hand-off are also committed in
+`handoff/`, and the sign-off checks that they equal the views just built.
 
 ## Repository
 
@@ -76,15 +115,17 @@ Stages redo only when the content of their inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
-| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, fill, GDS and hand-off stages, with their settings by stage |
-| `tools/` | everything that names the tools: make include, synthesis script, equivalence script |
-| `scripts/` | the project's own checks: release (withdrawn SRAM shape), floorplan and scan targets, TopMetal2, scan shift and four-state simulations |
-| `signoff/` | sign-off configuration, the specification's locked limits, pending items |
-| `doc/` | specification, interface, design review, integration notes, bank note |
+| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, fill, GDS and hand-off stages, with their settings by stage, and the pictures |
+| `tools/` | everything that names the tools: make include, synthesis script, equivalence and simulation scripts |
+| `scripts/` | the project's own checks and reports: release (withdrawn SRAM shape), floorplan and scan targets, TopMetal2, scan shift and four-state simulations, clock trees, worst paths, cell origin, hand-off read-back |
+| `handoff/` | the committed abstract and timing views |
+| `signoff/` | sign-off configuration, the specification's locked limits |
+| `doc/` | specification, interface, design review, integration notes, bank note, pictures |
 | `runs/` | run table and records |
 | `tests/cases/` | inputs that the project's checks are shown failing on |
 
 ## RTL freeze
 
 The RTL is frozen at commit 762d9fe. A later RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`.
+report, a review or a failing test, recorded in `runs/`. None was made for
+release 1.0.
