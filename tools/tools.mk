@@ -5,13 +5,16 @@ SIMULATOR ?= $(CURDIR)/tools/simulate.sh
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
-# run_synth: netlist, cell and timing reports under $(SYNTH_DIR)
-define run_synth
-	$(STAGE_ENV) DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) \
-	DESIGN_FILES="$(DESIGN_FILES)" \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+# run_synth_in DIR,FILES: netlist, cell and timing reports of the RTL FILES under DIR
+define run_synth_in
+	$(STAGE_ENV) DESIGN_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) \
+	DESIGN_FILES="$(2)" \
+	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
 endef
+
+# run_synth: the same for the design, under $(SYNTH_DIR)
+run_synth = $(call run_synth_in,$(SYNTH_DIR),$(DESIGN_FILES))
 
 # run_stage NAME: one layout stage, flow/NAME.tcl, logged to $(FLOW_DIR)/NAME.log
 define run_stage
