@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -267,6 +267,38 @@ EQUIV_DIR := $(BUILD)/equiv
 
 equiv: $(PLACED_DEF)
 	$(call run_equiv,$(FLOW_DIR)/3_place.v)
+
+# RELEASE 1.1: COUNTERS CLEARED ON READ, AS AN ECO
+# The RTL, model and testbench of release 1.0 stay as they are. The patches under eco/ are applied
+# to a copy in the build, and the copy is synthesized on its own for the equivalence proof.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+ECO_DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/eco1-src.sum: FORCE
+	$(call inputs,eco1-src,$(ECO_PATCHES) eco/design.py $(DESIGN_JSON) $(wildcard rtl/* model/* tb/*))
+
+$(ECO_DESIGN_JSON): $(STAMPS)/eco1-src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(DESIGN_JSON) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "eco1-src: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/design.py --in $(ECO_SRC)/$(notdir $(DESIGN_JSON)) --prefix $(ECO_SRC) --out $@
+
+eco1-src: $(ECO_DESIGN_JSON)
+
+$(STAMPS)/eco1-synth.sum: FORCE $(ECO_DESIGN_JSON) $(KIT_DIR)/stamp
+	$(call inputs,eco1-synth,$(ECO_DESIGN_JSON) $(ECO_DESIGN_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(KIT_LISTS))
+
+$(ECO_NETLIST): $(STAMPS)/eco1-synth.sum
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call run_synth_in,$(ECO_SYNTH_DIR),$(ECO_DESIGN_FILES))
+	@tail -4 $(ECO_SYNTH_DIR)/cells.rpt | head -1; cat $(ECO_SYNTH_DIR)/wns.rpt
+
+eco1-synth: $(ECO_NETLIST)
 
 # SIGN-OFF CHECKS IN CI
 signoff-function:
