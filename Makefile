@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -224,17 +224,86 @@ worst-paths: $(FINAL_DEF)
 # SIGN-OFF
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
-SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim clock-report worst-paths \
-	cell-origin views-check
+SIGNOFF_OWN := check-release check-1.0-database check-floorplan check-topmetal2 scan-sim fourstate-sim \
+	clock-report worst-paths cell-origin views-check
+ECO_SIGNOFF_OWN := eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report \
+	eco1-worst-paths eco1-views-check
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff
+# Both releases are signed off, one after the other, and the target fails if either fails.
+signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources $(ECO_NETLIST) $(ECO_GDS) eco1-handoff eco1-ir-sources
 	@status=0; \
 	signoff run signoff/bnd.toml --release $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	signoff run signoff/bnd_eco1.toml --release $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
+
+# IR-drop landing points, from each release's final DEF
+ir-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/ir_sources
+	$(PYTHON) scripts/ir_sources.py --def $(FINAL_DEF) --out $(BUILD)/ir_sources/bnd_sources.toml
+
+eco1-ir-sources: $(ECO_DEF)
+	@mkdir -p $(ECO_DIR)/ir_sources
+	$(PYTHON) scripts/ir_sources.py --def $(ECO_DEF) --out $(ECO_DIR)/ir_sources/bnd_sources.toml
+
+# Release 1.0's database is rebuilt byte for byte: its final DEF has the released checksum.
+check-1.0-database: $(FINAL_DEF)
+	cd $(FLOW_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.0-def.sha256
+
+# EXTRA DRC RULES
+# A release run leaves the kit's extra rules out above 10,000 cells, so each release's GDS gets a run
+# of its own with them, from a copy of its configuration. It takes about an hour on one core.
+drc-extra: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd.toml > $(BUILD)/drc_extra/bnd.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd.toml
+	signoff run $(BUILD)/drc_extra/bnd.toml --only drc --out $(BUILD)/drc_extra/bnd
+
+drc-extra-eco1: $(ECO_GDS)
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd_eco1.toml > $(BUILD)/drc_extra/bnd_eco1.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd_eco1.toml
+	signoff run $(BUILD)/drc_extra/bnd_eco1.toml --only drc --out $(BUILD)/drc_extra/bnd_eco1
+
+# OWN CHECKS OF RELEASE 1.1
+ECO_RELEASE_FILES ?= $(wildcard $(ECO_NETLIST) $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.def \
+	$(ECO_FLOW_DIR)/*.gds $(addprefix $(ECO_HANDOFF_DIR)/,*.gds *.lef *.lib *.v *.spef *.scandef README.txt sdc/*.sdc) \
+	handoff/*.*) $(KIT_LISTS)
+
+eco1-check-release:
+	scripts/check_release.sh $(ECO_RELEASE_FILES)
+
+eco1-check-topmetal2: $(ECO_GDS)
+	scripts/check_topmetal2.py $(ECO_GDS)
+
+eco1-scan-sim: $(ECO_DEF) $(ECO_HANDOFF_DIR)/stamp
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_NETLIST_FINAL) --platform $(PLATFORM_DIR) \
+	--kit $(KIT_DIR) --work $(ECO_DIR)/scan_sim --simulator "$(SIMULATOR)" \
+	--scandef $(ECO_HANDOFF_DIR)/$(TOP).scandef
+
+eco1-fourstate-sim: $(ECO_DEF)
+	$(PYTHON) scripts/fourstate_sim.py --netlist $(ECO_NETLIST_FINAL) --platform $(PLATFORM_DIR) \
+	--kit $(KIT_DIR) --work $(ECO_DIR)/fourstate_sim --simulator "$(SIMULATOR)"
+
+eco1-clock-report: $(ECO_DEF)
+	$(PYTHON) scripts/clock_report.py --def $(ECO_DEF) --spef-slow $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--sdc-dir constraints --openroad $(OPENROAD) --out $(ECO_DIR)/clock_report
+
+eco1-worst-paths: $(ECO_DEF)
+	$(PYTHON) scripts/worst_paths.py --def $(ECO_DEF) --spef-slow $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--out $(ECO_DIR)/worst_paths
+
+eco1-views-check: eco1-handoff
+	$(PYTHON) scripts/read_views.py --handoff $(ECO_HANDOFF_DIR) --flow $(ECO_FLOW_DIR) --kit $(KIT_DIR) \
+	--platform $(PLATFORM_DIR) --openroad $(OPENROAD) --work $(ECO_DIR)/views
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
@@ -246,8 +315,10 @@ check-topmetal2: $(FINAL_GDS)
 	scripts/check_topmetal2.py $(FINAL_GDS)
 
 # CHECKS
+# The kit's view lists are named outright, so that a missing list fails the check.
 RELEASE_FILES ?= $(wildcard $(NETLIST) $(FLOW_DIR)/1_floorplan.v $(PLACED_DEF) $(FLOW_DIR)/6_final.v \
-	$(FLOW_DIR)/6_final.def $(FLOW_DIR)/*.gds $(addprefix $(HANDOFF_DIR)/,*.gds *.lef *.lib *.v *.spef *.scandef README.txt sdc/*.sdc) handoff/*.*)
+	$(FLOW_DIR)/6_final.def $(FLOW_DIR)/*.gds $(addprefix $(HANDOFF_DIR)/,*.gds *.lef *.lib *.v *.spef *.scandef README.txt sdc/*.sdc) handoff/*.*) \
+	$(KIT_LISTS)
 
 check-release:
 	scripts/check_release.sh $(RELEASE_FILES)
@@ -299,6 +370,80 @@ $(ECO_NETLIST): $(STAMPS)/eco1-synth.sum
 	@tail -4 $(ECO_SYNTH_DIR)/cells.rpt | head -1; cat $(ECO_SYNTH_DIR)/wns.rpt
 
 eco1-synth: $(ECO_NETLIST)
+
+# THE ECO ON THE ROUTED DATABASE
+# flow/eco1.tcl starts from release 1.0's final database and writes release 1.1's beside it.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_DEF := $(ECO_FLOW_DIR)/6_final.def
+ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
+ECO_NETLIST_FINAL := $(ECO_FLOW_DIR)/6_final.v
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/bnd_eco1
+
+$(STAMPS)/eco1.sum: FORCE $(FINAL_DEF)
+	$(call inputs,eco1,$(FINAL_DEF) tools/tools.mk flow/eco1.tcl flow/views.tcl flow/strict_sdc.tcl \
+	flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl \
+	flow/settings/eco1.tcl $(SDC_FILES))
+
+$(ECO_DEF): $(STAMPS)/eco1.sum
+	@mkdir -p $(ECO_FLOW_DIR)
+	$(call run_eco_stage,eco1)
+	@grep '^eco1:' $(ECO_FLOW_DIR)/eco1.log
+
+eco1: $(ECO_DEF)
+
+$(STAMPS)/eco1-gds.sum: FORCE $(ECO_DEF)
+	$(call inputs,eco1-gds,$(ECO_DEF) flow/gds.py $(KIT_DIR)/sram_gds.txt)
+
+$(ECO_GDS): $(STAMPS)/eco1-gds.sum
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_DEF) --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	--out $@ > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_FLOW_DIR)/gds.log
+	scripts/check_topmetal2.py $@
+
+eco1-gds: $(ECO_GDS)
+
+# Hand-off views of release 1.1, the same set as release 1.0's
+$(STAMPS)/eco1-handoff.sum: FORCE $(ECO_DEF) $(ECO_GDS)
+	$(call inputs,eco1-handoff,$(ECO_DEF) $(ECO_GDS) $(ECO_FLOW_DIR)/scan_chains.scandef tools/tools.mk \
+	flow/handoff.tcl flow/views.tcl $(SDC_FILES))
+
+$(ECO_HANDOFF_DIR)/stamp: $(STAMPS)/eco1-handoff.sum
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_FLOW_DIR)/scan_chains.scandef $(ECO_HANDOFF_DIR)/$(TOP).scandef
+	cp $(ECO_GDS) $(ECO_HANDOFF_DIR)/$(TOP).gds
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call run_handoff_from,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR),$$corner) || exit 1; \
+	done
+	@touch $@
+
+# The abstract of release 1.1 must equal release 1.0's: the ECO changes nothing at the ports.
+eco1-handoff: $(ECO_HANDOFF_DIR)/stamp
+	cmp handoff/bnd.lef $(ECO_HANDOFF_DIR)/$(TOP).lef
+	$(PYTHON) scripts/handoff_readme.py --dir $(ECO_HANDOFF_DIR) --run $(RUN) --release 1.1
+
+# NETLIST VIEWS
+# The crossing and structure checks read only the netlist of the layout view, so an RTL change can be
+# judged there without a layout. The RTL is synthesized on its own, linked into the bare outline and
+# written as DEF, by default in its own folder. NETLIST_VIEW_DEF can put it over the final DEF of a
+# copy of the build.
+NETLIST_VIEW_DIR := $(BUILD)/netlist_view
+NETLIST_VIEW_DEF ?= $(NETLIST_VIEW_DIR)/$(TOP).def
+
+netlist-view: $(KIT_DIR)/stamp
+	@mkdir -p $(NETLIST_VIEW_DIR) $(dir $(NETLIST_VIEW_DEF))
+	$(call run_synth_in,$(NETLIST_VIEW_DIR),$(DESIGN_FILES))
+	$(call run_netlist_view,$(NETLIST_VIEW_DIR)/$(TOP).v,$(NETLIST_VIEW_DEF),$(NETLIST_VIEW_DIR)/netlist_view.log)
+	@grep '^netlist_view:' $(NETLIST_VIEW_DIR)/netlist_view.log
+
+ECO_NETLIST_VIEW_DIR := $(ECO_DIR)/netlist_view
+ECO_NETLIST_VIEW_DEF ?= $(ECO_NETLIST_VIEW_DIR)/$(TOP).def
+
+eco1-netlist-view: $(ECO_DESIGN_JSON) $(KIT_DIR)/stamp
+	@mkdir -p $(ECO_NETLIST_VIEW_DIR) $(dir $(ECO_NETLIST_VIEW_DEF))
+	$(call run_synth_in,$(ECO_NETLIST_VIEW_DIR),$(ECO_DESIGN_FILES))
+	$(call run_netlist_view,$(ECO_NETLIST_VIEW_DIR)/$(TOP).v,$(ECO_NETLIST_VIEW_DEF),$(ECO_NETLIST_VIEW_DIR)/netlist_view.log)
+	@grep '^netlist_view:' $(ECO_NETLIST_VIEW_DIR)/netlist_view.log
 
 # SIGN-OFF CHECKS IN CI
 signoff-function:

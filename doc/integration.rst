@@ -515,7 +515,8 @@ The withdrawn ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is not used. The kit still
 holds its views, so the flow leaves it out of its macro lists, and the
 project's release check scans the files for its name. Run on the synthesized
 and final netlists, the final DEF and the GDS of run ``release-1.0`` and on
-every file of the hand-off, it finds no mention.
+every file of the hand-off, it finds no mention. The check also reads the six
+macro view lists that the flow writes, so a list that names the shape fails it.
 
 Each bank reads on port A and writes on port B, with ``A_DLY`` and ``B_DLY``
 tied to 1 and the write masks all ones. Every BIST input (``*_BIST_EN``,

@@ -310,7 +310,8 @@ minislot``).
 Port A reads and port B writes. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
 inputs are tied inactive and the write masks are all ones. The withdrawn
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is not used; the build leaves it out of the
-macro views, and a release check fails if it appears in the netlist, DEF or GDS.
+macro views, and a release check fails if it appears in the netlist, DEF, GDS or
+the flow's macro view lists.
 
 Clock to ``A_DOUT`` is 6.56 to 6.86 ns at the slow corner, so read data is
 registered in flops under the ``A_DOUT`` pins with no logic before them, and the

@@ -19,6 +19,19 @@ FILES = [
 ]
 
 
+RELEASES = {
+    "1.0": ["The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib."],
+    "1.1": [
+        "The Liberty and LEF are also committed under handoff/ as bnd-1.1.lef and bnd-1.1_*.lib.",
+        "Release 1.1 is release 1.0 with counters cleared on read, made as an ECO on the routed",
+        "database. Ports, pins, outline, clock trees and scan chains are unchanged, and bnd.lef is",
+        "byte for byte release 1.0's. In the timing views the port arcs move by a few picoseconds,",
+        "and the minimum period of clk_core rises, because the read queue's head pointer, on the",
+        "block's worst path, now also drives the capture decode. The integration notes give the figures.",
+    ],
+}
+
+
 def commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
@@ -35,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--run", required=True, help="name of the run that built it")
+    parser.add_argument("--release", default="1.0", choices=sorted(RELEASES), help="release of the views")
     arguments = parser.parse_args()
 
     folder = Path(arguments.dir)
@@ -50,12 +64,14 @@ def main():
 
     width = max(len(name) for name, *_ in rows)
     lines = [
-        "Hand-off of bnd",
-        "===============",
+        f"Hand-off of bnd, release {arguments.release}",
+        "=" * len(f"Hand-off of bnd, release {arguments.release}"),
         "",
-        f"Built from commit {made} by `make handoff`, run {arguments.run}.",
-        "Every file below was made by that build. The Liberty and LEF are also committed under handoff/",
-        "in the repository, and the sign-off compares them with these.",
+        f"Built from commit {made} by `make {'handoff' if arguments.release == '1.0' else 'eco1-handoff'}`, "
+        f"run {arguments.run}.",
+        "Every file below was made by that build.",
+        *RELEASES[arguments.release],
+        "The sign-off compares the committed views with these.",
         "",
         f"{'File':{width}}  {'Bytes':>11}  {'SHA-256 (first 16)':18}  Contents",
     ]

@@ -27,3 +27,27 @@ built = "build/ir_sources/bnd_sources.toml"
 [decks]
 extra_rules = false
 
+# FAULTS
+# Each latency fault adds one register in the formatter. The RS word at 11 cycles stays inside the
+# budget of 12, so it is caught by the testbench's cycle-exact comparison with the model.
+[[fault]]
+patch = "tests/faults/flag_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rs_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "withdrawn_shape_listed"
+build = "bash tests/faults/list_withdrawn_shape.sh"
+command = "make check-release"
+says = "sram_lef.txt names RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The crossing search needs no layout, so the patched RTL is synthesized and its netlist written over
+# the final DEF. That view has no scan chains and fails the shift-mode search on its own, so the fault
+# names the synchronizer item.
+[[fault]]
+patch = "tests/faults/one_stage_sync.patch"
+build = "make netlist-view THREADS=4 NETLIST_VIEW_DEF=build/flow/6_final.def"
+fails = "crossings:synchroniser/u_packet_fifo.read_gray_q"
