@@ -621,9 +621,15 @@ effect one round of 8 intervals later. A second packet of the same type replaces
 the pending copy, and both sides then take the newer one at its own activation
 interval. A packet that finds the packet queue empty takes at most 12
 ``clk_core`` cycles plus 4 ``clk_mac`` cycles from acceptance to being pending.
-Interval-settings packets are taken from the queue at most one in 4
-``clk_core`` cycles, since their products share one multiplier, and the packets
-behind them wait.
+
+**Packet queue.** The core takes packets from the packet queue in order, at most
+one at each ``clk_core`` edge. A packet that finds the queue empty is taken at
+the third ``clk_core`` edge after the ``clk_mac`` edge that accepts it, or at
+the fourth when the synchronizer of the queue's write pointer resolves late. An
+interval-settings packet is taken no earlier than the fifth ``clk_core`` edge
+after the previous one, because their products share one multiplier, and the
+packets behind it wait. A packet is refused at the edge at which the core takes
+it, and a read request enters the read queue at that edge.
 
 Read requests
 -------------
@@ -670,7 +676,9 @@ The second word carries data bits 31..16 and the third bits 15..0.
      - ``{frame tag, in step, frame completed, 28'b0}``
    * - counters
      - ``{lost words, refused packets, dropped reads}``: 16, 8 and 8 bits,
-       saturating, cleared only by a core reset
+       saturating. From release 1.1 the counts since the previous counters
+       read or the last reset of either side (release 1.0: since the last core
+       reset)
 
 Settings reads return the settings in effect on the code side (``env_prod`` and
 ``window_log2`` from the chip side).
@@ -684,11 +692,85 @@ channel has completed a frame since the last core reset. Otherwise it reads the
 minislot's word from the bank of the completed frame's parity, using the
 bank's read port in a cycle in which the lane does not read that bank, and never
 while a write to the same word is still in the lane's pipeline or is written at
-the same edge. The frame tag and the parity are taken in the cycle in which the
+the same edge. A code's write leaves the lane's pipeline by the tenth
+``clk_core`` edge after the edge that samples it. The frame tag and the parity are taken in the cycle in which the
 read is issued, so a read that waits past a frame boundary returns the newer
 completed frame and says so in its frame tag. While the lane reads the bank in
 every cycle the read waits; at the channel rates of the demodulator (one code in
 two cycles per lane, on average) it waits a few cycles.
+
+Counters cleared on read (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 a counters read returns the counts since the previous counters
+read, or since the last reset of either side, and clears them. In release 1.0
+the counters count from the last core reset, and a counters read clears nothing.
+
+Each counter counts events at ``clk_core`` edges:
+
+* a lost word at the edge at which the output queue loses it (see `Output queue
+  and overload`_);
+* a refused packet at the edge at which the core takes it from the packet queue
+  (see `MAC stream`_);
+* a dropped read at the edge at which the core takes it and finds the read
+  queue full.
+
+The *capture edge* of a counters read is the ``clk_core`` edge at which its
+answer is formed. The answer carries the events of the edges from the previous
+capture edge up to the edge before this one. At the capture edge each counter
+starts again from the events of that same edge, so no event is lost or counted
+twice. Saturation is as in release 1.0, counted from the last clear.
+
+Either reset clears the counters at its assertion. The counters take no event
+until the third ``clk_core`` edge after the reset is released, because the
+first two edges pass its synchronizer, and events before that edge are never
+counted. When both resets are asserted, this holds for the later release.
+
+**Capture edge.** Edge 0 is the rising edge of ``clk_mac`` that takes the
+counters read. The read meets no contention when no earlier read is unanswered
+and no other packet waits ahead of it in the packet queue. The core then takes
+it at the third ``clk_core`` edge after edge 0, and the capture edge is the
+fourth. A late synchronizer of the packet queue moves the capture edge to the
+fifth. A simulation has no late synchronizer, so the testbench holds the
+capture to the fourth edge.
+
+A read waits in the read queue until the answer ahead of it has been written
+into the status queue. It starts at the ``clk_core`` edge after the core takes
+it, or at the third edge after the header of the answer ahead is written,
+whichever is later, and a counters read is captured at the edge at which it
+starts. The header of a counters, settings or bad-request answer is written at
+the edge after it starts, and its data words at the next two edges. The header
+of a map answer is written at the tenth ``clk_core`` edge after its own edge 0
+when it meets no contention (see `Map-read answer timing`_), later by every
+cycle that the read waits for its bank. A header is written only when the
+status queue has room for the whole answer. A word that the MAC takes at a
+``clk_mac`` edge leaves room from the third ``clk_core`` edge after it, or from
+the fourth through a late synchronizer. While the MAC keeps at most 4 reads
+unanswered, a header never waits for room.
+
+.. list-table:: Counters reads
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Reset of either side while a counters answer is open
+     - The counters are cleared, and the answer is lost with the counts it
+       carries. The next counters read returns only events from the third
+       ``clk_core`` edge after the release.
+   * - Read dropped with the read queue full
+     - Counted as a dropped read at the edge at which it is dropped. It clears
+       nothing and gets no answer.
+   * - Two counters reads back to back
+     - The second is captured at the fourth ``clk_core`` edge after the first
+       at the earliest. Its answer carries the events from the first capture
+       edge up to the edge before its own, so the two answers add up to every
+       event of those edges.
+   * - Counters read behind a map read that waits for its bank
+     - Captured at the third ``clk_core`` edge after the map answer's header
+       is written, which is the thirteenth edge after the map read's edge 0
+       without contention. Each cycle that the map read waits moves the
+       capture edge one edge later, and the events of those cycles go into
+       this answer.
 
 Status stream
 -------------
@@ -752,6 +834,8 @@ Concurrent requests on one resource
      - Refused and counted
    * - Read requests beyond four
      - Dropped and counted
+   * - Counted event at the capture edge of a counters read (release 1.1)
+     - Counted for the next counters answer
 
 Resets
 ------
@@ -763,7 +847,8 @@ the clearing of both queues between the clocks and the longest pipeline.
 
 **Core reset** (``rst_core_n`` low) clears all core state: lane state, settings
 (to the values in the settings table), descriptors, the output queue, the read
-queue, the counters and the completed-frame flags. ``erase_valid`` is 0 from the
+queue, the counters and the completed-frame flags. In release 1.0 it is the
+only reset that clears the counters. ``erase_valid`` is 0 from the
 first edge of reset. Both queues between the clocks are cleared, so packets
 accepted and not yet applied, and answers not yet taken, are lost; ``mac_ready``
 and ``stat_valid`` are 0 from the assertion of ``rst_core_n`` until the core can
@@ -775,7 +860,10 @@ in the memories but are not readable until a new frame completes.
 clocks and the core's read queue. Packets not yet applied and reads not yet
 answered are lost. ``mac_ready`` and ``stat_valid`` are 0 from its assertion
 until the MAC side is released and the core side can take packets. The lanes,
-settings, descriptors and the erasure stream carry on unchanged.
+settings, descriptors and the erasure stream carry on unchanged. From release
+1.1 a MAC reset also clears the counters, because they share the reset of the
+read queue, so a counters answer that it discards is lost with its counts. In
+release 1.0 the counters keep their counts through a MAC reset.
 
 After either release, the first packet can be accepted at the first edge at
 which ``mac_ready`` is 1. Each reset reaches the MAC side through a two-stage
