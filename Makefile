@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-function-eco1 signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -449,12 +449,15 @@ eco1-netlist-view: $(ECO_DESIGN_JSON) $(KIT_DIR)/stamp
 signoff-function:
 	signoff run signoff/bnd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
+signoff-function-eco1: $(ECO_DESIGN_JSON)
+	signoff run signoff/bnd_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function-eco1
+
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/bnd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function signoff-function-eco1 ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

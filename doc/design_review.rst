@@ -179,3 +179,64 @@ Second review
      - The flag comes from a reset synchronizer, which asserts at once, so
        ``mac_ready`` and ``stat_valid`` fall with the core's reset.
      - ``crossing``, ``resets``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 clears the counters on a counters read and is made as an ECO on the
+routed database of release 1.0. The change was reviewed from the requirements,
+the plan and the released design before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - A counters read is queued and ``rst_mac_n`` falls about 100 ps before
+       the ``clk_core`` edge that would capture it. The queue reset drops the
+       capture decode inside the setup window of 32 counter flops that are on
+       the core reset only, so each bit keeps or clears on its own. Release 1.0
+       has a one-step version on the dropped-read and refused-packet counters.
+     - high
+     - The counters move to the reset of the read queue and answer state, so
+       decode and counters share one reset. A MAC reset then clears the
+       counters, and the interface specification says so.
+     - ``resetsweep`` (MAC, core and both resets asserted in each ``clk_core``
+       cycle from 3 edges before a capture to 12 after, 48 cases); crossings,
+       structure and equivalence checks of the ``bnd_eco1`` configuration
+   * - ER-2
+     - An event at the edge next to a capture falls in one answer or the next
+       depending on an internal edge that the interface does not give, and the
+       1.0 model's rule (any value the counter took while the read was open)
+       fails once counters go down.
+     - high
+     - The interface gives the capture edge of an uncontended counters read
+       (fourth ``clk_core`` edge after the request's ``clk_mac`` edge, fifth
+       with a late synchronizer) and the events of each edge. The model places
+       every event at its edge, and each answer is checked against the events
+       since the previous capture.
+     - ``overload``, ``status``, ``mapread``; every counters answer of every
+       run
+   * - ER-3
+     - The 1.0 database is filled on every free site, so new cells have no
+       sites, and fill would enter the frozen figures.
+     - medium
+     - The ECO takes fill out only in windows around the new cells, legalizes
+       them there with every other cell locked, and refills the windows. The
+       sign-off's frozen check leaves fill cells out of its comparison, so the
+       windows' fill is listed in the ECO record instead of being excepted.
+     - run ``eco1-trial`` (frozen: 0 cells moved or removed); run
+       ``release-1.1``
+   * - ER-4
+     - The change's own targets stand in the project's configuration, not in
+       the locked limits, so a later pass could raise them.
+     - medium
+     - No change. The targets are set from the estimate written before the
+       first ECO run (52 logic cells, 250 nets), with cells added bounded by
+       twice the estimate, and the ECO record gives estimate and figures.
+     - goals of ``bnd_eco1``; run ``release-1.1``

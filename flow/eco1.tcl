@@ -215,11 +215,27 @@ set counter_inputs [dict create]
 foreach register $counters { dict set counter_inputs "[plain [$register getName]]/D" 1 }
 
 # DECODE INPUTS
+# A register whose output is at the library's fanout limit already gives the decode a buffer beside
+# it, and the next scan flop's SCD pin moves behind that buffer, so the fanout stays at the limit.
+proc decode_source {register name} {
+    global eco_max_fanout eco_select_cell
+    set net [pin_net $register Q]
+    if {[llength [net_loads $net]] < $eco_max_fanout} { return $net }
+    set scan {}
+    foreach iterm [net_loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend scan $iterm }
+    }
+    if {[llength $scan] != 1} { error "eco1: [plain [$register getName]] is at its fanout limit with [llength $scan] scan loads" }
+    set tap [new_net ${name}_tap]
+    new_cell $eco_select_cell ${name}_tap_buffer [centre [list $register]] [list A $net X $tap]
+    move_pin [lindex $scan 0] $tap
+    return $tap
+}
 proc queue_output {field entry bit} {
-    pin_net [one_register "^u_reader\\.${field}_q\\\[$entry\\\]\\\[$bit\\\]\\\$"] Q
+    decode_source [one_register "^u_reader\\.${field}_q\\\[$entry\\\]\\\[$bit\\\]\\\$"] ${field}_${entry}_$bit
 }
 proc register_output {field bit} {
-    pin_net [one_register "^u_reader\\.${field}_q\\\[$bit\\\]\\\$"] Q
+    decode_source [one_register "^u_reader\\.${field}_q\\\[$bit\\\]\\\$"] ${field}_$bit
 }
 
 global_route -start_incremental

@@ -14,7 +14,7 @@ Runs
   (commit 14b3c49), before any change of this release. ``SIGNOFF PASS bnd:
   30 passed``.
 * ``release-trial``: the first release sign-off of the new layout, from a clean
-  clone of commit ffe191d with no ``../shared`` beside it. Every check passed
+  clone of commit ffe191d without the locked limits beside it. Every check passed
   but the record, whose count of excepted endpoints had moved from 40,642 to
   40,644: ``SIGNOFF FAIL bnd (not signed off): 29 passed; failed: record``. A
   release run compares the record and can't write it, so a whole sign-off with
