@@ -9,9 +9,53 @@ SPEF at both corners, the SDC of the functional and shift modes and a SCANDEF
 of the six chains.
 
 Every figure below names the run that made it (the runs are listed in the
-record of layout runs). The delivered build is the layout of run
-``release-1.0``. Positions
+record of layout runs). The delivered build is release 1.1, made as an ECO on
+the layout of run ``release-1.0``; where a figure of release 1.0 is given, the
+ECO left it unchanged unless the section on releases says otherwise. Positions
 are in um from the lower left corner of the die.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Views in the repository
+     - Built by
+     - Change
+   * - 1.0
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - ``make handoff`` into ``build/handoff``
+     - first release
+   * - 1.1
+     - ``handoff/bnd-1.1.lef``, ``handoff/bnd-1.1_slow.lib``,
+       ``handoff/bnd-1.1_fast.lib``
+     - ``make eco1-handoff`` into ``build/eco1/handoff``
+     - counters cleared on read (interface specification, Read requests)
+
+Both hand-offs hold the same set of files: GDS, LEF, Liberty at both corners,
+netlist, SPEF at both corners, the SDC of both modes, SCANDEF and a README that
+names the release, commit and run.
+
+Release 1.1 changes nothing at the ports. The LEF is byte for byte release
+1.0's, and the pins, outline, clock trees, scan chains and every placed cell
+are those of release 1.0. The ECO adds 55 logic cells in the reader, described
+in the ECO record. In the timing views of run ``release-1.1`` the port arcs
+differ from release 1.0's by at most 2.4 ps at the slow corner and 0.9 ps at
+the fast one. The ``clk_core`` minimum period of the slow view rises from 7.855
+to 7.901 ns, because the read queue's head pointer, which starts the block's
+worst path, now also drives the capture decode. The block's worst setup slack
+falls from +0.882 to +0.837 ns, and hold and the clock insertion delays are
+unchanged.
+
+From release 1.1 a MAC reset clears the counters. In release 1.0 the
+dropped-read and refused-packet counters are cleared by the core reset alone,
+while the decode of a dropped read comes from flops on the read queue's reset.
+A MAC reset asserted within a setup window of a ``clk_core`` edge can
+therefore leave those counters with some bits updated and others not. Release
+1.0 is not changed; integrators who need exact counts from 1.0 should follow a
+MAC reset with a core reset.
 
 Ports
 -----
@@ -449,8 +493,11 @@ TM2.b (2.0 um) and TM2.bR (5.0 um between lines of which one is wider than
 rule and is not checked within IND regions.
 
 The static IR drop below holds if the chip's straps land on the block's
-straps at least at these points, every second strap of each net at y = 200 and
-y = 1,500 um:
+straps at least at these points, every second strap of each net from the
+westernmost, over the whole width, at y = 200 and y = 1,500 um.
+``scripts/ir_sources.py`` writes them from the final DEF's straps into
+``signoff/bnd_sources.toml``, which both releases' sign-off configurations
+include, and the sign-off checks that the file equals the one written again.
 
 .. list-table:: Landing points assumed by the IR-drop analysis
    :header-rows: 1
@@ -460,28 +507,28 @@ y = 1,500 um:
      - y (um)
      - Points
    * - VDD
-     - 47.28 + 100.8 k, k = 0 to 27 (47.28 to 2,768.88)
+     - 47.28 + 100.8 k, k = 0 to 29 (47.28 to 2,970.48)
      - 200 and 1,500
-     - 56
+     - 60
    * - VSS
-     - 22.08 + 100.8 k, k = 0 to 28 (22.08 to 2,844.48)
+     - 22.08 + 100.8 k, k = 0 to 29 (22.08 to 2,945.28)
      - 200 and 1,500
-     - 58
+     - 60
 
-The list stops short of the east end, so the straps at x = 2,869.68 and
-2,970.48 (VDD) and 2,945.28 (VSS), which the every-second pattern would
-include, are not fed in the analysis. Landing on more straps only lowers the
-static drop.
+Release 1.0 was first signed off with a list that stopped short of the three
+easternmost straps of the pattern (x = 2,869.68 and 2,970.48 for VDD,
+2,945.28 for VSS). The worst drop lies at the SRAM clock feeds near the north
+edge, away from those straps, and did not move.
 
-.. list-table:: Power and IR drop, run ``release-1.0``
+.. list-table:: Power and IR drop, run ``release-1.1`` (release 1.0 in brackets)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power, workload test, functional mode, typical corner (1.20 V, 25 C)
-     - 74.22 mW (internal 57.00, switching 17.20, leakage 0.02)
+     - 74.23 mW (74.22): internal 57.00, switching 17.21, leakage 0.02
    * - of which clock network, sequential, combinational, SRAMs
-     - 16.52, 43.63, 8.69, 5.38 mW
+     - 16.52, 43.63, 8.70, 5.38 mW
    * - static IR drop, VDD
      - 0.26% (3.09 mV)
    * - static IR drop, VSS

@@ -84,3 +84,39 @@ wait state (``answered at clk_mac edge 438 after the request, latest is 11``)
 and the core reset's synchronizer in ``clk_mac`` bypassed (``mac_ready 1,
 stat_valid 0 at clk_mac edge 1 after rst_core_n``). The bad inputs were made by
 hand from the build and are not kept.
+
+Checks added for release 1.1
+----------------------------
+
+Each passed on the builds of runs ``eco1-trial`` and ``release-1.1`` and failed once on a bad
+input made by hand (not kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - release 1.0 database rebuilt byte for byte (``make check-1.0-database``)
+     - the first 1,000 bytes of the final DEF
+     - ``6_final.def: FAILED``, ``1 computed checksum did NOT match``
+   * - release 1.1 abstract equal to release 1.0's (``make eco1-handoff``)
+     - the LEF with the outline's width changed by 0.1 um
+     - ``differ: byte 238, line 12``
+   * - IR landing points (``scripts/ir_sources.py``)
+     - a DEF without TopMetal1 straps
+     - ``ir_sources: no vertical TopMetal1 strap of VDD``
+   * - ECO legalization inside the fill windows (``flow/eco1.tcl``)
+     - the first trial, with windows of 12 um and two rows and every decode cell started at one
+       point
+     - ``eco1: eco1_head_what_mux_0 was legalized outside the fill windows``
+   * - ECO decode inputs within the fanout limit
+     - none needed: the sign-off's electrical check found ``u_reader.state_q[0]`` at 9 loads in
+       run ``eco1-trial``, and the script now holds such a net at 8
+     - ``fanout/func/slow_1p08V_125C: 1 pins over``
+
+The four ``[[fault]]`` entries of both configurations are planted by the sign-off itself in a copy
+of the project at every release run: one added cycle on the interval-flag path and one on the RS
+path (both fail the bench, which compares latencies cycle by cycle; the goals alone would pass at
+10 and 11 cycles), the withdrawn SRAM shape in the kit's LEF list (fails the release check), and a
+one-stage synchronizer (fails the crossings check on a netlist view of the patched RTL).

@@ -20,30 +20,65 @@ layout, drawn by `flow/final_image.tcl`, is below.
 
 ![Routed layout](doc/layout.png)
 
+## Release 1.1
+
+Release 1.1 clears the counters on a counters read, and the counters now share
+the reset of the read queue (interface specification, Read requests). It is an
+ECO on the routed and filled database of release 1.0: `flow/eco1.tcl` finds
+the counter flops, the read-queue flops and the reset trees by query, adds 55
+logic cells, legalizes them in windows where it took fill out, refills the
+windows and routes the touched nets again. No cell of release 1.0 moved, and
+ports, pins, outline, clock trees and scan chains are unchanged. The RTL,
+model and testbench changes are the patches under `eco/`, which make applies
+to a copy in the build; the files of release 1.0 are untouched.
+
+`make signoff` rebuilds release 1.0 from its own files, checks that its final
+DEF has the released checksum, builds release 1.1 from it, and signs both off
+with `signoff run --release` (configurations `signoff/bnd.toml` and
+`signoff/bnd_eco1.toml`) and the project's own checks. The record "Release 1.1
+ECO" in `runs/` gives the estimate, the cells with their places, the fill
+windows, the frozen figures and the changed path.
+
+Open or unchecked in release 1.1:
+
+- The bench never brings the lost-word counter to saturation (65,535): the
+  overload run loses about 0.03 words a cycle, so it would need some 2.6 million
+  cycles. The refused-packet and dropped-read counters are read at and below
+  saturation.
+- A dropped read can't fall on a capture edge, since the read queue holds at
+  most 3 entries at any capture edge, so that case is argued, not simulated.
+- Mutants: the release draw gives 29 of 30 and 20 of 20. Two other draws of
+  the patched copy, run to put mutants on the new logic, caught the
+  capture-condition mutant, but left survivors in release 1.0 logic
+  (configuration activation, the modulation clamp, the output-queue merge and
+  the map read enable), and one draw scored 25 of 30, below the bar of 85%.
+  Those gaps of the bench are not closed.
+- The release 1.0 open items below still hold for 1.1, except those closed by
+  this release: the extra DRC rules, the IR landing points and the fault
+  entries.
+
 ## Release 1.0
 
-Release 1.0 is commit 211bd14. From a clean checkout with an empty
-`build/`, `make signoff` ran the release sign-off (`signoff run --release`) and
-the project's own checks as run `release-1.0` and gave
+Release 1.0 is commit 211bd14 and stays buildable: `make signoff` rebuilds its
+database byte for byte (final DEF checksum in `runs/release-1.0-def.sha256`)
+and signs it off again. From a clean checkout, run `release-1.0` gave
 `SIGNOFF PASS bnd: 31 passed; not applicable: frozen, levels, faults`, with
 every own check passing. The run record "Release sign-off" in `runs/` gives
-its verdict, the worst paths and the clock trees, and `runs/signoff.csv` holds
-its figures.
+its verdict, the worst paths and the clock trees.
 
-Closed: every check of the release sign-off, including the locked limits, the
-frozen outline, the committed hand-off views against the ones just built, the
-latency goals and the withdrawn SRAM shape; and the project's own checks of the
-floorplan and scan targets, TopMetal2, the scan-chain description against the
-netlist and a shift simulation, a four-state simulation of the final netlist,
-the clock trees, the worst paths and the hand-off views read back.
+Open or unchecked in release 1.0:
 
-Open or unchecked:
-
-- The kit's extra DRC rules are not run (the release sign-off leaves them out
-  above 10,000 cells), and neither are its density rules, since the block
-  carries no metal fill of its own.
+- A MAC reset asserted within a setup window of a `clk_core` edge can leave
+  the dropped-read and refused-packet counters half updated: they are on the
+  core reset, while the decode of a dropped read comes from flops on the read
+  queue's reset. Release 1.1 puts the counters on the queue's reset.
 - The static IR drop assumes the chip's straps land on every second TopMetal1
   strap at y = 200 and 1,500 um. The chip team must confirm the landing points.
+  (Release 1.0 was signed off with a list that stopped three straps short of
+  the east end; the list now covers the whole width, and the drop is the same.)
+- The kit's density rules are not run, since the block carries no metal fill
+  of its own. The extra DRC rules, never run at release 1.0, have since run on
+  its GDS with no marker (record "Extra DRC rules").
 - The stricter antenna deck of the kit's KLayout rules was not run; the
   sign-off's antenna check passes.
 - No capture-mode simulation, test patterns or fault coverage.
@@ -52,6 +87,9 @@ Open or unchecked:
   without reset (it loads a reset register at every edge of the minimum
   reset), and the reader's answer header loaded while idle (overwritten before
   it is written out).
+- The routing, routed-repair and fill scripts of release 1.0 call three of the
+  router's own commands outside `tools/` (listed in `tools/README.rst`); they
+  stay because those scripts are frozen with the release.
 
 ## Targets and results
 
