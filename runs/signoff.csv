@@ -15,3 +15,19 @@ bnd,setup_slack_ns,0.882287
 bnd,synth_cells,52637
 bnd,timed_endpoints,93964
 bnd,wire_length_um,5.05281e+06
+bnd_eco1,bench_code_msps,230.02
+bnd_eco1,bench_flag_latency_cycles,9
+bnd_eco1,bench_rs_latency_cycles,10
+bnd_eco1,cell_area_um2,1.55049e+06
+bnd_eco1,core_area_um2,4.91039e+06
+bnd_eco1,die_area_um2,5.01156e+06
+bnd_eco1,excepted_endpoints,40644
+bnd_eco1,exceptions,14
+bnd_eco1,hold_slack_ns,0.07717
+bnd_eco1,max_delays_ns,44.695
+bnd_eco1,period_ns,8.695
+bnd_eco1,power_mw,74.2258
+bnd_eco1,setup_slack_ns,0.837452
+bnd_eco1,synth_cells,52937
+bnd_eco1,timed_endpoints,93964
+bnd_eco1,wire_length_um,5.056e+06
