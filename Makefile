@@ -22,6 +22,22 @@ FINAL_GDS := $(FLOW_DIR)/6_final.gds
 PYTHON_EXE ?= python3
 comma := ,
 
+# RELEASE 1.1
+# The patched copy, its synthesis and the ECO's layout live in a folder of their own.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+ECO_DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_DEF := $(ECO_FLOW_DIR)/6_final.def
+ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
+ECO_NETLIST_FINAL := $(ECO_FLOW_DIR)/6_final.v
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/bnd_eco1
+
 include tools/tools.mk
 
 .PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-function-eco1 signoff-early ci FORCE
@@ -342,13 +358,6 @@ equiv: $(PLACED_DEF)
 # RELEASE 1.1: COUNTERS CLEARED ON READ, AS AN ECO
 # The RTL, model and testbench of release 1.0 stay as they are. The patches under eco/ are applied
 # to a copy in the build, and the copy is synthesized on its own for the equivalence proof.
-ECO_DIR := $(BUILD)/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON := $(ECO_DIR)/design.json
-ECO_DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(STAMPS)/eco1-src.sum: FORCE
 	$(call inputs,eco1-src,$(ECO_PATCHES) eco/design.py $(DESIGN_JSON) $(wildcard rtl/* model/* tb/*))
@@ -373,12 +382,6 @@ eco1-synth: $(ECO_NETLIST)
 
 # THE ECO ON THE ROUTED DATABASE
 # flow/eco1.tcl starts from release 1.0's final database and writes release 1.1's beside it.
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_DEF := $(ECO_FLOW_DIR)/6_final.def
-ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
-ECO_NETLIST_FINAL := $(ECO_FLOW_DIR)/6_final.v
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/bnd_eco1
 
 $(STAMPS)/eco1.sum: FORCE $(FINAL_DEF)
 	$(call inputs,eco1,$(FINAL_DEF) tools/tools.mk flow/eco1.tcl flow/views.tcl flow/strict_sdc.tcl \
@@ -401,7 +404,14 @@ $(ECO_GDS): $(STAMPS)/eco1-gds.sum
 	@grep '^gds:' $(ECO_FLOW_DIR)/gds.log
 	scripts/check_topmetal2.py $@
 
-eco1-gds: $(ECO_GDS)
+eco1-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/eco1.png
+
+$(STAMPS)/eco1-image.sum: FORCE $(ECO_DEF)
+	$(call inputs,eco1-image,$(ECO_DEF) flow/eco_image.py flow/unit_image.py $(KIT_DIR)/sram_lef.txt)
+
+$(ECO_FLOW_DIR)/eco1.png: $(STAMPS)/eco1-image.sum
+	$(PYTHON) flow/eco_image.py --def $(ECO_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$$(cat $(KIT_DIR)/sram_lef.txt) --out $@
 
 # Hand-off views of release 1.1, the same set as release 1.0's
 $(STAMPS)/eco1-handoff.sum: FORCE $(ECO_DEF) $(ECO_GDS)

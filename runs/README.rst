@@ -182,6 +182,47 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,549,937
      - 0f34dda
+   * - drc-extra-1.0
+     - 2026-12-25
+     - the kit's extra DRC rules on the release 1.0 GDS (commit 211bd14), 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 211bd14
+   * - eco1-trial
+     - 2026-12-25
+     - release 1.1 ECO, 54 cells; sign-off groups logic, layout, timing and decks failed only
+       electrical (one pin at 9 loads)
+     - 0.837
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - about 1,550,500
+     - 3013491
+   * - eco1-record
+     - 2026-12-25
+     - release 1.1 ECO, 55 cells; whole sign-off with ``--record``, SIGNOFF PASS bnd_eco1
+     - 0.837
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,550,490
+     - e724093
+   * - drc-extra-1.1
+     - 2026-12-25
+     - the kit's extra DRC rules on the release 1.1 GDS, 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - e724093
 
 Records
 -------
@@ -197,6 +238,8 @@ Records
   placement-repairs and scan-en-budget.
 - Release sign-off, worst paths and clock trees: runs release-trial and release-1.0.
 - Hand-off views read back: run release-1.0.
+- Release 1.1 ECO: runs eco1-trial, eco1-record and release-1.1.
+- Extra DRC rules: runs drc-extra-1.0 and drc-extra-1.1.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -26,3 +26,23 @@ block carries no metal fill.
      - 862
      - 0
      - 3,620 s
+   * - ``drc-extra-1.1``
+     - release 1.1 (ECO layout, final DEF checksum 738a9814)
+     - 862
+     - 0
+     - 5,018 s
+
+Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
+the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
+commit e724093, whose ECO layout is the one of run ``release-1.1`` (same final DEF checksum). It ran
+beside other sign-off runs, which explains its longer time. Both found no marker in any deck, so
+nothing had to be fixed in the flow or the ECO.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5018 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../drc_extra/bnd_eco1/drc
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -32,6 +32,13 @@ ports, pins, outline, clock trees and scan chains are unchanged. The RTL,
 model and testbench changes are the patches under `eco/`, which make applies
 to a copy in the build; the files of release 1.0 are untouched.
 
+![Release 1.1 ECO cells](doc/eco1.png)
+
+The picture shows the reader's area of the routed block: the 55 cells that the
+ECO added in red, the fill put back in its windows in blue, and the cells of
+release 1.0 in grey (their fill left out). It is drawn from the final DEF of
+run `release-1.1` by `flow/eco_image.py`.
+
 `make signoff` rebuilds release 1.0 from its own files, checks that its final
 DEF has the released checksum, builds release 1.1 from it, and signs both off
 with `signoff run --release` (configurations `signoff/bnd.toml` and
@@ -93,31 +100,32 @@ Open or unchecked in release 1.0:
 
 ## Targets and results
 
-Figures are from run `release-1.0` unless another run is named.
+Release 1.1 figures are from run `release-1.1`, release 1.0 figures from run
+`release-1.0`, unless another run is named.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +0.882 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.158 ns slow, +0.077 ns fast |
-| MAC clock | 62.5 MHz, asynchronous | 16.0 ns, crossings check passes |
-| Scan shift | 25 MHz, both modes timed | shift setup +7.864 ns, hold +0.077 ns |
-| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; worst interface slack +0.077 ns (demodulator hold, fast) |
-| Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) |
-| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) |
-| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) |
-| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | die 5,011,563 um2; 52.98% at the floorplan, ratio 1.800; 56.1% routed |
-| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | floorplan check, 0 failed |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape |
-| Static IR drop | <= 3% per rail | 0.27% (3.2 mV) |
-| Withdrawn SRAM shape | absent from netlist, DEF, GDS and every hand-off file | release check: absent from all 20 files |
-| Lane context | < 1,000 bits per lane | 948 flops per lane |
-| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation |
-| DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10 |
-| Size | about 32,000 instances (estimate, corrected in the specification) | 52,637 cells synthesized, 68,224 routed |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
-| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | `clk_core` 1.724 ns slow, 0.776 ns fast (mean); `clk_mac` 1.649 and 0.674 ns |
-| Power (workload, typical) | none stated | 74.2 mW |
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +0.837 ns | +0.882 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.158 ns slow, +0.077 ns fast | +0.158 ns slow, +0.077 ns fast |
+| MAC clock | 62.5 MHz, asynchronous | crossings check passes | crossings check passes |
+| Scan shift | 25 MHz, both modes timed | shift setup +7.864 ns, hold +0.077 ns | the same |
+| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; port arcs within 2.4 ps of 1.0's | met; worst interface slack +0.077 ns (demodulator hold, fast) |
+| Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) | 230.02 |
+| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) | 9 |
+| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) | 10 |
+| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | unchanged (frozen check: outline, pins, pin order, ports) | die 5,011,563 um2; 52.98% at the floorplan, ratio 1.800; 56.1% routed |
+| Change of release 1.1 | its own goals: logic cells added <= 104, moved 0, removed 0, nets rerouted <= 250 | 55 added, 0 moved, 0 removed, 153 nets | n/a |
+| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | unchanged | floorplan check, 0 failed |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape | the same |
+| Static IR drop | <= 3% per rail | 0.27% (3.2 mV), landing points over the whole width | 0.27% |
+| Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent |
+| Scan | six chains balanced within 10% | unchanged; the SCANDEF agrees with the netlist and the shift simulation | 2,769 to 2,770 flops |
+| DRC and LVS | clean, no waiver | 0 markers, extra rules 0 markers; LVS 10 of 10 | 0 markers, extra rules 0 markers (run `drc-extra-1.0`); LVS 10 of 10 |
+| Size | about 32,000 instances (estimate, corrected in the specification) | 52,937 cells synthesized from the patched RTL, 68,279 routed | 52,637 synthesized, 68,224 routed |
+| Coverage | 90% lines and branches | 100% lines, 99.07% branches | 100%, 99.1% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | unchanged | `clk_core` 1.724 ns slow, 0.776 ns fast (mean); `clk_mac` 1.649 and 0.674 ns |
+| Power (workload, typical) | none stated | 74.2 mW | 74.2 mW |
 
 The flow added 17,514 cells to the synthesized netlist and removed 1,927; the
 record "Where the flow's cells come from" in `runs/` breaks them down by
@@ -135,9 +143,11 @@ to a folder with room (about 6 GB), or let the build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) of both releases, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 | `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
-| `make signoff` | rebuilds what changed, runs the release sign-off and the project's own checks: release, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back |
+| `make signoff` | rebuilds what changed, checks that release 1.0's final DEF has its released checksum, and signs off both releases: `signoff run --release` on each configuration and the project's own checks on each layout (release files, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin for 1.0, hand-off read-back) |
+| `make eco1-synth eco1-gds eco1-handoff` | release 1.1: the patched copy and its synthesis, the ECO on release 1.0's database, its GDS and its hand-off in `build/eco1/handoff/` |
+| `make drc-extra`, `make drc-extra-eco1` | the kit's extra DRC rules on each release's GDS, a run of its own (about an hour) |
 | `make signoff-group ONLY=timing` | some groups of the sign-off, into a folder of their own |
 
 Stages redo only when the content of their inputs changes. A whole rebuild
@@ -153,17 +163,20 @@ The LEF and both Liberty files of the hand-off are also committed in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
-| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, fill, GDS and hand-off stages, with their settings by stage, and the pictures |
+| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, routed repair, fill, GDS and hand-off stages, the release 1.1 ECO, with their settings by stage, and the pictures |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence and simulation scripts |
 | `scripts/` | the project's own checks and reports: release (withdrawn SRAM shape), floorplan and scan targets, TopMetal2, scan shift and four-state simulations, clock trees, worst paths, cell origin, hand-off read-back |
-| `handoff/` | the committed abstract and timing views |
-| `signoff/` | sign-off configuration, the specification's locked limits |
+| `eco/` | release 1.1's patches of the RTL, model and testbench, and the script that describes the patched copy |
+| `handoff/` | the committed abstract and timing views of both releases (`bnd*` for 1.0, `bnd-1.1*` for 1.1) |
+| `signoff/` | sign-off configurations of both releases, what they share, the generated IR landing points, the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes, bank note, pictures |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs that the project's checks are shown failing on |
+| `tests/cases/`, `tests/faults/` | inputs that the project's checks are shown failing on, and the faults that the sign-off plants |
 
 ## RTL freeze
 
-The RTL is frozen at commit 762d9fe. A later RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`. None was made for
-release 1.0.
+The RTL of release 1.0 is frozen at commit 762d9fe. A later RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`. None was
+made for release 1.0. Release 1.1's change is the functional change of the
+counters, reviewed as ER-1 to ER-4 in the design review, and it stands as a
+patch under `eco/`, so the frozen files are not edited.
