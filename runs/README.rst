@@ -223,6 +223,16 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - n/a
      - e724093
+   * - release-1.1
+     - 2026-12-25
+     - both releases rebuilt and signed off from a clean clone: SIGNOFF PASS bnd and bnd_eco1
+     - 0.837
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,550,488
+     - dcf7a32
 
 Records
 -------

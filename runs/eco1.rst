@@ -207,3 +207,41 @@ net gains 10 fF and its delay 30 ps.
 Hold is unchanged (+0.077 ns fast, +0.158 ns slow), and so is every other figure of the sign-off
 within its recording tolerance. No repair was needed after routing, so none was run. The router
 and the antenna check found 0 violations.
+
+Release sign-off
+----------------
+
+Run ``release-1.1`` cloned commit dcf7a32 next to the locked limits, with an empty ``build/``, and
+ran ``make signoff RUN=release-1.1``. In 53 minutes at 8 threads (the CI run of the same commit
+ran beside it for its first 9) it rebuilt release 1.0, checked its final DEF against the released
+checksum, built the patched copy, its synthesis, the ECO, both GDS and both hand-offs, and ran
+both release sign-offs and both sets of own checks. Every one passed, and make exited 0.
+
+.. code-block:: text
+
+   6_final.def: OK
+   SIGNOFF PASS bnd: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS bnd_eco1: 33 passed; not applicable: levels
+   PASS  frozen       6 of 6 items passed, 382 s
+   PASS  goals        8 of 8 items passed, 0 s
+           pass cells_added: 55 (at most 104)
+           pass cells_moved: 0 (at most 0)
+           pass cells_removed: 0 (at most 0)
+           pass nets_rerouted: 153 (at most 250)
+   PASS  faults       4 of 4 items passed, 174 s
+   PASS  record       18 of 18 items passed, 0 s
+   scan_shift_sim: 19 passed, 0 failed
+   fourstate_sim: ok no X on erase_valid, mac_ready, stat_valid or scan_out in 91 samples
+   worst_paths: 32 paths, 0 failed
+   read_views: PASS
+
+Worst paths of release 1.1 from ``make eco1-worst-paths`` (sign-off parasitics, slack in ns). The
+interface paths and the clock trees (``make eco1-clock-report``: ``clk_core`` 1.724 ns slow and
+0.776 ns fast, ``clk_mac`` 1.649 and 0.674 ns, mean insertion) are release 1.0's.
+
+.. code-block:: text
+
+   worst      func  slow max    0.837 u_reader.data_q[26]$_DFFE_PN0P_/D
+   worst      func  slow min    0.158 u_lane0.u_map.u_bank0.u_macro/B_DIN[0]
+   worst      func  fast min    0.077 u_lane0.code_word_0[61]$_DFF_P_/D
+   worst      shift slow max    7.864 mac_ready

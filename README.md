@@ -39,6 +39,11 @@ ECO added in red, the fill put back in its windows in blue, and the cells of
 release 1.0 in grey (their fill left out). It is drawn from the final DEF of
 run `release-1.1` by `flow/eco_image.py`.
 
+Release 1.1 is commit dcf7a32. From a clean checkout with an empty `build/`,
+`make signoff` as run `release-1.1` gave `SIGNOFF PASS bnd: 32 passed` and
+`SIGNOFF PASS bnd_eco1: 33 passed`, with every own check of both layouts
+passing. The extra DRC rules found no marker on either GDS.
+
 `make signoff` rebuilds release 1.0 from its own files, checks that its final
 DEF has the released checksum, builds release 1.1 from it, and signs both off
 with `signoff run --release` (configurations `signoff/bnd.toml` and
@@ -71,7 +76,9 @@ database byte for byte (final DEF checksum in `runs/release-1.0-def.sha256`)
 and signs it off again. From a clean checkout, run `release-1.0` gave
 `SIGNOFF PASS bnd: 31 passed; not applicable: frozen, levels, faults`, with
 every own check passing. The run record "Release sign-off" in `runs/` gives
-its verdict, the worst paths and the clock trees.
+its verdict, the worst paths and the clock trees. Since then its configuration
+has gained the fault entries and the full list of IR landing points, and run
+`release-1.1` gave `SIGNOFF PASS bnd: 32 passed` on the rebuilt database.
 
 Open or unchecked in release 1.0:
 
@@ -143,15 +150,17 @@ to a folder with room (about 6 GB), or let the build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) of both releases, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make ci` | the test command (9 minutes): sign-off function checks (lock, design, bench, coverage, mutants) of both releases, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 | `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
 | `make signoff` | rebuilds what changed, checks that release 1.0's final DEF has its released checksum, and signs off both releases: `signoff run --release` on each configuration and the project's own checks on each layout (release files, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin for 1.0, hand-off read-back) |
 | `make eco1-synth eco1-gds eco1-handoff` | release 1.1: the patched copy and its synthesis, the ECO on release 1.0's database, its GDS and its hand-off in `build/eco1/handoff/` |
 | `make drc-extra`, `make drc-extra-eco1` | the kit's extra DRC rules on each release's GDS, a run of its own (about an hour) |
 | `make signoff-group ONLY=timing` | some groups of the sign-off, into a folder of their own |
 
-Stages redo only when the content of their inputs changes. A whole rebuild
-and release sign-off from an empty `build/` took 18.5 minutes at 8 threads.
+Stages redo only when the content of their inputs changes. Both releases,
+rebuilt and signed off with `make signoff` from an empty `build/`, took 53
+minutes at 8 threads (run `release-1.1`, with the CI run of the same commit
+beside it for its first 9 minutes).
 
 The LEF and both Liberty files of the hand-off are also committed in
 `handoff/`, and the sign-off checks that they equal the views just built.
