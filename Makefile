@@ -40,7 +40,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/bnd_eco1
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-function-eco1 signoff-early ci FORCE
+.PHONY: all releases release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-function-eco1 signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -270,7 +270,7 @@ eco1-ir-sources: $(ECO_DEF)
 
 # Release 1.0's database is rebuilt byte for byte: its final DEF has the released checksum.
 check-1.0-database: $(FINAL_DEF)
-	cd $(FLOW_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.0-def.sha256
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release-1.0-def.sha256
 
 # EXTRA DRC RULES
 # A release run leaves the kit's extra rules out above 10,000 cells, so each release's GDS gets a run
@@ -320,6 +320,20 @@ eco1-worst-paths: $(ECO_DEF)
 eco1-views-check: eco1-handoff
 	$(PYTHON) scripts/read_views.py --handoff $(ECO_HANDOFF_DIR) --flow $(ECO_FLOW_DIR) --kit $(KIT_DIR) \
 	--platform $(PLATFORM_DIR) --openroad $(OPENROAD) --work $(ECO_DIR)/views
+
+# RELEASED LAYOUTS
+# Each release is rebuilt from its own commit in a folder of its own, signed off by that commit's own
+# 'make signoff', and its final DEF compared with the released checksum. Release 1.1's sign-off
+# rebuilds release 1.0 as well, which is the start of its ECO. About 40 and 55 minutes at 8 threads.
+RELEASES_DIR := $(BUILD)/releases
+RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
+RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
+
+release-1.0 release-1.1: release-%:
+	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
+
+releases:
+	@status=0; for release in 1.0 1.1; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
