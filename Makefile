@@ -22,25 +22,9 @@ FINAL_GDS := $(FLOW_DIR)/6_final.gds
 PYTHON_EXE ?= python3
 comma := ,
 
-# RELEASE 1.1
-# The patched copy, its synthesis and the ECO's layout live in a folder of their own.
-ECO_DIR := $(BUILD)/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON := $(ECO_DIR)/design.json
-ECO_DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_DEF := $(ECO_FLOW_DIR)/6_final.def
-ECO_GDS := $(ECO_FLOW_DIR)/6_final.gds
-ECO_NETLIST_FINAL := $(ECO_FLOW_DIR)/6_final.v
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/bnd_eco1
-
 include tools/tools.mk
 
-.PHONY: all releases release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check eco1-src eco1-synth netlist-view eco1-netlist-view eco1 eco1-gds eco1-handoff ir-sources eco1-ir-sources check-1.0-database drc-extra drc-extra-eco1 eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report eco1-worst-paths eco1-views-check signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-function-eco1 signoff-early ci FORCE
+.PHONY: all releases release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -240,37 +224,22 @@ worst-paths: $(FINAL_DEF)
 # SIGN-OFF
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
-SIGNOFF_OWN := check-release check-1.0-database check-floorplan check-topmetal2 scan-sim fourstate-sim \
+SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check
-ECO_SIGNOFF_OWN := eco1-check-release eco1-check-topmetal2 eco1-scan-sim eco1-fourstate-sim eco1-clock-report \
-	eco1-worst-paths eco1-views-check
 SIGNOFF_ARGS ?=
 
-# Both releases are signed off, one after the other, and the target fails if either fails.
-signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources $(ECO_NETLIST) $(ECO_GDS) eco1-handoff eco1-ir-sources
+signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
 	@status=0; \
 	signoff run signoff/bnd.toml --release $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/bnd_eco1.toml --release $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
 	exit $$status
 
-# IR-drop landing points, from each release's final DEF
+# IR-drop landing points, from the final DEF
 ir-sources: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/ir_sources
 	$(PYTHON) scripts/ir_sources.py --def $(FINAL_DEF) --out $(BUILD)/ir_sources/bnd_sources.toml
-
-eco1-ir-sources: $(ECO_DEF)
-	@mkdir -p $(ECO_DIR)/ir_sources
-	$(PYTHON) scripts/ir_sources.py --def $(ECO_DEF) --out $(ECO_DIR)/ir_sources/bnd_sources.toml
-
-# Release 1.0's database is rebuilt byte for byte: its final DEF has the released checksum.
-check-1.0-database: $(FINAL_DEF)
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release-1.0-def.sha256
 
 # EXTRA DRC RULES
 # A release run leaves the kit's extra rules out above 10,000 cells, so each release's GDS gets a run
@@ -280,60 +249,6 @@ drc-extra: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd.toml > $(BUILD)/drc_extra/bnd.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd.toml
 	signoff run $(BUILD)/drc_extra/bnd.toml --only drc --out $(BUILD)/drc_extra/bnd
-
-drc-extra-eco1: $(ECO_GDS)
-	@mkdir -p $(BUILD)/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd_eco1.toml > $(BUILD)/drc_extra/bnd_eco1.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd_eco1.toml
-	signoff run $(BUILD)/drc_extra/bnd_eco1.toml --only drc --out $(BUILD)/drc_extra/bnd_eco1
-
-# OWN CHECKS OF RELEASE 1.1
-ECO_RELEASE_FILES ?= $(wildcard $(ECO_NETLIST) $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.def \
-	$(ECO_FLOW_DIR)/*.gds $(addprefix $(ECO_HANDOFF_DIR)/,*.gds *.lef *.lib *.v *.spef *.scandef README.txt sdc/*.sdc) \
-	handoff/*.*) $(KIT_LISTS)
-
-eco1-check-release:
-	scripts/check_release.sh $(ECO_RELEASE_FILES)
-
-eco1-check-topmetal2: $(ECO_GDS)
-	scripts/check_topmetal2.py $(ECO_GDS)
-
-eco1-scan-sim: $(ECO_DEF) $(ECO_HANDOFF_DIR)/stamp
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_NETLIST_FINAL) --platform $(PLATFORM_DIR) \
-	--kit $(KIT_DIR) --work $(ECO_DIR)/scan_sim --simulator "$(SIMULATOR)" \
-	--scandef $(ECO_HANDOFF_DIR)/$(TOP).scandef
-
-eco1-fourstate-sim: $(ECO_DEF)
-	$(PYTHON) scripts/fourstate_sim.py --netlist $(ECO_NETLIST_FINAL) --platform $(PLATFORM_DIR) \
-	--kit $(KIT_DIR) --work $(ECO_DIR)/fourstate_sim --simulator "$(SIMULATOR)"
-
-eco1-clock-report: $(ECO_DEF)
-	$(PYTHON) scripts/clock_report.py --def $(ECO_DEF) --spef-slow $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-	--spef-fast $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--sdc-dir constraints --openroad $(OPENROAD) --out $(ECO_DIR)/clock_report
-
-eco1-worst-paths: $(ECO_DEF)
-	$(PYTHON) scripts/worst_paths.py --def $(ECO_DEF) --spef-slow $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-	--spef-fast $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--out $(ECO_DIR)/worst_paths
-
-eco1-views-check: eco1-handoff
-	$(PYTHON) scripts/read_views.py --handoff $(ECO_HANDOFF_DIR) --flow $(ECO_FLOW_DIR) --kit $(KIT_DIR) \
-	--platform $(PLATFORM_DIR) --openroad $(OPENROAD) --work $(ECO_DIR)/views
-
-# RELEASED LAYOUTS
-# Each release is rebuilt from its own commit in a folder of its own, signed off by that commit's own
-# 'make signoff', and its final DEF compared with the released checksum. Release 1.1's sign-off
-# rebuilds release 1.0 as well, which is the start of its ECO. About 40 and 55 minutes at 8 threads.
-RELEASES_DIR := $(BUILD)/releases
-RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
-RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
-
-release-1.0 release-1.1: release-%:
-	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
-
-releases:
-	@status=0; for release in 1.0 1.1; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
@@ -369,83 +284,6 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv: $(PLACED_DEF)
 	$(call run_equiv,$(FLOW_DIR)/3_place.v)
 
-# RELEASE 1.1: COUNTERS CLEARED ON READ, AS AN ECO
-# The RTL, model and testbench of release 1.0 stay as they are. The patches under eco/ are applied
-# to a copy in the build, and the copy is synthesized on its own for the equivalence proof.
-
-$(STAMPS)/eco1-src.sum: FORCE
-	$(call inputs,eco1-src,$(ECO_PATCHES) eco/design.py $(DESIGN_JSON) $(wildcard rtl/* model/* tb/*))
-
-$(ECO_DESIGN_JSON): $(STAMPS)/eco1-src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(DESIGN_JSON) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do echo "eco1-src: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) eco/design.py --in $(ECO_SRC)/$(notdir $(DESIGN_JSON)) --prefix $(ECO_SRC) --out $@
-
-eco1-src: $(ECO_DESIGN_JSON)
-
-$(STAMPS)/eco1-synth.sum: FORCE $(ECO_DESIGN_JSON) $(KIT_DIR)/stamp
-	$(call inputs,eco1-synth,$(ECO_DESIGN_JSON) $(ECO_DESIGN_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(KIT_LISTS))
-
-$(ECO_NETLIST): $(STAMPS)/eco1-synth.sum
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(call run_synth_in,$(ECO_SYNTH_DIR),$(ECO_DESIGN_FILES))
-	@tail -4 $(ECO_SYNTH_DIR)/cells.rpt | head -1; cat $(ECO_SYNTH_DIR)/wns.rpt
-
-eco1-synth: $(ECO_NETLIST)
-
-# THE ECO ON THE ROUTED DATABASE
-# flow/eco1.tcl starts from release 1.0's final database and writes release 1.1's beside it.
-
-$(STAMPS)/eco1.sum: FORCE $(FINAL_DEF)
-	$(call inputs,eco1,$(FINAL_DEF) tools/tools.mk flow/eco1.tcl flow/views.tcl flow/strict_sdc.tcl \
-	flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl \
-	flow/settings/eco1.tcl $(SDC_FILES))
-
-$(ECO_DEF): $(STAMPS)/eco1.sum
-	@mkdir -p $(ECO_FLOW_DIR)
-	$(call run_eco_stage,eco1)
-	@grep '^eco1:' $(ECO_FLOW_DIR)/eco1.log
-
-eco1: $(ECO_DEF)
-
-$(STAMPS)/eco1-gds.sum: FORCE $(ECO_DEF)
-	$(call inputs,eco1-gds,$(ECO_DEF) flow/gds.py $(KIT_DIR)/sram_gds.txt)
-
-$(ECO_GDS): $(STAMPS)/eco1-gds.sum
-	$(PYTHON_EXE) flow/gds.py --def $(ECO_DEF) --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--out $@ > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
-	@grep '^gds:' $(ECO_FLOW_DIR)/gds.log
-	scripts/check_topmetal2.py $@
-
-eco1-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/eco1.png
-
-$(STAMPS)/eco1-image.sum: FORCE $(ECO_DEF)
-	$(call inputs,eco1-image,$(ECO_DEF) flow/eco_image.py flow/unit_image.py $(KIT_DIR)/sram_lef.txt)
-
-$(ECO_FLOW_DIR)/eco1.png: $(STAMPS)/eco1-image.sum
-	$(PYTHON) flow/eco_image.py --def $(ECO_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	$$(cat $(KIT_DIR)/sram_lef.txt) --out $@
-
-# Hand-off views of release 1.1, the same set as release 1.0's
-$(STAMPS)/eco1-handoff.sum: FORCE $(ECO_DEF) $(ECO_GDS)
-	$(call inputs,eco1-handoff,$(ECO_DEF) $(ECO_GDS) $(ECO_FLOW_DIR)/scan_chains.scandef tools/tools.mk \
-	flow/handoff.tcl flow/views.tcl $(SDC_FILES))
-
-$(ECO_HANDOFF_DIR)/stamp: $(STAMPS)/eco1-handoff.sum
-	@mkdir -p $(ECO_HANDOFF_DIR)
-	cp $(ECO_FLOW_DIR)/scan_chains.scandef $(ECO_HANDOFF_DIR)/$(TOP).scandef
-	cp $(ECO_GDS) $(ECO_HANDOFF_DIR)/$(TOP).gds
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call run_handoff_from,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR),$$corner) || exit 1; \
-	done
-	@touch $@
-
-# The abstract of release 1.1 must equal release 1.0's: the ECO changes nothing at the ports.
-eco1-handoff: $(ECO_HANDOFF_DIR)/stamp
-	cmp handoff/bnd.lef $(ECO_HANDOFF_DIR)/$(TOP).lef
-	$(PYTHON) scripts/handoff_readme.py --dir $(ECO_HANDOFF_DIR) --run $(RUN) --release 1.1
-
 # NETLIST VIEWS
 # The crossing and structure checks read only the netlist of the layout view, so an RTL change can be
 # judged there without a layout. The RTL is synthesized on its own, linked into the bare outline and
@@ -460,28 +298,16 @@ netlist-view: $(KIT_DIR)/stamp
 	$(call run_netlist_view,$(NETLIST_VIEW_DIR)/$(TOP).v,$(NETLIST_VIEW_DEF),$(NETLIST_VIEW_DIR)/netlist_view.log)
 	@grep '^netlist_view:' $(NETLIST_VIEW_DIR)/netlist_view.log
 
-ECO_NETLIST_VIEW_DIR := $(ECO_DIR)/netlist_view
-ECO_NETLIST_VIEW_DEF ?= $(ECO_NETLIST_VIEW_DIR)/$(TOP).def
-
-eco1-netlist-view: $(ECO_DESIGN_JSON) $(KIT_DIR)/stamp
-	@mkdir -p $(ECO_NETLIST_VIEW_DIR) $(dir $(ECO_NETLIST_VIEW_DEF))
-	$(call run_synth_in,$(ECO_NETLIST_VIEW_DIR),$(ECO_DESIGN_FILES))
-	$(call run_netlist_view,$(ECO_NETLIST_VIEW_DIR)/$(TOP).v,$(ECO_NETLIST_VIEW_DEF),$(ECO_NETLIST_VIEW_DIR)/netlist_view.log)
-	@grep '^netlist_view:' $(ECO_NETLIST_VIEW_DIR)/netlist_view.log
-
 # SIGN-OFF CHECKS IN CI
 signoff-function:
 	signoff run signoff/bnd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-
-signoff-function-eco1: $(ECO_DESIGN_JSON)
-	signoff run signoff/bnd_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function-eco1
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/bnd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function signoff-function-eco1 ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

@@ -484,7 +484,6 @@ module bnd (
 
   bnd_reader u_reader (
     .clk                          (clk_core),
-    .rst_n                        (core_rst_n),
     .queue_rst_n                  (core_queue_rst_n),
     .request_valid                (request_valid),
     .request_what                 (request_what),

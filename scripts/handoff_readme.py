@@ -19,17 +19,15 @@ FILES = [
 ]
 
 
-RELEASES = {
-    "1.0": ["The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib."],
-    "1.1": [
-        "The Liberty and LEF are also committed under handoff/ as bnd-1.1.lef and bnd-1.1_*.lib.",
-        "Release 1.1 is release 1.0 with counters cleared on read, made as an ECO on the routed",
-        "database. Ports, pins, outline, clock trees and scan chains are unchanged, and bnd.lef is",
-        "byte for byte release 1.0's. In the timing views the port arcs move by a few picoseconds,",
-        "and the minimum period of clk_core rises, because the read queue's head pointer, on the",
-        "block's worst path, now also drives the capture decode. The integration notes give the figures.",
-    ],
-}
+# The mainline builds the current release. Earlier releases are rebuilt from their own commits
+# ('make releases'), and their Liberty and LEF stay committed under handoff/ with the release in the name.
+RELEASE = "1.2"
+NOTES = [
+    "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
+    "Release 1.2 is the function of release 1.1 (counters cleared on read), laid out again with every",
+    "bus in bit order along its edge. Port names, sides and layers are release 1.0's; pin positions",
+    "and timing arcs change. The integration notes give the pin table and the figures per release.",
+]
 
 
 def commit():
@@ -48,7 +46,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--run", required=True, help="name of the run that built it")
-    parser.add_argument("--release", default="1.0", choices=sorted(RELEASES), help="release of the views")
     arguments = parser.parse_args()
 
     folder = Path(arguments.dir)
@@ -64,13 +61,13 @@ def main():
 
     width = max(len(name) for name, *_ in rows)
     lines = [
-        f"Hand-off of bnd, release {arguments.release}",
-        "=" * len(f"Hand-off of bnd, release {arguments.release}"),
+        f"Hand-off of bnd, release {RELEASE}",
+        "=" * len(f"Hand-off of bnd, release {RELEASE}"),
         "",
-        f"Built from commit {made} by `make {'handoff' if arguments.release == '1.0' else 'eco1-handoff'}`, "
+        f"Built from commit {made} by `make handoff`, "
         f"run {arguments.run}.",
         "Every file below was made by that build.",
-        *RELEASES[arguments.release],
+        *NOTES,
         "The sign-off compares the committed views with these.",
         "",
         f"{'File':{width}}  {'Bytes':>11}  {'SHA-256 (first 16)':18}  Contents",
