@@ -3,7 +3,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 SIMULATOR ?= $(CURDIR)/tools/simulate.sh
 
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
+# The router's own commands that the layout stages use are wrapped in tools/router_hooks.tcl.
+ROUTER_HOOKS := $(CURDIR)/tools/router_hooks.tcl
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) ROUTER_HOOKS=$(ROUTER_HOOKS)
 
 # run_synth_in DIR,FILES: netlist, cell and timing reports of the RTL FILES under DIR
 define run_synth_in
@@ -32,19 +34,6 @@ endef
 define run_handoff
 	$(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $(LAYPNR) -threads $(THREADS) -no_init -no_splash \
 	-exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 || { tail -30 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
-endef
-
-# run_eco_stage NAME: a layout stage that starts from the database in $(FLOW_DIR) and writes into
-# $(ECO_FLOW_DIR), logged there
-define run_eco_stage
-	$(STAGE_ENV) ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(LAYPNR) -threads $(THREADS) -no_init -no_splash \
-	-exit flow/$(1).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/$(1).log; exit 1; }
-endef
-
-# run_handoff_from FLOW,HANDOFF,CORNER: the views of the block in FLOW at one corner, in a session of its own
-define run_handoff_from
-	$(STAGE_ENV) FLOW_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$(3) $(LAYPNR) -threads $(THREADS) -no_init \
-	-no_splash -exit flow/handoff.tcl > $(2)/handoff_$(3).log 2>&1 || { tail -30 $(2)/handoff_$(3).log; exit 1; }
 endef
 
 # run_netlist_view NETLIST,DEF,LOG: a synthesized netlist linked into a bare outline and written as DEF

@@ -1,0 +1,19 @@
+# Layout steps that flow/route.tcl, flow/eco.tcl and flow/finish.tcl call by a name of their own.
+# Each wraps one of the router's own commands, which OpenROAD does not have; a flow run on another
+# router replaces this file. The stage scripts source it from $::env(ROUTER_HOOKS).
+
+# After detailed routing: the router's finishing pass. Returns the markers it leaves.
+proc route_finish {} {
+    return [finish_route]
+}
+
+# The router's count of wiring faults in the routed database.
+proc wiring_faults {} {
+    return [check_wiring]
+}
+
+# Repair of a routed database in rounds, each routed and extracted again.
+proc routed_repair {rounds setup_margin hold_margin extract_args route_args} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -route_args $route_args
+}
