@@ -109,7 +109,7 @@ cts: $(FLOW_DIR)/4_cts.def
 
 # ROUTING
 $(STAMPS)/route.sum: FORCE $(FLOW_DIR)/4_cts.def
-	$(call inputs,route,$(FLOW_DIR)/4_cts.def tools/tools.mk flow/route.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES))
+	$(call inputs,route,$(FLOW_DIR)/4_cts.def tools/tools.mk tools/router_hooks.tcl flow/route.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_route.def: $(STAMPS)/route.sum
 	$(call run_stage,route)
@@ -119,7 +119,7 @@ route: $(FLOW_DIR)/5_route.def
 
 # ROUTED REPAIR
 $(STAMPS)/eco.sum: FORCE $(FLOW_DIR)/5_route.def
-	$(call inputs,eco,$(FLOW_DIR)/5_route.def tools/tools.mk flow/eco.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
+	$(call inputs,eco,$(FLOW_DIR)/5_route.def tools/tools.mk tools/router_hooks.tcl flow/eco.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_2_eco.def: $(STAMPS)/eco.sum
 	$(call run_stage,eco)
@@ -129,7 +129,7 @@ eco: $(FLOW_DIR)/5_2_eco.def
 
 # FILL AND FINAL VIEWS
 $(STAMPS)/finish.sum: FORCE $(FLOW_DIR)/5_2_eco.def
-	$(call inputs,finish,$(FLOW_DIR)/5_2_eco.def tools/tools.mk flow/finish.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
+	$(call inputs,finish,$(FLOW_DIR)/5_2_eco.def tools/tools.mk tools/router_hooks.tcl flow/finish.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
 
 $(FINAL_DEF): $(STAMPS)/finish.sum
 	$(call run_stage,finish)

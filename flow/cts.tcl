@@ -80,8 +80,12 @@ estimate_parasitics -placement
 # TREE BALANCE
 # In shift mode the tester drives both clock ports from one source, so clk_mac gets a delay at its
 # root that brings its mean arrival up to clk_core's. In functional mode the clocks are unrelated.
-set lag [expr {[mean_clock_arrival $balance_reference slow] - [mean_clock_arrival $balance_clock slow]}]
+# A delay cell is too weak for the tree's root buffer, whose input then slewed 0.5 ns at the slow
+# corner, so the root buffer gets a driver of its own and the delay cells go ahead of it.
 set root [[[$block findBTerm $balance_clock] getNet] getName]
+insert_buffer -buffer_cell $balance_driver -net $root -buffer_name ${balance_clock}_root_driver
+estimate_parasitics -placement
+set lag [expr {[mean_clock_arrival $balance_reference slow] - [mean_clock_arrival $balance_clock slow]}]
 set added 0
 foreach cell $balance_cells {
     set step ""
@@ -96,7 +100,7 @@ foreach cell $balance_cells {
     }
     if {$lag < $balance_tolerance} break
 }
-puts [format "cts: %d cells at the root of %s, means %.3f and %.3f ns slow, %.3f and %.3f ns fast" $added \
+puts [format "cts: a driver and %d cells at the root of %s, means %.3f and %.3f ns slow, %.3f and %.3f ns fast" $added \
     $balance_clock [mean_clock_arrival $balance_reference slow] [mean_clock_arrival $balance_clock slow] \
     [mean_clock_arrival $balance_reference fast] [mean_clock_arrival $balance_clock fast]]
 repair_design

@@ -1,6 +1,7 @@
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
+source $::env(ROUTER_HOOKS)
 
 set out $::env(FLOW_DIR)
 read_db $out/5_route.odb
@@ -34,9 +35,9 @@ puts "eco: $failing corner checks below their margin, $limits limit violations"
 # REPAIR
 # Only a routed database that misses gets a round of repair, routed and extracted again.
 if {$failing || $limits} {
-    repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-        -extract_args [list -ext_model_file $platform/$extraction_rules] \
-        -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+    routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin \
+        [list -ext_model_file $platform/$extraction_rules] \
+        [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
     global_connect
     write_db $out/5_2_eco.odb
     write_def $out/5_2_eco.def

@@ -1,6 +1,7 @@
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
+source $::env(ROUTER_HOOKS)
 
 set out $::env(FLOW_DIR)
 read_db $out/5_2_eco.odb
@@ -35,7 +36,7 @@ set markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 puts "finish: $markers router violations"
 puts "finish: [check_antennas -report_file $out/finish_antennas.rpt] antenna violations"
-puts "finish: [check_wiring] wiring faults"
+puts "finish: [wiring_faults] wiring faults"
 
 set fill 0
 foreach inst [$block getInsts] {

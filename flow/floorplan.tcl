@@ -139,27 +139,71 @@ foreach {lane orientation y} [list 0 R0 [expr {$core_y1 - $macro_height}] 1 MX $
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set west {}
-set east {}
-set north {}
+# Each edge takes its pins in the order of the settings, spread evenly over its span and put on the
+# nearest track. Bit numbers rise southward on the west and east edges and eastward on the north edge.
+proc expand_pins {order} {
+    set names {}
+    foreach entry $order {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $entry -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend names "$bus\[$bit\]" }
+        } else {
+            lappend names $entry
+        }
+    }
+    return $names
+}
+
+set west [expand_pins $west_pin_order]
+set east [expand_pins $east_pin_order]
+set north [expand_pins $north_pin_order]
+set ports {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    switch -glob -- $name {
-        demod_* { lappend west $name }
-        erase_* { lappend east $name }
-        default { lappend north $name }
-    }
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports $name }
+}
+set listed [concat $west $east $north]
+if {[lsort $listed] ne [lsort -unique $listed] || [lsort $listed] ne [lsort $ports]} {
+    error "floorplan: the pin orders name [llength $listed] pins, the block has [llength $ports] ports"
 }
 if {[llength $north] != $north_pin_count} {
     error "floorplan: [llength $north] north pins, expected $north_pin_count"
 }
 
+set die_x1 [expr {$core_x1 + $core_margin_x}]
+set die_y1 [expr {$core_y1 + $core_margin_y}]
 set band_y0 [expr {$core_y0 + $macro_height + $macro_halo}]
 set band_y1 [expr {$core_y1 - $macro_height - $macro_halo}]
-set_io_pin_constraint -pin_names $north -region top:[format %.2f-%.2f $gap_x0 $gap_x1]
-set_io_pin_constraint -pin_names $west -region left:[format %.2f-%.2f $band_y0 $band_y1]
-set_io_pin_constraint -pin_names $east -region right:[format %.2f-%.2f $band_y0 $band_y1]
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -min_distance 1 -min_distance_in_tracks
+set band_mid [expr {($band_y0 + $band_y1) / 2.0}]
+
+# place_row NAMES LAYER EDGE FROM TO PITCH: the first name at FROM, the last at TO
+proc place_row {names layer edge from to pitch} {
+    global die_x1 die_y1 pin_depth pin_width
+    set count [llength $names]
+    set last ""
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {round(($from + ($to - $from) * $index / double($count - 1)) / $pitch) * $pitch}]
+        if {$last ne "" && abs($along - $last) < $pitch / 2} {
+            error "floorplan: pins [lindex $names [expr {$index - 1}]] and [lindex $names $index] share a track"
+        }
+        set last $along
+        switch $edge {
+            north { set location [list $along [expr {$die_y1 - $pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+            west  { set location [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $pin_width] }
+            east  { set location [list [expr {$die_x1 - $pin_depth / 2}] $along]; set size [list $pin_depth $pin_width] }
+        }
+        place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size $size
+    }
+}
+
+place_row $north $pin_layer_north north [expr {$gap_x0 + $pin_gap_margin}] [expr {$gap_x1 - $pin_gap_margin}] \
+    $track_x_pitch
+place_row $west $pin_layer_side west [expr {$band_y1 - $west_pin_margin}] [expr {$band_y0 + $west_pin_margin}] \
+    $track_y_pitch
+place_row $east $pin_layer_side east [expr {$band_mid + $east_pin_span / 2}] [expr {$band_mid - $east_pin_span / 2}] \
+    $track_y_pitch
+puts [format "floorplan: %d pins north, %d west, %d east, in the settings' order" \
+    [llength $north] [llength $west] [llength $east]]
 
 # SCAN FLOPS
 # The scan twin has two pins more, so each flop is replaced under its own name and rewired.

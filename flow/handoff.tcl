@@ -59,9 +59,9 @@ set ::clock_tree_built 1
 read_sdc_strict $handoff/sdc/bnd_func.sdc
 set_propagated_clock [all_clocks]
 
-# The port budgets count from a register pin at the mean clock arrival, which a helper of the
+# The port budgets count from a register pin at the mean clock arrival, which a proc of the
 # sign-off command finds. The chip may not have it, so the slow session writes the pin it found
-# into the copies in place of the helper.
+# into the copies in place of the proc.
 if {$corner eq "slow"} {
     set references {}
     foreach clock {clk_core clk_mac} {
@@ -77,7 +77,7 @@ if {$corner eq "slow"} {
         set text [string map $references [read $input]]
         close $input
         regsub -all -line {^\s*source\s+\S*sdc\.tcl\s*$} $text "" text
-        if {[string match "*at_mean_arrival*" $text]} { error "handoff: $file still calls the helper" }
+        if {[string match "*at_mean_arrival*" $text]} { error "handoff: $file still calls the proc" }
         set output [open $file w]
         puts -nonewline $output $text
         close $output

@@ -1,5 +1,6 @@
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source $::env(ROUTER_HOOKS)
 
 set out $::env(FLOW_DIR)
 read_db $out/4_cts.odb
@@ -66,8 +67,8 @@ if {$worst_setup < $route_least_setup} {
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 # The router can close small rings of wire on Metal1, which the wiring check counts as faults.
-puts "route: [finish_route] markers after the finish"
-puts "route: [check_wiring] wiring faults"
+puts "route: [route_finish] markers after the finish"
+puts "route: [wiring_faults] wiring faults"
 set handle [open $out/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle

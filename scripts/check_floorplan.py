@@ -247,6 +247,31 @@ def main():
     report.check(len(names["north"]) == settings["north_pin_count"] and not names["other"],
                  f"{len(names['north'])} pins in the north gap (want {settings['north_pin_count']:.0f})"
                  f"{', misplaced: ' + ', '.join(sorted(names['other'])[:5]) if names['other'] else ''}")
+
+    # BIT ORDER
+    # Bit numbers rise southward on the west and east edges and eastward on the north edge, so bit 0 of
+    # every bus sits at the edge's end nearest the die's north-west corner. A step is one bit to the next.
+    buses = {}
+    for side, pins in sides.items():
+        for pin in pins:
+            found = re.fullmatch(r"(\w+)\[(\d+)\]", pin["name"])
+            if found:
+                buses.setdefault(found[1], []).append((int(found[2]), side, pin["box"]))
+    report.check(buses, f"{len(buses)} buses among the signal pins")
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        edges = {side for _, side, _ in bits}
+        if len(edges) != 1 or edges & {"other"}:
+            report.check(False, f"bus {bus} lies on one edge: {', '.join(sorted(edges))}")
+            continue
+        side = edges.pop()
+        if side == "north":
+            along = [(box[0] + box[2]) / 2 for _, _, box in bits]
+        else:
+            along = [-(box[1] + box[3]) / 2 for _, _, box in bits]
+        backward = sum(1 for a, b in zip(along, along[1:]) if b <= a)
+        report.check(backward == 0, f"bus {bus} in bit order on the {side} edge, bit {bits[0][0]} at the "
+                     f"{'west' if side == 'north' else 'north'} end ({backward} of {len(bits) - 1} steps backward)")
     report.check(all(pin["layers"] == {settings["pin_layer_north"]} for pin in sides["north"]),
                  f"north pins on {settings['pin_layer_north']}")
     supply_pins = [pin for pin in design["pins"] if pin["use"] in ("POWER", "GROUND")]

@@ -16,6 +16,7 @@ set scan_out_gate sg13g2_and2_1
 set balance_reference clk_core
 set balance_clock clk_mac
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+set balance_driver sg13g2_buf_4   ;# drives the tree's root buffer, behind the delay cells
 set balance_tolerance 0.05
 
 # MACRO CLOCKS

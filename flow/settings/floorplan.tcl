@@ -25,9 +25,23 @@ set track_x_pitch 0.48
 set track_y_pitch 0.42
 
 # PINS
+# Buses run in bit order, bit 0 at the end of the edge nearest the die's north-west corner. The
+# demodulator's valid sits between the two lane words, which it qualifies for both lanes.
 set pin_layer_north Metal4
 set pin_layer_side Metal3
+set pin_width 0.2                ;# across the edge
+set pin_depth 0.72               ;# into the die
 set north_pin_count 102
+set pin_gap_margin 0.48          ;# from each macro's edge to the outer north pins
+set west_pin_margin 0.0          ;# west pins span the band between the macro rows' halos
+set east_pin_span 170.1          ;# east pins centred on the band
+set north_pin_order {
+    scan_in[0:5] scan_en scan_mode clk_core rst_core_n
+    mac_valid mac_ready mac_data[0:63] clk_mac rst_mac_n
+    stat_ready stat_valid stat_data[0:15] scan_out[0:5]
+}
+set west_pin_order {demod_data[0:63] demod_valid demod_data[64:127]}
+set east_pin_order {erase_valid erase_data[0:47]}
 
 # SCAN
 set scan_twins {
