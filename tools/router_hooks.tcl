@@ -17,3 +17,20 @@ proc routed_repair {rounds setup_margin hold_margin extract_args route_args} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args $extract_args -route_args $route_args
 }
+
+# The nets that the router's wiring check faults, one name each. Every fault line must parse.
+proc wiring_fault_nets {} {
+    sta::with_output_to_variable text { set count [check_wiring -verbose] }
+    set nets {}
+    set found 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^([A-Z][a-z]+(?: [a-z]+)?) (\S+) (\S+) \([-0-9., ]+\)$} $line -> kind net layer]} {
+            incr found
+            if {$net ni $nets} { lappend nets $net }
+        }
+    }
+    if {$found != $count} {
+        error "wiring_fault_nets: the wiring check gave $count faults and $found lines that name a net"
+    }
+    return $nets
+}
