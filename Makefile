@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all releases release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all releases antenna-strict pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -249,6 +249,30 @@ drc-extra: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd.toml > $(BUILD)/drc_extra/bnd.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd.toml
 	signoff run $(BUILD)/drc_extra/bnd.toml --only drc --out $(BUILD)/drc_extra/bnd
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with a diode counted only on its own net at the layer where the ratio is
+# taken, on the final GDS, in a run of its own (about half an hour on one core).
+antenna-strict: $(FINAL_GDS)
+	scripts/antenna_strict.sh $(FINAL_GDS) $(TOP) $(BUILD)/antenna_strict
+
+# PIN TABLE OF THE INTEGRATION NOTES
+pin-table: $(FINAL_DEF)
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --run $(RUN) --out doc/pin_positions.rst
+
+# RELEASED LAYOUTS
+# Each release is rebuilt from its own commit in a folder of its own, signed off by that commit's own
+# 'make signoff', and its final DEF compared with the released checksum. Release 1.1's sign-off
+# rebuilds release 1.0 as well, which is the start of its ECO.
+RELEASES_DIR := $(BUILD)/releases
+RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
+RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
+
+release-1.0 release-1.1: release-%:
+	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
+
+releases:
+	@status=0; for release in 1.0 1.1; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing

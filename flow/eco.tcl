@@ -14,6 +14,37 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# WIRING FAULTS
+# The router can close a ring between a load's pin and an antenna diode that abuts it, and routes the
+# net the same way again. A faulted net therefore loses its wire and its diodes and is routed again,
+# and the antenna check must then pass on it without them.
+set block [ord::get_db_block]
+set fault_nets [wiring_fault_nets]
+puts "eco: [llength $fault_nets] nets with wiring faults[expr {[llength $fault_nets] ? ": [join $fault_nets {, }]" : ""}]"
+if {[llength $fault_nets]} {
+    global_route -start_incremental
+    set diodes 0
+    foreach name $fault_nets {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $antenna_diode} continue
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            incr diodes
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -verbose 1
+    set remaining [wiring_faults]
+    set violations 0
+    foreach name $fault_nets { incr violations [check_antennas -net $name] }
+    puts "eco: $diodes diodes taken out, $remaining wiring faults and $violations antenna violations on those nets after routing them again"
+    if {$remaining || $violations} { error "eco: the faulted nets did not route clean" }
+}
+
 # The extraction drops the router's patches, so the routed database is saved first.
 write_db $out/5_2_eco.odb
 write_def $out/5_2_eco.def
