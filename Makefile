@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all releases antenna-strict pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -255,6 +255,12 @@ drc-extra: $(FINAL_GDS)
 # taken, on the final GDS, in a run of its own (about half an hour on one core).
 antenna-strict: $(FINAL_GDS)
 	scripts/antenna_strict.sh $(FINAL_GDS) $(TOP) $(BUILD)/antenna_strict
+
+# The deck run seen failing: a gate on a 100 x 100 um Metal1 plate with no diode must be reported.
+antenna-strict-case:
+	@mkdir -p $(BUILD)/antenna_case
+	$(PYTHON_EXE) tests/cases/antenna_plate.py $(BUILD)/antenna_case/antenna_plate.gds
+	! scripts/antenna_strict.sh $(BUILD)/antenna_case/antenna_plate.gds antenna_plate $(BUILD)/antenna_case/out
 
 # PIN TABLE OF THE INTEGRATION NOTES
 pin-table: $(FINAL_DEF)

@@ -213,6 +213,33 @@ dict for {clock iterms} $macro_clocks {
         [$feed findITerm A] disconnect
         [$feed findITerm A] connect $tap_net
 
+        # A feed wire longer than macro_feed_reach gets repeaters spread evenly between the feed and
+        # the macro's buffer, so that its slew stays that of a short wire.
+        lassign [$feed getLocation] feed_x feed_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set length [expr {double(abs($feed_x - $buffer_x) + abs($feed_y - $buffer_y)) / $dbu}]
+        set repeaters [expr {max(0, int(ceil($length / $macro_feed_reach)) - 1)}]
+        set driver_net $feed_net
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set fraction [expr {double($index) / ($repeaters + 1)}]
+            set repeater [odb::dbInst_create $block [$db findMaster $macro_feed_repeater] "${name}_clock_repeater_$index"]
+            set next_net [odb::dbNet_create $block "${name}_clock_long_$index"]
+            $next_net setSigType CLOCK
+            [$buffer findITerm A] disconnect
+            [$repeater findITerm A] connect $driver_net
+            [$repeater findITerm X] connect $next_net
+            [$buffer findITerm A] connect $next_net
+            $repeater setLocation [expr {round($feed_x + $fraction * ($buffer_x - $feed_x))}] \
+                [expr {round($feed_y + $fraction * ($buffer_y - $feed_y))}]
+            $repeater setPlacementStatus PLACED
+            set driver_net $next_net
+        }
+        if {$repeaters} {
+            estimate_parasitics -placement
+            set kept [list [lindex $kept 0] [arrival [get_pins "$name/[lindex $macro_clock_pins 0]"] slow]]
+        }
+        puts [format "cts: %s feed wire %.0f um, %d repeaters" $name $length $repeaters]
+
         # The buffer's size trims what the level left.
         set size [$buffer getMaster]
         foreach master $macro_clock_buffer_sizes {

@@ -112,20 +112,59 @@ proc read_extraction {spef_stem corners} {
 }
 
 # PORT BUFFERS
-# buffer_ports leaves out the inputs under case analysis, and repair can hang loads back on a port
-# net, so whatever port still meets logic directly gets a buffer by hand after each repair.
+# buffer_ports leaves out the inputs under case analysis, repair can hang loads back on a port net,
+# and a buffer that repair put on a port net may sit far from its pin, which then shows the wire in
+# the views' pin capacitance. So after each repair, every port other than the clocks that does not
+# meet one buffer within port_buffer_reach of its pin gets a buffer at the pin.
+set port_buffer_master sg13g2_buf_2
+set port_buffer_reach 25.0
+
+proc port_buffer_near {bterm} {
+    # 1 when the port's net meets one buffer alone (its only load, or its only driver and nothing
+    # else) within the reach of the pin.
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return 0 }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set distance [expr {(abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2.0) \
+        + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2.0)) / $dbu}]
+    return [expr {$distance <= $::port_buffer_reach}]
+}
+
 proc buffer_bare_ports {} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::port_buffer_master]
+    set core [$block getCoreArea]
+    set added 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_mac}} continue
-        set direct 0
+        if {[port_buffer_near $bterm]} continue
+        set index 0
+        while {[$block findInst "pin_buffer$index"] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $master "pin_buffer$index"]
+        set inner [odb::dbNet_create $block "pin_buffer${index}_net"]
         foreach iterm [$net getITerms] {
-            set buffered [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
-            if {[$bterm getIoType] eq "INPUT" ? !$buffered : ([$iterm isOutputSignal] && !$buffered)} { set direct 1 }
+            $iterm disconnect
+            $iterm connect $inner
         }
-        if {$direct} {
-            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
         }
+        set pin [$bterm getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
     }
+    puts "port buffers: $added put at their pins"
 }

@@ -41,10 +41,10 @@ import sys
 import xml.etree.ElementTree as tree
 
 root = tree.parse(sys.argv[1]).getroot()
-rules = [category.findtext("name") for category in root.iter("category")]
+rules = [name for name in (category.findtext("name") for category in root.iter("category")) if name]
 counts = collections.Counter(item.findtext("category").strip("'") for item in root.iter("item"))
 print(f"antenna_strict: {len(rules)} rules, {sum(counts.values())} markers")
-for rule in sorted(rules):
-    print(f"antenna_strict: {rule:12} {counts.get(rule, 0)}")
+for rule in sorted(set(rules) | set(counts)):
+    print(f"antenna_strict: {rule:16} {counts.get(rule, 0)}")
 sys.exit(1 if sum(counts.values()) else 0)
 PY

@@ -200,7 +200,7 @@ def classify(name, master, netlist, added, macro):
         return "scan", "lock-up latch" if "tie" not in name else "lock-up latch tie"
     if name.startswith("scan_out"):
         return "scan", "scan_out gate" if "gate" in name else "scan_out buffer"
-    if re.match(r"(input|output|port_buffer)\d+$", name):
+    if re.match(r"(input|output|port_buffer|pin_buffer)\d+$", name):
         kind = "port buffers"
         return kind, "delay cell" if DELAY_MASTER.match(master) else "buffer"
     if re.match(r"hold\d+$", name) or DELAY_MASTER.match(master):

@@ -27,6 +27,8 @@ set macro_clock_lead 0.8
 set macro_clock_tolerance 0.1
 set macro_clock_buffer sg13g2_buf_4
 set macro_feed_buffer sg13g2_buf_16
+set macro_feed_repeater sg13g2_buf_8
+set macro_feed_reach 700.0       ;# longest feed wire without a repeater, um
 set macro_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # REPAIR
