@@ -9,10 +9,9 @@ SPEF at both corners, the SDC of the functional and shift modes and a SCANDEF
 of the six chains.
 
 Every figure below names the run that made it (the runs are listed in the
-record of layout runs). The delivered build is release 1.1, made as an ECO on
-the layout of run ``release-1.0``; where a figure of release 1.0 is given, the
-ECO left it unchanged unless the section on releases says otherwise. Positions
-are in um from the lower left corner of the die.
+record of layout runs). The delivered build is release 1.2: the function of
+release 1.1, laid out again from the mainline RTL with every bus in bit order
+along its edge. Positions are in um from the lower left corner of the die.
 
 Releases
 --------
@@ -21,33 +20,105 @@ Releases
    :header-rows: 1
 
    * - Release
+     - Commit
      - Views in the repository
-     - Built by
      - Change
    * - 1.0
-     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
-     - ``make handoff`` into ``build/handoff``
+     - 211bd14
+     - ``handoff/bnd-1.0.lef``, ``handoff/bnd-1.0_slow.lib``,
+       ``handoff/bnd-1.0_fast.lib``
      - first release
    * - 1.1
+     - dcf7a32
      - ``handoff/bnd-1.1.lef``, ``handoff/bnd-1.1_slow.lib``,
        ``handoff/bnd-1.1_fast.lib``
-     - ``make eco1-handoff`` into ``build/eco1/handoff``
-     - counters cleared on read (interface specification, Read requests)
+     - counters cleared on read (interface specification, Read requests), as
+       an ECO on release 1.0's routed block
+   * - 1.2
+     - the mainline
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - release 1.1's function, laid out again: buses in bit order, the
+       ``clk_mac`` root and the SRAM clock feeds rebuilt, a buffer at every pin
 
-Both hand-offs hold the same set of files: GDS, LEF, Liberty at both corners,
-netlist, SPEF at both corners, the SDC of both modes, SCANDEF and a README that
-names the release, commit and run.
+Each release is rebuilt from its own commit by ``make release-1.0`` and
+``make release-1.1`` (both: ``make releases``), which run that commit's own
+sign-off and compare its final DEF with the released checksum; release 1.2 is
+built by ``make gds handoff``. Every hand-off holds the same set of files: GDS,
+LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
+modes, SCANDEF and a README that names the release, commit and run.
 
-Release 1.1 changes nothing at the ports. The LEF is byte for byte release
+**Release 1.1** changes nothing at the ports. Its LEF is byte for byte release
 1.0's, and the pins, outline, clock trees, scan chains and every placed cell
 are those of release 1.0. The ECO adds 55 logic cells in the reader, described
 in the ECO record. In the timing views of run ``release-1.1`` the port arcs
-differ from release 1.0's by at most 2.4 ps at the slow corner and 0.9 ps at
-the fast one. The ``clk_core`` minimum period of the slow view rises from 7.855
-to 7.901 ns, because the read queue's head pointer, which starts the block's
-worst path, now also drives the capture decode. The block's worst setup slack
-falls from +0.882 to +0.837 ns, and hold and the clock insertion delays are
-unchanged.
+differ from release 1.0's by at most 2.9 ps. The ``clk_core`` minimum period of
+the slow view rises from 7.855 to 7.901 ns, because the read queue's head
+pointer, which starts the block's worst path, now also drives the capture
+decode.
+
+**Release 1.2** keeps the outline, the port names, the edge and layer of every
+pin, and the function of release 1.1. Every pin moves along its edge (280 of
+280 in ``scripts/compare_views.py`` on the two LEFs): the buses are in bit
+order, by the rule and at the places of the pin table below. Its Liberty has
+the same arcs as release 1.1's; their values change with the new layout. The
+table gives the largest value of each kind of arc over a bus, at the first
+entry of its table (the smallest transition and load), in ns, from the views of
+run ``relayout-2`` against those of run ``release-1.1``.
+
+.. list-table:: Port arcs, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Arc
+     - 1.1 slow
+     - 1.2 slow
+     - 1.1 fast
+     - 1.2 fast
+   * - ``demod_data`` setup to ``clk_core``
+     - 0.616
+     - 0.026
+     - 0.108
+     - -0.095
+   * - ``demod_data`` hold to ``clk_core``
+     - 1.186
+     - 1.207
+     - 0.491
+     - 0.490
+   * - ``clk_core`` to ``erase_data``
+     - 2.192
+     - 2.236
+     - 0.897
+     - 0.899
+   * - ``mac_data`` setup to ``clk_mac``
+     - 0.163
+     - 0.431
+     - 0.008
+     - 0.084
+   * - ``mac_data`` hold to ``clk_mac``
+     - 1.206
+     - 1.015
+     - 0.476
+     - 0.454
+   * - ``clk_mac`` to ``stat_data``
+     - 4.758
+     - 4.902
+     - 1.811
+     - 1.913
+   * - ``clk_core`` minimum period
+     - 7.901
+     - 7.718
+     - 3.170
+     - 3.184
+   * - ``clk_mac`` minimum period
+     - 5.795
+     - 6.580
+     - 2.403
+     - 2.678
+
+The ``clk_mac`` arcs and minimum period grow by up to 0.79 ns at the slow
+corner and stay far inside the 16 ns period and the 8 ns port budgets. The pin capacitance falls where release 1.0 had a long wire
+on the port net: in the slow view, 18 pins of release 1.0 were above 20 fF
+(``scan_out`` up to 270 fF, ``mac_data`` up to 94 fF), and one pin of release
+1.2 is, ``clk_core`` at 58 fF.
 
 From release 1.1 a MAC reset clears the counters. In release 1.0 the
 dropped-read and refused-packet counters are cleared by the core reset alone,
@@ -62,152 +133,150 @@ Ports
 
 Pins are 0.72 x 0.20 um shapes on Metal3 at the west and east edges (centres at
 x = 0.36 and x = 2,992.44) and 0.20 x 0.72 um shapes on Metal4 at the north
-edge (centres at y = 1,674.18). The south edge has no pins. The table gives the
-span of pin centres along the edge, from the routed DEF of run ``release-1.0``.
-Within a bus the bits are not in order, so the LEF gives each bit's place.
+edge (centres at y = 1,674.18). The south edge has no pins.
+
+Every bus is in bit order along its edge. Bit 0 sits at the end of the edge
+nearest the die's north-west corner, and bit numbers rise southward on the west
+and east edges and eastward on the north edge. On the west edge lane 0's word
+(``demod_data[63:0]``) takes the northern half, next to lane 0, and lane 1's
+word the southern half, with ``demod_valid`` between them. From west to east
+the north pins are ``scan_in[0:5]``, ``scan_en``, ``scan_mode``,
+``clk_core``, ``rst_core_n``, ``mac_valid``, ``mac_ready``, ``mac_data[0:63]``,
+``clk_mac``, ``rst_mac_n``, ``stat_ready``, ``stat_valid``,
+``stat_data[0:15]`` and ``scan_out[0:5]``; from north to south the east pins
+are ``erase_valid`` and ``erase_data[0:47]``. Pins are spread evenly over each
+span and put on the nearest routing track, so neighbouring bits stand 0.48 or
+0.96 um apart on the north edge, 9.24 or 9.66 um on the west edge and 3.36 or
+3.78 um on the east edge. The floorplan check fails on any bus out of this
+order.
+
+.. include:: pin_positions.rst
+
+The release 1.0 and 1.1 pins are in no order within a bus; their LEF gives
+each bit's place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 6 7 8 18 11 30
+   :widths: 22 6 7 8 13 34
 
    * - Port
      - Dir
      - Edge
      - Layer
-     - Position (um)
      - Clock
      - Budget
    * - ``clk_core``
      - in
      - north
      - Metal4
-     - x 1,472.16
      -
      - 115 MHz (8.695 ns)
    * - ``clk_mac``
      - in
      - north
      - Metal4
-     - x 1,499.04
      -
      - 62.5 MHz (16.0 ns), asynchronous to ``clk_core``
    * - ``rst_core_n``
      - in
      - north
      - Metal4
-     - x 1,500.48
      - async
      - low for at least 256 ns
    * - ``rst_mac_n``
      - in
      - north
      - Metal4
-     - x 1,487.52
      - async
      - low for at least 256 ns
    * - ``demod_valid``
      - in
      - west
      - Metal3
-     - y 824.46
      - ``clk_core``
      - input delay 0 to 3.5 ns
    * - ``demod_data[63:0]`` (lane 0)
      - in
      - west
      - Metal3
-     - y 908.88 to 1,247.40
      - ``clk_core``
      - input delay 0 to 3.5 ns
    * - ``demod_data[127:64]`` (lane 1)
      - in
      - west
      - Metal3
-     - y 355.32 to 718.62
      - ``clk_core``
      - input delay 0 to 3.5 ns
    * - ``erase_valid``
      - out
      - east
      - Metal3
-     - y 770.70
      - ``clk_core``
      - output delay 0 to 3.9 ns
    * - ``erase_data[47:0]``
      - out
      - east
      - Metal3
-     - y 653.52 to 823.62
      - ``clk_core``
      - output delay 0 to 3.9 ns
    * - ``mac_valid``
      - in
      - north
      - Metal4
-     - x 1,500.00
      - ``clk_mac``
      - input delay 0 to 8.0 ns
    * - ``mac_data[63:0]``
      - in
      - north
      - Metal4
-     - x 1,464.96 to 1,536.00
      - ``clk_mac``
      - input delay 0 to 8.0 ns
    * - ``mac_ready``
      - out
      - north
      - Metal4
-     - x 1,499.52
      - ``clk_mac``
      - output delay 0 to 8.0 ns
    * - ``stat_ready``
      - in
      - north
      - Metal4
-     - x 1,464.00
      - ``clk_mac``
      - input delay 0 to 8.0 ns
    * - ``stat_valid``
      - out
      - north
      - Metal4
-     - x 1,464.48
      - ``clk_mac``
      - output delay 0 to 8.0 ns
    * - ``stat_data[15:0]``
      - out
      - north
      - Metal4
-     - x 1,456.32 to 1,463.52
      - ``clk_mac``
      - output delay 0 to 8.0 ns, and at most 16.0 ns from ``clk_core``
    * - ``scan_en``
      - in
      - north
      - Metal4
-     - x 1,498.56
      -
      - static in each mode
    * - ``scan_mode``
      - in
      - north
      - Metal4
-     - x 1,498.08
      -
      - static in each mode
    * - ``scan_in[5:0]``
      - in
      - north
      - Metal4
-     - x 1,472.64 to 1,475.52
      - shift clock
      - input delay 0 to 10 ns in shift, 0 to 2.6 ns against ``clk_core`` otherwise
    * - ``scan_out[5:0]``
      - out
      - north
      - Metal4
-     - x 1,487.04 to 1,492.80
      - shift clock
      - output delay 0 to 10 ns in shift, 0 to 2.6 ns against ``clk_core`` otherwise
 
@@ -234,28 +303,28 @@ Clocks
 
 Both clocks must run while either reset is asserted. Both trees start at the
 north pin gap. The 16 SRAM clock pins hang on earlier levels of the
-``clk_core`` tree, so that the macros are clocked ahead of the flops, and one
-delay cell at the ``clk_mac`` root brings that tree's mean arrival close to
-``clk_core``'s for the shift mode, in which the tester drives both clock ports
-from one source.
+``clk_core`` tree, so that the macros are clocked ahead of the flops, and a
+driver and four delay cells at the ``clk_mac`` root bring that tree's mean
+arrival close to ``clk_core``'s for the shift mode, in which the tester drives
+both clock ports from one source.
 
 The port budgets are counted from the mean clock arrival at the block's
 registers, not from the clock pins. The constraints find a register whose
 arrival is closest to that mean, and the hand-off SDC names it as the
-reference pin of each clock (``u_config.g_position[20].g_channel.g_slot[3].tag_q[3]``
-for ``clk_core`` and ``u_packet_fifo.memory_q[3][14]`` for ``clk_mac``), so
+reference pin of each clock (``u_lane1.u_map.key[8][5]`` for ``clk_core`` and
+``u_packet_fifo.memory_q[2][37]`` for ``clk_mac`` in release 1.2), so
 the SDC of each mode stands alone. To budget a port by hand against the clock
 pin, add the mean insertion delay of the table below.
 
 **Insertion delay.** The figures are from the clock-tree report of run
-``release-1.0`` (``make clock-report``), in ns, on the sign-off's own
+``release-1.2`` (``make clock-report``), in ns, on the sign-off's own
 parasitics. The shift mode gives the same trees. Each register figure is the
 midpoint of the early and late arrival at a register clock pin, over the
 16,075 ``clk_core`` flops and the 544 ``clk_mac`` flops with the lock-up latch
 (clock gates and SRAMs are not counted). The SRAM lead is that mean less the
 arrival at each of the 16 SRAM clock pins.
 
-.. list-table:: Clock insertion delay, run ``release-1.0``
+.. list-table:: Clock insertion delay, run ``release-1.2``
    :header-rows: 1
 
    * - Clock
@@ -267,47 +336,54 @@ arrival at each of the 16 SRAM clock pins.
      - SRAM lead on the mean
    * - ``clk_core``
      - slow 1.08 V 125 C
-     - 1.614
-     - 1.724
-     - 1.845
-     - 0.231
-     - 0.793 to 1.114
+     - 1.649
+     - 1.769
+     - 1.859
+     - 0.210
+     - 0.661 to 0.864
    * - ``clk_core``
      - fast 1.32 V -40 C
-     - 0.731
-     - 0.776
-     - 0.817
-     - 0.086
-     - 0.345 to 0.478
+     - 0.715
+     - 0.786
+     - 0.849
+     - 0.134
+     - 0.307 to 0.405
    * - ``clk_mac``
      - slow 1.08 V 125 C
-     - 1.638
-     - 1.649
-     - 1.668
-     - 0.030
+     - 1.701
+     - 1.708
+     - 1.720
+     - 0.019
      -
    * - ``clk_mac``
      - fast 1.32 V -40 C
-     - 0.667
-     - 0.674
-     - 0.685
-     - 0.018
+     - 0.726
+     - 0.730
+     - 0.739
+     - 0.013
      -
 
-The sign-off's mean arrivals at the typical corner are 1.124 ns (``clk_core``)
-and 1.023 ns (``clk_mac``). The worst slew in the trees at the slow corner is
-0.36 ns on ``clk_core``, at the feed of an SRAM clock buffer, and 0.50 ns on
-``clk_mac``, at its root behind the delay cell. At register clock pins it is
-0.11 ns at most.
+Release 1.0 and 1.1 had a ``clk_core`` mean of 1.724 ns slow and 0.776 ns fast,
+and a ``clk_mac`` mean of 1.649 and 0.674 ns, with the SRAMs 0.793 to 1.114 ns
+ahead at the slow corner (run ``release-1.0``).
+
+The sign-off's mean arrivals at the typical corner are 1.145 ns (``clk_core``)
+and 1.076 ns (``clk_mac``). The worst slew at any clock-tree pin, in either
+mode, is 0.221 ns slow and 0.109 ns fast on ``clk_core`` (at leaf buffer
+inputs) and 0.150 ns slow and 0.069 ns fast on ``clk_mac`` (at its root
+buffer's input). At register clock pins it is 0.109 ns at most. Release 1.0 had
+0.36 ns on ``clk_core``, at the end of an SRAM clock's feed wire, and 0.50 ns on
+``clk_mac``, where a delay cell drove the root buffer.
 
 **What the Liberty models.** Both clock pins carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so the insertion delay is in the model. Every
 setup, hold and clock-to-output arc of the other ports is counted from the
 clock pin, insertion included. The views were written with the flow's own
 extraction, which gives the clock nets about 4% less delay than the sign-off's
-(a ``clk_core`` mean of 1.656 against 1.724 ns at the slow corner).
+(run ``release-1.0``: a ``clk_core`` mean of 1.656 against 1.724 ns at the slow
+corner).
 
-.. list-table:: Clock tree paths of the hand-off Liberty, rising edge, ns
+.. list-table:: Clock tree paths of the release 1.2 Liberty, rising edge, first table entry, ns
    :header-rows: 1
 
    * - Liberty
@@ -316,20 +392,20 @@ extraction, which gives the clock nets about 4% less delay than the sign-off's
      - Max
    * - ``bnd_slow.lib``
      - ``clk_core``
-     - 0.448
-     - 1.643
+     - 0.738
+     - 1.661
    * - ``bnd_slow.lib``
      - ``clk_mac``
-     - 1.594
-     - 1.619
+     - 1.653
+     - 1.668
    * - ``bnd_fast.lib``
      - ``clk_core``
-     - 0.227
-     - 0.676
+     - 0.299
+     - 0.696
    * - ``bnd_fast.lib``
      - ``clk_mac``
-     - 0.642
-     - 0.651
+     - 0.694
+     - 0.701
 
 These are not the extremes of the insertion table. The minimum for
 ``clk_core`` lies near the earliest SRAM clock, and the maximum below the

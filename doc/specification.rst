@@ -327,7 +327,8 @@ and 9,100 flops, because each of the 24 channels holds its settings in force,
 two pending copies and eight descriptor slots in flops. Nothing was cut or
 padded, and the planned size is corrected to about 52,000 cells, within the
 specification's allowance of 64,000. After scan, the clock trees, repair and
-buffers, the routed block holds 68,224 instances (run ``release-1.0``). The
+buffers, the routed block of release 1.2 holds 68,625 instances (run
+``release-1.2``; release 1.0 held 68,224). The
 record "Where the flow's cells come from" breaks the added cells down by
 origin.
 
@@ -373,6 +374,15 @@ together.
 Every macro has a 10 um halo in which no cell is placed. Signals route on
 Metal1 to Metal5 with tracks at 0.48 um (vertical) and 0.42 um (horizontal).
 
+From release 1.2 the floorplan places every pin itself, in an order per edge
+that its settings give, evenly over the edge's span and on the nearest track.
+Every bus is in bit order: bit 0 sits at the end of its edge nearest the die's
+north-west corner. On the west edge lane 0's word takes the northern half and
+lane 1's the southern half, each beside its lane, with ``demod_valid`` between
+them. The integration notes give the order and the places. After each repair
+the flow puts a buffer within 25 um of every pin other than the clocks, so that
+no port carries a long wire.
+
 Power grid
 ----------
 
@@ -381,8 +391,8 @@ every 20 um across the macros, which cross their ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins on Metal4, and TopMetal1 straps of 4.0 um every 50.4 um, which
 are the block's supply pins. TopMetal2 is left to the chip. The static drop is
 taken with the chip's straps landing on every second TopMetal1 strap at
-y = 200 um and y = 1,500 um; with the workload's activity it is 0.27% (3.2 mV)
-against the 3% limit (run ``release-1.0``).
+y = 200 um and y = 1,500 um; with the workload's activity it is 0.23% (2.7 mV)
+against the 3% limit (run ``release-1.2``; 0.27% in release 1.0).
 
 Clock trees and test
 --------------------
@@ -391,12 +401,16 @@ Both trees start at the north pin gap and are built with clusters of at most 8
 sinks, since the Liberty fanout limit of 8 also binds clock nets. The 16 SRAM
 clock pins are taken off the tree before it is built and hung afterwards on an
 earlier level of the branch that clocks the flops nearest each macro, through a
-feed buffer, so that the SRAMs are clocked 0.79 to 1.11 ns ahead of the flops'
-mean arrival at the slow corner (run ``release-1.0``). That meets most of their
-0.85 to 1.04 ns input hold, leaves 250 hold buffers on SRAM inputs, and adds
-the lead to the read path. One delay cell at the
-``clk_mac`` root brings its mean arrival to that of ``clk_core``, for the
-shift mode, where both clocks come from one tester source.
+feed buffer, with a repeater every 700 um or so on a longer feed wire, so that
+the SRAMs are clocked 0.66 to 0.86 ns ahead of the flops' mean arrival at the
+slow corner (run ``release-1.2``; 0.79 to 1.11 ns in release 1.0, whose feeds
+had no repeaters). That meets most of their 0.85 to 1.04 ns input hold; the
+hold repair pads the rest, and the lead is added to the read path. A driver
+and delay cells at the ``clk_mac`` root, the driver next to the tree's root
+buffer, bring its mean arrival to that of ``clk_core``, for the shift mode,
+where both clocks come from one tester source. The worst slew at any clock-tree
+pin is then 0.22 ns on ``clk_core`` and 0.15 ns on ``clk_mac`` at the slow
+corner (run ``release-1.2``).
 
 Full scan uses six chains of ``sg13g2_sdfrbpq_1`` flops, stitched by location
 after global placement, 2,769 to 2,770 flops each. The ``clk_mac`` flops come

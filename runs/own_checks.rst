@@ -120,3 +120,30 @@ of the project at every release run: one added cycle on the interval-flag path a
 path (both fail the bench, which compares latencies cycle by cycle; the goals alone would pass at
 10 and 11 cycles), the withdrawn SRAM shape in the kit's LEF list (fails the release check), and a
 one-stage synchronizer (fails the crossings check on a netlist view of the patched RTL).
+
+Checks added for release 1.2
+----------------------------
+
+Each passed on the build of run ``relayout-2`` and failed once on the bad input given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - bus order along the edges (``make check-floorplan``)
+     - release 1.0's placed DEF, rebuilt in run ``rebuild-1.0``
+     - ``FAIL bus demod_data in bit order on the west edge, bit 0 at the north end (65 of 127 steps
+       backward)`` and five more buses, ``6 failed``
+   * - release rebuild (``scripts/rebuild_release.sh``)
+     - a commit that is not in the history (``deadbeef``)
+     - ``rebuild_release: FAIL commit deadbeef of release 9.9 is not in this repository's history``
+   * - the kit's antenna deck made stricter (``make antenna-strict``)
+     - ``make antenna-strict-case``: a GDS drawn by ``tests/cases/antenna_plate.py``, one gate under
+       a 100 x 100 um Metal1 plate with no diode
+     - ``antenna_strict: 31 rules, 7 markers`` (``Ant.b`` on Metal1 to TopMetal2), exit 1
+   * - nets of the router's wiring faults (``tools/router_hooks.tcl``, used by ``make eco``)
+     - run ``relayout-1``, whose route left a ring on ``mac_data[56]``
+     - ``eco: 1 nets with wiring faults: mac_data[56]``; the net was routed again without its
+       diode and came out clean

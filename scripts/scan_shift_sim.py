@@ -232,17 +232,25 @@ class ChainTracer:
         return found[0]
 
     def port_behind(self, net):
-        seen = set()
+        """The input port behind a net through buffers and inverters, or None; an odd number of
+        inverters gives None, since the net then carries the port's complement."""
+        seen, inverted = set(), 0
         while net is not None and net not in seen and self.ports.get(net) != "input":
             seen.add(net)
-            net = self.assigns.get(net) or self.buffer_input(net)
-        return net
+            if net in self.assigns:
+                net = self.assigns[net]
+                continue
+            net, flip = self.buffer_input(net)
+            inverted ^= flip
+        return None if inverted else net
 
     def buffer_input(self, net):
         found = self.driver(net)
         if found and re.match(r"sg13g2_buf_", self.instances[found[0]][0]):
-            return self.instances[found[0]][1].get("A")
-        return None
+            return self.instances[found[0]][1].get("A"), 0
+        if found and re.match(r"sg13g2_inv_", self.instances[found[0]][0]):
+            return self.instances[found[0]][1].get("A"), 1
+        return None, 0
 
     def trace(self, chain):
         """Flops from scan_in to scan_out with the inversion from scan_in to each Q, and the latches passed."""

@@ -1,0 +1,43 @@
+Released layouts rebuilt
+========================
+
+Releases 1.0 and 1.1 are rebuilt from their own commits by ``make releases``
+(``scripts/rebuild_release.sh``). Each is cloned into a folder of its own under
+``build/releases/``, checked out at its release commit and built from an empty
+build folder by that commit's own ``make signoff``; its final DEF is then
+compared with the released checksum in ``runs/release-1.0-def.sha256`` and
+``runs/release-1.1-def.sha256``. Release 1.1's sign-off rebuilds release 1.0
+as well, since its ECO starts from release 1.0's routed database.
+
+Runs ``rebuild-1.0`` and ``rebuild-1.1`` were made by ``make releases
+THREADS=8`` in a clean clone of commit 47bba19 with an empty ``build/``, with
+sign-off 1.6d. The result files, as written by the script:
+
+::
+
+    release 1.0, commit 211bd1494f2c0dd138ecf40f91045db8aea992c0, rebuilt in .../build/releases/1.0/src/build in 23 min
+    SIGNOFF PASS bnd: 30 passed; not applicable: lock, frozen, levels, faults
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    checksum exit status: 0
+
+    release 1.1, commit dcf7a321e592be6d6cb7c0fed71a120d96ffbff8, rebuilt in .../build/releases/1.1/src/build in 50 min
+    SIGNOFF PASS bnd: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS bnd_eco1: 32 passed; not applicable: lock, levels
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    eco1/flow/6_final.def: OK
+    checksum exit status: 0
+
+Every own check of each release's ``make signoff`` passed (floorplan, release
+files, TopMetal2, scan shift simulation with 19 passed, four-state simulation,
+clock report, 32 worst paths, cell origin and hand-off read-back for release
+1.0; the same set for each layout of release 1.1). Both final DEFs have the
+released checksums: release 1.0's ``92cfba42...`` and release 1.1's
+``738a9814...``.
+
+The sign-off finds the specification's lock only beside the project's root, and
+these clones lie inside the build folder, so the lock check is not applicable
+there; it ran and passed in runs ``release-1.0`` and ``release-1.1``, from
+clones next to the lock. Release 1.0's configuration at its commit has no fault
+entries, which it gained later, so faults is not applicable in its rebuild.
