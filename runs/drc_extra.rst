@@ -3,7 +3,7 @@ Extra DRC rules
 
 A release run of the sign-off leaves the kit's extra DRC rules out above 10,000 cells, so they had
 never run on the block. Each release's GDS now gets a run of its own with ``[decks] extra_rules =
-true`` (``make drc-extra`` and ``make drc-extra-eco1``), which copies the release's configuration
+true`` (``make drc-extra``; at release 1.1 also ``make drc-extra-eco1``), which copies the release's configuration
 into the build with that one line changed and runs only the ``drc`` check. It is not part of
 ``make signoff`` because it takes an hour on one core.
 
@@ -31,6 +31,12 @@ block carries no metal fill.
      - 862
      - 0
      - 5,018 s
+   * - ``drc-extra-1.2``
+     - release 1.2 (run ``relayout-2``, final DEF checksum 6ec757f9, the layout of run
+       ``release-1.2``)
+     - 862
+     - 0
+     - 4,383 s
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
 the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
@@ -46,3 +52,15 @@ nothing had to be fixed in the flow or the ECO.
            pass deck: ran 862 KLayout rules; markers in .../drc_extra/bnd_eco1/drc
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Run ``drc-extra-1.2`` is ``make drc-extra`` at commit eff011b, beside the stricter antenna deck and
+other sign-off runs. It found no marker either:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4383 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   gds/wires pass 0 shapes of the database are missing from the GDS
+   gds/cells pass 0 cells differ between the GDS and the database
+   deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd/drc
