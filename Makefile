@@ -24,7 +24,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -206,6 +206,22 @@ fourstate-sim: $(FINAL_DEF)
 	$(PYTHON) scripts/fourstate_sim.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
 	--kit $(KIT_DIR) --work $(BUILD)/fourstate_sim --simulator "$(SIMULATOR)"
 
+# SATURATION RUN
+# The testbench's saturate test reads every counter of the block just below saturation, past it and
+# after a clear. It runs over half a million clk_core cycles, so it stays out of the bench list.
+SATURATION_DIR := $(BUILD)/saturation
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+saturation: $(KIT_DIR)/stamp
+	@mkdir -p $(SATURATION_DIR)
+	@{ echo $(CELL_MODELS)/sg13g2_stdcell.v; echo $(CELL_MODELS)/sg13g2_udp.v; cat $(KIT_DIR)/sram_verilog.txt; \
+	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	} > $(SATURATION_DIR)/files.f
+	$(SIMULATOR) $(SATURATION_DIR)/files.f bnd_tb +test=saturate +period_ns=8.695 > $(SATURATION_DIR)/saturate.log 2>&1 \
+	|| { tail -20 $(SATURATION_DIR)/saturate.log; exit 1; }
+	@grep -q '^BENCH PASS' $(SATURATION_DIR)/saturate.log || { tail -20 $(SATURATION_DIR)/saturate.log; exit 1; }
+	@grep '^lost words\|^counters saturated\|^BENCH' $(SATURATION_DIR)/saturate.log
+
 # CLOCK TREES AND WORST PATHS
 # Both read the sign-off's own parasitics, so that their figures are the sign-off's. The flow's
 # extraction, which the hand-off views carry, gives the clock nets about 4% less delay.
@@ -225,7 +241,7 @@ worst-paths: $(FINAL_DEF)
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
-	clock-report worst-paths cell-origin views-check
+	clock-report worst-paths cell-origin views-check saturation
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
@@ -337,7 +353,7 @@ signoff-early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function saturation ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

@@ -100,6 +100,7 @@ package bnd_model_pkg;
     logic [47:0] word;
     int last_edge;  // edge that sampled the last code
     int latency;    // 9 or 10
+    int entry;      // entry of the output queue's ring that holds it
   } erase_t;
 
   // READ EXPECTATIONS
@@ -330,6 +331,7 @@ package bnd_model_pkg;
       dropped_reads = 0;
       foreach (candidate_valid[i, j]) candidate_valid[i][j] = 0;
       queue.delete();
+      ring_next = 0;
       out_valid = 0;
       reads.delete();
       queue_reset();
@@ -877,15 +879,60 @@ package bnd_model_pkg;
       if (queue_live) event_lost++;
     endfunction
 
+    // MERGE CASES
+    // Corner cases of the merge rule met by the queue: 0 a merge whose first byte is one past the tail's
+    // last, 1 a merge of a lower range, 2 an RS word of the tail's channel and tag two bytes past it, 3 an
+    // RS word in range whose channel or tag alone differs, 4 and 6 an RS word of lane 1 and of lane 0 that
+    // fitted the tail of the edge before while an earlier word of its edge was appended, 5 an RS word
+    // that fitted the word leaving the queue at its edge.
+    int merge_cases[7];
+    bit [7:0] merge_entries, lower_entries;   // ring entries that took a merge, and a merge of a lower range
+    int ring_next;
+    bit edge_tail_valid, leaving_valid;
+    logic [47:0] edge_tail, leaving;
+    int edge_appended;
+
+    function bit fits(logic [47:0] word, logic [47:0] tail);
+      return word[47:46] == 2'b10 && tail[47:46] == 2'b10 && word[45:33] == tail[45:33] &&
+             word[31:16] <= 17'(tail[15:0]) + 1;
+    endfunction
+
+    function void note_merge_case(logic [47:0] word, int n);
+      logic [47:0] tail = (n > 0) ? queue[n - 1].word : '0;
+      if (word[47:46] != 2'b10) return;
+      if (fits(word, tail)) begin
+        if (word[31:16] == 17'(tail[15:0]) + 1) merge_cases[0]++;
+        if (word[15:0] < tail[15:0]) begin
+          merge_cases[1]++;
+          lower_entries[queue[n - 1].entry] = 1;
+        end
+        merge_entries[queue[n - 1].entry] = 1;
+        return;
+      end
+      if (n > 0 && tail[47:46] == 2'b10 && word[45:33] == tail[45:33] && word[31:16] == 17'(tail[15:0]) + 2)
+        merge_cases[2]++;
+      if (n > 0 && tail[47:46] == 2'b10 && (word[45:41] == tail[45:41]) != (word[40:33] == tail[40:33]) &&
+          word[31:16] <= 17'(tail[15:0]) + 1)
+        merge_cases[3]++;
+      if (edge_appended > 0 && edge_tail_valid && fits(word, edge_tail))
+        merge_cases[word[45:41] < 12 ? 6 : 4]++;
+      if (n == 0 && leaving_valid && fits(word, leaving)) merge_cases[5]++;
+    endfunction
+
     function void append(erase_t e);
       int n = queue.size();
+      note_merge_case(e.word, n);
       if (e.word[47:46] == 2'b10 && n > 0 && queue[n - 1].word[47:46] == 2'b10 &&
           queue[n - 1].word[45:33] == e.word[45:33] &&
           e.word[31:16] <= 17'(queue[n - 1].word[15:0]) + 1) begin
         if (e.word[15:0] > queue[n - 1].word[15:0]) queue[n - 1].word[15:0] = e.word[15:0];
         merges++;
-      end else if (n < QUEUE_DEPTH - 1) queue.push_back(e);
-      else if (queue[n - 1].word[47:46] == 2'b11) begin
+      end else if (n < QUEUE_DEPTH - 1) begin
+        e.entry = ring_next;
+        ring_next = (ring_next + 1) % QUEUE_DEPTH;
+        queue.push_back(e);
+        edge_appended++;
+      end else if (queue[n - 1].word[47:46] == 2'b11) begin
         if (queue[n - 1].word[15:0] != 16'hffff) queue[n - 1].word[15:0] += 1;
         count_lost();
       end else if (n < QUEUE_DEPTH) begin
@@ -893,6 +940,8 @@ package bnd_model_pkg;
         o.word = {2'b11, 30'b0, 16'd1};
         o.last_edge = e.last_edge;
         o.latency = 0;
+        o.entry = ring_next;
+        ring_next = (ring_next + 1) % QUEUE_DEPTH;
         queue.push_back(o);
         count_lost();
       end else count_lost();
@@ -907,6 +956,8 @@ package bnd_model_pkg;
           candidate_valid[slot][k] = 0;
         end
       out_direct = 0;
+      leaving_valid = queue.size() == 1;
+      if (leaving_valid) leaving = queue[0].word;
       if (queue.size() > 0) begin
         out_word = queue.pop_front();
         out_valid = 1;
@@ -915,6 +966,9 @@ package bnd_model_pkg;
         out_valid = 1;
         out_direct = 1;
       end else out_valid = 0;
+      edge_tail_valid = queue.size() > 0;
+      if (edge_tail_valid) edge_tail = queue[queue.size() - 1].word;
+      edge_appended = 0;
       foreach (list[i]) append(list[i]);
       if (out_valid) begin
         case (out_word.word[47:46])

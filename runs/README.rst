@@ -233,6 +233,86 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,550,488
      - dcf7a32
+   * - relayout-1
+     - 2026-12-25
+     - release 1.2 trial to GDS: buses in bit order, clk_mac root driver
+     - 0.880
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - about 1,562,000
+     - 1475db6
+   * - relayout-2
+     - 2026-12-25
+     - release 1.2 trial to GDS and hand-off: buffers at the pins, SRAM clock feed repeaters
+     - 1.026
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 1,551,615
+     - eff011b
+   * - rebuild-1.0
+     - 2026-12-25
+     - release 1.0 rebuilt from its commit and signed off (make releases): SIGNOFF PASS, checksum matches
+     - 0.882
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,549,940
+     - 211bd14
+   * - rebuild-1.1
+     - 2026-12-25
+     - release 1.1 rebuilt from its commit and signed off (make releases): SIGNOFF PASS bnd and bnd_eco1, checksums match
+     - 0.837
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 1,550,488
+     - dcf7a32
+   * - antenna-strict-1.0
+     - 2026-12-25
+     - the kit's antenna deck made stricter, on the release 1.0 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 211bd14
+   * - drc-extra-1.2
+     - 2026-12-25
+     - the kit's extra DRC rules on the release 1.2 GDS, 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eff011b
+   * - antenna-strict-1.2
+     - 2026-12-25
+     - the kit's antenna deck made stricter, on the release 1.2 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eff011b
+   * - record-1.2
+     - 2026-12-25
+     - whole sign-off writing the figures of release 1.2 to signoff.csv: SIGNOFF PASS bnd, 31 passed
+     - 1.026
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 1,551,615
+     - 9f10354
 
 Records
 -------
@@ -249,7 +329,11 @@ Records
 - Release sign-off, worst paths and clock trees: runs release-trial and release-1.0.
 - Hand-off views read back: run release-1.0.
 - Release 1.1 ECO: runs eco1-trial, eco1-record and release-1.1.
-- Extra DRC rules: runs drc-extra-1.0 and drc-extra-1.1.
+- Extra DRC rules: runs drc-extra-1.0, drc-extra-1.1 and drc-extra-1.2.
+- Release 1.2 layout (pin order, clk_mac root, SRAM clock feeds, buffers at the pins, paths before
+  and after): runs relayout-1, relayout-2 and release-1.2.
+- Released layouts rebuilt from their commits: runs rebuild-1.0 and rebuild-1.1.
+- Stricter antenna deck: runs antenna-strict-case, antenna-strict-1.0 and antenna-strict-1.2.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

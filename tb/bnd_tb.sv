@@ -141,6 +141,7 @@ module bnd_tb;
     int burst_last[4];
     int burst_mod[4];
     int burst_tag[4];
+    int quiet_minislot;          // minislot that carries no energy, -1 for none
     bit descriptors_sent;
     longint chips_done;
   } interval_t;
@@ -162,7 +163,7 @@ module bnd_tb;
   int rr_pointer[2] = '{0, 0};
   int chip_rr[2] = '{0, 0};
   int priority_channel[2] = '{-1, -1};
-  int pattern[2][64];
+  int pattern[2][256];
   int pattern_size[2] = '{0, 0};
   int pattern_index[2] = '{0, 0};
   bit junk_halves = 0;
@@ -259,6 +260,7 @@ module bnd_tb;
     iv.chip_burst = chance(style_chip_burst_chance) ? rnd(150, 511) : 0;
     iv.extreme = style_extreme;
     iv.bursts = 0;
+    iv.quiet_minislot = -1;
     iv.descriptors_sent = 0;
     iv.chips_done = -1;
     return iv;
@@ -383,6 +385,18 @@ module bnd_tb;
     end
   endfunction
 
+  // Codes whose contributions are exactly 0 with the same products, so that both margins stay at 0, or at 1
+  // after a first unused and a first active code of contribution 1.
+  function automatic void flat_code(bit one, int index, bit unused_in, output bit unused, output int vi,
+                                    output int vq);
+    unused = unused_in;
+    if (one && index < 2) unused = index == 0;
+    vi = unused ? 1431 : 2036;
+    vq = unused ? 16 : 1024;
+    if (one && index == 0) vq = 36;
+    if (one && index == 1) vq = 1054;
+  endfunction
+
   function automatic logic [63:0] code_half(int c);
     interval_t iv = intervals[plan_slot[c][code_plan[c]]];
     int index = code_pos[c];
@@ -391,9 +405,13 @@ module bnd_tb;
     int amplitude = (index >= iv.burst_from && index <= iv.burst_to) ? iv.burst_noise : iv.noise;
     int vi, vq;
     logic [63:0] w = '0;
+    if (index >> iv.cpm == iv.quiet_minislot) amplitude = 0;
     if (iv.extreme == 2) begin
       vi = -2048;
       vq = -2048;
+    end else if (iv.extreme >= 5) begin
+      flat_code(iv.extreme == 6, index, unused, scripted_unused, vi, vq);
+      unused = scripted_unused;
     end else if (iv.extreme >= 3) begin
       scripted_code(iv.extreme == 4, index, scripted_unused, vi, vq);
       unused = scripted_unused;
@@ -1880,6 +1898,189 @@ module bnd_tb;
     map_answer_timed = 0;
     map_wait_core = 0;
     if (model.counters_behind_wait == 0) fail("no counters read behind a map read that waited for its bank");
+    writes_at_frame_start(3);
+    writes_at_frame_start(15);
+  endtask
+
+  // A code of channel c at the given index, all unused; only the last two carry energy.
+  function automatic logic [127:0] plain_code(int c, int index);
+    logic [63:0] w = '0;
+    w[63] = 1;
+    w[62:59] = c % 12;
+    w[58] = index == 0;
+    w[57] = 1;
+    w[56] = index == 0;
+    if (index >= 126) begin
+      w[52:41] = 12'h800;
+      w[40:29] = 12'h800;
+    end
+    return c < 12 ? {64'd0, w} : {w, 64'd0};
+  endfunction
+
+  // Map reads of the last minislot issued just after a frame start, while the old frame's last writes to
+  // that word are still in the lane: the read must wait for them. The read's take edge is fixed by the
+  // MAC edge that accepts it, and the frame start is moved over it in steps of one cycle.
+  task automatic writes_at_frame_start(int c);
+    forced_words.push_back(plain_code(c, 0));
+    for (int offset = 0; offset < 8; offset++) begin
+      int accepted;
+      for (int index = 1; index < 126; index++) forced_words.push_back(plain_code(c, index));
+      while (forced_words.size() > 0) @(posedge clk_core);
+      accepted = packets_accepted;
+      read_one(0, c, 63, 0);
+      wait (packets_accepted > accepted);
+      repeat (offset) forced_words.push_back('0);
+      for (int index = 126; index < 129; index++) forced_words.push_back(plain_code(c, index % 128));
+      wait_answers();
+    end
+  endtask
+
+  // ACTIVATION
+  // Lone chip_first and code_first events drive the activation of every channel's settings, and settings
+  // reads between them show which copy is in effect.
+  function automatic logic [63:0] event_code(int c, bit frame_first, int tag);
+    logic [63:0] w = '0;
+    w[63] = 1;
+    w[62:59] = c % 12;
+    w[58] = 1;
+    w[57] = 1;
+    w[56] = frame_first;
+    w[55:53] = tag;
+    return w;
+  endfunction
+
+  function automatic logic [63:0] event_chip(int c, int tag);
+    logic [63:0] w = '0;
+    w[28] = 1;
+    w[27:24] = c % 12;
+    w[23] = 1;
+    w[22:20] = tag;
+    return w;
+  endfunction
+
+  // One event for each channel, each in its own cycle, then the stream falls quiet.
+  task automatic drive_events(int kind, int tags[24]);
+    for (int c = 0; c < 24; c++) begin
+      logic [63:0] w;
+      case (kind)
+        0: w = event_chip(c, tags[c]);
+        1: w = event_code(c, 0, tags[c]);
+        default: w = event_code(c, 1, 0);
+      endcase
+      forced_words.push_back(c < 12 ? {64'd0, w} : {w, 64'd0});
+    end
+    while (forced_words.size() > 0) @(posedge clk_core);
+    wait_core(12);
+  endtask
+
+  task automatic read_selector(int selector);
+    for (int c = 0; c < 24; c++) read_one(1, c, 0, selector);
+    wait_answers();
+  endtask
+
+  task automatic send_interval_all(int at[24]);
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = normal_profile();
+      profile[c].window = rnd(0, 7);
+      send(profile_packet(c, at[c]));
+    end
+    wait_mac_idle();
+  endtask
+
+  task automatic send_frame_all(int at[24]);
+    for (int c = 0; c < 24; c++) begin
+      normal_frame(c, rnd(0, 7), rnd(1, 16));
+      frame_hits[c] = rnd(1, 255);
+      send(frame_settings_packet(c, at[c]));
+    end
+    wait_mac_idle();
+  endtask
+
+  task automatic activation_sweep();
+    int at[24], near[24], later[24];
+    clear_plans();
+    reset_both();
+
+    // interval settings, out of step: tags one bit away from A first, then A on each side in turn, and
+    // again with every bit of A inverted
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (at[c]) at[c] = pass ? 7 - (c + c / 8) % 8 : (c + c / 8) % 8;
+      send_interval_all(at);
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        foreach (near[c]) near[c] = at[c] ^ (1 << bit_index);
+        drive_events(0, near);
+        drive_events(1, near);
+      end
+      read_selector(0);
+      drive_events(0, at);
+      read_selector(0);
+      read_selector(1);
+      drive_events(1, at);
+      read_selector(0);
+      read_selector(1);
+    end
+
+    // a second packet replaces the first before either side takes it; the chip side then takes a third
+    // before the code side has taken the second
+    foreach (at[c]) at[c] = (at[c] + 3) % 8;
+    foreach (later[c]) later[c] = (at[c] + 5) % 8;
+    send_interval_all(at);
+    send_interval_all(later);
+    drive_events(0, at);
+    drive_events(1, at);
+    read_selector(0);
+    drive_events(0, later);
+    read_selector(0);
+    foreach (near[c]) near[c] = (later[c] + 2) % 8;
+    send_interval_all(near);
+    drive_events(1, later);
+    read_selector(0);
+    drive_events(1, near);
+    drive_events(0, near);
+    read_selector(0);
+    read_selector(1);
+
+    // frame settings: frame starts before the arming code leave them pending, tags one bit away from A
+    // do not arm them, and the code with A arms them for the next frame start
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (at[c]) at[c] = pass ? 6 - (c + c / 6) % 6 : 1 + (c + c / 6) % 6;
+      send_frame_all(at);
+      drive_events(2, at);
+      drive_events(2, at);
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        foreach (near[c]) near[c] = at[c] ^ (1 << bit_index);
+        drive_events(1, near);
+      end
+      drive_events(2, at);
+      read_selector(1);
+      read_selector(2);
+      drive_events(1, at);
+      read_selector(2);
+      drive_events(2, at);
+      read_selector(1);
+      read_selector(2);
+    end
+
+    // a packet that arrives after the arming code must wait for its own A
+    foreach (at[c]) at[c] = 1 + (c + 3) % 7;
+    foreach (later[c]) later[c] = 1 + (at[c] + c % 5) % 7;
+    send_frame_all(at);
+    drive_events(1, at);
+    send_frame_all(later);
+    drive_events(2, at);
+    read_selector(2);
+    drive_events(1, later);
+    drive_events(2, at);
+    read_selector(1);
+    read_selector(2);
+
+    // activation at interval 0 arms and applies at the same frame start
+    foreach (at[c]) at[c] = 0;
+    send_frame_all(at);
+    drive_events(2, at);
+    read_selector(1);
+    read_selector(2);
+    $display("activation sweep: %0d answers checked", answers_checked);
   endtask
 
   // SETTINGS
@@ -1887,7 +2088,11 @@ module bnd_tb;
     int position[24];
     int changes[24];
     int active[$] = '{0, 1, 2, 3, 12, 13, 14, 15};
+    activation_sweep();
+    rng_state = RNG_START;
     clear_plans();
+    @(negedge clk_core);
+    #(1.3);
     foreach (active[i]) begin
       int c = active[i];
       profile[c] = normal_profile();
@@ -2008,9 +2213,115 @@ module bnd_tb;
              model.trellis_out, model.rs_out, answers_checked);
   endtask
 
+  // MERGES
+  // One lane runs a single channel, whose RS words follow each other two cycles apart, and the other lane
+  // eleven channels whose RS words come in a burst that fills the queue. Each burst is started so that it
+  // ends just before the single channel reaches a chosen word, which then meets the single channel's word
+  // before it as the queue's tail: the first minislot of a burst of the same tag or of another tag, the
+  // first minislot of the next frame, or the minislot after one that carries no energy. With the single
+  // channel on lane 1, a twelfth channel takes every cycle after the bursts timed by the first of these, so
+  // that its RS words come at the same edges as the single channel's.
+  task automatic merge_phase(int single);
+    int x = 12 * single;
+    int other = 12 - x;
+    int modulations[16] = '{2, 4, 0, 2, 4, 1, 2, 4, 3, 2, 4, 5, 2, 4, 6, 7};
+    int tag = rnd(0, 254);
+    int splits[32];
+    for (int c = 0; c < 24; c++) clear_channel_plan(c);
+    for (int f = 0; f < 32; f++) begin
+      interval_t iv = new_interval(0, 1, 1);
+      int split = 2 + f * 5 % 12;
+      splits[f] = split;
+      iv.quiet_minislot = (f % 2 == 0) ? split + 40 : -1;
+      iv.bursts = 4;
+      iv.burst_first = '{0, split, split + 16, split + 32};
+      iv.burst_last = '{split - 1, split + 15, split + 31, 63};
+      // whole bytes or 6 bits a minislot around the quiet minislot, so that the next word starts two bytes on
+      iv.burst_mod = '{modulations[f % 16], (f + 3) % 8, modulations[(f + 5) % 16],
+                       (f % 2 == 0) ? 2 + f % 4 : f % 8};
+      iv.burst_tag = '{tag, tag, f % 4 == 2 ? tag + 1 : tag, tag};
+      plan_push(x, iv);
+    end
+    for (int c = other; c < other + 12; c++)
+      for (int f = 0; f < ((c == other + 11) ? 12 : 2); f++) begin
+        interval_t iv = new_interval(0, 1, 1);
+        iv.noise = 45;  // now and then a minislot without energy, so that bursts differ in length
+        iv.bursts = 1;
+        iv.burst_first[0] = 0;
+        iv.burst_last[0] = 63;
+        iv.burst_mod[0] = rnd(0, 7);
+        iv.burst_tag[0] = rnd(0, 255);
+        plan_push(c, iv);
+      end
+    for (int c = 0; c < 24; c++) send_descriptors_first(c);
+    wait_mac_idle();
+    pattern[single][0] = x;
+    pattern_size[single] = 1;
+    pattern_size[1 - single] = 256;
+    for (int k = 0; k < 256; k++)
+      pattern[1 - single][k] = k % 128 < 22 ? other + k % 11 : k > 128 + 22 && k < 128 + 45 ? other + 11 : -1;
+    pattern_index[single] = 0;
+    pattern_index[1 - single] = 60;  // idle until the first timed burst
+    lanes_on = 1;
+    // bursts timed by the single channel's position, so that their last RS words come just before the
+    // single channel's word ahead of the chosen one
+    fork
+      begin
+        int last_frame = -1, last_position = -1;
+        while (lanes_on) begin
+          @(posedge clk_core);
+          if (code_plan[x] < plan_size[x] && (code_plan[x] != last_frame || code_pos[x] != last_position)) begin
+            int f = code_plan[x];
+            last_frame = f;
+            last_position = code_pos[x];
+            if (last_position == 2 * splits[f] + 9) pattern_index[1 - single] = single ? 128 : 0;
+            if (last_position == (f % 2 ? 105 : 2 * splits[f] + 58)) pattern_index[1 - single] = 0;
+          end
+        end
+      end
+    join_none
+    wait_channels_done(x, x);
+    lanes_on = 0;
+    wait_core(40);
+  endtask
+
+  task automatic test_merges();
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
+      frame_cpm[c] = 1;
+      frame_k[c] = 1;
+      frame_threshold[c] = 0;
+      frame_hits[c] = 0;
+    end
+    code_policy = '{2, 2};
+    reset_both();
+    for (int c = 0; c < 24; c++) begin
+      send(profile_packet(c, 0));
+      send(frame_settings_packet(c, 0));
+    end
+    wait_mac_idle();
+    agent_descriptors = 1;
+    merge_phase(0);
+    merge_phase(1);
+    $display("merges: %0d, at one past the tail %0d, lower range %0d, two bytes past %0d, other key %0d",
+             model.merges, model.merge_cases[0], model.merge_cases[1], model.merge_cases[2], model.merge_cases[3]);
+    $display("merge tests behind a word of the same edge %0d and %0d (lanes 1 and 0), after the tail left %0d",
+             model.merge_cases[4], model.merge_cases[6], model.merge_cases[5]);
+    $display("queue entries that took a merge %b, a merge of a lower range %b", model.merge_entries,
+             model.lower_entries);
+    for (int i = 0; i < 6; i++) if (model.merge_cases[i] == 0) fail("a corner case of the merge rule was not met");
+    if (model.merge_entries != 8'hff || model.lower_entries != 8'hff) fail("a queue entry took no merge");
+  endtask
+
   // OVERLOAD
   task automatic test_overload();
+    test_merges();
+    rng_state = RNG_START;
+    agent_descriptors = 0;
     clear_plans();
+    @(negedge clk_core);
+    #(1.3);
     style_burst_chance = 100;
     style_burst_noise = 2000;
     style_noise = 1200;
@@ -2116,6 +2427,7 @@ module bnd_tb;
   task automatic test_stream();
     interval_t iv;
     int tags[] = '{0, 1, 7, 0, 7, 0, 3, 4};
+    int envelope_channels[] = '{7, 8, 19, 20};
     code_split();
     rng_state = RNG_START;
     style_unused = 25;
@@ -2175,6 +2487,23 @@ module bnd_tb;
     max_lead[15] = 250;
     chip_greedy[15] = 1;
     intervals[plan_slot[15][2]].codes = 90;
+    // envelope results of every tag, looked up with the chips in step (8, 20) and a whole interval ahead
+    // (7, 19); results alternate from interval to interval, in opposite phase in the second frame
+    foreach (envelope_channels[i]) begin
+      int c = envelope_channels[i];
+      profile[c] = '{env_floor: 1000, k_env: 16, window: 3, code_floor: rnd(20, 60), k_unused: rnd(12, 24),
+                     k_active: rnd(10, 30)};
+      normal_frame(c, 2, 8);
+      add_frames(c, 2, 8, 2);
+      for (int p = 0; p < 16; p++) begin
+        intervals[plan_slot[c][p]].chip_noise = 40;
+        intervals[plan_slot[c][p]].chip_burst = (p % 2 == p / 8) ? 400 : 0;
+      end
+      if (c % 12 == 7) begin
+        max_lead[c] = 250;
+        chip_greedy[c] = 1;
+      end
+    end
     junk_halves = 1;
     invalid_words = 5;
     code_policy = '{1, 1};
@@ -2190,40 +2519,87 @@ module bnd_tb;
     finish_test();
   endtask
 
-  // EXTREMES
-  task automatic test_extremes();
-    int extreme_pattern[] = '{0, 0, 0, 1, 0, 0, 2, 0, 0, 3, 0, 4, 0, 5, 0, 6};
-    interval_t iv;
+  // MARGIN WALKS
+  // Every channel of both lanes runs intervals whose margins end exactly at 1 or 0: through saturation and
+  // back, or flat. The flat intervals end on either kind of code after an even or odd number of unused codes.
+  function automatic interval_t walk_interval(int style, int last_unused, int unused_parity);
+    interval_t iv = new_interval(0, 1, 2);
+    int count = 0;
+    iv.extreme = style;
+    iv.bursts = 0;
+    iv.chip_burst = 0;
+    for (int k = 0; k < 128; k++) iv.unused[k] = chance(50);
+    if (last_unused >= 0) iv.unused[127] = last_unused;
+    for (int k = 0; k < 128; k++) count += iv.unused[k];
+    if (unused_parity >= 0 && count % 2 != unused_parity) iv.unused[64] = !iv.unused[64];
+    return iv;
+  endfunction
+
+  task automatic margin_walks();
     clear_plans();
-    // channel 0: minislot map energy and count saturate across frames of one parity
-    profile[0] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
-    frame_cpm[0] = 5;
-    frame_k[0] = 16;
-    frame_threshold[0] = 24'hfffffe;
-    frame_hits[0] = 0;
-    style_unused = 100;
-    style_extreme = 2;
-    for (int f = 0; f < 10; f++) begin
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 2000, k_unused: 16, k_active: 8};
+      frame_cpm[c] = 2;
+      frame_k[c] = 1;
+      frame_threshold[c] = 24'hffffff;
+      frame_hits[c] = 0;
+      plan_push(c, walk_interval(3, -1, -1));
+      plan_push(c, walk_interval(4, -1, -1));
+      for (int last = 0; last < 2; last++)
+        for (int parity = 0; parity < 2; parity++) plan_push(c, walk_interval(5, last, parity));
+      plan_push(c, walk_interval(6, -1, -1));
+    end
+    code_policy = '{1, 1};
+    reset_both();
+    configure_start(0, 23);
+    lanes_start(100);
+    wait_lanes_done();
+    lanes_on = 0;
+    $display("margin walks: %0d trellis words, %0d lost", model.trellis_out, model.lost_words);
+    if (model.trellis_out != 48 || model.lost_words != 0)
+      fail("margin walks gave other than one trellis word per channel and walk to 1");
+  endtask
+
+  // A channel whose minislot map words saturate in energy and count: frames of 16 intervals of 64 codes at
+  // 32 codes a minislot, all unused at full scale. From the third frame on, interval 0 stops after its first
+  // minislot, so minislots 1 to 3 are never replaced and add up across the frames of one parity.
+  function automatic void saturating_map_plan(int c, int hits);
+    profile[c] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
+    frame_cpm[c] = 5;
+    frame_k[c] = 16;
+    frame_threshold[c] = 24'hfffffe;
+    frame_hits[c] = hits;
+    for (int f = 0; f < 9; f++)
       for (int v = 0; v < 16; v++) begin
-        iv = new_interval(v, v == 0, 5);
+        interval_t iv = new_interval(v, v == 0, 5);
+        iv.unused = '1;
+        iv.extreme = 2;
         iv.codes = (v == 0 && f >= 2) ? 32 : 64;
         iv.chips = 64;
-        if (v == 0) begin
-          iv.bursts = 1;
-          iv.burst_first[0] = 0;
-          iv.burst_last[0] = 3;
-          iv.burst_mod[0] = 5;
-          iv.burst_tag[0] = 8'ha5;
-        end else begin
-          iv.bursts = 1;
-          iv.burst_first = intervals[plan_slot[0][plan_size[0] - 1]].burst_first;
-          iv.burst_last = intervals[plan_slot[0][plan_size[0] - 1]].burst_last;
-          iv.burst_mod = intervals[plan_slot[0][plan_size[0] - 1]].burst_mod;
-          iv.burst_tag = intervals[plan_slot[0][plan_size[0] - 1]].burst_tag;
-        end
-        plan_push(0, iv);
+        iv.bursts = 1;
+        iv.burst_first[0] = 0;
+        iv.burst_last[0] = 3;
+        iv.burst_mod[0] = 5;
+        iv.burst_tag[0] = 8'ha5 + c;
+        plan_push(c, iv);
       end
-    end
+  endfunction
+
+  // EXTREMES
+  task automatic test_extremes();
+    int gaps[] = '{1, 1, 2, 1, 3, 1, 4, 1, 5, 1, 6, 1, 7, 2};
+    int saturating[] = '{0, 19};
+    interval_t iv;
+    margin_walks();
+    rng_state = RNG_START;
+    style_unused = 25;
+    style_extreme = 0;
+    clear_plans();
+    @(negedge clk_core);
+    #(1.3);
+    // channels 0 and 19: minislot map energy and count saturate across frames of one parity, with the codes
+    // of a word from 1 to 7 cycles apart; channel 19 also erases on its hit count
+    foreach (saturating[i]) saturating_map_plan(saturating[i], saturating[i] == 0 ? 0 : 200);
     style_unused = 40;
     style_extreme = 1;
     // channels 1 to 6: corners of every modulation, window 1 and 128, cpm 0, 6 and 7
@@ -2273,16 +2649,30 @@ module bnd_tb;
       frame_hits[c] = rnd(1, 255);
       add_frames(c, 1, frame_k[c], frame_cpm[c]);
     end
-    code_policy = '{2, 1};
-    foreach (extreme_pattern[i]) pattern[0][i] = extreme_pattern[i];
-    pattern_size[0] = extreme_pattern.size();
+    // each lane repeats its saturating channel after the gaps above, and fills them with the others
+    code_policy = '{2, 2};
+    for (int lane = 0; lane < 2; lane++) begin
+      int filler = 0;
+      pattern_size[lane] = 0;
+      foreach (gaps[g]) begin
+        pattern[lane][pattern_size[lane]++] = saturating[lane];
+        for (int k = 1; k < gaps[g]; k++) begin
+          pattern[lane][pattern_size[lane]++] = lane ? 12 + filler % 7 : 1 + filler % 6;
+          filler++;
+        end
+      end
+    end
     reset_both();
     configure_start(0, 23);
     agent_descriptors = 1;
     agent_read_chance = 10;
     lanes_start(100);
     wait_channels_done(0, 0);
-    for (int m = 0; m < 4; m++) read_one(0, 0, m, 0);
+    wait_channels_done(19, 19);
+    for (int m = 0; m < 4; m++) begin
+      read_one(0, 0, m, 0);
+      read_one(0, 19, m, 0);
+    end
     wait_answers();
     lanes_on = 0;
     wait_core(40);
@@ -2434,6 +2824,138 @@ module bnd_tb;
       fail("a counter was not read near and past saturation");
   endtask
 
+  // SATURATION
+  // Every channel of both lanes in lockstep, unused codes that erase every minislot and hit every interval.
+  // Each lane's RS words come in runs of twelve at every other round, so the output queue loses words at
+  // about 0.3 a cycle. Chips run 64 rounds ahead of the codes, and each frame's descriptors are sent 16
+  // rounds into the frame before it.
+  int flood_cycle = 0;
+
+  function automatic logic [127:0] flood_word();
+    logic [127:0] word = '0;
+    int round = flood_cycle / 12;
+    int chip_index = round % 128;
+    int code_index = (round - 64) % 128;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [63:0] w = '0;
+      if (round >= 64) begin
+        w[63] = 1;
+        w[62:59] = flood_cycle % 12;
+        w[58] = code_index == 0;
+        w[57] = 1;
+        w[56] = code_index == 0;
+        w[52:41] = 512;
+        w[40:29] = 512;
+      end
+      w[28] = 1;
+      w[27:24] = flood_cycle % 12;
+      w[23] = chip_index == 0;
+      word[64 * lane +: 64] = w;
+    end
+    flood_cycle++;
+    return word;
+  endfunction
+
+  function automatic void flood_descriptors();
+    for (int c = 0; c < 24; c++) send(descriptor_packet(c, (model.frame_tag[c] + 1) % 4, 0, c, 0, 63, c % 8));
+  endfunction
+
+  // Runs the flood until the given number of words more have been lost, then lets the stream fall quiet and
+  // the queue drain.
+  task automatic flood_until(int events);
+    int start = model.total_lost[model.total_lost.size() - 1];
+    while (model.total_lost[model.total_lost.size() - 1] - start < events) begin
+      while (forced_words.size() < 24) begin
+        if (flood_cycle % 1536 == (64 + 16) * 12) flood_descriptors();
+        forced_words.push_back(flood_word());
+      end
+      @(posedge clk_core);
+    end
+    while (forced_words.size() > 0) @(posedge clk_core);
+    wait_core(30);
+  endtask
+
+  task automatic read_counters();
+    read_one(2, 0, 0, 0);
+    wait_answers();
+    $display("counters read at edge %0d: %0d lost, %0d refused, %0d dropped", model.edge_count, last_counters[31:16],
+             last_counters[15:8], last_counters[7:0]);
+  endtask
+
+  task automatic test_saturate();
+    longint cycles_start;
+    clear_plans();
+
+    // minislot map words of both lanes saturate in energy and hit count
+    saturating_map_plan(0, 0);
+    saturating_map_plan(12, 200);
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    lanes_start(100);
+    wait_channels_done(0, 0);
+    wait_channels_done(12, 12);
+    lanes_on = 0;
+    agent_descriptors = 0;
+    wait_core(40);
+    for (int m = 0; m < 4; m++) begin
+      read_one(0, 0, m, 0);
+      read_one(0, 12, m, 0);
+    end
+    wait_answers();
+
+    // lost words: just below saturation, past it, and cleared
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 0, k_unused: 0, k_active: 0};
+      frame_cpm[c] = 1;
+      frame_k[c] = 1;
+      frame_threshold[c] = 0;
+      frame_hits[c] = 0;
+      send(profile_packet(c, 0));
+      send(frame_settings_packet(c, 0));
+    end
+    read_counters();
+    flood_descriptors();
+    wait_mac_idle();
+    cycles_start = model.edge_count;
+    flood_cycle = 0;
+    flood_until(65400);
+    read_counters();
+    if (last_counters[31:16] < 65400 || last_counters[31:16] == 16'hffff)
+      fail($sformatf("lost-word counter read %0d below saturation", last_counters[31:16]));
+    flood_until(70000);
+    read_counters();
+    if (last_counters[31:16] != 16'hffff)
+      fail($sformatf("lost-word counter read %0d past saturation", last_counters[31:16]));
+    read_counters();
+    if (last_counters[31:16] != 0) fail($sformatf("lost-word counter read %0d after a clear", last_counters[31:16]));
+    $display("lost words %0d in %0d cycles", model.total_lost[model.total_lost.size() - 1] -
+             model.total_lost[cycles_start], model.edge_count - cycles_start);
+
+    // refused packets and dropped reads: just below saturation, past it, and cleared
+    repeat (254) send(refused_packet());
+    wait_mac_idle();
+    read_counters();
+    if (last_counters[15:8] != 254)
+      fail($sformatf("refused-packet counter read %0d, expected 254", last_counters[15:8]));
+    repeat (300) send(refused_packet());
+    wait_mac_idle();
+    read_counters();
+    if (last_counters[15:8] != 255)
+      fail($sformatf("refused-packet counter read %0d past saturation", last_counters[15:8]));
+    dropped_reads(250);
+    dropped_reads(300);
+    read_counters();
+    if (last_counters !== 32'd0) fail($sformatf("counters %h after a clear", last_counters));
+    $display("counters saturated %0d/%0d/%0d, near saturation %0d/%0d/%0d (lost/refused/dropped)",
+             model.saturated_reads[0], model.saturated_reads[1], model.saturated_reads[2], model.near_reads[0],
+             model.near_reads[1], model.near_reads[2]);
+    if (model.saturated_reads[0] == 0 || model.saturated_reads[1] == 0 || model.saturated_reads[2] == 0 ||
+        model.near_reads[1] == 0 || model.near_reads[2] == 0)
+      fail("a counter was not read exactly below and past saturation");
+    finish_test();
+  endtask
+
   // RANDOM
   task automatic test_random();
     clear_plans();
@@ -2485,7 +3007,7 @@ module bnd_tb;
 
   initial begin
     static string names[] = '{"workload", "resets", "resetsweep", "crossing", "mapread", "settings", "overload",
-                              "bursts", "stream", "extremes", "status", "random"};
+                              "bursts", "stream", "extremes", "status", "random", "saturate"};
     bit known;
     known = 0;
     foreach (names[i]) if (selected(names[i])) known = 1;
@@ -2507,5 +3029,10 @@ module bnd_tb;
   initial if (selected("extremes")) test_extremes();
   initial if (selected("status")) test_status();
   initial if (selected("random")) test_random();
+  // Not one of the bench runs: about 450,000 clk_core cycles.
+  initial if (selected("saturate")) begin
+    watchdog_ns = 2.0e7;
+    test_saturate();
+  end
 
 endmodule
