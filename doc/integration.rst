@@ -63,7 +63,7 @@ order, by the rule and at the places of the pin table below. Its Liberty has
 the same arcs as release 1.1's; their values change with the new layout. The
 table gives the largest value of each kind of arc over a bus, at the first
 entry of its table (the smallest transition and load), in ns, from the views of
-run ``relayout-2`` against those of run ``release-1.1``.
+run ``release-1.2`` against those of run ``release-1.1``.
 
 .. list-table:: Port arcs, release 1.1 and 1.2
    :header-rows: 1
@@ -453,7 +453,7 @@ Scan
 The block has six full-scan chains of ``sg13g2_sdfrbpq_1`` flops, 16,619 in
 all, from ``scan_in[n]`` to ``scan_out[n]``. The order of each chain is in the
 SCANDEF of the hand-off, which lists the flops only. The lengths and clocks
-below are taken from that SCANDEF and the netlist of run ``release-1.0``.
+below are taken from that SCANDEF and the netlist of run ``release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +496,8 @@ below are taken from that SCANDEF and the netlist of run ``release-1.0``.
 
 All 544 ``clk_mac`` flops lead chain 0, so it changes clock once. The lock-up
 latch ``scan_lockup_0`` (``sg13g2_dllrq_1``, transparent while ``clk_mac`` is
-low) takes the output of position 544 (``u_reset_core_in_mac.stage2_q``) and
-feeds position 545 (``u_lane1.u_map.gathered[20]``). It is placed at
-(1,510.56, 1,470.42) in the DEF and adds no shift cycle, so a load takes 2,770
+low) takes the output of position 544 and feeds position 545. It is placed at
+(1,469.28, 1,504.44) in the DEF and adds no shift cycle, so a load takes 2,770
 shift cycles. Each chain's last flop drives ``scan_out`` through an AND with
 ``scan_mode``, so the outputs are 0 in functional operation. The 312 clock
 gates take ``scan_en`` on their test enable and are open while shifting.
@@ -525,8 +524,8 @@ gates take ``scan_en`` on their test enable and are open while shifting.
 
 Shift runs at 25 MHz (40 ns) with both clock ports driven from one tester
 source, and the shift SDC times it with 10 ns each way at the scan ports. Run
-``release-1.0`` gives a shift setup slack of +7.864 ns (slow) and a hold slack of
-+0.077 ns (fast). In the same run the shift simulation of the final netlist
+``release-1.2`` gives a shift setup slack of +7.478 ns (slow) and a hold slack of
++0.058 ns (fast) (release 1.0: +7.864 and +0.077 ns). In the same run the shift simulation of the final netlist
 passed on all six chains, and every flop held the bit that its SCANDEF
 position predicts.
 
@@ -548,7 +547,7 @@ x = 22.08, and the DEF's special nets and pins agree. Inside, Metal1 rails
 supply pins. Metal1 to Metal5 and TopMetal1 within the outline are the
 block's.
 
-.. list-table:: TopMetal1 supply straps, run ``release-1.0`` DEF
+.. list-table:: TopMetal1 supply straps, run ``release-1.2`` DEF (the same in every release)
    :header-rows: 1
 
    * - Net
@@ -561,7 +560,7 @@ block's.
      - 47.28 + 50.4 n, n = 0 to 58 (47.28 to 2,970.48)
      - 59
 
-TopMetal2 is left to the chip, and the GDS of run ``release-1.0`` has no shape
+TopMetal2 is left to the chip, and the GDS of run ``release-1.2`` has no shape
 on TopVia2 or TopMetal2. The chip's straps join the block's from TopMetal2.
 They must keep the kit's TopMetal2 spacing of the main DRC rules, which is
 TM2.b (2.0 um) and TM2.bR (5.0 um between lines of which one is wider than
@@ -572,8 +571,8 @@ The static IR drop below holds if the chip's straps land on the block's
 straps at least at these points, every second strap of each net from the
 westernmost, over the whole width, at y = 200 and y = 1,500 um.
 ``scripts/ir_sources.py`` writes them from the final DEF's straps into
-``signoff/bnd_sources.toml``, which both releases' sign-off configurations
-include, and the sign-off checks that the file equals the one written again.
+``signoff/bnd_sources.toml``, which the sign-off configuration includes, and
+the sign-off checks that the file equals the one written again.
 
 .. list-table:: Landing points assumed by the IR-drop analysis
    :header-rows: 1
@@ -596,19 +595,19 @@ easternmost straps of the pattern (x = 2,869.68 and 2,970.48 for VDD,
 2,945.28 for VSS). The worst drop lies at the SRAM clock feeds near the north
 edge, away from those straps, and did not move.
 
-.. list-table:: Power and IR drop, run ``release-1.1`` (release 1.0 in brackets)
+.. list-table:: Power and IR drop, run ``release-1.2`` (release 1.1 in brackets, run ``release-1.1``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power, workload test, functional mode, typical corner (1.20 V, 25 C)
-     - 74.23 mW (74.22): internal 57.00, switching 17.21, leakage 0.02
+     - 74.46 mW (74.23): internal 57.38, switching 17.05, leakage 0.02
    * - of which clock network, sequential, combinational, SRAMs
-     - 16.52, 43.63, 8.70, 5.38 mW
+     - 16.88, 43.62, 8.58, 5.38 mW
    * - static IR drop, VDD
-     - 0.26% (3.09 mV)
+     - 0.23% (2.72 mV) (0.26%)
    * - static IR drop, VSS
-     - 0.27% (3.24 mV)
+     - 0.23% (2.73 mV) (0.27%)
    * - limit per rail
      - 3%
 
@@ -637,7 +636,7 @@ release or version file. The shape's datasheet there was generated on
 The withdrawn ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is not used. The kit still
 holds its views, so the flow leaves it out of its macro lists, and the
 project's release check scans the files for its name. Run on the synthesized
-and final netlists, the final DEF and the GDS of run ``release-1.0`` and on
+and final netlists, the final DEF and the GDS of run ``release-1.2`` and on
 every file of the hand-off, it finds no mention. The check also reads the six
 macro view lists that the flow writes, so a list that names the shape fails it.
 
@@ -680,17 +679,21 @@ Checks not run or limited
      - State
      - Reason
    * - the kit's extra DRC rules
-     - not run
-     - over 10,000 cells they take over an hour on one core, and the release
-       sign-off leaves them out at this size
+     - run on their own
+     - the release sign-off leaves them out above 10,000 cells; ``make
+       drc-extra`` runs them on the GDS in a run of their own: 862 rules, 0
+       markers on each release (runs ``drc-extra-1.0``, ``drc-extra-1.1``,
+       ``drc-extra-1.2``)
    * - the kit's density rules
      - not run
      - the block carries no metal fill of its own, so density is left to the
        chip's fill and check over the block
    * - the kit's KLayout antenna deck
-     - not run
-     - antennas were checked by the router's check with the technology LEF's
-       rules (0 nets in run ``release-1.0``)
+     - run, made stricter
+     - the sign-off's antenna check passes; ``make antenna-strict`` runs the
+       kit's deck with a diode counted only where it joins the gate's net at
+       the layer of the ratio: 0 markers on releases 1.0 and 1.2 (runs
+       ``antenna-strict-1.0``, ``antenna-strict-1.2``)
    * - DRC and LVS inside the SRAMs
      - not checked
      - the kit's macros are black boxes, whose pins, spacing and shorts are

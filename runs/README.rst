@@ -313,6 +313,46 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,551,615
      - 9f10354
+   * - mutants-default, -seed2, -seed3, -seed4
+     - 2026-12-25
+     - mutant draws on the mainline bench: 29/30 20/20, 28/30 18/20, 25/30 18/20 (fails), 24/30 18/20 (fails)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0edc275 (RTL), bench before
+   * - mutants-...-rerun, mutants-default-final
+     - 2026-12-25
+     - the same draws on the new bench: 29/30 20/20, 30/30 19/20, 28/30 20/20, 26/30 18/20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0d769c4
+   * - saturation-1
+     - 2026-12-25
+     - saturation run: lost words to 65,535, refused and dropped to 255, each cleared after; BENCH PASS in 8.6 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0d769c4
+   * - release-1.2
+     - 2026-12-25
+     - release 1.2 built from a clean clone and signed off: SIGNOFF PASS bnd, 32 passed, every own check passing
+     - 1.026
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 1,551,615
+     - 0d769c4
 
 Records
 -------
@@ -331,9 +371,13 @@ Records
 - Release 1.1 ECO: runs eco1-trial, eco1-record and release-1.1.
 - Extra DRC rules: runs drc-extra-1.0, drc-extra-1.1 and drc-extra-1.2.
 - Release 1.2 layout (pin order, clk_mac root, SRAM clock feeds, buffers at the pins, paths before
-  and after): runs relayout-1, relayout-2 and release-1.2.
+  and after): runs relayout-1, relayout-2 and release-1.2; its sign-off: runs record-1.2 and
+  release-1.2.
 - Released layouts rebuilt from their commits: runs rebuild-1.0 and rebuild-1.1.
 - Stricter antenna deck: runs antenna-strict-case, antenna-strict-1.0 and antenna-strict-1.2.
+- Mutant draws, their survivors and the tests that catch them: runs mutants-... (record "Mutant
+  draws"); the bench against each check of the specification (record "Bench checks against the
+  specification"); the counters past saturation: run saturation-1 (record "Saturation run").
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -5,162 +5,162 @@ cable headend burst receiver. It sits between the S-CDMA/ATDMA demodulator and
 the trellis and Reed-Solomon decoders, finds spreading intervals and minislots
 hit by burst noise, and tells the decoders which symbols and bytes to erase. It
 is one flat block on IHP SG13G2 at 115 MHz: two lanes of 12 channels, eight
-two-port 512x32 SRAMs for the minislot maps, and 68,224 cells as routed.
+two-port 512x32 SRAMs for the minislot maps, and 68,625 cells as routed.
+
+## Release 1.2
+
+Release 1.2 is the mainline. It has release 1.1's function (the counters are
+cleared on a counters read and share the read queue's reset; interface
+specification, Read requests), now in `rtl/`, `model/` and `tb/` themselves,
+and it is laid out again from that RTL in release 1.0's outline, macro rows,
+pin sides, pin layers and power grid. What changed in the layout:
+
+- Every bus is in bit order along its edge. Bit 0 sits at the end of the edge
+  nearest the die's north-west corner; the integration notes give the order and
+  the place of every pin. The floorplan check fails on a bus out of order, and
+  fails on release 1.0's layout on all six buses.
+- The `clk_mac` root has a driver in front of its root buffer, behind the
+  shift-mode delay cells (0.50 ns of slew there in release 1.0, 0.15 ns now),
+  and the long feed wires of the SRAM clocks have repeaters (the worst
+  `clk_core` tree slew falls from 0.36 to 0.22 ns).
+- Every port other than the clocks meets one buffer within 25 um of its pin, so
+  no pin carries a long wire (pins above 20 fF in the slow view: 18 in release
+  1.0, one now, `clk_core`).
+- The router's own commands are called through `tools/router_hooks.tcl`, and
+  the routed-repair stage mends any net that the router's wiring check faults.
+
+![Routed layout of release 1.2](doc/layout.png)
+
+The routed layout of run `release-1.2`, drawn by `flow/final_image.tcl` from
+the final DEF. Below, every placed cell coloured by its unit, without wires or
+fill, with the eight SRAMs as grey boxes: lane 0's banks along the north edge,
+lane 1's along the south, the demodulator bus entering on the west (lane 0's
+word in the northern half) and the erasure stream leaving on the east. It is
+drawn by `flow/unit_image.py`; cells with flat names (synthesized logic and the
+flow's buffers) take the unit that holds most of the cells they share nets
+with, and the 9 that reach no unit are grey.
 
 ![Placed cells by unit](doc/units.png)
 
-The picture shows every placed cell coloured by its unit, without wires or
-fill, with the eight SRAMs as grey boxes: lane 0's banks along the north edge,
-lane 1's along the south, the demodulator bus entering on the west and the
-erasure stream leaving on the east. It is drawn from the routed DEF of run
-`release-1.0` by `flow/unit_image.py`. Cells with flat names (synthesized
-logic, and the buffers that the flow added) take the unit that holds most of
-the cells they share nets with; the 7 that reach no unit are grey. The routed
-layout, drawn by `flow/final_image.tcl`, is below.
-
-![Routed layout](doc/layout.png)
-
-## Release 1.1
-
-Release 1.1 clears the counters on a counters read, and the counters now share
-the reset of the read queue (interface specification, Read requests). It is an
-ECO on the routed and filled database of release 1.0: `flow/eco1.tcl` finds
-the counter flops, the read-queue flops and the reset trees by query, adds 55
-logic cells, legalizes them in windows where it took fill out, refills the
-windows and routes the touched nets again. No cell of release 1.0 moved, and
-ports, pins, outline, clock trees and scan chains are unchanged. The RTL,
-model and testbench changes are the patches under `eco/`, which make applies
-to a copy in the build; the files of release 1.0 are untouched.
-
-![Release 1.1 ECO cells](doc/eco1.png)
-
-The picture shows the reader's area of the routed block: the 55 cells that the
-ECO added in red, the fill put back in its windows in blue, and the cells of
-release 1.0 in grey (their fill left out). It is drawn from the final DEF of
-run `release-1.1` by `flow/eco_image.py`.
-
-Release 1.1 is commit dcf7a32. From a clean checkout with an empty `build/`,
-`make signoff` as run `release-1.1` gave `SIGNOFF PASS bnd: 32 passed` and
-`SIGNOFF PASS bnd_eco1: 33 passed`, with every own check of both layouts
-passing. The extra DRC rules found no marker on either GDS.
-
-`make signoff` rebuilds release 1.0 from its own files, checks that its final
-DEF has the released checksum, builds release 1.1 from it, and signs both off
-with `signoff run --release` (configurations `signoff/bnd.toml` and
-`signoff/bnd_eco1.toml`) and the project's own checks. The record "Release 1.1
-ECO" in `runs/` gives the estimate, the cells with their places, the fill
-windows, the frozen figures and the changed path.
-
-Open or unchecked in release 1.1:
-
-- The bench never brings the lost-word counter to saturation (65,535): the
-  overload run loses about 0.03 words a cycle, so it would need some 2.6 million
-  cycles. The refused-packet and dropped-read counters are read at and below
-  saturation.
-- A dropped read can't fall on a capture edge, since the read queue holds at
-  most 3 entries at any capture edge, so that case is argued, not simulated.
-- Mutants: the release draw gives 29 of 30 and 20 of 20. Two other draws of
-  the patched copy, run to put mutants on the new logic, caught the
-  capture-condition mutant, but left survivors in release 1.0 logic
-  (configuration activation, the modulation clamp, the output-queue merge and
-  the map read enable), and one draw scored 25 of 30, below the bar of 85%.
-  Those gaps of the bench are not closed.
-- The release 1.0 open items below still hold for 1.1, except those closed by
-  this release: the extra DRC rules, the IR landing points and the fault
-  entries.
-
-## Release 1.0
-
-Release 1.0 is commit 211bd14 and stays buildable: `make signoff` rebuilds its
-database byte for byte (final DEF checksum in `runs/release-1.0-def.sha256`)
-and signs it off again. From a clean checkout, run `release-1.0` gave
-`SIGNOFF PASS bnd: 31 passed; not applicable: frozen, levels, faults`, with
-every own check passing. The run record "Release sign-off" in `runs/` gives
-its verdict, the worst paths and the clock trees. Since then its configuration
-has gained the fault entries and the full list of IR landing points, and run
-`release-1.1` gave `SIGNOFF PASS bnd: 32 passed` on the rebuilt database.
-
-Open or unchecked in release 1.0:
-
-- A MAC reset asserted within a setup window of a `clk_core` edge can leave
-  the dropped-read and refused-packet counters half updated: they are on the
-  core reset, while the decode of a dropped read comes from flops on the read
-  queue's reset. Release 1.1 puts the counters on the queue's reset.
-- The static IR drop assumes the chip's straps land on every second TopMetal1
-  strap at y = 200 and 1,500 um. The chip team must confirm the landing points.
-  (Release 1.0 was signed off with a list that stopped three straps short of
-  the east end; the list now covers the whole width, and the drop is the same.)
-- The kit's density rules are not run, since the block carries no metal fill
-  of its own. The extra DRC rules, never run at release 1.0, have since run on
-  its GDS with no marker (record "Extra DRC rules").
-- The stricter antenna deck of the kit's KLayout rules was not run; the
-  sign-off's antenna check passes.
-- No capture-mode simulation, test patterns or fault coverage.
-- Two mutants of 30 survive, both argued in the release record to change no
-  output under the specification's reset rules: a lane's envelope `valid_4`
-  without reset (it loads a reset register at every edge of the minimum
-  reset), and the reader's answer header loaded while idle (overwritten before
-  it is written out).
-- The routing, routed-repair and fill scripts of release 1.0 call three of the
-  router's own commands outside `tools/` (listed in `tools/README.rst`); they
-  stay because those scripts are frozen with the release.
+The figures below are from run `release-1.2`: `make signoff` from a clean clone
+of commit 0d769c4 with an empty `build/`, which gave
+`SIGNOFF PASS bnd: 32 passed; not applicable: frozen, levels` with every own
+check passing. The record "Release 1.2 sign-off" in `runs/` gives the report's
+lines and the own checks' results; the final DEF's checksum is in
+`runs/release-1.2-def.sha256`. The records "Release 1.2 layout: buses in bit
+order", "Mutant draws", "Saturation run" and "Bench checks against the
+specification" give the work behind it.
 
 ## Targets and results
 
 Release 1.1 figures are from run `release-1.1`, release 1.0 figures from run
 `release-1.0`, unless another run is named.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +0.837 ns | +0.882 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.158 ns slow, +0.077 ns fast | +0.158 ns slow, +0.077 ns fast |
-| MAC clock | 62.5 MHz, asynchronous | crossings check passes | crossings check passes |
-| Scan shift | 25 MHz, both modes timed | shift setup +7.864 ns, hold +0.077 ns | the same |
-| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; port arcs within 2.4 ps of 1.0's | met; worst interface slack +0.077 ns (demodulator hold, fast) |
-| Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) | 230.02 |
-| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) | 9 |
-| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) | 10 |
-| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | unchanged (frozen check: outline, pins, pin order, ports) | die 5,011,563 um2; 52.98% at the floorplan, ratio 1.800; 56.1% routed |
-| Change of release 1.1 | its own goals: logic cells added <= 104, moved 0, removed 0, nets rerouted <= 250 | 55 added, 0 moved, 0 removed, 153 nets | n/a |
-| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | unchanged | floorplan check, 0 failed |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape | the same |
-| Static IR drop | <= 3% per rail | 0.27% (3.2 mV), landing points over the whole width | 0.27% |
-| Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent |
-| Scan | six chains balanced within 10% | unchanged; the SCANDEF agrees with the netlist and the shift simulation | 2,769 to 2,770 flops |
-| DRC and LVS | clean, no waiver | 0 markers, extra rules 0 markers; LVS 10 of 10 | 0 markers, extra rules 0 markers (run `drc-extra-1.0`); LVS 10 of 10 |
-| Size | about 32,000 instances (estimate, corrected in the specification) | 52,937 cells synthesized from the patched RTL, 68,279 routed | 52,637 synthesized, 68,224 routed |
-| Coverage | 90% lines and branches | 100% lines, 99.07% branches | 100%, 99.1% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
-| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | unchanged | `clk_core` 1.724 ns slow, 0.776 ns fast (mean); `clk_mac` 1.649 and 0.674 ns |
-| Power (workload, typical) | none stated | 74.2 mW | 74.2 mW |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +1.026 ns | +0.837 ns | +0.882 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.155 ns slow, +0.058 ns fast | +0.158 ns slow, +0.077 ns fast | the same as 1.1 |
+| MAC clock | 62.5 MHz, asynchronous | crossings check passes | passes | passes |
+| Scan shift | 25 MHz, both modes timed | shift setup +7.478 ns, hold +0.058 ns | +7.864 ns, +0.077 ns | the same as 1.1 |
+| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; worst interface slack +0.084 ns (demodulator hold, fast) | met; port arcs within 2.9 ps of 1.0's | met; worst interface slack +0.077 ns (demodulator hold, fast) |
+| Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) | 230.02 | 230.02 |
+| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) | 9 | 9 |
+| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) | 10 | 10 |
+| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | die 5,011,563 um2; 53.03% at the floorplan, ratio 1.800; 56.1% routed | frozen check: outline, pins, pin order, ports unchanged | 52.98% at the floorplan, 56.1% routed |
+| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | floorplan check, 0 failed; every bus in bit order | as 1.0 | floorplan check, 0 failed then; buses out of order |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape | the same | the same |
+| Static IR drop | <= 3% per rail | 0.23% (2.7 mV) | 0.27% (3.2 mV) | 0.27% |
+| Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent | absent |
+| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation | as 1.0 | 2,769 to 2,770 flops |
+| DRC and LVS | clean, no waiver | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.2`); stricter antenna deck 0 markers (run `antenna-strict-1.2`); LVS 10 of 10 | 0 markers, extra rules 0; LVS 10 of 10 | 0 markers, extra rules 0 (run `drc-extra-1.0`), stricter antenna deck 0 (run `antenna-strict-1.0`); LVS 10 of 10 |
+| Size | about 32,000 instances (estimate, corrected in the specification) | 52,937 cells synthesized, 68,625 routed | 52,937 synthesized from the patched RTL, 68,279 routed | 52,637 synthesized, 68,224 routed |
+| Coverage | 90% lines and branches | 100% lines, 99.07% branches | 100% lines, 99.07% branches | 100%, 99.1% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; draws of seeds 2, 3 and 4: 30/30 19/20, 28/30 20/20, 26/30 18/20 (record "Mutant draws") | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | `clk_core` 1.769 ns slow, 0.786 ns fast (mean); `clk_mac` 1.708 and 0.730 ns | as 1.0 | `clk_core` 1.724 and 0.776 ns; `clk_mac` 1.649 and 0.674 ns |
+| Worst clock-tree slew, any tree pin (`make clock-report`) | none stated | `clk_core` 0.221 ns slow, 0.109 fast; `clk_mac` 0.150 and 0.069 | as 1.0 | `clk_core` 0.356 and 0.253; `clk_mac` 0.502 and 0.182 |
+| Power (workload, typical) | none stated | 74.5 mW | 74.2 mW | 74.2 mW |
 
-The flow added 17,514 cells to the synthesized netlist and removed 1,927; the
-record "Where the flow's cells come from" in `runs/` breaks them down by
-origin. Keeping the placer's repair passes out of the netlist took the routed
-block from 70,562 to 68,224 cells.
+The worst slew at register clock pins is 0.109 ns slow in release 1.2 (0.107 in
+release 1.0); the shift mode gives the same clock figures as the functional
+one. The re-layout record in `runs/` gives the worst demodulator input and
+erasure output paths before and after the reordering at both corners: the
+demodulator paths gain at both corners, and the erasure outputs gain setup and
+keep at least +0.149 ns of hold.
+
+## Releases
+
+| Release | Commit | What | Rebuilt by | Rebuild result (runs `rebuild-1.0`, `rebuild-1.1`) |
+|---|---|---|---|---|
+| 1.0 | 211bd14 | first release | `make release-1.0` | `SIGNOFF PASS bnd: 30 passed`, final DEF checksum matches, every own check passes (23 min) |
+| 1.1 | dcf7a32 | counters cleared on read, as an ECO on 1.0's routed block | `make release-1.1` | `SIGNOFF PASS bnd: 31 passed`, `SIGNOFF PASS bnd_eco1: 32 passed`, both final DEF checksums match, every own check passes (50 min) |
+| 1.2 | the mainline | 1.1's function, laid out again with buses in bit order | `make signoff` | see above |
+
+`make releases` rebuilds both earlier releases, each in a clone of its own
+commit under `build/releases/`, with that commit's own `make signoff`, and
+compares each final DEF with the checksum in `runs/release-1.0-def.sha256` and
+`runs/release-1.1-def.sha256`. The records "Released layouts rebuilt", "Release
+1.1 ECO" and "Release sign-off" (release 1.0) in `runs/` give the details. The committed
+views of each release are in `handoff/` (`bnd.*` for 1.2, `bnd-1.1.*` and
+`bnd-1.0.*` for the others), and the integration notes list per release what
+changed at the ports.
+
+## Open items
+
+- Testbench: the mutant draw of seed 4 sits at the bar (26 of 30), with six
+  of its survivors argued to change no output rather than caught; every
+  argument is in the record "Mutant draws". Of 18 faults planted by hand, one
+  is not caught: a lane 0 RS word merged into the queue's tail while a lane 0
+  trellis word of the same edge comes ahead of it, which no run reaches.
+- Not simulated (record "Bench checks against the specification"): late
+  synchronizers (the bench holds the nominal edges), `mac_ready` on a full
+  packet queue (the specification gives no depth), the count of an overflow
+  word at 65,535 (no input reaches it), a reset within a setup window, and a
+  dropped read on a capture edge (it cannot occur). Every counter reaches
+  saturation in the saturation run (`make saturation`, 9 s, run
+  `saturation-1`), which `make signoff` and CI run.
+- The kit's density rules are not run, since the block carries no metal fill of
+  its own.
+- No capture-mode simulation, test patterns or fault coverage.
+- The static IR drop assumes the chip's straps land on every second TopMetal1
+  strap at y = 200 and 1,500 um. The chip team must confirm the landing points.
+- The SRAMs are clocked 0.66 to 0.86 ns ahead of the registers at the slow
+  corner, less than release 1.0's 0.79 to 1.11 ns, since the feed repeaters add
+  delay; the hold repair covers the difference, and the worst hold slack
+  (+0.058 ns, fast) is at an SRAM data input.
+- The erasure outputs lose 26 ps of hold slack at the fast corner against
+  release 1.0 (+0.149 against +0.175 ns).
+- Release 1.0's weakness stays in release 1.0: a MAC reset asserted within a
+  setup window of a `clk_core` edge can leave the dropped-read and
+  refused-packet counters half updated. Releases 1.1 and 1.2 put the counters
+  on the queue's reset.
+- The lock check is not applicable in the release rebuilds, whose clones lie
+  inside the build folder, away from the lock.
 
 ## Building and testing
 
 Required tools, all on the `chip` machine: the sign-off command `signoff`,
 which is the project's sign-off; the synthesis, place-and-route, simulation and
-equivalence tools listed with their versions in [tools/README.rst](tools/README.rst);
-OpenROAD (pictures, clock and path reports, view read-back), KLayout (GDS
-merge), Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link
-to a folder with room (about 6 GB), or let the build create it.
+equivalence tools listed with their versions, and the steps each runs, in
+[tools/README.rst](tools/README.rst); OpenROAD (pictures, clock and path
+reports, view read-back), KLayout (GDS merge, the stricter antenna deck),
+Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a
+folder with room (about 6 GB, and 20 GB more for `make releases`), or let the
+build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (9 minutes): sign-off function checks (lock, design, bench, coverage, mutants) of both releases, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make ci` | the test command (about 10 minutes): sign-off function checks (lock, design, bench, coverage, mutants), the saturation run, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 | `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
-| `make signoff` | rebuilds what changed, checks that release 1.0's final DEF has its released checksum, and signs off both releases: `signoff run --release` on each configuration and the project's own checks on each layout (release files, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin for 1.0, hand-off read-back) |
-| `make eco1-synth eco1-gds eco1-handoff` | release 1.1: the patched copy and its synthesis, the ECO on release 1.0's database, its GDS and its hand-off in `build/eco1/handoff/` |
-| `make drc-extra`, `make drc-extra-eco1` | the kit's extra DRC rules on each release's GDS, a run of its own (about an hour) |
+| `make signoff` | rebuilds what changed and signs off release 1.2: `signoff run --release` on `signoff/bnd.toml`, then the project's own checks (release files, floorplan and bus order, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, and the saturation run) |
+| `make releases` | rebuilds releases 1.0 and 1.1 from their commits and signs each off (about 75 minutes) |
+| `make drc-extra` | the kit's extra DRC rules on the GDS, a run of its own (about an hour) |
+| `make antenna-strict` | the kit's antenna deck made stricter, on the GDS (about 20 minutes) |
 | `make signoff-group ONLY=timing` | some groups of the sign-off, into a folder of their own |
+| `make pin-table RUN=name` | the pin table of the integration notes, from the final DEF |
 
-Stages redo only when the content of their inputs changes. Both releases,
-rebuilt and signed off with `make signoff` from an empty `build/`, took 53
-minutes at 8 threads (run `release-1.1`, with the CI run of the same commit
-beside it for its first 9 minutes).
+Stages redo only when the content of their inputs changes. From an empty
+`build/`, `make signoff` took 22 minutes at 8 threads (run
+`release-1.2`).
 
 The LEF and both Liberty files of the hand-off are also committed in
 `handoff/`, and the sign-off checks that they equal the views just built.
@@ -172,20 +172,19 @@ The LEF and both Liberty files of the hand-off are also committed in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
-| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, routed repair, fill, GDS and hand-off stages, the release 1.1 ECO, with their settings by stage, and the pictures |
-| `tools/` | everything that names the tools: make include, synthesis script, equivalence and simulation scripts |
-| `scripts/` | the project's own checks and reports: release (withdrawn SRAM shape), floorplan and scan targets, TopMetal2, scan shift and four-state simulations, clock trees, worst paths, cell origin, hand-off read-back |
-| `eco/` | release 1.1's patches of the RTL, model and testbench, and the script that describes the patched copy |
-| `handoff/` | the committed abstract and timing views of both releases (`bnd*` for 1.0, `bnd-1.1*` for 1.1) |
-| `signoff/` | sign-off configurations of both releases, what they share, the generated IR landing points, the specification's locked limits |
-| `doc/` | specification, interface, design review, integration notes, bank note, pictures |
+| `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, routed repair, fill, GDS and hand-off stages, with their settings by stage, and the pictures |
+| `tools/` | everything that names the tools: make include, synthesis script, router hooks, equivalence and simulation scripts |
+| `scripts/` | the project's own checks and reports: release files, floorplan and bus order, TopMetal2, scan shift and four-state simulations, clock trees, worst paths, cell origin, hand-off read-back, pin table, view comparison, release rebuilds, the stricter antenna deck |
+| `handoff/` | the committed abstract and timing views of each release |
+| `signoff/` | the sign-off configuration and its shared part (macros, modes, scan, crossings, port budgets), the generated IR landing points, the specification's locked limits of both configurations |
+| `doc/` | specification, interface, design review, integration notes with the generated pin table, bank note, pictures |
 | `runs/` | run table and records |
 | `tests/cases/`, `tests/faults/` | inputs that the project's checks are shown failing on, and the faults that the sign-off plants |
 
 ## RTL freeze
 
-The RTL of release 1.0 is frozen at commit 762d9fe. A later RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`. None was
-made for release 1.0. Release 1.1's change is the functional change of the
-counters, reviewed as ER-1 to ER-4 in the design review, and it stands as a
-patch under `eco/`, so the frozen files are not edited.
+The RTL of release 1.0 was frozen at commit 762d9fe. A later RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`. Release
+1.1's change is the functional change of the counters, reviewed as ER-1 to ER-4
+in the design review; it was made as patches at release 1.1 and is part of the
+mainline RTL from release 1.2. Release 1.2 changes no RTL.
