@@ -4,7 +4,9 @@ Release 1.1 ECO: counters cleared on read
 Release 1.1 changes the reader's counters so that a counters read clears them, and moves them to
 the reset of the read queue (interface specification, section Read requests). The change is made
 on the routed and filled database of release 1.0 by ``flow/eco1.tcl``, with the patched RTL under
-``eco/``.
+``eco/``. Those files, the ``eco1`` targets and the ``bnd_eco1`` configuration are at release 1.1's
+commit dcf7a32, which ``make release-1.1`` rebuilds; from release 1.2 the change is part of the
+mainline RTL, model and testbench.
 
 Estimate
 --------
