@@ -1,6 +1,30 @@
-# SETTINGS
+# CONFIGURATION
+# CONFIG names the sign-off configuration: bnd is release 1.2 at 115 MHz, bnd133 the 133 MHz grade,
+# which builds in a folder of its own.
+CONFIG ?= bnd
+ifeq ($(CONFIG),bnd)
 BUILD ?= build
 DESIGN_JSON ?= design.json
+SIGNOFF_RUN_ARGS ?= --release
+else ifeq ($(CONFIG),bnd133)
+BUILD ?= build/bnd133
+DESIGN_JSON ?= design133.json
+SIGNOFF_RUN_ARGS ?=
+else
+$(error CONFIG must be bnd or bnd133, not $(CONFIG))
+endif
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
+
+# CONSTRAINTS
+# Each configuration has its own functional and flow constraints, which set the core period and read
+# the shared files. Shift mode is the same in both.
+FUNC_SDC := constraints/$(CONFIG)_func.sdc
+FLOW_SDC := constraints/$(CONFIG)_flow.sdc
+SHIFT_SDC := constraints/bnd_shift.sdc
+export FUNC_SDC FLOW_SDC SHIFT_SDC
+
+# SETTINGS
 THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -13,8 +37,9 @@ STAMPS := $(BUILD)/stamps
 
 TOP := bnd
 DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SYNTH_SDC := constraints/bnd_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_SDC := $(FUNC_SDC)
+SDC_FILES := $(sort $(wildcard constraints/bnd_*.sdc constraints/$(CONFIG)_*.sdc))
+CORE_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 FINAL_DEF := $(FLOW_DIR)/6_final.def
@@ -24,7 +49,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early ci FORCE
+.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -217,7 +242,7 @@ saturation: $(KIT_DIR)/stamp
 	@{ echo $(CELL_MODELS)/sg13g2_stdcell.v; echo $(CELL_MODELS)/sg13g2_udp.v; cat $(KIT_DIR)/sram_verilog.txt; \
 	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	} > $(SATURATION_DIR)/files.f
-	$(SIMULATOR) $(SATURATION_DIR)/files.f bnd_tb +test=saturate +period_ns=8.695 > $(SATURATION_DIR)/saturate.log 2>&1 \
+	$(SIMULATOR) $(SATURATION_DIR)/files.f bnd_tb +test=saturate +period_ns=$(CORE_PERIOD) > $(SATURATION_DIR)/saturate.log 2>&1 \
 	|| { tail -20 $(SATURATION_DIR)/saturate.log; exit 1; }
 	@grep -q '^BENCH PASS' $(SATURATION_DIR)/saturate.log || { tail -20 $(SATURATION_DIR)/saturate.log; exit 1; }
 	@grep '^lost words\|^counters saturated\|^BENCH' $(SATURATION_DIR)/saturate.log
@@ -225,17 +250,16 @@ saturation: $(KIT_DIR)/stamp
 # CLOCK TREES AND WORST PATHS
 # Both read the sign-off's own parasitics, so that their figures are the sign-off's. The flow's
 # extraction, which the hand-off views carry, gives the clock nets about 4% less delay.
-SIGNOFF_DIR := $(BUILD)/signoff/bnd
-
 clock-report: $(FINAL_DEF)
 	$(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--sdc-dir constraints --openroad $(OPENROAD) --out $(BUILD)/clock_report
+	--sdc-dir constraints --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --openroad $(OPENROAD) \
+	--out $(BUILD)/clock_report
 
 worst-paths: $(FINAL_DEF)
 	$(PYTHON) scripts/worst_paths.py --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	--out $(BUILD)/worst_paths
+	--func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --out $(BUILD)/worst_paths
 
 # SIGN-OFF
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
@@ -246,7 +270,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
 	@status=0; \
-	signoff run signoff/bnd.toml --release $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -262,9 +286,9 @@ ir-sources: $(FINAL_DEF)
 # of its own with them, from a copy of its configuration. It takes about an hour on one core.
 drc-extra: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bnd.toml > $(BUILD)/drc_extra/bnd.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/bnd.toml
-	signoff run $(BUILD)/drc_extra/bnd.toml --only drc --out $(BUILD)/drc_extra/bnd
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(CONFIG).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(CONFIG).toml
+	signoff run $(BUILD)/drc_extra/$(CONFIG).toml --only drc --out $(BUILD)/drc_extra/$(CONFIG)
 
 # STRICTER ANTENNA DECK
 # The kit's antenna deck with a diode counted only on its own net at the layer where the ratio is
@@ -300,7 +324,7 @@ releases:
 ONLY ?= timing
 
 signoff-group: $(FINAL_GDS)
-	signoff run signoff/bnd.toml --only $(ONLY) --out $(BUILD)/signoff-$(subst $(comma),-,$(ONLY))
+	signoff run $(SIGNOFF_CONFIG) --only $(ONLY) --out $(BUILD)/signoff-$(subst $(comma),-,$(ONLY))
 
 check-topmetal2: $(FINAL_GDS)
 	scripts/check_topmetal2.py $(FINAL_GDS)
@@ -346,14 +370,18 @@ netlist-view: $(KIT_DIR)/stamp
 
 # SIGN-OFF CHECKS IN CI
 signoff-function:
-	signoff run signoff/bnd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/bnd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# The 133 MHz grade's function checks and saturation run, beside release 1.2's in CI.
+signoff-function-bnd133 saturation-bnd133: %-bnd133:
+	$(MAKE) --no-print-directory $* CONFIG=bnd133
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function saturation ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function signoff-function-bnd133 saturation saturation-bnd133 ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

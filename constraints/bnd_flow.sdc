@@ -1,8 +1,4 @@
-# CLOCKS
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
-create_clock -name clk_mac -period 16.0 [get_ports clk_mac]
-set_clock_uncertainty -setup 0.26 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+source constraints/bnd_clocks.sdc
 
 # MODE
 # The flow releases resets through the synchronizers, never through the scan bypass.

@@ -23,17 +23,17 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # CROSSINGS
 # clk_core and clk_mac are asynchronous and every path between them ends in a synchronizer,
 # so each direction is bounded to one core period and its hold check is dropped.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk_core] -to [get_clocks clk_mac]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks clk_core] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]
 # The status FIFO drives stat_data from words written in clk_core, which settle two clk_mac cycles
 # before the synchronized write pointer shows them, so that path is bounded by one clk_mac period.
-set_max_delay -ignore_clock_latency 16.0 -from [get_clocks clk_core] -to [get_ports {stat_data[*]}]
+set_max_delay -ignore_clock_latency $mac_period_ns -from [get_clocks clk_core] -to [get_ports {stat_data[*]}]
 # Same bound from the MAC side, for the same reason as the first.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk_mac] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks clk_mac] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]
 
 # RESETS
 # The reset inputs are asynchronous and released through a synchronizer in their own domain,
 # so their paths are bounded to one core period and not hold-checked against a clock.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_core_n rst_mac_n}]
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_ports {rst_core_n rst_mac_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mac_n}]

@@ -44,9 +44,9 @@ proc constraint_lines {file} {
 if {$corner eq "slow"} {
     file delete -force $handoff/sdc
     file mkdir $handoff/sdc
-    foreach mode {func shift} {
+    foreach mode {func shift} source [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
         set output [open $handoff/sdc/bnd_$mode.sdc w]
-        puts $output [join [constraint_lines constraints/bnd_$mode.sdc] "\n"]
+        puts $output [join [constraint_lines $source] "\n"]
         close $output
     }
 }

@@ -54,7 +54,7 @@ def count_of(text, what):
 def check_inputs(args):
     missing = []
     files = [args.def_file, args.spef_slow, args.spef_fast, SESSION_SCRIPT]
-    files += [args.sdc_dir / f"bnd_{mode}.sdc" for mode in MODES]
+    files += [args.sdc_dir / getattr(args, f"{mode}_sdc").name for mode in MODES]
     files += [args.kit / "sram_lef.txt"] + [args.kit / f"sram_lib_{corner}.txt" for corner in CORNERS]
     files += [args.platform / "lef" / "sg13g2_tech.lef", args.platform / "lef" / "sg13g2_stdcell.lef"]
     for path in files:
@@ -102,7 +102,7 @@ def run_session(args, mode, corner):
     env = dict(os.environ,
                PLATFORM_DIR=str(args.platform), KIT_DIR=str(args.kit),
                CLOCK_DEF=str(args.def_file), CLOCK_SPEF=str(spef),
-               CLOCK_SDC=str(args.out / "sdc" / f"bnd_{mode}.sdc"),
+               CLOCK_SDC=str(args.out / "sdc" / getattr(args, f"{mode}_sdc").name),
                CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_RESULT=str(result))
     command = [args.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", str(SESSION_SCRIPT)]
     start = time.monotonic()
@@ -294,6 +294,8 @@ def main():
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--kit", type=Path, required=True)
     parser.add_argument("--sdc-dir", type=Path, default=ROOT / "constraints")
+    parser.add_argument("--func-sdc", type=Path, default=Path("bnd_func.sdc"), help="named in --sdc-dir")
+    parser.add_argument("--shift-sdc", type=Path, default=Path("bnd_shift.sdc"), help="named in --sdc-dir")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)

@@ -14,7 +14,7 @@ LINE = re.compile(r"^(\S+)\s+(func|shift)\s+(slow|fast)\s+(max|min)\s+(-?\d+\.\d
 def run(arguments, mode, corner):
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, KIT_DIR=arguments.kit, PATHS_MODE=mode,
                        PATHS_CORNER=corner, PATHS_OUT=str(arguments.out), PATHS_DEF=arguments.def_file,
-                       PATHS_SPEF=getattr(arguments, f"spef_{corner}"))
+                       PATHS_SPEF=getattr(arguments, f"spef_{corner}"), PATHS_SDC=getattr(arguments, f"{mode}_sdc"))
     log = Path(arguments.out, f"{mode}_{corner}.log")
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit",
@@ -30,12 +30,14 @@ def main():
     parser.add_argument("--spef-fast", required=True, help="extracted parasitics at the fast corner")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--kit", required=True)
+    parser.add_argument("--func-sdc", default="constraints/bnd_func.sdc")
+    parser.add_argument("--shift-sdc", default="constraints/bnd_shift.sdc")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     arguments.out = Path(arguments.out)
     arguments.out.mkdir(parents=True, exist_ok=True)
 
-    for path in (arguments.def_file, arguments.spef_slow, arguments.spef_fast):
+    for path in (arguments.def_file, arguments.spef_slow, arguments.spef_fast, arguments.func_sdc, arguments.shift_sdc):
         if not Path(path).is_file():
             print(f"worst_paths: FAIL {path} is missing")
             return 1

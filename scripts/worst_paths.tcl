@@ -24,7 +24,7 @@ read_def $::env(PATHS_DEF)
 read_spef $::env(PATHS_SPEF)
 source flow/strict_sdc.tcl
 set ::clock_tree_built 1
-read_sdc_strict constraints/bnd_$mode.sdc
+read_sdc_strict $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 
 # PATHS

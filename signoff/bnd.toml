@@ -1,6 +1,15 @@
 include = ["signoff/bnd.limits.toml", "signoff/bnd_block.toml", "signoff/bnd_sources.toml"]
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bnd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bnd_shift.sdc"]
+
 [files]
 synth = "build/synth/bnd.v"
 def = "build/flow/6_final.def"

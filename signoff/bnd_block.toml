@@ -1,17 +1,8 @@
-# What the two releases of the block share: macros, modes, scan, port budgets beyond the
-# specification's, crossings and structure. Each release's configuration includes this file.
+# What the block's configurations share: macros, scan, port budgets beyond the specification's,
+# crossings and structure. Each configuration includes this file and names its own modes.
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/bnd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bnd_shift.sdc"]
 
 # SCAN
 [[inserted]]

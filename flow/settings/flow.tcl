@@ -1,6 +1,6 @@
 # DESIGN
 set design_top bnd
-set flow_sdc constraints/bnd_flow.sdc
+set flow_sdc $::env(FLOW_SDC)  ;# the configuration's flow constraints
 
 # CORNER
 # Every stage times the slow corner, where setup binds.

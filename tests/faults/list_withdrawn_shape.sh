@@ -3,7 +3,7 @@
 # set-up that missed the shape would leave it.
 set -euo pipefail
 
-list=build/kit/sram_lef.txt
+list=${1:-build/kit/sram_lef.txt}
 lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 test -f "$lef"
 test -f "$list"

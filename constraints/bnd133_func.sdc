@@ -1,0 +1,2 @@
+source constraints/bnd133_grade.sdc
+source constraints/bnd_func.sdc

@@ -1,0 +1,57 @@
+include = ["signoff/bnd133.limits.toml", "signoff/bnd_block.toml", "signoff/bnd_sources.toml"]
+design = "design133.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bnd133_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bnd_shift.sdc"]
+
+[files]
+synth = "build/bnd133/synth/bnd.v"
+def = "build/bnd133/flow/6_final.def"
+gds = "build/bnd133/flow/6_final.gds"
+
+# HAND-OFF VIEWS
+# The grade takes release 1.2's slot, so its abstract must equal release 1.2's.
+[[rebuilt]]
+committed = "handoff/bnd.lef"
+built = "build/bnd133/handoff/bnd.lef"
+
+# IR-DROP SOURCES
+[[rebuilt]]
+committed = "signoff/bnd_sources.toml"
+built = "build/bnd133/ir_sources/bnd_sources.toml"
+
+# DRC DECKS
+# As in release 1.2, the kit's extra rules run in a run of their own.
+[decks]
+extra_rules = false
+
+# FAULTS
+# Each latency fault adds one register in the formatter. The RS word at 11 cycles stays inside the
+# budget of 12, so it is caught by the testbench's cycle-exact comparison with the model.
+[[fault]]
+patch = "tests/faults/flag_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rs_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "withdrawn_shape_listed"
+build = "bash tests/faults/list_withdrawn_shape.sh build/bnd133/kit/sram_lef.txt"
+command = "make check-release CONFIG=bnd133"
+says = "sram_lef.txt names RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The crossing search needs no layout, so the patched RTL is synthesized and its netlist written over
+# the final DEF. That view has no scan chains and fails the shift-mode search on its own, so the fault
+# names the synchronizer item.
+[[fault]]
+patch = "tests/faults/one_stage_sync.patch"
+build = "make netlist-view THREADS=4 CONFIG=bnd133 NETLIST_VIEW_DEF=build/bnd133/flow/6_final.def"
+fails = "crossings:synchroniser/u_packet_fifo.read_gray_q"
