@@ -49,7 +49,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 ci FORCE
+.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
 all: gds handoff
 
 # CHECKSUMS
@@ -261,11 +261,44 @@ worst-paths: $(FINAL_DEF)
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
 	--func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --out $(BUILD)/worst_paths
 
+# MACRO CYCLE
+# The banks' one-cycle read access against the core period, which no timing check shows, on the
+# sign-off's own parasitics.
+MACRO_CYCLE_ARGS = --def $(FINAL_DEF) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD)
+
+macro-cycle: $(FINAL_DEF)
+	$(PYTHON) scripts/macro_cycle.py --config $(SIGNOFF_CONFIG) --sdc $(FUNC_SDC) $(MACRO_CYCLE_ARGS) \
+	--out $(BUILD)/macro_cycle
+
+# The check seen failing: the same layout with the core clock at 6.666 ns in the limits and constraints.
+MACRO_CYCLE_CASE := $(BUILD)/macro_cycle_case
+
+macro-cycle-case: $(FINAL_DEF)
+	@mkdir -p $(MACRO_CYCLE_CASE)
+	sed 's/^period_ns = 7.5$$/period_ns = 6.666/' signoff/bnd133.limits.toml > $(MACRO_CYCLE_CASE)/limits.toml
+	grep -q '^period_ns = 6.666$$' $(MACRO_CYCLE_CASE)/limits.toml
+	printf 'include = ["%s"]\n' $(MACRO_CYCLE_CASE)/limits.toml > $(MACRO_CYCLE_CASE)/config.toml
+	printf 'set core_period_ns 6.666\nsource constraints/bnd_func.sdc\n' > $(MACRO_CYCLE_CASE)/func.sdc
+	! $(PYTHON) scripts/macro_cycle.py --config $(MACRO_CYCLE_CASE)/config.toml --sdc $(MACRO_CYCLE_CASE)/func.sdc \
+	$(MACRO_CYCLE_ARGS) --out $(MACRO_CYCLE_CASE)/out > $(MACRO_CYCLE_CASE)/result.txt
+	cat $(MACRO_CYCLE_CASE)/result.txt
+	grep -q '^macro_cycle: FAIL 8 macros, .* [1-8] over$$' $(MACRO_CYCLE_CASE)/result.txt
+
+# SLOT
+# The abstract must keep release 1.2's outline, pin names, directions, layers and positions, so that
+# either grade fits the chip's slot. Release 1.0's abstract, whose pins lie elsewhere, must fail.
+slot-check: handoff
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef $(HANDOFF_DIR)/bnd.lef
+
+slot-check-case:
+	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd-1.0.lef
+
 # SIGN-OFF
 # The release sign-off on the GDS and hand-off views, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
-	clock-report worst-paths cell-origin views-check saturation
+	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources

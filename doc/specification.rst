@@ -317,6 +317,27 @@ Clock to ``A_DOUT`` is 6.56 to 6.86 ns at the slow corner, so read data is
 registered in flops under the ``A_DOUT`` pins with no logic before them, and the
 bank mux follows in the next stage.
 
+**Cycle time.** The banks have a one-cycle read access: the data must be out
+before the next clock edge (kit datasheet of
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, sections Introduction and Timing
+Characteristics). Clock to data out is 6.62 ns rising and 6.50 ns falling at
+1.08 V and 125 C. The Liberty view gives no minimum period, and the banks are
+clocked ahead of the flops, so no timing check would show a core period shorter
+than the access. The rule is therefore checked on its own: for every placed
+bank, the core period less the setup uncertainty must exceed the slowest
+clock-to-``A_DOUT`` at the slow corner with the 5% late derate, under the load
+and clock slew of the layout. From the datasheet figure that is
+6.62 × 1.05 + 0.26 = 7.21 ns, against 8.695 ns in release 1.2 and 7.5 ns in the
+133 MHz grade. ``make macro-cycle`` runs the check on the routed block with the
+sign-off's parasitics, in ``make signoff`` of both configurations, and
+``make macro-cycle-case`` shows it failing on the same layout with the core
+clock at 6.666 ns.
+
+The map loop relies on the same one-cycle operation. A word written on port B
+at edge 8 of a code is read on port A by the code seven behind it at the next
+edge, and that read must return the new word, since the bypass holds only the
+six codes ahead.
+
 Size
 ----
 

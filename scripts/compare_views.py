@@ -84,7 +84,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs=2, metavar=("OLD", "NEW"))
     parser.add_argument("--lib", nargs=2, metavar=("OLD", "NEW"), action="append", default=[])
+    parser.add_argument("--same-slot", action="store_true",
+                        help="fail unless the LEFs agree in outline, pin names, directions, layers and positions")
     arguments = parser.parse_args()
+    if arguments.same_slot and not arguments.lef:
+        parser.error("--same-slot needs --lef")
     if not arguments.lef and not arguments.lib:
         parser.error("give --lef or --lib")
 
@@ -105,6 +109,12 @@ def main():
         print(f"  position changed on {sum(len(names) for names in moved.values())} of {len(common)} pins")
         for group, names in sorted(moved.items()):
             print(f"    {group}: {len(names)}")
+        if arguments.same_slot:
+            differences = (old_size != new_size) + (set(old) != set(new)) + len(moved) + sum(
+                old[name][index] != new[name][index] for name in common for index in range(3))
+            if differences:
+                sys.exit(f"compare_views: FAIL {arguments.lef[1]} does not fit the slot of {arguments.lef[0]}")
+            print(f"compare_views: PASS {arguments.lef[1]} fits the slot of {arguments.lef[0]}")
 
     for old_path, new_path in arguments.lib:
         (old, old_cap), (new, new_cap) = liberty_groups(old_path), liberty_groups(new_path)

@@ -63,9 +63,9 @@ def main():
             if not report.is_file() or "slack" not in report.read_text():
                 print(f"worst_paths: FAIL {report} holds no path")
                 failed += 1
-    print(f"{'paths':10} {'mode':5} {'corner':6} {'check':5} {'slack ns':>9}  endpoint")
+    print(f"{'paths':12} {'mode':5} {'corner':6} {'check':5} {'slack ns':>9}  endpoint")
     for name, mode, corner, side, slack, pin in rows:
-        print(f"{name:10} {mode:5} {corner:6} {'setup' if side == 'max' else 'hold':5} {float(slack):9.3f}  {pin}")
+        print(f"{name:12} {mode:5} {corner:6} {'setup' if side == 'max' else 'hold':5} {float(slack):9.3f}  {pin}")
         if float(slack) < 0:
             failed += 1
     print(f"worst_paths: {len(rows)} paths, {failed} failed")

@@ -36,6 +36,19 @@ if {$mode eq "func"} {
         mac_out [list -to [get_ports mac_ready]] \
         status_in [list -from [get_ports stat_ready]] \
         status_out [list -to [get_ports {stat_valid stat_data[*]}]]
+
+    # one-cycle loops of the lanes, and the bank reads
+    proc cells_of {pattern} {
+        set cells [get_cells $pattern]
+        if {![llength $cells]} { error "worst_paths: no cell matches $pattern" }
+        return $cells
+    }
+    set context [cells_of {u_lane*.u_ctx.*}]
+    set map_word [cells_of {u_lane*.u_map.word*}]
+    lappend groups context_loop [list -from $context -to $context] \
+        map_loop [list -from $map_word -to $map_word] \
+        map_select [list -to [cells_of {u_lane*.u_map.far_word* u_lane*.u_map.near_match*}]] \
+        bank_read [list -from [cells_of {u_lane*.u_map.u_bank*.u_macro}]]
 }
 set summary [open $out/${mode}_$corner.txt w]
 foreach {name selection} $groups {
@@ -48,7 +61,7 @@ foreach {name selection} $groups {
         if {$slack eq "" || ![string is double $slack]} {
             error "worst_paths: no slack for $name in $mode at $corner"
         }
-        puts $summary [format "%-10s %-5s %-4s %-3s %8.3f %s" $name $mode $corner $side [expr {$slack * 1e9}] \
+        puts $summary [format "%-12s %-5s %-4s %-3s %8.3f %s" $name $mode $corner $side [expr {$slack * 1e9}] \
             [get_full_name [[lindex $paths 0] pin]]]
         report_checks -path_delay $side {*}$selection -group_path_count 1 -format full -digits 3 \
             > $out/${mode}_${corner}_${name}_$side.rpt

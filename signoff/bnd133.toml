@@ -16,10 +16,9 @@ def = "build/bnd133/flow/6_final.def"
 gds = "build/bnd133/flow/6_final.gds"
 
 # HAND-OFF VIEWS
-# The grade takes release 1.2's slot, so its abstract must equal release 1.2's.
-[[rebuilt]]
-committed = "handoff/bnd.lef"
-built = "build/bnd133/handoff/bnd.lef"
+# The grade takes release 1.2's slot. Its abstract keeps release 1.2's outline and pins, but the
+# wiring behind the pins differs, and with it the antenna figures, so the abstracts are compared by
+# 'make slot-check' rather than here.
 
 # IR-DROP SOURCES
 [[rebuilt]]
