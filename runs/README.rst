@@ -353,6 +353,26 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,551,615
      - 0d769c4
+   * - rebuild-1.2-period
+     - 2026-12-25
+     - release 1.2 from a clean clone with the core period as one variable in the constraints: final DEF checksum unchanged
+     - 0.977
+     - 0.000
+     - 0.043
+     - 0
+     - 0
+     - 1,551,615
+     - 480506c
+   * - grade133-flow-1
+     - 2026-12-25
+     - the 133 MHz grade (7.5 ns) from the release 1.2 RTL, to GDS and hand-off; sign-off run grade133-trial-1 without mutants and faults: every layout, timing and deck check passes, the bench fails at 7.5 ns
+     - 0.121
+     - 0.000
+     - 0.041
+     - 0
+     - 0
+     - 1,557,804
+     - ce4dc84
 
 Records
 -------
@@ -378,6 +398,12 @@ Records
 - Mutant draws, their survivors and the tests that catch them: runs mutants-... (record "Mutant
   draws"); the bench against each check of the specification (record "Bench checks against the
   specification"); the counters past saturation: run saturation-1 (record "Saturation run").
+- Constraints by core period, release 1.2 rebuilt from them: runs rebuild-1.2-period and
+  sdc-compare (record "Constraints by core period").
+- Macro cycle check: runs macro-cycle-1.2, macro-cycle-bnd133 and macro-cycle-case (record "Macro
+  cycle check").
+- The 133 MHz grade from the release 1.2 RTL: runs grade133-synth, grade133-flow-1,
+  grade133-trial-1 and grade133-own-1 (record "The 133 MHz grade: layout of the release 1.2 RTL").
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -104,6 +104,46 @@ views of each release are in `handoff/` (`bnd.*` for 1.2, `bnd-1.1.*` and
 `bnd-1.0.*` for the others), and the integration notes list per release what
 changed at the ports.
 
+## The 133 MHz grade (in progress)
+
+A derivative chip clocks the block at 133 MHz. The grade runs `clk_core` at
+7.5 ns with release 1.2's RTL, function, ports, pin positions, outline, macros
+and power grid, so that either grade fits the same slot. It has a configuration
+of its own, `signoff/bnd133.toml` with the specification's limits in
+`signoff/bnd133.limits.toml` and the design file `design133.json`, and builds
+in `build/bnd133` with `make CONFIG=bnd133`. Release 1.2 stays signed off by
+`signoff/bnd.toml`, and CI runs the function checks and the saturation run of
+both.
+
+- Constraints: the core period is one variable, `core_period_ns`. Release 1.2
+  rebuilt from the new constraints with its final DEF checksum (run
+  `rebuild-1.2-period`), and the constraints that the timer reads at 8.695 ns
+  are unchanged (run `sdc-compare`; record "Constraints by core period").
+- Macro cycle check: the banks' one-cycle read access against the period,
+  which no timing check shows. Slowest derated clock to `A_DOUT` 6.913 ns
+  against 7.24 ns on the grade, 6.937 ns against 8.435 ns on release 1.2, and
+  seen failing at 6.666 ns (record "Macro cycle check").
+- Layout of the release 1.2 RTL at 7.5 ns with release 1.2's flow settings (run
+  `grade133-flow-1`, record "The 133 MHz grade: layout of the release 1.2
+  RTL"): synthesized and scan area 3,825 um2 below release 1.2's, against a
+  budget of 50,000 um2 more; setup +0.178 ns slow, hold +0.177 ns slow and
+  +0.054 ns fast in both modes; shift setup +7.187 ns; demodulator input
+  +2.007 ns setup, +0.076 ns hold; erasure output +2.591 ns, +0.144 ns; the
+  context and map loops keep 1.252 and 1.423 ns, the bank reads 0.419 ns;
+  266.67 M codes/s; 85.7 mW; IR drop 0.23%; 69,145 cells routed; DRC 0 and
+  LVS 10 of 10. The abstract keeps release 1.2's outline and all 280 pins in
+  place (`make slot-check`).
+- Left for the grade's release: the testbench and model at any core period,
+  which the grade then holds fixed (its sign-off run `grade133-trial-1` failed
+  only the bench, coverage and netlist simulations, on two runs at 7.5 ns),
+  the mutant draws and faults at 7.5 ns, a whole sign-off run, the kit's extra
+  DRC rules and the stricter antenna deck on the grade's GDS, and the grade's
+  own hand-off views.
+
+![Routed layout of the 133 MHz grade](doc/layout_bnd133.png)
+
+The routed layout of run `grade133-flow-1`, drawn like release 1.2's.
+
 ## Open items
 
 - Testbench: the mutant draw of seed 4 sits at the bar (26 of 30), with six
@@ -149,9 +189,10 @@ build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes): sign-off function checks (lock, design, bench, coverage, mutants), the saturation run, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make ci` | the test command (about 15 minutes): sign-off function checks (lock, design, bench, coverage, mutants) and the saturation run of release 1.2 and of the 133 MHz grade, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 | `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
-| `make signoff` | rebuilds what changed and signs off release 1.2: `signoff run --release` on `signoff/bnd.toml`, then the project's own checks (release files, floorplan and bus order, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, and the saturation run) |
+| `make signoff` | rebuilds what changed and signs off release 1.2: `signoff run --release` on `signoff/bnd.toml`, then the project's own checks (release files, floorplan and bus order, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, the saturation run, the macro cycle check and its failing case, and the slot check) |
+| `make signoff CONFIG=bnd133` | the same for the 133 MHz grade in `build/bnd133`, with `signoff run` on `signoff/bnd133.toml` (not yet `--release`) |
 | `make releases` | rebuilds releases 1.0 and 1.1 from their commits and signs each off (about 75 minutes) |
 | `make drc-extra` | the kit's extra DRC rules on the GDS, a run of its own (about an hour) |
 | `make antenna-strict` | the kit's antenna deck made stricter, on the GDS (about 20 minutes) |
@@ -171,7 +212,7 @@ The LEF and both Liberty files of the hand-off are also committed in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
-| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own, with the clocks and the core period in their own file and the 133 MHz grade's period in `bnd133_grade.sdc` |
 | `flow/` | technology set-up, floorplan, power grid, placement, scan stitching, clock tree, routing, routed repair, fill, GDS and hand-off stages, with their settings by stage, and the pictures |
 | `tools/` | everything that names the tools: make include, synthesis script, router hooks, equivalence and simulation scripts |
 | `scripts/` | the project's own checks and reports: release files, floorplan and bus order, TopMetal2, scan shift and four-state simulations, clock trees, worst paths, cell origin, hand-off read-back, pin table, view comparison, release rebuilds, the stricter antenna deck |
