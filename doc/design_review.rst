@@ -240,3 +240,66 @@ the plan and the released design before it was made.
        first ECO run (52 logic cells, 250 nets), with cells added bounded by
        twice the estimate, and the ECO record gives estimate and figures.
      - goals of ``bnd_eco1``; run ``release-1.1``
+
+Review of the 133 MHz grade
+---------------------------
+
+The speed grade was reviewed from the requirements, its plan (first drafted as a 150 MHz grade
+at 6.666 ns) and the released design, and the plan was changed to 7.5 ns after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - At 6.666 ns the banks are cycled faster than their one-cycle read access (6.62 ns clock
+       to data out at 1.08 V and 125 C; 6.41 ns of cycle once the uncertainty is taken). The
+       Liberty view has no minimum period and the banks are clocked early, so every timing
+       check passes on a memory run outside its characterization.
+     - high
+     - The grade is 7.5 ns, above 6.62 x 1.05 + 0.26 = 7.21 ns. A project check compares the
+       period less the uncertainty with the slowest derated clock to ``A_DOUT`` of the placed
+       banks (specification, Memories).
+     - ``make macro-cycle`` in ``make signoff`` of both configurations; ``make
+       macro-cycle-case`` fails it at 6.666 ns (record "Macro cycle check")
+   * - SR-2
+     - The first draft asked for a bank clock lead of 1.0 to 1.2 ns from two different bases,
+       which the tree cannot give. Any change of the core tree moves the ``clk_core`` mean, and
+       the flow's constraints drop the cross-clock hold, so shift-mode hold between the trees
+       is seen only at sign-off.
+     - high
+     - At 7.5 ns the read needs 6.91 + 0.32 + 0.26 = 7.49 ns and closes with balanced clocks,
+       so the lead serves only the hold of the bank inputs. The ``clk_mac`` root is matched to
+       the grade's ``clk_core`` mean by the tree stage.
+     - shift-mode hold at both corners in the grade's sign-off; trees 0.08 ns apart (record
+       "The 133 MHz grade: layout of the release 1.2 RTL")
+   * - SR-3
+     - The one-cycle loop budget was written as about 5.9 ns at 6.666 ns, where the period less
+       uncertainty, setup and clock to Q leaves 5.65 ns derated.
+     - medium
+     - The budget is that sum: 6.48 ns derated at 7.5 ns, less local skew where a loop spans
+       several registers.
+     - the worst-path record lists the context and map loops, the map select and the bank
+       reads with their slack (``make worst-paths``)
+   * - SR-4
+     - The outline is frozen and the floorplan check fails above 54% starting utilization, so
+       synthesized and scan area can grow by only about 50,000 um2 over release 1.2.
+     - medium
+     - The grade's synthesis reports its area against that budget. An overrun is a listed
+       utilization miss, never a new outline.
+     - run ``grade133-synth`` (3,825 um2 below release 1.2); the floorplan check on the grade
+   * - SR-5
+     - With the grade's configuration in place of release 1.2's, no run would time the bench
+       at 8.695 ns once it is made period-independent, so a loosened check would go unseen.
+     - medium
+     - Both configurations stay on the mainline, ``bnd`` at 8.695 ns and ``bnd133`` at 7.5 ns,
+       each with its own design file and twelve runs, and CI runs the function checks of both.
+     - CI steps ``signoff-function`` and ``signoff-function-bnd133``; the latency faults of
+       both configurations (record "Bench at any core period")
+
+The scan ports' ``func`` budget stays at 2.6 ns rather than a share of the period.

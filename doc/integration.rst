@@ -128,6 +128,15 @@ therefore leave those counters with some bits updated and others not. Release
 1.0 is not changed; integrators who need exact counts from 1.0 should follow a
 MAC reset with a core reset.
 
+The 133 MHz grade, in progress, runs ``clk_core`` at 7.5 ns with release
+1.2's RTL, so its function, ports and latencies are release 1.2's. Its abstract
+has release 1.2's outline, and all 280 pins have the same names, directions,
+layers and positions (``make slot-check``, run ``grade133-own-1``), so the chip
+re-times the block but re-routes nothing. The antenna figures of the pins
+differ, since the wiring behind them does, and the chip's antenna check must
+read the grade's own abstract. ``clk_mac``, the shift clock and every port
+budget are unchanged. The grade's views are not released yet.
+
 Ports
 -----
 
