@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (8.695 ns) in release 1.2, 133.3 MHz (7.5 ns) in
+       the faster grade
    * - ``rst_core_n``
      - in
      - 1
@@ -113,6 +114,32 @@ Ports
 
 All ports are sampled and driven on rising edges. ``scan_en`` and ``scan_mode``
 are held at 0 in functional operation, and ``scan_out`` is then 0.
+
+The timing rules of this document hold for any ``clk_core`` period ``Tc`` from
+6.666 to 8.695 ns with ``clk_mac`` at ``Tm`` = 16 ns. A rule that one side meets
+in cycles of the other side's clock is given with its figures at the periods
+below. An edge counted after an edge of the other clock is the first one
+strictly after it, and ``φ`` is the time from a ``clk_mac`` edge to the first
+``clk_core`` edge after it (``0 < φ ≤ Tc``).
+
+.. list-table:: Core periods
+   :header-rows: 1
+
+   * - ``Tc``
+     - ``clk_core``
+     - ``clk_core`` cycles in a ``clk_mac`` cycle
+   * - 8.695 ns
+     - 115 MHz, release 1.2
+     - 1.84
+   * - 8.0 ns
+     - 125 MHz
+     - 2.00
+   * - 7.5 ns
+     - 133.3 MHz, faster grade
+     - 2.13
+   * - 6.666 ns
+     - 150 MHz
+     - 2.40
 
 Channels and lanes
 ------------------
@@ -615,12 +642,42 @@ activation events below count whether or not the channel is in step.
   packet.
 
 The MAC must send a settings packet at least 64 ``clk_core`` cycles before the
-chip stream of the channel begins interval ``A``, and must not send a second packet of the same type for a channel
-before the first has taken effect on both sides. A packet sent later takes
-effect one round of 8 intervals later. A second packet of the same type replaces
-the pending copy, and both sides then take the newer one at its own activation
-interval. A packet that finds the packet queue empty takes at most 12
-``clk_core`` cycles plus 4 ``clk_mac`` cycles from acceptance to being pending.
+chip stream of the channel begins interval ``A``, and must not send a second
+packet of the same type for a channel before the first has taken effect on both
+sides. A packet sent later takes effect one round of 8 intervals later. A second
+packet of the same type replaces the pending copy, and both sides then take the
+newer one at its own activation interval. A packet that finds the packet queue
+empty takes at most 12 ``clk_core`` cycles plus 4 ``clk_mac`` cycles from
+acceptance to being pending. The testbench keeps every activation event of a
+channel out of a guard of ``12 + ceil(4 Tm / Tc) + 4`` ``clk_core`` cycles after
+the acceptance of each packet for that channel.
+
+.. list-table:: Settings timing
+   :header-rows: 1
+
+   * - ``Tc``
+     - 64 ``clk_core`` cycles
+     - Acceptance to pending, at most
+     - Testbench guard
+   * - 8.695 ns
+     - 556 ns, 34.8 ``clk_mac`` cycles
+     - 168 ns
+     - 24 cycles, 209 ns
+   * - 8.0 ns
+     - 512 ns, 32 ``clk_mac`` cycles
+     - 160 ns
+     - 24 cycles, 192 ns
+   * - 7.5 ns
+     - 480 ns, 30 ``clk_mac`` cycles
+     - 154 ns
+     - 25 cycles, 188 ns
+   * - 6.666 ns
+     - 427 ns, 26.7 ``clk_mac`` cycles
+     - 144 ns
+     - 26 cycles, 173 ns
+
+A MAC that counts the rule in its own cycles meets it at every period in the
+range with 35 ``clk_mac`` cycles.
 
 **Packet queue.** The core takes packets from the packet queue in order, at most
 one at each ``clk_core`` edge. A packet that finds the queue empty is taken at
@@ -782,6 +839,16 @@ holds 16 words, so the answers to 4 outstanding reads always fit, and a held
 ``stat_ready`` stops only the answers, never the other packets.
 ``stat_valid`` is 0 while either reset is active.
 
+A word written into the status queue at a ``clk_core`` edge is shown by
+``stat_valid`` from the second ``clk_mac`` edge after that edge, or from the
+third through a late synchronizer. With ``stat_ready`` held at 1, an answer whose
+header is written at the ``n``-th ``clk_core`` edge after the ``clk_mac`` edge
+that took its request has its header taken at ``clk_mac`` edge
+``3 + floor((φ + (n - 1) Tc) / Tm)`` after that edge, and its data words at the
+next two edges. A counters, settings or bad-request answer that meets no
+contention has ``n`` = 5, so its header is taken at ``clk_mac`` edge 5 at
+8.695 ns, and at edge 4 or 5 at 7.5 and 6.666 ns.
+
 Map-read answer timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -795,22 +862,55 @@ channel's current frame parity, and a map read uses the bank of the completed
 frame's parity, for the same group of local channels (0 to 7, or 8 to 11).
 
 Such a read has its header written into the status queue at the tenth
-``clk_core`` edge after edge 0. ``stat_valid`` shows it from the second
-``clk_mac`` edge after that write, so the header is taken at the third. Each
-clock crossing can add one edge of its far clock when the first synchronizer
-stage samples a changing pointer bit and resolves it late. The write then moves
-to the eleventh ``clk_core`` edge, and the header to the fourth ``clk_mac`` edge
-after the write. With the nominal clocks the header is therefore at ``stat_valid`` at
-edge 7 or 8, where it is taken, and edge 9 is reached only through a late
-synchronizer. ``stat_valid`` stays 0 for this answer before edge 7. A
-simulation has no late synchronizer, so the testbench holds the header to edges
-7 and 8.
+``clk_core`` edge after edge 0, which comes ``φ + 9 Tc`` after it.
+``stat_valid`` shows it from the second ``clk_mac`` edge after that write, so the
+header is taken at the third, ``clk_mac`` edge ``3 + floor((φ + 9 Tc) / Tm)``.
+Each clock crossing can add one edge of its far clock when the first
+synchronizer stage samples a changing pointer bit and resolves it late. The
+write then moves to the eleventh ``clk_core`` edge, and the header to the fourth
+``clk_mac`` edge after the write. Over all phases the header is at
+``stat_valid``, where it is taken, at an edge from ``first`` to ``last``, and at
+``late`` only through late synchronizers:
+
+* ``first = 3 + floor(9 Tc / Tm)``
+* ``last = 3 + floor(10 Tc / Tm)``
+* ``late = 4 + floor(11 Tc / Tm)``
+
+.. list-table:: Map-read header, in ``clk_mac`` edges after edge 0
+   :header-rows: 1
+
+   * - ``Tc``
+     - ``first``
+     - ``last``
+     - ``late``
+   * - 8.695 ns
+     - 7
+     - 8
+     - 9
+   * - 8.0 ns
+     - 7
+     - 8, only with a ``clk_core`` edge at edge 0
+     - 9
+   * - 7.5 ns
+     - 7
+     - 7
+     - 9
+   * - 6.666 ns
+     - 6
+     - 7
+     - 8
+
+``stat_valid`` stays 0 for this answer before edge ``first``. A simulation has no
+late synchronizer, so the testbench holds the header to the edges from
+``first`` to ``last``: 7 and 8 at 8.695 ns, and 7 at 7.5 ns.
 
 A read that finds its bank busy waits for the first cycle in which the lane
 does not read that bank, and then goes on as above. Reads of the bank by the
 lane after that cycle do not delay it. While the lane reads the bank in runs of
 at most ``w`` consecutive ``clk_core`` cycles, the header is therefore taken at
-edge ``8 + ceil(w × 8.695 / 16)`` at the latest (in simulation).
+edge ``last + ceil(w Tc / Tm)`` at the latest in simulation, which is
+``8 + ceil(w × 8.695 / 16)`` at 8.695 ns and ``7 + ceil(w × 7.5 / 16)`` at
+7.5 ns.
 
 Concurrent requests on one resource
 -----------------------------------
@@ -843,7 +943,10 @@ Resets
 Both resets are asserted asynchronously and released in step with their own
 clock. Each must be held low for at least 16 cycles of ``clk_mac`` (256 ns),
 with both clocks running. That covers the reset synchronizers of both domains,
-the clearing of both queues between the clocks and the longest pipeline.
+the clearing of both queues between the clocks and the longest pipeline. The
+length is set in ``clk_mac`` cycles, and it is 29.4 ``clk_core`` cycles at
+8.695 ns, 32 at 8.0 ns, 34.1 at 7.5 ns and 38.4 at 6.666 ns, so the core side's
+part of it, counted in its own cycles, fits at every period in the range.
 
 **Core reset** (``rst_core_n`` low) clears all core state: lane state, settings
 (to the values in the settings table), descriptors, the output queue, the read

@@ -1,12 +1,7 @@
 package bnd_model_pkg;
 
   localparam int CHANNELS = 24;
-  localparam int GUARD_CYCLES = 24;  // packet acceptance to pending, with margin
   localparam int QUEUE_DEPTH = 8;
-
-  // Map-read answer header at stat_valid, in clk_mac edges after the edge that takes the request, with no contention
-  localparam int MAP_ANSWER_FIRST = 7;
-  localparam int MAP_ANSWER_LAST = 8;
 
   // Read queue timing in clk_core edges, with nominal synchronizers
   localparam int PACKET_TAKE = 3;       // from the clk_mac edge that accepts a packet to the edge that takes it
@@ -163,7 +158,32 @@ package bnd_model_pkg;
 
   class bnd_model;
 
+    // CLOCKS
+    // Periods are counted in whole picoseconds, so that a ratio that falls on an integer rounds exactly.
+    int core_ps, mac_ps;
+    int guard_cycles;       // packet acceptance to pending, with margin
+    int map_answer_first;   // map-read header at stat_valid, in clk_mac edges after the edge that takes the
+    int map_answer_last;    // request, with no contention and nominal synchronizers
+
+    // A packet is pending at most 12 clk_core cycles plus 4 clk_mac cycles after its acceptance, and the guard
+    // adds 4 clk_core cycles. The map-read header is written at the tenth clk_core edge after the request's
+    // edge 0, and the first of those edges lies up to one core period after it. The header is taken at the
+    // third clk_mac edge after the write.
+    function void set_clocks(real core_period, real mac_period);
+      core_ps = int'($floor(core_period * 1000.0 + 0.5));
+      mac_ps = int'($floor(mac_period * 1000.0 + 0.5));
+      guard_cycles = 12 + (4 * mac_ps + core_ps - 1) / core_ps + 4;
+      map_answer_first = 3 + 9 * core_ps / mac_ps;
+      map_answer_last = 3 + 10 * core_ps / mac_ps;
+    endfunction
+
+    // Latest clk_mac edge of a map-read header after a wait of the given clk_core cycles for the bank.
+    function int map_answer_latest(int wait_cycles);
+      return map_answer_last + (wait_cycles * core_ps + mac_ps - 1) / mac_ps;
+    endfunction
+
     int edge_count;
+    bit edge_due;  // a clk_core edge at the instant of the clk_mac edge being handled, not yet taken
     bit race_seen;
     string race_text;
 
@@ -370,8 +390,13 @@ package bnd_model_pkg;
     int interval_take_edge = -100;
     int last_take_edge;
 
+    // Edges of clk_core up to the clk_mac edge being handled
+    function int mac_edge_count();
+      return edge_count + edge_due;
+    endfunction
+
     function int take_edge(bit interval_kind);
-      int t = edge_count + GUARD_CYCLES;
+      int t = mac_edge_count() + guard_cycles;
       if (t < queue_take_edge + 1) t = queue_take_edge + 1;
       if (interval_kind && t < interval_take_edge + 4) t = interval_take_edge + 4;
       queue_take_edge = t;
@@ -382,7 +407,7 @@ package bnd_model_pkg;
     // Packets leave the packet queue in order, one per edge, and interval settings at most one in
     // INTERVAL_SPACING edges.
     function int packet_taken(bit interval_kind);
-      int t = edge_count + PACKET_TAKE;
+      int t = mac_edge_count() + PACKET_TAKE;
       if (t < packet_last_take + 1) t = packet_last_take + 1;
       if (interval_kind && t < interval_last_take + INTERVAL_SPACING) t = interval_last_take + INTERVAL_SPACING;
       packet_last_take = t;
@@ -396,7 +421,7 @@ package bnd_model_pkg;
     endfunction
 
     function void open_guard(int c);
-      if (guard_until[c] < edge_count) begin
+      if (guard_until[c] < mac_edge_count()) begin
         guard_chip_tags[c] = 0;
         guard_code_tags[c] = 0;
         guard_frame[c] = 0;
@@ -545,8 +570,10 @@ package bnd_model_pkg;
       timeline_step(late);
       while (arriving.size() > 0 && arriving[0].take_edge <= edge_count) begin
         read_expect r = arriving.pop_front();
-        bit early_full = early.queued == 4;
-        bit late_full = late.queued == 4;
+        // Outside a flood the MAC keeps at most 4 reads unanswered, so the block's queue has room, and a timeline
+        // that finds it full lags behind the block.
+        bit early_full = r.may_drop && early.queued == 4;
+        bit late_full = r.may_drop && late.queued == 4;
         if (early_full && late_full) begin
           r.dropped = 1;
           dropped_reads++;
@@ -611,11 +638,11 @@ package bnd_model_pkg;
     endfunction
 
     function void status_taken();
-      taken_edges.push_back(edge_count);
+      taken_edges.push_back(mac_edge_count());
     endfunction
 
     function void note_mac_edge();
-      mac_core.push_back(edge_count);
+      mac_core.push_back(mac_edge_count());
     endfunction
 
     // COUNTERS ANSWER
@@ -982,6 +1009,7 @@ package bnd_model_pkg;
     // One rising edge of clk_core. In reset the words are discarded and the output is idle.
     function void clock(bit in_reset, bit valid, logic [127:0] data);
       edge_count++;
+      edge_due = 0;
       event_lost = 0;
       event_refused = 0;
       event_dropped = 0;

@@ -263,6 +263,59 @@ Survivors that stand
   edge of any legal reset, as with its own reset, and every output it reaches is held by a reset
   register meanwhile.
 
+Draws at 7.5 ns
+---------------
+
+The faster grade runs the same RTL with ``clk_core`` at 7.5 ns, so each seed draws the same
+mutants as above, and the bench was run on them at that period with the bench and model of the
+record "Bench runs at four core periods". The default draw was also run again at 8.695 ns on that
+bench:
+
+.. code-block:: text
+
+   signoff run signoff/bnd.toml --only mutants -j 3 --out build/mut-8695
+   signoff run signoff/bnd133.toml --only mutants -j 3 [--seed N] --out build/mut-7500[-seedN]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - All modules
+     - Control
+     - Survivors
+   * - ``mut-8695``
+     - default, 8.695 ns
+     - 29 of 30
+     - 20 of 20
+     - default 1
+   * - ``mut-7500``
+     - default
+     - 29 of 30
+     - 20 of 20
+     - default 1
+   * - ``mut-7500-seed2``
+     - seed 2
+     - 30 of 30 (1 set aside)
+     - 19 of 20
+     - seed 2, 107
+   * - ``mut-7500-seed3``
+     - seed 3
+     - 28 of 30
+     - 20 of 20
+     - seed 3, 28 and 30
+   * - ``mut-7500-seed4``
+     - seed 4
+     - 28 of 30 (1 set aside)
+     - 18 of 20
+     - seed 4, 12, 18, 106 and 107
+
+Every survivor is one of those argued under Survivors that stand, and each argument holds at
+7.5 ns: the 64-cycle rule and the reset length are counted in the same way at any core period, and
+a legal reset lasts 34 ``clk_core`` cycles there. Each draw left the survivors of its rerun at
+8.695 ns in the table above, less seed 4, 4 and 15, which the tool proved equivalent in this run,
+as argued. No mutant caught at 8.695 ns survived at 7.5 ns, so no new test was needed.
+
 Hand-made mutants
 -----------------
 
@@ -273,8 +326,14 @@ other lane of the envelope tag compares, three clamp faults (``burst_valid`` ign
 bit, a bypass sum bit of lane 0, a frame arming and a frame activation bit. All but one were
 caught. The one left merges a lane 0 RS word into the tail when a lane 0 trellis word of the same
 edge comes ahead of it. That case needs two lane 0 channels at adjacent codes, one ending a
-minislot and the other its interval, while lane 1 keeps the queue filled, and no run reaches it.
-It is listed as unchecked in the record "Bench checks against the specification".
+minislot and the other its interval, while lane 1 keeps the queue filled, and no run reached it.
+
+``overload`` now runs a phase of its own for that case (record "Bench runs at four core periods",
+The gap of the merge checks), which meets it 5 times in 6 rounds and fails unless it is met. The
+fault is kept as ``tests/cases/merge_behind_trellis.patch``, for a scratch copy of the project. On
+it the bench fails in ``overload`` at 8.695 and 7.5 ns (runs ``fault-merge_behind_trellis-8695``
+and ``-7500``), and the same bench without the new phase passes all twelve runs (runs
+``fault-merge_behind_trellis_nocase-8695`` and ``-7500``).
 
 Bench time and coverage
 -----------------------
@@ -284,4 +343,6 @@ With the new cases the twelve bench runs took 6.95 s together in run ``bench-1``
 one after the other on an idle machine, the runs took 6.5 s against 6.3 s. Coverage (run ``coverage-1``) stayed at 100% of 958 lines and 319 of 322
 branches (99.07%). The three branches left are the saturation of an overflow word's count, which
 no input reaches, the saturation of the lost-word counter, which only the saturation run reaches,
-and ``scan_mode`` at the reset synchronizers.
+and ``scan_mode`` at the reset synchronizers. With the core-period changes and the merge phase the
+runs take 7.2 s at 8.695 ns and 6.7 s at 7.5 ns (runs ``bench-8695`` and ``bench-7500``), and
+coverage is the same at both periods (runs ``cov-8695`` and ``cov-7500``).

@@ -60,6 +60,7 @@ module bnd_tb;
     void'($value$plusargs("debug_words=%d", debug_words));
     trace_packets = $test$plusargs("trace_packets");
     void'($value$plusargs("trace_channel=%d", trace_channel));
+    model.set_clocks(core_period, mac_period);
     // Halves rounded to the picosecond in opposite directions keep the period exact.
     core_high = $floor(core_period * 500.0) / 1000.0;
     core_low = core_period - core_high;
@@ -88,6 +89,37 @@ module bnd_tb;
       #(mac_period / 2.0) clk_mac = 0;
     end
   end
+
+  // EDGES OF BOTH CLOCKS
+  // Distance from a time to the nearest edge, rising or falling, of a clock that first rises at the given time
+  function automatic real edge_distance(real at, real first_rise, real period, real high);
+    real phase = at - first_rise - period * $floor((at - first_rise) / period);
+    real to_rise = phase < period - phase ? phase : period - phase;
+    real to_fall = phase > high ? phase - high : high - phase;
+    return to_rise < to_fall ? to_rise : to_fall;
+  endfunction
+
+  // Resets change at least 0.06 ns from every edge of both clocks, so that no change races an edge or the look
+  // at the resets 50 ps after each clk_mac edge.
+  function automatic bit clear_of_edges(real at);
+    return edge_distance(at, core_low, core_period, core_high) >= 0.06 &&
+           edge_distance(at, mac_start + mac_period / 2.0, mac_period, mac_period / 2.0) >= 0.06;
+  endfunction
+
+  task automatic wait_clear_of_edges();
+    while (!clear_of_edges($realtime)) #(0.1);
+  endtask
+
+  // A clk_core edge at the same instant as a clk_mac edge comes first, as both queues' synchronizers see it, so
+  // the model counts it for the clk_mac edge even where the clk_mac edge is handled first.
+  real core_step_time = -1.0;  // time of the last clk_core edge that the model has taken
+
+  function automatic bit core_edge_due();
+    real now = $realtime;
+    longint at = longint'(now * 1000.0) - longint'(core_low * 1000.0);
+    longint period = longint'(core_period * 1000.0);
+    return at >= 0 && at % period == 0 && core_step_time != now;
+  endfunction
 
   // RANDOM NUMBERS
   localparam longint unsigned RNG_START = 64'h9e3779b97f4a7c15;
@@ -726,7 +758,7 @@ module bnd_tb;
       else begin
         r.may_drop = drops_allowed;
         if (r.what == 0 && map_answer_timed)
-          r.header_latest = mac_edges + MAP_ANSWER_LAST + $ceil(map_wait_core * core_period / mac_period);
+          r.header_latest = mac_edges + model.map_answer_latest(map_wait_core);
         outstanding.push_back(r);
       end
     end else model.apply_packet(p);
@@ -789,14 +821,14 @@ module bnd_tb;
   function automatic void check_map_answer_time(read_expect r);
     int delay = mac_edges - r.accepted_edge;
     if (r.accepted_edge < 0) return;
-    if (delay < MAP_ANSWER_FIRST)
+    if (delay < model.map_answer_first)
       fail($sformatf("map read channel=%0d tag=%0d answered at clk_mac edge %0d after the request, earliest is %0d",
-                     r.channel, r.tag, delay, MAP_ANSWER_FIRST));
+                     r.channel, r.tag, delay, model.map_answer_first));
     if (r.header_latest >= 0 && mac_edges > r.header_latest)
       fail($sformatf("map read channel=%0d tag=%0d answered at clk_mac edge %0d after the request, latest is %0d",
                      r.channel, r.tag, delay, r.header_latest - r.accepted_edge));
     map_delay_last = delay;
-    if (r.header_latest - r.accepted_edge == MAP_ANSWER_LAST) begin
+    if (r.header_latest - r.accepted_edge == model.map_answer_last) begin
       if (delay < map_delay_low) map_delay_low = delay;
       if (delay > map_delay_high) map_delay_high = delay;
       map_delays_seen++;
@@ -818,6 +850,7 @@ module bnd_tb;
   bit judge = 0;
 
   always @(posedge clk_mac) begin
+    model.edge_due = core_edge_due();
     mac_edges++;
     model.note_mac_edge();
     prune_dropped();
@@ -908,6 +941,7 @@ module bnd_tb;
     else if (mac_edges_released < 3) mac_edges_released++;
     model.queue_live = core_edges_released >= 3 && mac_edges_released >= 3;
     model.clock(core_edges_released < 3, demod_valid, demod_data);
+    core_step_time = $realtime;
     if (model.race_seen) begin
       fail($sformatf("bench stimulus race: %s", model.race_text));
       model.race_seen = 0;
@@ -992,6 +1026,7 @@ module bnd_tb;
   endtask
 
   task automatic core_reset_assert();
+    wait_clear_of_edges();
     if (trace_packets) $display("%0t core reset at edge %0d", $realtime, model.edge_count);
     rst_core_n = 0;
     model.core_reset();
@@ -1001,6 +1036,7 @@ module bnd_tb;
 
   // Packets accepted shortly before a MAC reset may or may not be applied.
   task automatic mac_reset_assert();
+    wait_clear_of_edges();
     rst_mac_n = 0;
     model.mac_reset();
     outstanding.delete();
@@ -1013,33 +1049,51 @@ module bnd_tb;
   endtask
 
   task automatic release_core();
-    @(negedge clk_core);
+    do @(negedge clk_core); while (!clear_of_edges($realtime + 0.1));
     #0.1 rst_core_n = 1;
     if (trace_packets) $display("%0t core reset released after edge %0d", $realtime, model.edge_count);
   endtask
 
   task automatic release_mac();
-    @(negedge clk_mac);
+    do @(negedge clk_mac); while (!clear_of_edges($realtime + 0.1));
     #0.1 rst_mac_n = 1;
   endtask
+
+  // Offset after a falling edge of a reset's own clock at which a reset of the given length can end, with its
+  // assertion and release clear of every edge, or -1 where none lies within 2 ns of the edge.
+  function automatic real release_offset(real falling_edge, real hold_ns);
+    for (int step = 0; step < 7; step++) begin
+      real release_at = falling_edge + 0.1 + 0.3 * step;
+      if (clear_of_edges(release_at) && clear_of_edges(release_at - hold_ns)) return 0.1 + 0.3 * step;
+    end
+    return -1.0;
+  endfunction
 
   // Holds the core reset for exactly the given time, ending just after a clk_core falling edge.
   task automatic core_reset_exact(real hold_ns);
     int cycles = $ceil(hold_ns / core_period);
-    @(negedge clk_core);
-    #(cycles * core_period - hold_ns + 0.1);
+    real after;
+    do begin
+      @(negedge clk_core);
+      after = release_offset($realtime + cycles * core_period, hold_ns);
+    end while (after < 0.0);
+    #(cycles * core_period + after - hold_ns);
     core_reset_assert();
-    #(hold_ns - 1.0);
+    #(hold_ns - after - 0.9);
     if (force_release_words) frame_starts_at_release();
     force_release_words = 0;
-    #1.0;
+    #(after + 0.9);
     rst_core_n = 1;
   endtask
 
   task automatic mac_reset_exact(real hold_ns);
     int cycles = $ceil(hold_ns / mac_period);
-    @(negedge clk_mac);
-    #(cycles * mac_period - hold_ns + 0.1);
+    real after;
+    do begin
+      @(negedge clk_mac);
+      after = release_offset($realtime + cycles * mac_period, hold_ns);
+    end while (after < 0.0);
+    #(cycles * mac_period + after - hold_ns);
     mac_reset_assert();
     #(hold_ns);
     rst_mac_n = 1;
@@ -1222,6 +1276,7 @@ module bnd_tb;
 
   // COMMON START
   task automatic reset_both();
+    wait_clear_of_edges();
     rst_core_n = 0;
     rst_mac_n = 0;
     model.core_reset();
@@ -1505,7 +1560,9 @@ module bnd_tb;
   // and moved later only as far as needed to release each in step with its own clock.
   task automatic minimum_reset(bit core, bit mac);
     real delay = 0.2;
-    while (!release_in_step($realtime + delay + 256.0, core, mac)) delay += 0.3;
+    while (!release_in_step($realtime + delay + 256.0, core, mac) || !clear_of_edges($realtime + delay) ||
+           !clear_of_edges($realtime + delay + 256.0))
+      delay += 0.3;
     if (delay > 4.0) fail($sformatf("no in-step release within %0.1f ns", delay));
     #(delay);
     answer_open_at_reset = outstanding.size() > 0;
@@ -1518,9 +1575,15 @@ module bnd_tb;
     if (mac) rst_mac_n = 1;
   endtask
 
-  // Both resets from the start of simulation, at exactly the minimum length.
+  // Both resets from the start of simulation, at exactly the minimum length. They fall near 2 ns, before the
+  // first clk_core edge, at the nearest time from which their release is in step with both clocks.
   task automatic reset_both_minimum();
-    #(2.0);
+    real start = 2.0;
+    #(0.1);
+    for (int step = 1; step <= 30 && !(release_in_step(start + 256.0, 1, 1) && clear_of_edges(start + 256.0));
+         step++)
+      start = 2.0 + ((step % 2) ? -0.1 : 0.1) * ((step + 1) / 2);
+    #(start - 0.1);
     rst_core_n = 0;
     rst_mac_n = 0;
     model.core_reset();
@@ -1529,7 +1592,7 @@ module bnd_tb;
     // drives clear only at their first clock edge. Outputs are judged from just after that edge.
     @(posedge clk_mac);
     #0.1 judge = 1;
-    #(258.0 - $realtime);
+    #(start + 256.0 - $realtime);
     if (!release_in_step($realtime, 1, 1)) fail("first release not in step with the clocks");
     rst_core_n = 1;
     rst_mac_n = 1;
@@ -1616,7 +1679,7 @@ module bnd_tb;
   // the status queue at clk_core offset 10 and its data words at 11 and 12 (interface specification, Map-read
   // answer timing), counters and settings a few edges earlier. The answer's write pointer then passes two
   // synchronizer stages at clk_mac edges and the MAC reads one word at each edge after them, which clk_mac
-  // offsets 3 to 7 hit for counters and settings and 5 to 10 for a map word.
+  // offsets 2 to 7 hit for counters and settings and 4 to 10 for a map word, with clk_core at 6.666 to 8.695 ns.
   task automatic sweep_answer(bit core, bit mac, bit mac_edges_count, int offset, int what);
     int accepted = packets_accepted;
     read_tag = (read_tag + 1) % 256;
@@ -1631,8 +1694,8 @@ module bnd_tb;
     sweep_settle();
   endtask
 
-  // A map read held in the read queue through a MAC reset: the lane reads its bank in every cycle until after
-  // the release, so a read queue that survived the reset would answer then.
+  // A map read held in the read queue through a MAC reset: the lane reads its bank in every cycle for 780 ns,
+  // until well after the release, so a read queue that survived the reset would answer then.
   task automatic sweep_read_queue(int offset);
     int accepted = packets_accepted;
     int target = -1, blocker = -1;
@@ -1647,7 +1710,8 @@ module bnd_tb;
       return;
     end
     forced_words.delete();
-    repeat (90) forced_words.push_back(blocker < 12 ? {64'd0, spent_code(blocker)} : {spent_code(blocker), 64'd0});
+    repeat ($ceil(780.0 / core_period))
+      forced_words.push_back(blocker < 12 ? {64'd0, spent_code(blocker)} : {spent_code(blocker), 64'd0});
     read_tag = (read_tag + 1) % 256;
     send(read_packet(0, target, rnd(0, 63), 0, read_tag));
     wait (packets_accepted > accepted);
@@ -1660,6 +1724,7 @@ module bnd_tb;
 
   task automatic test_resetsweep();
     int busy[] = '{0, 9, 12, 21};
+    int capture_last;
     clear_plans();
     foreach (busy[i]) begin
       int c = busy[i];
@@ -1704,9 +1769,12 @@ module bnd_tb;
           sweep_answer(core, mac, 1, offset, what ? 1 + offset % 2 : 0);
         end
     end
-    // a MAC reset, a core reset and both around the capture edge of a counters read
+    // A MAC reset, a core reset and both around the capture edge of a counters read. The answer's header is
+    // written at the edge after the capture and the MAC has taken all three words within five clk_mac cycles of
+    // that, so the sweep ends two clk_core edges later.
+    capture_last = 2 + $ceil(5.0 * mac_period / core_period);
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = -3; offset <= 12; offset++) begin
+      for (int offset = -3; offset <= capture_last; offset++) begin
         wait_core(rnd(0, 3));
         sweep_capture(kind > 0, kind != 1, offset);
       end
@@ -2088,6 +2156,7 @@ module bnd_tb;
     int position[24];
     int changes[24];
     int active[$] = '{0, 1, 2, 3, 12, 13, 14, 15};
+    int reach;
     activation_sweep();
     rng_state = RNG_START;
     clear_plans();
@@ -2108,14 +2177,17 @@ module bnd_tb;
     agent_descriptors = 1;
     agent_read_chance = 0;
     lanes_start(120);
-    // one change per channel at code positions i, i + 8, i + 16 ...
+    // One change per channel at code positions i, i + 8, i + 16 ... Each channel takes a code in every fourth
+    // cycle and its packet may wait up to 6.5 clk_mac cycles behind the other channels' packets, so a change may
+    // start at as many positions as that time covers.
+    reach = $ceil(6.5 * mac_period / (4.0 * core_period)) - 1;
     while (!all_done()) begin
       @(posedge clk_mac);
       foreach (active[i]) begin
         int c = active[i];
         int p = code_plan[c] + 2;
         if (p >= plan_size[c] || position[c] > 127) continue;
-        if (code_pos[c] >= position[c] && code_pos[c] <= position[c] + 2 && !model.chip_pending[c] &&
+        if (code_pos[c] >= position[c] && code_pos[c] <= position[c] + reach && !model.chip_pending[c] &&
             !model.code_pending[c] &&
             mac_queue.size() < 2 && settings_safe(c, planned(c, p).tag)) begin
           if (changes[c] % 2 == 0) begin
@@ -2285,6 +2357,74 @@ module bnd_tb;
     wait_core(40);
   endtask
 
+  // A lane 0 RS word that fits the queue's tail while a lane 0 trellis word of its edge is appended ahead of it.
+  // Lane 0 alternates channels 5 and 4, so that channel 4's code 127, which ends an interval that hits, follows
+  // channel 5's, which ends the last minislot of a burst that erases every minislot and never hits. Six lane 1
+  // channels wait at code 127 and are let go when channel 5 reaches code 122, so that their words fill the
+  // queue just before channel 5's word of minislot 62 becomes its tail.
+  task automatic trellis_ahead_phase(int rounds);
+    int cases = model.merge_cases[6];
+    for (int c = 0; c < 24; c++) clear_channel_plan(c);
+    profile[5] = '{env_floor: 4095, k_env: 255, window: 7, code_floor: 4095, k_unused: 255, k_active: 255};
+    send(profile_packet(5, 0));
+    for (int f = 0; f < 4 * rounds + 4; f++) begin
+      interval_t iv = new_interval(0, 1, 1);
+      iv.bursts = 0;
+      plan_push(4, iv);
+      iv.unused = '1;
+      iv.noise = 600;
+      iv.bursts = 1;
+      iv.burst_first[0] = 0;
+      iv.burst_last[0] = 63;
+      iv.burst_mod[0] = f % 8;
+      iv.burst_tag[0] = f;
+      plan_push(5, iv);
+    end
+    for (int c = 12; c < 18; c++)
+      for (int f = 0; f < rounds; f++) begin
+        interval_t iv = new_interval(0, 1, 1);
+        iv.bursts = 1;
+        iv.burst_first[0] = 0;
+        iv.burst_last[0] = 63;
+        iv.burst_mod[0] = rnd(0, 7);
+        iv.burst_tag[0] = rnd(0, 255);
+        plan_push(c, iv);
+      end
+    for (int c = 0; c < 24; c++) send_descriptors_first(c);
+    wait_mac_idle();
+    pattern[0][0] = 5;
+    pattern[0][1] = 4;
+    pattern_size[0] = 2;
+    for (int k = 0; k < 6; k++) pattern[1][k] = 12 + k;
+    pattern_size[1] = 6;
+    pattern_index = '{0, 0};
+    lanes_on = 1;
+    fork
+      begin
+        bit held = 0;
+        while (lanes_on) begin
+          @(posedge clk_core);
+          if (!held && code_pos[12] == 127 && pattern_index[1] == 0) begin
+            pattern[1][0] = -1;
+            pattern_size[1] = 1;
+            held = 1;
+          end
+          if (held && code_pos[5] == 122 && pattern_index[0] == 0) begin
+            pattern[1][0] = 12;
+            pattern_size[1] = 6;
+            pattern_index[1] = 0;
+            held = 0;
+          end
+        end
+      end
+    join_none
+    wait_channels_done(12, 17);
+    lanes_on = 0;
+    wait_core(40);
+    $display("lane 0 RS words fitting the tail behind a lane 0 trellis word of their edge: %0d in %0d rounds",
+             model.merge_cases[6] - cases, rounds);
+  endtask
+
   task automatic test_merges();
     clear_plans();
     for (int c = 0; c < 24; c++) begin
@@ -2304,13 +2444,18 @@ module bnd_tb;
     agent_descriptors = 1;
     merge_phase(0);
     merge_phase(1);
+    // The entries that a phase reaches depend on where the ring stands when it starts, which the clock ratio
+    // moves, so phases are repeated, up to four more, while an entry has not taken both kinds of merge.
+    for (int extra = 0; extra < 4 && (model.merge_entries != 8'hff || model.lower_entries != 8'hff); extra++)
+      merge_phase(extra % 2);
+    trellis_ahead_phase(6);
     $display("merges: %0d, at one past the tail %0d, lower range %0d, two bytes past %0d, other key %0d",
              model.merges, model.merge_cases[0], model.merge_cases[1], model.merge_cases[2], model.merge_cases[3]);
     $display("merge tests behind a word of the same edge %0d and %0d (lanes 1 and 0), after the tail left %0d",
              model.merge_cases[4], model.merge_cases[6], model.merge_cases[5]);
     $display("queue entries that took a merge %b, a merge of a lower range %b", model.merge_entries,
              model.lower_entries);
-    for (int i = 0; i < 6; i++) if (model.merge_cases[i] == 0) fail("a corner case of the merge rule was not met");
+    for (int i = 0; i < 7; i++) if (model.merge_cases[i] == 0) fail("a corner case of the merge rule was not met");
     if (model.merge_entries != 8'hff || model.lower_entries != 8'hff) fail("a queue entry took no merge");
   endtask
 
@@ -2365,8 +2510,9 @@ module bnd_tb;
       if (mac_queue.size() < 2 && chance(40)) send(refused_packet());
     end
     wait_core(60);
-    read_one(2, 0, 0, 0);
-    wait_answers();
+    // With clk_core at exactly half the MAC period the refused packets of the flood keep one phase against the
+    // capture edges, so one is also placed at a capture edge.
+    refused_at_capture(0);
     if (model.lost_words == 0 || model.overflow_out == 0 || model.merges == 0)
       fail($sformatf("overload reached lost %0d, overflow words %0d, merges %0d", model.lost_words,
                      model.overflow_out, model.merges));
@@ -2755,12 +2901,18 @@ module bnd_tb;
   endtask
 
   // COUNTERS
-  // Two interval-settings packets for idle channels hold the packet queue, so the counters read and the
-  // refused packet behind them leave it on consecutive edges and the packet is refused at the capture edge.
+  // Interval-settings packets for idle channels hold the packet queue, five clk_core edges each, so the counters
+  // read and the refused packet behind them leave it on consecutive edges and the packet is refused at the
+  // capture edge. The refused packet arrives one clk_mac cycle after the read, so n holders must satisfy
+  // (n + 1) clk_mac cycles <= (5 n - 4) clk_core cycles: two with clk_core at 8 ns or slower, three below.
   task automatic refused_at_capture(int refused_ahead);
+    int idle_channels[] = '{1, 2, 4, 5};
+    int holders = 2;
+    while ((holders + 1) * mac_period > (5 * holders - 4) * core_period) holders++;
     repeat (refused_ahead) send(refused_packet());
-    send(interval_packet(1, rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 255)));
-    send(interval_packet(2, rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 255)));
+    for (int n = 0; n < holders; n++)
+      send(interval_packet(idle_channels[n], rnd(0, 7), rnd(0, 4095), rnd(0, 255), rnd(0, 7), rnd(0, 4095),
+                           rnd(0, 255), rnd(0, 255)));
     read_tag = (read_tag + 1) % 256;
     send(read_packet(2, 0, 0, 0, read_tag));
     send(refused_packet());
