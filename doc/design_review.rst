@@ -300,6 +300,6 @@ at 6.666 ns) and the released design, and the plan was changed to 7.5 ns after i
      - Both configurations stay on the mainline, ``bnd`` at 8.695 ns and ``bnd133`` at 7.5 ns,
        each with its own design file and twelve runs, and CI runs the function checks of both.
      - CI steps ``signoff-function`` and ``signoff-function-bnd133``; the latency faults of
-       both configurations (record "Bench at any core period")
+       both configurations (record "Bench runs at four core periods")
 
 The scan ports' ``func`` budget stays at 2.6 ns rather than a share of the period.

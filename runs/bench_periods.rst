@@ -103,7 +103,7 @@ periods, and the same bench without the new phase passes all twelve runs:
 Runs
 ----
 
-Every run is on release 1.2's RTL with the bench and model above, from ``/work/tbwork``. The grade's
+Every run is on release 1.2's RTL with the bench and model above. The grade's
 configuration ``signoff/bnd133.toml`` gives 7.5 ns. For 8.0 and 6.666 ns a scratch configuration
 outside the repository copies ``signoff/bnd.toml`` and points ``design`` at a copy of
 ``design.json`` with ``clk_core`` at that period (and its limits file at the same period).

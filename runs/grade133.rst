@@ -83,7 +83,7 @@ Run ``grade133-trial-1``: ``signoff run signoff/bnd133.toml`` on that layout wit
 mutants and faults, 17 minutes. Every layout, timing, logic and deck check passed. The bench
 failed one run at 7.5 ns (``resetsweep``), and with it coverage and the netlist simulations,
 which also failed the ``resets`` run from random starts. Those are faults of the bench at the
-new period, not of the layout (record "Bench at any core period").
+new period, not of the layout (record "Bench runs at four core periods").
 
 ::
 
