@@ -36,8 +36,13 @@ report, and on any marker.
      - 31
      - 0
      - 1,148 s
+   * - antenna-strict-bnd133
+     - the 133 MHz grade (run ``grade133-flow-1``)
+     - 31
+     - 0
+     - 925 s
 
-Both releases' GDS pass the stricter deck with no marker, so nothing was fixed.
+Both releases' GDS and the 133 MHz grade's pass the stricter deck with no marker, so nothing was fixed.
 The block is flat and holds no abstract of a hardened block, whose inner
 diodes are the usual source of what the stricter deck finds. The run reads the GDS that ``make gds`` writes, with
 the SRAM cells merged; KLayout used all 15 cores in its tiled mode.
