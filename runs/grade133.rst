@@ -76,11 +76,69 @@ database timed at 7.5 ns, the map read address and update select, the output que
 reader's answer data had failed by up to 0.17 ns. The flow at the new target closed them with
 its own repairs, and no RTL change is called for.
 
+Whole sign-off
+--------------
+
+Run ``grade133-signoff``: ``make signoff CONFIG=bnd133 THREADS=8 SIGNOFF_ARGS=--record`` at commit
+debfe86, once the bench and model worked at any core period, on the layout of run
+``grade133-flow-1`` (no stage was redone). It ran ``signoff run signoff/bnd133.toml --record``, a
+whole run that is not a release run, and then every own check. It took 21 minutes and ended
+with exit status 0. The figures went to ``runs/signoff.csv``.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  antenna      1 of 1 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  placement    3 of 3 items passed, 131 s
+    PASS  grid         7 of 7 items passed, 144 s
+    PASS  bench        16 of 16 items passed, 185 s
+    PASS  parasitics   3 of 3 items passed, 228 s
+    PASS  electrical   19 of 19 items passed, 229 s
+    PASS  corners      12 of 12 items passed, 233 s
+    PASS  slack        39 of 39 items passed, 236 s
+    PASS  crossings    5 of 5 items passed, 237 s
+    PASS  macros       7 of 7 items passed, 280 s
+    PASS  coverage     3 of 3 items passed, 282 s
+    PASS  gatesim      24 of 24 items passed, 378 s
+    PASS  power        4 of 4 items passed, 424 s
+    PASS  clocks       16 of 16 items passed, 443 s
+    PASS  exceptions   3 of 3 items passed, 443 s
+    PASS  constrained  19 of 19 items passed, 443 s
+    PASS  sdc          21 of 21 items passed, 443 s
+    PASS  mutants      2 of 2 items passed, 514 s
+    PASS  routing      6 of 6 items passed, 588 s
+    PASS  rtl          7 of 7 items passed, 625 s
+    PASS  ir           2 of 2 items passed, 626 s
+    PASS  lvs          10 of 10 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 768 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 271 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bnd133: 31 passed; not applicable: frozen, levels, record
+
+Every own check passed: release files, floorplan, TopMetal2, scan shift, four-state, clock
+report, worst paths (48 paths, 0 failed), cell origin, hand-off read-back, the saturation run at
+7.5 ns (135,426 words lost, every counter past saturation), the macro cycle check (6.913 ns
+against 7.240 ns), its failing case at 6.666 ns, and the slot check. The faults item planted the
+four faults of ``signoff/bnd133.toml`` in copies of the project, and each failed the check it
+names: both latency faults fail the bench at 7.5 ns.
+
+The power figure of this run is 85.78 mW, against 85.68 mW in run ``grade133-trial-1``, since
+the bench's workload changed with the period-independent bench. The other figures below are
+the same in both runs.
+
 Sign-off figures
 ----------------
 
-Run ``grade133-trial-1``: ``signoff run signoff/bnd133.toml`` on that layout with every group but
-mutants and faults, 17 minutes. Every layout, timing, logic and deck check passed. The bench
+The first run on the layout, ``grade133-trial-1``, was ``signoff run signoff/bnd133.toml`` with
+every group but mutants and faults, 17 minutes, with the release 1.2 bench. Every layout, timing, logic and deck check passed. The bench
 failed one run at 7.5 ns (``resetsweep``), and with it coverage and the netlist simulations,
 which also failed the ``resets`` run from random starts. Those are faults of the bench at the
 new period, not of the layout (record "Bench runs at four core periods").
@@ -146,7 +204,7 @@ new period, not of the layout (record "Bench runs at four core periods").
      - 9 and 10
    * - Power (mW)
      - 74.46
-     - 85.68
+     - 85.78 (run ``grade133-signoff``)
    * - IR drop
      - 0.23%
      - 0.23%

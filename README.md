@@ -123,6 +123,16 @@ both.
   which no timing check shows. Slowest derated clock to `A_DOUT` 6.913 ns
   against 7.24 ns on the grade, 6.937 ns against 8.435 ns on release 1.2, and
   seen failing at 6.666 ns (record "Macro cycle check").
+- Testbench and model at any core period from 6.666 to 8.695 ns (record
+  "Bench runs at four core periods"): the twelve runs pass at 8.695, 8.0, 7.5
+  and 6.666 ns, and at 235 periods in between; at 8.695 ns every check and the
+  map-read header edges 7 and 8 are unchanged. The interface specification
+  gives every timing rule over the range. A directed merge case now catches
+  the one hand-planted fault that no run caught in release 1.2. At 7.5 ns:
+  coverage 100% lines and 99.07% branches, mutants 29 of 30 and 20 of 20, the
+  draws of seeds 2, 3 and 4 30/30 19/20, 28/30 20/20 and 28/30 18/20, every
+  survivor argued in the record "Mutant draws". The bench and model are now
+  held fixed for the grade.
 - Layout of the release 1.2 RTL at 7.5 ns with release 1.2's flow settings (run
   `grade133-flow-1`, record "The 133 MHz grade: layout of the release 1.2
   RTL"): synthesized and scan area 3,825 um2 below release 1.2's, against a
@@ -130,19 +140,22 @@ both.
   +0.054 ns fast in both modes; shift setup +7.187 ns; demodulator input
   +2.007 ns setup, +0.076 ns hold; erasure output +2.591 ns, +0.144 ns; the
   context and map loops keep 1.252 and 1.423 ns, the bank reads 0.419 ns;
-  266.67 M codes/s; 85.7 mW; IR drop 0.23%; 69,145 cells routed; DRC 0 and
-  LVS 10 of 10. The abstract keeps release 1.2's outline and all 280 pins in
-  place (`make slot-check`).
-- Left for the grade's release: the testbench and model at any core period,
-  which the grade then holds fixed (its sign-off run `grade133-trial-1` failed
-  only the bench, coverage and netlist simulations, on two runs at 7.5 ns),
-  the mutant draws and faults at 7.5 ns, a whole sign-off run, the kit's extra
-  DRC rules and the stricter antenna deck on the grade's GDS, and the grade's
-  own hand-off views.
+  266.67 M codes/s; 85.8 mW; IR drop 0.23%; 69,145 cells routed; DRC 0, LVS
+  10 of 10, stricter antenna deck 0 markers. The abstract keeps release 1.2's
+  outline and all 280 pins in place (`make slot-check`). No RTL change was
+  needed.
+- Sign-off: run `grade133-signoff` (`make signoff CONFIG=bnd133`, a whole run
+  of `signoff run signoff/bnd133.toml`, not a release run) gave
+  `SIGNOFF PASS bnd133: 31 passed; not applicable: frozen, levels, record`,
+  with every own check passing.
+- Left for the grade's release: a release run (`--release`) from a clean clone
+  with the grade's hand-off views committed beside release 1.2's, and the
+  kit's extra DRC rules on the grade's GDS (run `drc-extra-bnd133`, see the
+  record "Extra DRC rules" for its state).
 
 ![Routed layout of the 133 MHz grade](doc/layout_bnd133.png)
 
-The routed layout of run `grade133-flow-1`, drawn like release 1.2's.
+The routed layout of run `grade133-flow-1`, the layout of run `grade133-signoff`, drawn like release 1.2's.
 
 ## Open items
 
