@@ -147,3 +147,25 @@ Each passed on the build of run ``relayout-2`` and failed once on the bad input 
      - run ``relayout-1``, whose route left a ring on ``mac_data[56]``
      - ``eco: 1 nets with wiring faults: mac_data[56]``; the net was routed again without its
        diode and came out clean
+
+Checks added for the 133 MHz grade
+----------------------------------
+
+Each passed on the build of run ``grade133-signoff`` and failed once on the bad input given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - macro cycle (``make macro-cycle``)
+     - ``make macro-cycle-case``: the same layout with the core clock at 6.666 ns in a copy of the
+       limits and in the constraints (run ``macro-cycle-case``)
+     - ``macro_cycle: FAIL 8 macros, slowest read 6.937 ns derated against 6.406 ns, 8 over``
+   * - slot of the abstract (``make slot-check``)
+     - ``make slot-check-case``: release 1.0's abstract, whose pins lie elsewhere
+     - ``compare_views: FAIL handoff/bnd-1.0.lef does not fit the slot of handoff/bnd.lef``
+   * - bench merge behind a trellis word of the same edge (``+test=overload``)
+     - ``tests/cases/merge_behind_trellis.patch`` in a scratch copy of the project
+     - the bench fails in ``overload`` at 8.695 and 7.5 ns (record "Bench runs at four core periods")
