@@ -36,3 +36,13 @@ versions differ only in the date line, so the timer reads the same constraints a
 
 At 7.5 ns the grade's ``func`` constraints differ from release 1.2's in four lines: the
 ``clk_core`` period and the three bounds of one core period.
+
+Release 1.2 signed off again
+----------------------------
+
+Run ``release-1.2-period``: ``make signoff THREADS=8`` in that clone, pulled to commit fc854a6, with
+the constraints by period, the modes in each configuration, and the bench and model for any core
+period. It took 21 minutes and ended with exit status 0, with
+``SIGNOFF PASS bnd: 32 passed; not applicable: frozen, levels``, the record item within 2% of the
+figures of run ``record-1.2``, every own check passing (the macro cycle check and its failing case
+and the slot check among them), and the final DEF checksum ``6ec757f9...`` unchanged.
