@@ -118,7 +118,10 @@ both.
 - Constraints: the core period is one variable, `core_period_ns`. Release 1.2
   rebuilt from the new constraints with its final DEF checksum (run
   `rebuild-1.2-period`), and the constraints that the timer reads at 8.695 ns
-  are unchanged (run `sdc-compare`; record "Constraints by core period").
+  are unchanged (run `sdc-compare`). With these constraints and the bench and
+  model below, release 1.2 signed off again: `SIGNOFF PASS bnd: 32 passed`,
+  every own check passing, the same final DEF (run `release-1.2-period`;
+  record "Constraints by core period").
 - Macro cycle check: the banks' one-cycle read access against the period,
   which no timing check shows. Slowest derated clock to `A_DOUT` 6.913 ns
   against 7.24 ns on the grade, 6.937 ns against 8.435 ns on release 1.2, and
