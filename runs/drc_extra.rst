@@ -37,6 +37,11 @@ block carries no metal fill.
      - 862
      - 0
      - 4,383 s
+   * - ``drc-extra-bnd133``
+     - the 133 MHz grade (run ``grade133-flow-1``, the layout of run ``grade133-signoff``)
+     - 862
+     - 0
+     - 3,781 s
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
 the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
@@ -64,3 +69,6 @@ other sign-off runs. It found no marker either:
    gds/wires pass 0 shapes of the database are missing from the GDS
    gds/cells pass 0 cells differ between the GDS and the database
    deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd/drc
+
+Run ``drc-extra-bnd133`` is ``make CONFIG=bnd133 drc-extra`` at commit b16e477, on the grade's GDS,
+beside the grade's stricter antenna deck and its sign-off. It found no marker.

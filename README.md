@@ -151,10 +151,11 @@ both.
   of `signoff run signoff/bnd133.toml`, not a release run) gave
   `SIGNOFF PASS bnd133: 31 passed; not applicable: frozen, levels, record`,
   with every own check passing.
+- The kit's extra DRC rules on the grade's GDS: 862 rules, 0 markers (run
+  `drc-extra-bnd133`).
 - Left for the grade's release: a release run (`--release`) from a clean clone
   with the grade's hand-off views committed beside release 1.2's, and the
-  kit's extra DRC rules on the grade's GDS (run `drc-extra-bnd133`, see the
-  record "Extra DRC rules" for its state).
+  grade's pin table and timing arcs in the integration notes.
 
 ![Routed layout of the 133 MHz grade](doc/layout_bnd133.png)
 
