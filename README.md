@@ -163,11 +163,18 @@ The routed layout of run `grade133-flow-1`, the layout of run `grade133-signoff`
 
 ## Open items
 
-- Testbench: the mutant draw of seed 4 sits at the bar (26 of 30), with six
-  of its survivors argued to change no output rather than caught; every
-  argument is in the record "Mutant draws". Of 18 faults planted by hand, one
-  is not caught: a lane 0 RS word merged into the queue's tail while a lane 0
-  trellis word of the same edge comes ahead of it, which no run reaches.
+- Testbench: the mutant draw of seed 4 sits at the bar at 8.695 ns (26 of
+  30) and scores 28 of 30 at 7.5 ns, with its survivors argued to change no
+  output rather than caught; every argument is in the record "Mutant draws".
+  The 18 faults planted by hand are all caught now.
+- At exactly 8.0 ns the two clocks keep one phase for a whole run, so the
+  uncontended map-read header is always at edge 7 there, and the frame start of
+  a minislot 63 read never falls on its take edge. Both cases are met at every
+  other period of the bench's sweep.
+- The bench keeps packets out of the model's guard (24 to 26 `clk_core`
+  cycles), which is what the RTL needs, not out of the MAC's 64-cycle settings
+  rule, and spaces interval-settings packets 4 edges apart where the RTL takes
+  them 5 apart.
 - Not simulated (record "Bench checks against the specification"): late
   synchronizers (the bench holds the nominal edges), `mac_ready` on a full
   packet queue (the specification gives no depth), the count of an overflow
