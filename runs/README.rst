@@ -403,7 +403,8 @@ Records
 - Macro cycle check: runs macro-cycle-1.2, macro-cycle-bnd133 and macro-cycle-case (record "Macro
   cycle check").
 - The 133 MHz grade from the release 1.2 RTL: runs grade133-synth, grade133-flow-1,
-  grade133-trial-1 and grade133-own-1 (record "The 133 MHz grade: layout of the release 1.2 RTL").
+  grade133-trial-1, grade133-own-1, grade133-signoff and grade133-clean (record "The 133 MHz
+  grade: layout of the release 1.2 RTL").
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

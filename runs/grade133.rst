@@ -134,6 +134,14 @@ The power figure of this run is 85.78 mW, against 85.68 mW in run ``grade133-tri
 the bench's workload changed with the period-independent bench. The other figures below are
 the same in both runs.
 
+Run ``grade133-clean``: a clean clone of commit ccb13a5 beside the specification's lock, with
+``build/`` linked to an empty folder, ran ``make signoff CONFIG=bnd133 THREADS=8`` in 20 minutes
+from synthesis to the own checks, with exit status 0:
+``SIGNOFF PASS bnd133: 32 passed; not applicable: frozen, levels``. The record item passed, within
+2% of the figures of run ``grade133-signoff``, and every own check passed. Its final DEF equals
+the one of run ``grade133-flow-1``, sha256 ``2a644d58...``, now kept in
+``runs/grade133-def.sha256``.
+
 Sign-off figures
 ----------------
 

@@ -150,7 +150,10 @@ both.
 - Sign-off: run `grade133-signoff` (`make signoff CONFIG=bnd133`, a whole run
   of `signoff run signoff/bnd133.toml`, not a release run) gave
   `SIGNOFF PASS bnd133: 31 passed; not applicable: frozen, levels, record`,
-  with every own check passing.
+  with every own check passing. From a clean clone with an empty `build/`, run
+  `grade133-clean` gave `SIGNOFF PASS bnd133: 32 passed; not applicable:
+  frozen, levels` in 20 minutes, every own check passing, with the same final
+  DEF (checksum in `runs/grade133-def.sha256`).
 - The kit's extra DRC rules on the grade's GDS: 862 rules, 0 markers (run
   `drc-extra-bnd133`).
 - Left for the grade's release: a release run (`--release`) from a clean clone
