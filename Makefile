@@ -1,15 +1,14 @@
 # CONFIGURATION
-# CONFIG names the sign-off configuration: bnd is release 1.2 at 115 MHz, bnd133 the 133 MHz grade,
-# which builds in a folder of its own.
+# CONFIG names the sign-off configuration: bnd is release 1.2 at 115 MHz, bnd133 release 1.3, the
+# 133 MHz grade, which builds in a folder of its own. 'make signoff' with no CONFIG signs off both.
+SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd bnd133,$(CONFIG))
 CONFIG ?= bnd
 ifeq ($(CONFIG),bnd)
 BUILD ?= build
 DESIGN_JSON ?= design.json
-SIGNOFF_RUN_ARGS ?= --release
 else ifeq ($(CONFIG),bnd133)
 BUILD ?= build/bnd133
 DESIGN_JSON ?= design133.json
-SIGNOFF_RUN_ARGS ?=
 else
 $(error CONFIG must be bnd or bnd133, not $(CONFIG))
 endif
@@ -23,6 +22,10 @@ FUNC_SDC := constraints/$(CONFIG)_func.sdc
 FLOW_SDC := constraints/$(CONFIG)_flow.sdc
 SHIFT_SDC := constraints/bnd_shift.sdc
 export FUNC_SDC FLOW_SDC SHIFT_SDC
+
+# The hand-off views of a grade carry its name.
+HANDOFF_VIEW := $(CONFIG)
+export HANDOFF_VIEW
 
 # SETTINGS
 THREADS ?= 8
@@ -49,8 +52,9 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
-all: gds handoff
+.PHONY: signoff-config all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
+all:
+	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
 # CHECKSUMS
 # Each stage depends on a checksum file that is rewritten only when the content of its inputs
@@ -199,7 +203,8 @@ HANDOFF_CORNERS := slow fast
 RUN ?= local
 
 $(STAMPS)/handoff.sum: FORCE $(FINAL_DEF) $(FINAL_GDS)
-	$(call inputs,handoff,$(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/scan_chains.scandef tools/tools.mk flow/handoff.tcl flow/views.tcl $(SDC_FILES))
+	@echo $(HANDOFF_VIEW) > $(STAMPS)/handoff_view.txt
+	$(call inputs,handoff,$(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/scan_chains.scandef $(STAMPS)/handoff_view.txt tools/tools.mk flow/handoff.tcl flow/views.tcl $(SDC_FILES))
 
 $(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
@@ -212,7 +217,7 @@ $(HANDOFF_DIR)/stamp: $(STAMPS)/handoff.sum
 
 # The README names the commit and run of the views, so it is written on every call.
 handoff: $(HANDOFF_DIR)/stamp
-	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) --run $(RUN)
+	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) --run $(RUN) --config $(CONFIG)
 
 # READ-BACK OF THE HAND-OFF VIEWS
 views-check: handoff
@@ -286,25 +291,38 @@ macro-cycle-case: $(FINAL_DEF)
 	grep -q '^macro_cycle: FAIL 8 macros, .* [1-8] over$$' $(MACRO_CYCLE_CASE)/result.txt
 
 # SLOT
-# The abstract must keep release 1.2's outline, pin names, directions, layers and positions, so that
-# either grade fits the chip's slot. Release 1.0's abstract, whose pins lie elsewhere, must fail.
+# The abstracts must keep release 1.2's outline, pin names, directions, layers and positions, so that
+# either grade fits the chip's slot: the one just built and the grade's committed one. Release 1.0's
+# abstract, whose pins lie elsewhere, must fail.
 slot-check: handoff
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef $(HANDOFF_DIR)/bnd.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd133.lef
 
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd-1.0.lef
 
 # SIGN-OFF
-# The release sign-off on the GDS and hand-off views, then the project's own checks of what the
-# command does not measure. Every check runs, and the target fails if any of them failed.
+# Each grade in turn: the release sign-off on its GDS and hand-off views, then the project's own checks
+# of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check
+SIGNOFF_OWN_bnd133 :=
+SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
+signoff:
+	@status=0; verdicts=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if $(MAKE) --no-print-directory signoff-config CONFIG=$$config; then result=passed; else result=failed; status=1; fi; \
+	  verdicts="$$verdicts signoff: $$config and its own checks $$result;"; \
+	done; \
+	echo "$$verdicts" | tr ';' '\n' | sed 's/^ //;/^$$/d'; \
+	exit $$status
+
+signoff-config: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN); do \
+	for check in $(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -3,6 +3,7 @@ source flow/settings/finish.tcl
 set out $::env(FLOW_DIR)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set view $::env(HANDOFF_VIEW)
 set timing_corners [list $corner]
 read_db $out/6_final.odb
 source flow/views.tcl
@@ -85,9 +86,14 @@ if {$corner eq "slow"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name bnd_$corner -cell_name bnd $handoff/bnd_$corner.lib
+# A grade's views name it, and its library is named after it, so that the chip can tell them apart.
+set grade ""
+if {$view ne "bnd"} {
+    set grade [format " for grade %s (clk_core %.3f ns)" $view [get_property [get_clocks clk_core] period]]
+}
+write_timing_model -library_name ${view}_$corner -cell_name bnd $handoff/bnd_$corner.lib
 mark_generated $handoff/bnd_$corner.lib "/* " " */" \
-    "Timing model of bnd at the $corner corner in mode func, written by flow/handoff.tcl from the routed block and its extracted parasitics. Do not edit."
+    "Timing model of bnd$grade at the $corner corner in mode func, written by flow/handoff.tcl from the routed block and its extracted parasitics. Do not edit."
 puts [format "handoff: %s view written, setup WNS %.3f ns, hold WNS %.3f ns in the session" $corner \
     [lindex [corner_slack $corner max] 0] [lindex [corner_slack $corner min] 0]]
 
@@ -95,7 +101,7 @@ puts [format "handoff: %s view written, setup WNS %.3f ns, hold WNS %.3f ns in t
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/bnd.lef
     mark_generated $handoff/bnd.lef "# " "" \
-        "Abstract of bnd, written by flow/handoff.tcl from the routed block. Do not edit."
+        "Abstract of bnd$grade, written by flow/handoff.tcl from the routed block. Do not edit."
     file copy -force $out/6_final.v $handoff/bnd.v
     puts "handoff: abstract, netlist and constraints written"
 }

@@ -19,15 +19,24 @@ FILES = [
 ]
 
 
-# The mainline builds the current release. Earlier releases are rebuilt from their own commits
-# ('make releases'), and their Liberty and LEF stay committed under handoff/ with the release in the name.
-RELEASE = "1.2"
-NOTES = [
-    "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
-    "Release 1.2 is the function of release 1.1 (counters cleared on read), laid out again with every",
-    "bus in bit order along its edge. Port names, sides and layers are release 1.0's; pin positions",
-    "and timing arcs change. The integration notes give the pin table and the figures per release.",
-]
+# The mainline builds the current releases, one for each grade. Earlier releases are rebuilt from their
+# own commits ('make releases'), and their Liberty and LEF stay committed under handoff/ with the
+# release in the name.
+RELEASES = {
+    "bnd": ("1.2", [
+        "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
+        "Release 1.2 is the function of release 1.1 (counters cleared on read), laid out again with every",
+        "bus in bit order along its edge. Port names, sides and layers are release 1.0's; pin positions",
+        "and timing arcs change. The integration notes give the pin table and the figures per release.",
+    ]),
+    "bnd133": ("1.3, the 133 MHz grade", [
+        "The Liberty and LEF are also committed under handoff/ as bnd133.lef and bnd133_*.lib.",
+        "Release 1.3 is release 1.2's RTL laid out again for clk_core at 7.5 ns. The outline and every",
+        "pin's name, direction, layer and position are release 1.2's, so it takes the same slot; the",
+        "timing arcs, the antenna figures of the pins and the power change. The integration notes give",
+        "what changes between the grades.",
+    ]),
+}
 
 
 def commit():
@@ -46,7 +55,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--run", required=True, help="name of the run that built it")
+    parser.add_argument("--config", required=True, choices=sorted(RELEASES), help="the configuration built")
     arguments = parser.parse_args()
+    release, notes = RELEASES[arguments.config]
 
     folder = Path(arguments.dir)
     made = commit()
@@ -61,13 +72,13 @@ def main():
 
     width = max(len(name) for name, *_ in rows)
     lines = [
-        f"Hand-off of bnd, release {RELEASE}",
-        "=" * len(f"Hand-off of bnd, release {RELEASE}"),
+        f"Hand-off of bnd, release {release}",
+        "=" * len(f"Hand-off of bnd, release {release}"),
         "",
         f"Built from commit {made} by `make handoff`, "
         f"run {arguments.run}.",
         "Every file below was made by that build.",
-        *NOTES,
+        *notes,
         "The sign-off compares the committed views with these.",
         "",
         f"{'File':{width}}  {'Bytes':>11}  {'SHA-256 (first 16)':18}  Contents",

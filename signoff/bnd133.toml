@@ -16,9 +16,19 @@ def = "build/bnd133/flow/6_final.def"
 gds = "build/bnd133/flow/6_final.gds"
 
 # HAND-OFF VIEWS
-# The grade takes release 1.2's slot. Its abstract keeps release 1.2's outline and pins, but the
-# wiring behind the pins differs, and with it the antenna figures, so the abstracts are compared by
-# 'make slot-check' rather than here.
+# The grade's views are committed under names of their own. Its abstract keeps release 1.2's outline
+# and pins ('make slot-check'), but the wiring behind the pins, and with it the antenna figures, differ.
+[[rebuilt]]
+committed = "handoff/bnd133.lef"
+built = "build/bnd133/handoff/bnd.lef"
+
+[[rebuilt]]
+committed = "handoff/bnd133_slow.lib"
+built = "build/bnd133/handoff/bnd_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/bnd133_fast.lib"
+built = "build/bnd133/handoff/bnd_fast.lib"
 
 # IR-DROP SOURCES
 [[rebuilt]]
