@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: signoff-config all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
+.PHONY: signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -301,12 +301,36 @@ slot-check: handoff
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd-1.0.lef
 
+# THE TWO GRADES
+# The arc table of the integration notes is generated from the committed Liberty of both grades, and
+# the check fails when the committed table is stale.
+ARC_TABLE_ARGS := --old handoff/bnd_slow.lib handoff/bnd_fast.lib --new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--old-name 1.2 --new-name 1.3 --run-old release-1.2 --run-new release-1.3
+
+arc-table:
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --out doc/arcs_grades.rst
+
+arc-table-check:
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --check doc/arcs_grades.rst
+
+# Scan chains and banks of both grades, from their built files. Each grade's chains are stitched by
+# placement, so only their ports and lengths must agree.
+compare-grades:
+	$(MAKE) --no-print-directory handoff CONFIG=bnd
+	$(MAKE) --no-print-directory handoff CONFIG=bnd133
+	@mkdir -p build/compare_grades
+	$(PYTHON) scripts/compare_grades.py --order-may-differ --old-name 1.2 --new-name 1.3 \
+	--old build/handoff/bnd.scandef build/flow/6_final.def --new build/bnd133/handoff/bnd.scandef \
+	build/bnd133/flow/6_final.def > build/compare_grades/report.txt || { cat build/compare_grades/report.txt; exit 1; }
+	sed -n '/^Summary/,$$p' build/compare_grades/report.txt
+
 # SIGN-OFF
 # Each grade in turn: the release sign-off on its GDS and hand-off views, then the project's own checks
 # of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
-	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check
-SIGNOFF_OWN_bnd133 :=
+	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
+	arc-table-check
+SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=
 
