@@ -9,9 +9,11 @@ SPEF at both corners, the SDC of the functional and shift modes and a SCANDEF
 of the six chains.
 
 Every figure below names the run that made it (the runs are listed in the
-record of layout runs). The delivered build is release 1.2: the function of
-release 1.1, laid out again from the mainline RTL with every bus in bit order
-along its edge. Positions are in um from the lower left corner of the die.
+record of layout runs). The block comes in two grades from the same RTL.
+Release 1.2 runs ``clk_core`` at 115 MHz (8.695 ns): the function of release
+1.1, laid out again with every bus in bit order along its edge. Release 1.3 is
+the 133 MHz grade (7.5 ns) of the same RTL in the same slot. Positions are in
+um from the lower left corner of the die.
 
 Releases
 --------
@@ -35,15 +37,22 @@ Releases
      - counters cleared on read (interface specification, Read requests), as
        an ECO on release 1.0's routed block
    * - 1.2
-     - the mainline
+     - 0d769c4, built by the mainline's ``CONFIG=bnd``
      - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
      - release 1.1's function, laid out again: buses in bit order, the
        ``clk_mac`` root and the SRAM clock feeds rebuilt, a buffer at every pin
+   * - 1.3
+     - the mainline's ``CONFIG=bnd133``
+     - ``handoff/bnd133.lef``, ``handoff/bnd133_slow.lib``,
+       ``handoff/bnd133_fast.lib``
+     - the 133 MHz grade: release 1.2's RTL laid out again for ``clk_core`` at
+       7.5 ns in release 1.2's slot
 
 Each release is rebuilt from its own commit by ``make release-1.0`` and
 ``make release-1.1`` (both: ``make releases``), which run that commit's own
-sign-off and compare its final DEF with the released checksum; release 1.2 is
-built by ``make gds handoff``. Every hand-off holds the same set of files: GDS,
+sign-off and compare its final DEF with the released checksum. Releases 1.2 and
+1.3 are built by ``make gds handoff`` and ``make gds handoff CONFIG=bnd133``,
+into ``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
 LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
 modes, SCANDEF and a README that names the release, commit and run.
 
@@ -128,14 +137,124 @@ therefore leave those counters with some bits updated and others not. Release
 1.0 is not changed; integrators who need exact counts from 1.0 should follow a
 MAC reset with a core reset.
 
-The 133 MHz grade, in progress, runs ``clk_core`` at 7.5 ns with release
-1.2's RTL, so its function, ports and latencies are release 1.2's. Its abstract
-has release 1.2's outline, and all 280 pins have the same names, directions,
-layers and positions (``make slot-check``, run ``grade133-own-1``), so the chip
-re-times the block but re-routes nothing. The antenna figures of the pins
-differ, since the wiring behind them does, and the chip's antenna check must
-read the grade's own abstract. ``clk_mac``, the shift clock and every port
-budget are unchanged. The grade's views are not released yet.
+**Release 1.3** is the 133 MHz grade, described in the next section.
+
+The 133 MHz grade
+-----------------
+
+Release 1.3 runs ``clk_core`` at 7.5 ns (133.3 MHz) from release 1.2's RTL,
+with release 1.2's floorplan, pins, macro rows, power grid and flow settings.
+The chip takes it in release 1.2's slot and changes only the clock and the
+views that it reads. The figures of this section are from run ``release-1.3``,
+which built and signed off both grades from one commit, unless another run is
+named.
+
+.. list-table:: Taking release 1.3 in place of release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against release 1.2
+     - Read from
+   * - ``clk_core``
+     - 7.5 ns in place of 8.695 ns. ``clk_mac`` (16 ns), the shift clock
+       (40 ns), the port budgets in ns and the uncertainties stay.
+     - ``constraints/bnd133_func.sdc``, hand-off SDC
+   * - Timing views
+     - new Liberty at both corners (``handoff/bnd133_slow.lib`` and
+       ``bnd133_fast.lib``, libraries ``bnd133_slow`` and ``bnd133_fast``,
+       cell ``bnd``), new SPEF and netlist; the arcs are compared below
+     - hand-off of run ``release-1.3``
+   * - Abstract
+     - outline and all 280 pins equal in name, direction, layer and position
+       (``make slot-check``); the obstructions and the pins' antenna figures
+       differ, so the chip's antenna check must read ``handoff/bnd133.lef``
+     - ``scripts/compare_views.py --same-slot``
+   * - Power
+     - 85.78 mW against 74.46 mW (below)
+     - sign-off power check
+   * - IR landing points
+     - the same: both grades generate the same landing points from their
+       final DEF, and both sign-offs compare them with the committed list
+     - ``signoff/bnd_sources.toml``
+   * - Scan chains
+     - the same six chains, ports and lengths; the order of the flops differs
+       (below), so test patterns must be made from the grade's own SCANDEF
+     - ``make compare-grades``
+   * - SRAM banks
+     - the same eight banks at the same places, orientations and lanes
+     - ``make compare-grades``
+   * - Function and latencies
+     - the same RTL, bench and model: flag at 9 and RS erasures at 10
+       ``clk_core`` cycles, 2 codes per cycle (266.67 M codes/s at 7.5 ns)
+     - sign-off bench and goals of both configurations
+
+**Port arcs.** The table compares the two grades' Liberty files, as
+committed, for every port group at both corners. Most arcs move by a few ps.
+The largest changes for the worse are on the ``clk_mac`` side: its minimum
+period rises from 6.58 to 7.41 ns at the slow corner (against a 16 ns
+period), clock to ``stat_valid`` grows by 0.33 ns and ``mac_valid`` setup by
+0.19 ns, all far inside the 8 ns port budgets. At the ``clk_core`` side
+``scan_in`` setup grows by 0.33 ns (a shift-mode port, held to 10 ns),
+``demod_valid`` hold by 0.23 ns, and the ``clk_core`` pin capacitance from
+58.3 to 73.0 fF. The port net drives the same three ``sg13g2_buf_16`` cells in
+both grades, but the grade's root buffer stands 121 um further from the pin
+(y = 1,523 against 1,644 um in the final DEF), so the net is longer. The ``clk_core``
+minimum period of the slow view falls from 7.72 to 7.38 ns.
+
+.. include:: arcs_grades.rst
+
+**Power.** The sign-off's power check runs the bench's ``workload`` test at
+each grade's clock and takes its switching activity at the typical corner
+(1.20 V, 25 C) in mode ``func``. The workload is the same sequence of codes in
+both grades, so its energy is nearly equal and the power follows the clock.
+
+.. list-table:: Power of the ``workload`` test, typical corner, run ``release-1.3``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (8.695 ns)
+     - Release 1.3 (7.5 ns)
+   * - Total
+     - 74.46 mW
+     - 85.78 mW
+   * - Internal, switching, leakage
+     - 57.38, 17.05, 0.022 mW
+     - 65.97, 19.78, 0.022 mW
+   * - Clock network
+     - 16.88 mW
+     - 19.11 mW
+   * - Registers, logic, SRAMs
+     - 43.62, 8.58, 5.38 mW
+     - 50.42, 10.06, 6.19 mW
+   * - Workload length and energy
+     - 111.92 us, 8,333 nJ
+     - 96.72 us, 8,296 nJ
+   * - Static IR drop, worst rail
+     - 0.23% (2.73 mV)
+     - 0.23% (2.71 mV)
+
+**Scan chains and banks.** ``make compare-grades`` reads both grades' built
+SCANDEF and final DEF. Both have six chains of 16,619 flops, chain 0 with
+2,769 and chains 1 to 5 with 2,770, each from ``scan_in[n]`` to
+``scan_out[n]``, with the ``clk_mac`` flops at the head of chain 0. The chains
+are stitched by placement, so the order of the flops within each chain
+differs from release 1.2's, and some flops sit in another chain. The eight
+SRAMs have the same instance names, places and orientations: lane 0's banks 0
+to 3 from west to east along the north edge (N), and lane 1's along the south
+edge (FS). The bank note holds for both grades.
+
+**Clocks.** The grade's trees, from its clock report (``make clock-report
+CONFIG=bnd133``, run ``release-1.3``): ``clk_core`` mean 1.814 ns slow and
+0.817 ns fast with 0.210 and 0.124 ns of skew, ``clk_mac`` mean 1.735 and
+0.739 ns, the SRAMs 0.576 to 0.914 ns ahead of the ``clk_core`` mean at the
+slow corner. The worst slew at any tree pin is 0.201 ns (``clk_core``) and
+0.164 ns (``clk_mac``) at the slow corner. The grade's hand-off SDC names its
+own reference pins.
+
+**Margins.** The record "Margins of the 133 MHz grade" gives the fast-corner
+hold at the banks' data inputs, the worst setup endpoints by class, each
+one-cycle loop against its budget and the SRAM read path against the
+datasheet's access time.
 
 Ports
 -----
