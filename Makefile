@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
+.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -301,6 +301,24 @@ slot-check: handoff
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd-1.0.lef
 
+# MARGINS
+# Hold at the bank inputs, the worst setup endpoints by class, the one-cycle loops against their
+# budget and the bank reads, on the sign-off's own parasitics. margins-grades sets the grade's
+# figures beside release 1.2's.
+MARGINS_COMPARE ?=
+MARGINS_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --func-sdc $(FUNC_SDC) \
+	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(MARGINS_LABEL_$(CONFIG))
+MARGINS_LABEL_bnd := margins-1.2
+MARGINS_LABEL_bnd133 := margins-bnd133
+
+margins: $(FINAL_DEF)
+	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
+
+margins-grades:
+	$(MAKE) --no-print-directory margins CONFIG=bnd
+	$(MAKE) --no-print-directory margins CONFIG=bnd133 MARGINS_COMPARE="--compare build/margins"
+
 # THE TWO GRADES
 # The arc table of the integration notes is generated from the committed Liberty of both grades, and
 # the check fails when the committed table is stale.
@@ -329,7 +347,7 @@ compare-grades:
 # of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
-	arc-table-check
+	arc-table-check margins
 SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=

@@ -169,3 +169,45 @@ Each passed on the build of run ``grade133-signoff`` and failed once on the bad 
    * - bench merge behind a trellis word of the same edge (``+test=overload``)
      - ``tests/cases/merge_behind_trellis.patch`` in a scratch copy of the project
      - the bench fails in ``overload`` at 8.695 and 7.5 ns (record "Bench runs at four core periods")
+
+Checks added for release 1.3
+----------------------------
+
+Each passed on the builds of both grades (final DEFs ``6ec757f9...`` and ``2a644d58...``) and
+failed once on the bad input given (run ``own-checks-1.3``). The bad inputs were made by hand in a
+scratch folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - arc table (``make arc-table-check``)
+     - a copy of ``doc/arcs_grades.rst`` with one figure changed
+     - a diff, then ``arc_table: FAIL ... is stale``
+   * - arc table, reading the Liberty
+     - the grade's slow Liberty with the ``rising_edge`` group of ``erase_valid`` removed, with one
+       row of a constraint table removed, and with no cell
+     - ``arc_table: FAIL arc erase_valid / clk_core / rising_edge is only in 1.2 slow ...``;
+       ``FAIL unparsed table rise_constraint ... 72 values for a 9 x 9 template``;
+       ``FAIL ... has no cell``
+   * - scan chains and banks of both grades (``make compare-grades``)
+     - the grade's SCANDEF with the last flop of chain 1 moved to the head of chain 2
+     - ``compare_grades: FAIL chain1 has 2770 flops in 1.2 and 2769 in 1.3``, and the same for
+       chain 2
+   * - the same, without ``--order-may-differ``
+     - the grade's own SCANDEF, and release 1.2's with two neighbouring flops of chain 2 swapped
+     - ``FAIL chain0 order differs from position 1, 2761 positions differ`` and the like on every
+       chain; ``FAIL chain2 order differs from position 100, 2 positions differ, same flops in
+       another order``
+   * - scan chains and banks, reading the files
+     - a final DEF with one SRAM turned to another orientation, and a SCANDEF that declares 7
+       chains and holds 6
+     - ``compare_grades: FAIL macro u_lane1.u_map.u_bank2.u_macro is at (1536.100, 11.340) FS FIXED
+       in 1.2 and at (1536.100, 11.340) S FIXED in 1.3``; ``compare_grades: FAIL ... declares 7 chains and
+       holds 6``
+   * - margins (``make margins``)
+     - a parasitics file that does not exist, and a file that is no SPEF in its place
+     - ``margins: FAIL missing input: .../absent.spef``; ``margins: FAIL fast: the session ended
+       with 1`` with ``[ERROR STA-1670]`` from its log
