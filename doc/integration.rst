@@ -251,7 +251,7 @@ slow corner. The worst slew at any tree pin is 0.201 ns (``clk_core``) and
 0.164 ns (``clk_mac``) at the slow corner. The grade's hand-off SDC names its
 own reference pins.
 
-**Margins.** The record "Margins of the 133 MHz grade" gives the fast-corner
+**Margins.** The record "Timing margins of the 133 MHz grade" gives the fast-corner
 hold at the banks' data inputs, the worst setup endpoints by class, each
 one-cycle loop against its budget and the SRAM read path against the
 datasheet's access time.

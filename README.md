@@ -4,16 +4,127 @@
 cable headend burst receiver. It sits between the S-CDMA/ATDMA demodulator and
 the trellis and Reed-Solomon decoders, finds spreading intervals and minislots
 hit by burst noise, and tells the decoders which symbols and bytes to erase. It
-is one flat block on IHP SG13G2 at 115 MHz: two lanes of 12 channels, eight
-two-port 512x32 SRAMs for the minislot maps, and 68,625 cells as routed.
+is one flat block on IHP SG13G2: two lanes of 12 channels and eight two-port
+512x32 SRAMs for the minislot maps, about 69,000 cells as routed. It ships in
+two grades from the same RTL, in the same slot of the chip: release 1.2 with
+`clk_core` at 115 MHz (8.695 ns) and release 1.3, the 133 MHz grade (7.5 ns).
+
+![Routed layout of release 1.3, the 133 MHz grade](doc/layout_bnd133.png)
+
+The routed layout of release 1.3, drawn by `flow/final_image.tcl` from the
+final DEF of run `grade133-flow-1`, which run `release-1.3` rebuilt with the
+same checksum. Release 1.2's layout is `doc/layout.png`.
+
+## Targets and results
+
+Both columns are from run `release-1.3`: `make signoff THREADS=8` in a clean
+clone of the release commit with an empty `build/`, which built and signed
+off both grades, each with `signoff run --release` and every own check
+(record "Release 1.3 sign-off"). Other runs are named where they gave a figure.
+Release 1.3 is held to the same specification with `clk_core` at 7.5 ns and a
+throughput of at least 266.6 M codes/s, in `signoff/bnd133.limits.toml`.
+
+| Target | Specification | Release 1.2, 115 MHz | Release 1.3, 133 MHz |
+|---|---|---|---|
+| Verdict | `SIGNOFF PASS` with `--release` | `SIGNOFF PASS bnd: 32 passed` | `SIGNOFF PASS bnd133: 32 passed` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 8.695 ns for 1.2, 7.5 ns for 1.3; setup slack >= 0 | +1.026 ns | +0.178 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.155 ns slow, +0.058 ns fast | +0.177 ns slow, +0.054 ns fast (a bank's `B_DIN`, record "Timing margins of the 133 MHz grade") |
+| SRAM one-cycle read: slowest derated clock to `A_DOUT` against the period less setup uncertainty (`make macro-cycle`) | must fit | 6.937 against 8.435 ns | 6.913 against 7.240 ns |
+| MAC clock | 62.5 MHz, asynchronous | crossings check passes | passes |
+| Scan shift | 25 MHz, both modes timed | shift setup +7.478 ns, hold +0.058 ns | +7.187 ns, +0.054 ns |
+| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met at both corners; worst interface slack +0.084 ns (demodulator hold, fast) | met at both corners; worst interface slack +0.076 ns (demodulator hold, fast) |
+| Throughput | >= 230 M codes/s for 1.2, >= 266.6 for 1.3 | 230.02 (bench, `workload`) | 266.67 |
+| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) | 9 |
+| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) | 10 |
+| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | die 5,011,563 um2; 53.03% at the floorplan, ratio 1.800; 56.1% routed | the same die; 52.95% at the floorplan, 56.3% routed |
+| Slot | 1.3 fits 1.2's slot | | outline and all 280 pins equal to 1.2's abstract (`make slot-check`) |
+| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | floorplan check, 0 failed; every bus in bit order | the same |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape | the same |
+| Static IR drop | <= 3% per rail | 0.23% (2.73 mV) | 0.23% (2.71 mV) |
+| Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent |
+| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation | the same lengths, another order (`make compare-grades`) |
+| DRC and LVS | clean, no waiver | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.2`); stricter antenna deck 0 markers (run `antenna-strict-1.2`); LVS 10 of 10 | 0 markers; extra rules 0 of 862 (run `drc-extra-bnd133`); stricter antenna deck 0 (run `antenna-strict-bnd133`); LVS 10 of 10 |
+| Size | about 32,000 instances (estimate, corrected in the specification) | 52,937 cells synthesized, 68,625 routed | 52,677 synthesized, 69,145 routed |
+| Coverage | 90% lines and branches | 100% lines, 99.07% branches | 100% lines, 99.07% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; seeds 2, 3 and 4: 30/30 19/20, 28/30 20/20, 26/30 18/20 (record "Mutant draws") | 29 of 30, 20 of 20; seeds 2, 3 and 4 at 7.5 ns: 30/30 19/20, 28/30 20/20, 28/30 18/20 |
+| Clock insertion (sign-off parasitics, mean) | none stated; the chip balances to it | `clk_core` 1.769 ns slow, 0.786 ns fast; `clk_mac` 1.708 and 0.730 ns | `clk_core` 1.814 and 0.817 ns; `clk_mac` 1.735 and 0.739 ns |
+| Worst clock-tree slew, any tree pin (`make clock-report`) | none stated | `clk_core` 0.221 ns slow, 0.109 fast; `clk_mac` 0.150 and 0.069 | `clk_core` 0.201 and 0.129; `clk_mac` 0.164 and 0.073 |
+| Power (workload, typical) | none stated | 74.5 mW | 85.8 mW, the same energy per workload (integration notes) |
+
+Release 1.0 and 1.1 figures are in the records "Release sign-off" and "Release
+1.1 ECO", and the integration notes compare the ports of every release.
+
+## Releases
+
+| Release | Commit | Final DEF (SHA-256) | What changed | Signed off or rebuilt by |
+|---|---|---|---|---|
+| 1.0 | 211bd14 | `92cfba42...` (`runs/release-1.0-def.sha256`) | first release | `make release-1.0` (run `releases-1.3`) |
+| 1.1 | dcf7a32 | `738a9814...` (`runs/release-1.1-def.sha256`) | counters cleared on read, as an ECO on 1.0's routed block | `make release-1.1` (run `releases-1.3`) |
+| 1.2 | 0d769c4 | `6ec757f9...` (`runs/release-1.2-def.sha256`) | 1.1's function laid out again with buses in bit order | `make signoff CONFIG=bnd` on the mainline (run `release-1.3`, the same DEF) |
+| 1.3 | the release commit of the record "Release 1.3 sign-off" | `2a644d58...` (`runs/release-1.3-def.sha256`) | the 133 MHz grade: 1.2's RTL laid out again for `clk_core` at 7.5 ns in 1.2's slot | `make signoff CONFIG=bnd133` (run `release-1.3`) |
+
+The mainline builds both current grades: `make signoff` signs off release 1.2
+and then release 1.3, each in its own build and run folder (`build/` and
+`build/bnd133/`). `make releases` rebuilds releases 1.0 and 1.1, each in a
+clone of its own commit under `build/releases/`, with that commit's own `make
+signoff`, and compares each final DEF with its checksum file (record "Released
+layouts rebuilt"). Release 1.2 still builds from the mainline with its released
+checksum, so it is not rebuilt from its own commit. The committed views of each
+release are in `handoff/` (`bnd.*` for 1.2, `bnd133.*` and `bnd133_*` for 1.3,
+`bnd-1.1.*` and `bnd-1.0.*` for the others).
+
+## Release 1.3: the 133 MHz grade
+
+A derivative chip clocks the block at 133 MHz. Release 1.3 runs `clk_core` at
+7.5 ns with release 1.2's RTL, function, ports, pin positions, outline, macros
+and power grid, so that the chip takes either grade in the same slot. It has a
+configuration of its own, `signoff/bnd133.toml` with the specification's
+limits in `signoff/bnd133.limits.toml` and the design file `design133.json`,
+and builds in `build/bnd133` with `CONFIG=bnd133`.
+
+- Constraints: the core period is one variable, `core_period_ns`, which sets
+  `clk_core` and the crossing and reset bounds derived from it (record
+  "Constraints by core period"). Release 1.2's constraints at 8.695 ns are
+  unchanged (run `sdc-compare`).
+- Testbench and model work at any core period from 6.666 to 8.695 ns (record
+  "Bench runs at four core periods"), and are locked as they were before any
+  layout of the grade. The interface specification gives every timing rule
+  over that range.
+- Macro cycle check: the banks' one-cycle read access against the period,
+  which no timing check shows, and seen failing at 6.666 ns (record "Macro
+  cycle check").
+- Layout: release 1.2's flow settings unchanged at 7.5 ns, no RTL change
+  (record "The 133 MHz grade: layout of the release 1.2 RTL").
+- Hand-off views in `build/bnd133/handoff/`, with the LEF and both Liberty
+  files committed as `handoff/bnd133.lef` and `handoff/bnd133_{slow,fast}.lib`
+  and compared with the built ones by the sign-off. The Liberty libraries are
+  named `bnd133_slow` and `bnd133_fast`; the cell is `bnd` in both grades.
+- Integration notes, section "The 133 MHz grade": what the chip changes (the
+  clock, the timing views, power), what stays (slot, pins, IR landing points,
+  scan ports and lengths, banks, latencies), the arcs of both grades side by
+  side (`make arc-table`, checked for staleness by `make signoff`) and the
+  power of both.
+- Margins (record "Timing margins of the 133 MHz grade", `make margins-grades`,
+  runs `margins-1.2` and `margins-bnd133`):
+  - Fast hold: worst +0.054 ns at lane 0 bank 3's `B_DIN[24]`, the same pin
+    as in release 1.2 (+0.058 ns). That bank's lead is 0.03 ns smaller at
+    the fast corner, because the register tree below the tap that it shares
+    is half a level shallower in the grade.
+  - The 20 worst setup endpoints (slow): 12 bank reads (+0.419 to +0.444 ns),
+    5 in lane 0's burst lookup (+0.178 to +0.401 ns) and 3 in the reader
+    (+0.390 to +0.406 ns). The one-cycle loops keep at least 0.88 ns.
+  - Bank read: the Liberty's clock to `A_DOUT` is 6.581 ns (6.910 derated)
+    against the datasheet's 6.62 ns, and the read keeps 0.419 ns. Of that,
+    0.330 ns comes from the bank's clock lead, so with balanced clocks it
+    would keep 7 ps.
 
 ## Release 1.2
 
-Release 1.2 is the mainline. It has release 1.1's function (the counters are
-cleared on a counters read and share the read queue's reset; interface
-specification, Read requests), now in `rtl/`, `model/` and `tb/` themselves,
-and it is laid out again from that RTL in release 1.0's outline, macro rows,
-pin sides, pin layers and power grid. What changed in the layout:
+Release 1.2 has release 1.1's function (the counters are cleared on a
+counters read and share the read queue's reset; interface specification, Read
+requests), in `rtl/`, `model/` and `tb/` themselves, laid out again from that
+RTL in release 1.0's outline, macro rows, pin sides, pin layers and power grid.
+Release 1.3 keeps all of it. What changed in the layout:
 
 - Every bus is in bit order along its edge. Bit 0 sits at the end of the edge
   nearest the die's north-west corner; the integration notes give the order and
@@ -29,140 +140,19 @@ pin sides, pin layers and power grid. What changed in the layout:
 - The router's own commands are called through `tools/router_hooks.tcl`, and
   the routed-repair stage mends any net that the router's wiring check faults.
 
-![Routed layout of release 1.2](doc/layout.png)
-
-The routed layout of run `release-1.2`, drawn by `flow/final_image.tcl` from
-the final DEF. Below, every placed cell coloured by its unit, without wires or
-fill, with the eight SRAMs as grey boxes: lane 0's banks along the north edge,
-lane 1's along the south, the demodulator bus entering on the west (lane 0's
-word in the northern half) and the erasure stream leaving on the east. It is
-drawn by `flow/unit_image.py`; cells with flat names (synthesized logic and the
-flow's buffers) take the unit that holds most of the cells they share nets
-with, and the 9 that reach no unit are grey.
+Release 1.2 was first signed off in run `release-1.2`: `make signoff` from a
+clean clone of commit 0d769c4 with an empty `build/` (record "Release 1.2
+sign-off"). The records "Release 1.2 layout: buses in bit order", "Mutant
+draws", "Saturation run" and "Bench checks against the specification" give the
+work behind it. Below, every placed cell of release 1.2 coloured by its unit,
+without wires or fill, with the eight SRAMs as grey boxes: lane 0's banks
+along the north edge, lane 1's along the south, the demodulator bus entering
+on the west (lane 0's word in the northern half) and the erasure stream
+leaving on the east. It is drawn by `flow/unit_image.py`; cells with flat names
+(synthesized logic and the flow's buffers) take the unit that holds most of the
+cells they share nets with, and the 9 that reach no unit are grey.
 
 ![Placed cells by unit](doc/units.png)
-
-The figures below are from run `release-1.2`: `make signoff` from a clean clone
-of commit 0d769c4 with an empty `build/`, which gave
-`SIGNOFF PASS bnd: 32 passed; not applicable: frozen, levels` with every own
-check passing. The record "Release 1.2 sign-off" in `runs/` gives the report's
-lines and the own checks' results; the final DEF's checksum is in
-`runs/release-1.2-def.sha256`. The records "Release 1.2 layout: buses in bit
-order", "Mutant draws", "Saturation run" and "Bench checks against the
-specification" give the work behind it.
-
-## Targets and results
-
-Release 1.1 figures are from run `release-1.1`, release 1.0 figures from run
-`release-1.0`, unless another run is named.
-
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns), setup slack >= 0 | +1.026 ns | +0.837 ns | +0.882 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.155 ns slow, +0.058 ns fast | +0.158 ns slow, +0.077 ns fast | the same as 1.1 |
-| MAC clock | 62.5 MHz, asynchronous | crossings check passes | passes | passes |
-| Scan shift | 25 MHz, both modes timed | shift setup +7.478 ns, hold +0.058 ns | +7.864 ns, +0.077 ns | the same as 1.1 |
-| Port budgets | demod in 3.5 ns, erase out 3.9 ns, MAC and status 8.0 ns | met in `func` at both corners; worst interface slack +0.084 ns (demodulator hold, fast) | met; port arcs within 2.9 ps of 1.0's | met; worst interface slack +0.077 ns (demodulator hold, fast) |
-| Throughput | >= 230 M codes/s | 230.02 (bench, `workload`) | 230.02 | 230.02 |
-| Interval flag latency | <= 10 cycles | 9 (cycle-exact against the model) | 9 | 9 |
-| Minislot RS latency | <= 12 cycles | 10 (cycle-exact against the model) | 10 | 10 |
-| Outline | frozen: die 2,992.80 x 1,674.54 um (<= 5,011,600 um2), 53% starting utilization at 1.80:1 | die 5,011,563 um2; 53.03% at the floorplan, ratio 1.800; 56.1% routed | frozen check: outline, pins, pin order, ports unchanged | 52.98% at the floorplan, 56.1% routed |
-| Pin and macro placement | demod west, erasure east, control pins mid-north, rows of four R0 north and MX south | floorplan check, 0 failed; every bus in bit order | as 1.0 | floorplan check, 0 failed then; buses out of order |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes; TopMetal2 check: no shape | the same | the same |
-| Static IR drop | <= 3% per rail | 0.23% (2.7 mV) | 0.27% (3.2 mV) | 0.27% |
-| Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent | absent |
-| Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation | as 1.0 | 2,769 to 2,770 flops |
-| DRC and LVS | clean, no waiver | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.2`); stricter antenna deck 0 markers (run `antenna-strict-1.2`); LVS 10 of 10 | 0 markers, extra rules 0; LVS 10 of 10 | 0 markers, extra rules 0 (run `drc-extra-1.0`), stricter antenna deck 0 (run `antenna-strict-1.0`); LVS 10 of 10 |
-| Size | about 32,000 instances (estimate, corrected in the specification) | 52,937 cells synthesized, 68,625 routed | 52,937 synthesized from the patched RTL, 68,279 routed | 52,637 synthesized, 68,224 routed |
-| Coverage | 90% lines and branches | 100% lines, 99.07% branches | 100% lines, 99.07% branches | 100%, 99.1% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; draws of seeds 2, 3 and 4: 30/30 19/20, 28/30 20/20, 26/30 18/20 (record "Mutant draws") | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
-| Clock insertion (sign-off parasitics) | none stated; the chip balances to it | `clk_core` 1.769 ns slow, 0.786 ns fast (mean); `clk_mac` 1.708 and 0.730 ns | as 1.0 | `clk_core` 1.724 and 0.776 ns; `clk_mac` 1.649 and 0.674 ns |
-| Worst clock-tree slew, any tree pin (`make clock-report`) | none stated | `clk_core` 0.221 ns slow, 0.109 fast; `clk_mac` 0.150 and 0.069 | as 1.0 | `clk_core` 0.356 and 0.253; `clk_mac` 0.502 and 0.182 |
-| Power (workload, typical) | none stated | 74.5 mW | 74.2 mW | 74.2 mW |
-
-The worst slew at register clock pins is 0.109 ns slow in release 1.2 (0.107 in
-release 1.0); the shift mode gives the same clock figures as the functional
-one. The re-layout record in `runs/` gives the worst demodulator input and
-erasure output paths before and after the reordering at both corners: the
-demodulator paths gain at both corners, and the erasure outputs gain setup and
-keep at least +0.149 ns of hold.
-
-## Releases
-
-| Release | Commit | What | Rebuilt by | Rebuild result (runs `rebuild-1.0`, `rebuild-1.1`) |
-|---|---|---|---|---|
-| 1.0 | 211bd14 | first release | `make release-1.0` | `SIGNOFF PASS bnd: 30 passed`, final DEF checksum matches, every own check passes (23 min) |
-| 1.1 | dcf7a32 | counters cleared on read, as an ECO on 1.0's routed block | `make release-1.1` | `SIGNOFF PASS bnd: 31 passed`, `SIGNOFF PASS bnd_eco1: 32 passed`, both final DEF checksums match, every own check passes (50 min) |
-| 1.2 | the mainline | 1.1's function, laid out again with buses in bit order | `make signoff` | see above |
-
-`make releases` rebuilds both earlier releases, each in a clone of its own
-commit under `build/releases/`, with that commit's own `make signoff`, and
-compares each final DEF with the checksum in `runs/release-1.0-def.sha256` and
-`runs/release-1.1-def.sha256`. The records "Released layouts rebuilt", "Release
-1.1 ECO" and "Release sign-off" (release 1.0) in `runs/` give the details. The committed
-views of each release are in `handoff/` (`bnd.*` for 1.2, `bnd-1.1.*` and
-`bnd-1.0.*` for the others), and the integration notes list per release what
-changed at the ports.
-
-## The 133 MHz grade (in progress)
-
-A derivative chip clocks the block at 133 MHz. The grade runs `clk_core` at
-7.5 ns with release 1.2's RTL, function, ports, pin positions, outline, macros
-and power grid, so that either grade fits the same slot. It has a configuration
-of its own, `signoff/bnd133.toml` with the specification's limits in
-`signoff/bnd133.limits.toml` and the design file `design133.json`, and builds
-in `build/bnd133` with `make CONFIG=bnd133`. Release 1.2 stays signed off by
-`signoff/bnd.toml`, and CI runs the function checks and the saturation run of
-both.
-
-- Constraints: the core period is one variable, `core_period_ns`. Release 1.2
-  rebuilt from the new constraints with its final DEF checksum (run
-  `rebuild-1.2-period`), and the constraints that the timer reads at 8.695 ns
-  are unchanged (run `sdc-compare`). With these constraints and the bench and
-  model below, release 1.2 signed off again: `SIGNOFF PASS bnd: 32 passed`,
-  every own check passing, the same final DEF (run `release-1.2-period`;
-  record "Constraints by core period").
-- Macro cycle check: the banks' one-cycle read access against the period,
-  which no timing check shows. Slowest derated clock to `A_DOUT` 6.913 ns
-  against 7.24 ns on the grade, 6.937 ns against 8.435 ns on release 1.2, and
-  seen failing at 6.666 ns (record "Macro cycle check").
-- Testbench and model at any core period from 6.666 to 8.695 ns (record
-  "Bench runs at four core periods"): the twelve runs pass at 8.695, 8.0, 7.5
-  and 6.666 ns, and at 235 periods in between; at 8.695 ns every check and the
-  map-read header edges 7 and 8 are unchanged. The interface specification
-  gives every timing rule over the range. A directed merge case now catches
-  the one hand-planted fault that no run caught in release 1.2. At 7.5 ns:
-  coverage 100% lines and 99.07% branches, mutants 29 of 30 and 20 of 20, the
-  draws of seeds 2, 3 and 4 30/30 19/20, 28/30 20/20 and 28/30 18/20, every
-  survivor argued in the record "Mutant draws". The bench and model are now
-  held fixed for the grade.
-- Layout of the release 1.2 RTL at 7.5 ns with release 1.2's flow settings (run
-  `grade133-flow-1`, record "The 133 MHz grade: layout of the release 1.2
-  RTL"): synthesized and scan area 3,825 um2 below release 1.2's, against a
-  budget of 50,000 um2 more; setup +0.178 ns slow, hold +0.177 ns slow and
-  +0.054 ns fast in both modes; shift setup +7.187 ns; demodulator input
-  +2.007 ns setup, +0.076 ns hold; erasure output +2.591 ns, +0.144 ns; the
-  context and map loops keep 1.252 and 1.423 ns, the bank reads 0.419 ns;
-  266.67 M codes/s; 85.8 mW; IR drop 0.23%; 69,145 cells routed; DRC 0, LVS
-  10 of 10, stricter antenna deck 0 markers. The abstract keeps release 1.2's
-  outline and all 280 pins in place (`make slot-check`). No RTL change was
-  needed.
-- Sign-off: run `grade133-signoff` (`make signoff CONFIG=bnd133`, a whole run
-  of `signoff run signoff/bnd133.toml`, not a release run) gave
-  `SIGNOFF PASS bnd133: 31 passed; not applicable: frozen, levels, record`,
-  with every own check passing. From a clean clone with an empty `build/`, run
-  `grade133-clean` gave `SIGNOFF PASS bnd133: 32 passed; not applicable:
-  frozen, levels` in 20 minutes, every own check passing, with the same final
-  DEF (checksum in `runs/grade133-def.sha256`).
-- The kit's extra DRC rules on the grade's GDS: 862 rules, 0 markers (run
-  `drc-extra-bnd133`).
-- Left for the grade's release: a release run (`--release`) from a clean clone
-  with the grade's hand-off views committed beside release 1.2's, and the
-  grade's pin table and timing arcs in the integration notes.
-
-![Routed layout of the 133 MHz grade](doc/layout_bnd133.png)
-
-The routed layout of run `grade133-flow-1`, the layout of run `grade133-signoff`, drawn like release 1.2's.
 
 ## Open items
 
@@ -191,15 +181,28 @@ The routed layout of run `grade133-flow-1`, the layout of run `grade133-signoff`
 - The static IR drop assumes the chip's straps land on every second TopMetal1
   strap at y = 200 and 1,500 um. The chip team must confirm the landing points.
 - The SRAMs are clocked 0.66 to 0.86 ns ahead of the registers at the slow
-  corner, less than release 1.0's 0.79 to 1.11 ns, since the feed repeaters add
-  delay; the hold repair covers the difference, and the worst hold slack
-  (+0.058 ns, fast) is at an SRAM data input.
+  corner in release 1.2 and 0.58 to 0.91 ns in release 1.3, less than release
+  1.0's 0.79 to 1.11 ns, since the feed repeaters add delay; the hold repair
+  covers the difference, and the worst hold slack (+0.058 and +0.054 ns, fast)
+  is at an SRAM data input in both grades.
+- In release 1.3 the bank reads keep +0.419 ns, but 0.330 ns of it is the
+  banks' clock lead: with balanced clocks the read would keep 7 ps against the
+  Liberty's access time, and would miss by 34 ps against the datasheet's
+  6.62 ns (record "Timing margins of the 133 MHz grade"). The design review's
+  statement that the read closes with balanced clocks (SR-2) holds by that
+  little, and the lead must stay.
+- The design review's loop budget (SR-3) assumes 0.44 ns of clock to Q and
+  0.32 ns of setup; the grade's loops have up to 0.562 and 0.364 ns, and their
+  capture clocks arrive 0.15 to 0.23 ns early. Every loop keeps at least
+  0.88 ns of slack, but the budget is that much looser than it reads.
+- The grades' scan chains have the same ports and lengths but another order of
+  flops, so any test patterns must be made from each grade's own SCANDEF.
 - The erasure outputs lose 26 ps of hold slack at the fast corner against
   release 1.0 (+0.149 against +0.175 ns).
 - Release 1.0's weakness stays in release 1.0: a MAC reset asserted within a
   setup window of a `clk_core` edge can leave the dropped-read and
-  refused-packet counters half updated. Releases 1.1 and 1.2 put the counters
-  on the queue's reset.
+  refused-packet counters half updated. Releases 1.1, 1.2 and 1.3 put the
+  counters on the queue's reset.
 - The lock check is not applicable in the release rebuilds, whose clones lie
   inside the build folder, away from the lock.
 
@@ -216,10 +219,11 @@ build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): sign-off function checks (lock, design, bench, coverage, mutants) and the saturation run of release 1.2 and of the 133 MHz grade, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
-| `make gds handoff` | the whole flow to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run) |
-| `make signoff` | rebuilds what changed and signs off release 1.2: `signoff run --release` on `signoff/bnd.toml`, then the project's own checks (release files, floorplan and bus order, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, the saturation run, the macro cycle check and its failing case, and the slot check) |
-| `make signoff CONFIG=bnd133` | the same for the 133 MHz grade in `build/bnd133`, with `signoff run` on `signoff/bnd133.toml` (not yet `--release`) |
+| `make ci` | the test command (about 10 minutes): sign-off function checks (lock, design, bench, coverage, mutants) and the saturation run of release 1.2 and of the 133 MHz grade, synthesis through global placement with the floorplan, scan and release checks, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make gds handoff` | the whole flow of release 1.2 to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run); with `CONFIG=bnd133` the same for release 1.3 in `build/bnd133/`; `make` builds both |
+| `make signoff` | rebuilds what changed and signs off both grades in turn, release 1.2 (`signoff/bnd.toml`) and then release 1.3 (`signoff/bnd133.toml`): `signoff run --release` into the grade's own folder, then the project's own checks (release files, floorplan and bus order, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, the saturation run, the macro cycle check and its failing case, the slot check, the arc table's staleness, and for release 1.3 the comparison of both grades' scan chains and banks); it fails if either grade fails |
+| `make signoff CONFIG=bnd133` | one grade only (`CONFIG=bnd` for release 1.2) |
+| `make margins` | the margins of the 133 MHz grade that a chip team asks about, on its routed layout with the sign-off's parasitics |
 | `make releases` | rebuilds releases 1.0 and 1.1 from their commits and signs each off (about 75 minutes) |
 | `make drc-extra` | the kit's extra DRC rules on the GDS, a run of its own (about an hour) |
 | `make antenna-strict` | the kit's antenna deck made stricter, on the GDS (about 20 minutes) |
@@ -227,10 +231,10 @@ build create it.
 | `make pin-table RUN=name` | the pin table of the integration notes, from the final DEF |
 
 Stages redo only when the content of their inputs changes. From an empty
-`build/`, `make signoff` took 22 minutes at 8 threads (run
-`release-1.2`).
+`build/`, `make signoff` of both grades takes about 45 minutes at 8 threads
+(21 minutes for release 1.2 alone at 4 threads, run `release-1.2-check`).
 
-The LEF and both Liberty files of the hand-off are also committed in
+The LEF and both Liberty files of each grade's hand-off are also committed in
 `handoff/`, and the sign-off checks that they equal the views just built.
 
 ## Repository
