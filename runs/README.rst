@@ -373,6 +373,56 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,557,804
      - ce4dc84
+   * - release-1.2-check
+     - 2026-12-25
+     - release 1.2 from a clean clone of 429d79f, ``make signoff THREADS=4`` with ``--release``: SIGNOFF PASS bnd, 32 passed, every own check passing, the same final DEF, 21 min
+     - 1.026
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 1,551,615
+     - 429d79f
+   * - releases-1.3
+     - 2026-12-25
+     - ``make releases THREADS=4`` from a clean clone: releases 1.0 and 1.1 rebuilt and signed off by their own commits, both final DEFs with the released checksums, 52 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8e4ca68
+   * - margins-1.2, margins-bnd133
+     - 2026-12-25
+     - ``make margins-grades`` on both grades' routed layouts with the sign-off's parasitics (record "Timing margins of the 133 MHz grade")
+     - 1.026, 0.178
+     - n/a
+     - 0.058, 0.054
+     - n/a
+     - n/a
+     - n/a
+     - 3091b73
+   * - release-1.3, release 1.2
+     - 2026-12-25
+     - ``make signoff THREADS=8`` from a clean clone, first grade: SIGNOFF PASS bnd, 32 passed, with ``--release``, every own check passing, final DEF ``6ec757f9...``
+     - 1.026
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 1,551,615
+     - b612013
+   * - release-1.3, release 1.3
+     - 2026-12-25
+     - the same run, the 133 MHz grade: SIGNOFF PASS bnd133, 32 passed, with ``--release``, every own check passing, final DEF ``2a644d58...``; the whole run 44 min
+     - 0.178
+     - 0.000
+     - 0.054
+     - 0
+     - 0
+     - 1,557,804
+     - b612013
 
 Records
 -------
@@ -405,6 +455,10 @@ Records
 - The 133 MHz grade from the release 1.2 RTL: runs grade133-synth, grade133-flow-1,
   grade133-trial-1, grade133-own-1, grade133-signoff and grade133-clean (record "The 133 MHz
   grade: layout of the release 1.2 RTL").
+- Release 1.3 (both grades signed off for release from one commit): runs release-1.2-check,
+  own-checks-1.3 and release-1.3 (record "Release 1.3 sign-off"); the grade's margins: runs
+  margins-1.2 and margins-bnd133 (record "Timing margins of the 133 MHz grade"); the released
+  layouts rebuilt again: run releases-1.3 (record "Released layouts rebuilt").
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -41,3 +41,29 @@ these clones lie inside the build folder, so the lock check is not applicable
 there; it ran and passed in runs ``release-1.0`` and ``release-1.1``, from
 clones next to the lock. Release 1.0's configuration at its commit has no fault
 entries, which it gained later, so faults is not applicable in its rebuild.
+
+At release 1.3
+--------------
+
+Run ``releases-1.3`` was made by ``make releases THREADS=4`` in a clean clone of commit 8e4ca68
+with an empty ``build/``, beside other runs, with sign-off 1.6d. Release 1.2 is still built by
+the mainline (``make signoff CONFIG=bnd``) with its released checksum, so it is not rebuilt from
+its own commit. The result files:
+
+::
+
+    release 1.0, commit 211bd1494f2c0dd138ecf40f91045db8aea992c0, rebuilt in .../build/releases/1.0/src/build in 17 min
+    SIGNOFF PASS bnd: 30 passed; not applicable: lock, frozen, levels, faults
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    checksum exit status: 0
+
+    release 1.1, commit dcf7a321e592be6d6cb7c0fed71a120d96ffbff8, rebuilt in .../build/releases/1.1/src/build in 36 min
+    SIGNOFF PASS bnd: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS bnd_eco1: 32 passed; not applicable: lock, levels
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    eco1/flow/6_final.def: OK
+    checksum exit status: 0
+
+The whole target took 52 minutes and exited with status 0.

@@ -18,9 +18,9 @@ same checksum. Release 1.2's layout is `doc/layout.png`.
 ## Targets and results
 
 Both columns are from run `release-1.3`: `make signoff THREADS=8` in a clean
-clone of the release commit with an empty `build/`, which built and signed
-off both grades, each with `signoff run --release` and every own check
-(record "Release 1.3 sign-off"). Other runs are named where they gave a figure.
+clone of commit b612013 with an empty `build/`, which built and signed
+off both grades, each with `signoff run --release` and every own check, in
+44 minutes (record "Release 1.3 sign-off"). Other runs are named where they gave a figure.
 Release 1.3 is held to the same specification with `clk_core` at 7.5 ns and a
 throughput of at least 266.6 M codes/s, in `signoff/bnd133.limits.toml`.
 
@@ -61,7 +61,7 @@ Release 1.0 and 1.1 figures are in the records "Release sign-off" and "Release
 | 1.0 | 211bd14 | `92cfba42...` (`runs/release-1.0-def.sha256`) | first release | `make release-1.0` (run `releases-1.3`) |
 | 1.1 | dcf7a32 | `738a9814...` (`runs/release-1.1-def.sha256`) | counters cleared on read, as an ECO on 1.0's routed block | `make release-1.1` (run `releases-1.3`) |
 | 1.2 | 0d769c4 | `6ec757f9...` (`runs/release-1.2-def.sha256`) | 1.1's function laid out again with buses in bit order | `make signoff CONFIG=bnd` on the mainline (run `release-1.3`, the same DEF) |
-| 1.3 | the release commit of the record "Release 1.3 sign-off" | `2a644d58...` (`runs/release-1.3-def.sha256`) | the 133 MHz grade: 1.2's RTL laid out again for `clk_core` at 7.5 ns in 1.2's slot | `make signoff CONFIG=bnd133` (run `release-1.3`) |
+| 1.3 | b612013 | `2a644d58...` (`runs/release-1.3-def.sha256`) | the 133 MHz grade: 1.2's RTL laid out again for `clk_core` at 7.5 ns in 1.2's slot | `make signoff CONFIG=bnd133` (run `release-1.3`) |
 
 The mainline builds both current grades: `make signoff` signs off release 1.2
 and then release 1.3, each in its own build and run folder (`build/` and
@@ -231,8 +231,8 @@ build create it.
 | `make pin-table RUN=name` | the pin table of the integration notes, from the final DEF |
 
 Stages redo only when the content of their inputs changes. From an empty
-`build/`, `make signoff` of both grades takes about 45 minutes at 8 threads
-(21 minutes for release 1.2 alone at 4 threads, run `release-1.2-check`).
+`build/`, `make signoff` of both grades took 44 minutes at 8 threads (run
+`release-1.3`).
 
 The LEF and both Liberty files of each grade's hand-off are also committed in
 `handoff/`, and the sign-off checks that they equal the views just built.
