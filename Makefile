@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE
+.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -318,6 +318,42 @@ margins: $(FINAL_DEF)
 margins-grades:
 	$(MAKE) --no-print-directory margins CONFIG=bnd
 	$(MAKE) --no-print-directory margins CONFIG=bnd133 MARGINS_COMPARE="--compare build/margins"
+
+
+# POWER
+# The breakdown reads a sign-off run's per-instance power and the routed netlist. POWER_DIR and
+# POWER_NETLIST can name a released layout's run instead of this build's.
+POWER_LABEL ?= $(RUN)-$(CONFIG)
+POWER_DIR ?= $(SIGNOFF_DIR)
+POWER_NETLIST ?= $(FLOW_DIR)/6_final.v
+POWER_REPORT_ARGS ?=
+
+power-report:
+	$(PYTHON) scripts/power_report.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+	--netlist $(POWER_NETLIST) --label $(POWER_LABEL) --json $(BUILD)/power_report.json $(POWER_REPORT_ARGS)
+
+# ENABLE ACTIVITY AND ESTIMATE
+# The probe counts, on release 1.2's RTL at the sign-off workload, how often each register group
+# that can hold between writes loads, and how often the data at its inputs changes. The estimate
+# sets those shares against the breakdown of the released layout, whose run POWER_DIR must hold.
+ACTIVITY_RELEASE := 0d769c4
+ACTIVITY_DIR := $(BUILD)/enable_activity
+
+enable-activity: $(KIT_DIR)/stamp
+	@rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)/rtl
+	@for file in $(filter rtl/%,$(DESIGN_FILES)); do git show $(ACTIVITY_RELEASE):$$file > $(ACTIVITY_DIR)/$$file || exit 1; done
+	@{ echo $(CELL_MODELS)/sg13g2_stdcell.v; echo $(CELL_MODELS)/sg13g2_udp.v; cat $(KIT_DIR)/sram_verilog.txt; \
+	for file in $(DESIGN_FILES); do echo $(ACTIVITY_DIR)/$$file; done; \
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'; \
+	echo tests/activity/enable_probe.sv; } > $(ACTIVITY_DIR)/files.f
+	$(SIMULATOR) $(ACTIVITY_DIR)/files.f bnd_tb +test=workload +period_ns=$(CORE_PERIOD) > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	|| { tail -20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	@grep '^ACTIVITY\|^BENCH' $(ACTIVITY_DIR)/workload.log
+
+power-estimate: enable-activity power-report
+	$(PYTHON) scripts/power_estimate.py --activity $(ACTIVITY_DIR)/workload.log --power $(BUILD)/power_report.json \
+	--signoff $(POWER_DIR) --period $(CORE_PERIOD) --config $(SIGNOFF_CONFIG) --label $(POWER_LABEL) \
+	--json $(BUILD)/power_estimate.json --rst $(BUILD)/power_estimate.rst
 
 # THE TWO GRADES
 # The arc table of the integration notes is generated from the committed Liberty of both grades, and

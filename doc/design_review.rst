@@ -303,3 +303,47 @@ at 6.666 ns) and the released design, and the plan was changed to 7.5 ns after i
        both configurations (record "Bench runs at four core periods")
 
 The scan ports' ``func`` budget stays at 2.6 ns rather than a share of the period.
+
+Review of the power-recovery plan
+---------------------------------
+
+Release 1.4 lowers the power of both grades by clock gating, with the same function, slot and
+targets. Its plan was reviewed from the requirements, the plan's first draft and the released
+design, looking for faults in ordinary operation, at resets and mode changes, and against the
+budgets, and the plan was changed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The first draft asked for 20% less power at the sign-off workload. That workload is full
+       load, where the lane pipelines, maps, envelope and residual units, judge and formatter
+       load on every edge, and the bank wrappers stay ungated, so only about 15% can be gated.
+     - high
+     - The goal is 15% (63.3 mW at 115 MHz, 72.9 mW at 133 MHz), and a per-group estimate from
+       the released workload's enable activity must show it within reach before any RTL change.
+     - record "Power before release 1.4" (estimate 60.65 and 70.17 mW); the goal on
+       ``power_mw`` in both configurations, judged by each grade's sign-off
+   * - PR-2
+     - An enable from a shallow decode can still fail at 7.5 ns on a gate pin ahead of its
+       flops. The reader's answer registers (0.39 ns of slack in release 1.3), the output queue
+       entries (0.574 ns, the whole rank decode) and the counters that share it are such cases.
+     - high
+     - Those three groups stay on their hold multiplexers. Every gate's enable is judged by its
+       setup and hold slack at the gate pin in both grades.
+     - ``make gate-slack`` in both grades (record "Release 1.4: layouts of both grades")
+   * - PR-3
+     - A gate whose enable is a known 0 in reset stays closed through it, so its flops keep
+       their start value in a simulation that starts with the reset low, and a channel's first
+       margin comes out wrong.
+     - medium
+     - Every new gate is open while the reset of its own flops is asserted, and that term is
+       timed as an enable.
+     - the four-state simulation of the final netlist, the bench's ``resets`` and
+       ``resetsweep`` runs, and the unit comparison benches, which assert resets in mid-run

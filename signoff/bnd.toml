@@ -10,6 +10,12 @@ sdc = ["constraints/bnd_func.sdc"]
 name = "shift"
 sdc = ["constraints/bnd_shift.sdc"]
 
+# POWER
+# At the sign-off workload and corner, at least 15% below release 1.2's 74.46 mW.
+[[goal]]
+figure = "power_mw"
+max = 63.3
+
 [files]
 synth = "build/synth/bnd.v"
 def = "build/flow/6_final.def"

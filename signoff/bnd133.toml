@@ -10,6 +10,12 @@ sdc = ["constraints/bnd133_func.sdc"]
 name = "shift"
 sdc = ["constraints/bnd_shift.sdc"]
 
+# POWER
+# At the sign-off workload and corner, at least 15% below release 1.3's 85.78 mW.
+[[goal]]
+figure = "power_mw"
+max = 72.9
+
 [files]
 synth = "build/bnd133/synth/bnd.v"
 def = "build/bnd133/flow/6_final.def"
