@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate
+.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -438,16 +438,19 @@ pin-table: $(FINAL_DEF)
 # RELEASED LAYOUTS
 # Each release is rebuilt from its own commit in a folder of its own, signed off by that commit's own
 # 'make signoff', and its final DEF compared with the released checksum. Release 1.1's sign-off
-# rebuilds release 1.0 as well, which is the start of its ECO.
+# rebuilds release 1.0 as well, which is the start of its ECO, and release 1.3's rebuilds release 1.2
+# beside the 133 MHz grade.
 RELEASES_DIR := $(BUILD)/releases
 RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
 RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
+RELEASE_1.2 := 0d769c4226ea47e095574a4bcd3a7fbb816d0cdf
+RELEASE_1.3 := b612013a768d7132595410700b42703a01287799
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
 
 releases:
-	@status=0; for release in 1.0 1.1; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
+	@status=0; for release in 1.0 1.1 1.2 1.3; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
