@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate
+.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -319,6 +319,18 @@ margins-grades:
 	$(MAKE) --no-print-directory margins CONFIG=bnd
 	$(MAKE) --no-print-directory margins CONFIG=bnd133 MARGINS_COMPARE="--compare build/margins"
 
+# CLOCK GATE ENABLES
+# Setup and hold slack at the GATE pin of every clock gate at both corners, on the sign-off's own
+# parasitics. The run fails on a negative slack, an untimed enable or a gate count that differs
+# from the netlist's.
+GATE_SLACK_COMPARE ?=
+GATE_SLACK_LABEL ?= $(RUN)-$(CONFIG)
+GATE_SLACK_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --func-sdc $(FUNC_SDC) \
+	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(GATE_SLACK_LABEL)
+
+gate-slack: $(FINAL_DEF)
+	$(PYTHON) scripts/gate_slack.py $(GATE_SLACK_ARGS) $(GATE_SLACK_COMPARE) --out $(BUILD)/gate_slack
 
 # POWER
 # The breakdown reads a sign-off run's per-instance power and the routed netlist. POWER_DIR and
