@@ -498,6 +498,37 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv: $(PLACED_DEF)
 	$(call run_equiv,$(FLOW_DIR)/3_place.v)
 
+# UNIT COMPARISON
+# Units that gain clock gates against their release 1.2 RTL, port for port before and after every
+# clock edge, on random inputs with resets asserted in mid-run. The MAC clock runs a little off
+# 16 ns so that its edges sweep across clk_core's. COMPARE_RTL can name another copy of the new RTL.
+# The case run must see the planted fault.
+.PHONY: compare-units compare-units-case
+COMPARE_UNITS_DIR := $(BUILD)/compare_units
+COMPARE_RTL ?= rtl
+COMPARE_UNITS_ARGS = --rtl $(COMPARE_RTL) --simulator "$(SIMULATOR)" --cells $(CELL_MODELS) --cycles 400000
+COMPARE_SEEDS := 1 2
+CLK_MAC_SWEPT := 16.0031415926
+COMPARE_lane_context = --unit bnd_lane_context --clock clk=$(CORE_PERIOD)
+COMPARE_fifo_64x8 = --unit bnd_async_fifo --param WIDTH=64 --param DEPTH=8 \
+	--clock write_clk=$(CLK_MAC_SWEPT) --clock read_clk=$(CORE_PERIOD)
+COMPARE_fifo_16x16 = --unit bnd_async_fifo --param WIDTH=16 --param DEPTH=16 \
+	--clock write_clk=$(CORE_PERIOD) --clock read_clk=$(CLK_MAC_SWEPT)
+COMPARE_reader = --unit bnd_reader --clock clk=$(CORE_PERIOD)
+COMPARE_RUNS := lane_context fifo_64x8 fifo_16x16 reader
+
+compare-units:
+	@mkdir -p $(COMPARE_UNITS_DIR)
+	@failed=0; $(foreach run,$(COMPARE_RUNS),$(foreach seed,$(COMPARE_SEEDS),\
+	$(PYTHON) scripts/compare_units.py $(COMPARE_$(run)) --seed $(seed) --work $(COMPARE_UNITS_DIR)/$(run)_$(seed) \
+	$(COMPARE_UNITS_ARGS) > $(COMPARE_UNITS_DIR)/$(run)_$(seed).txt || failed=1; \
+	cat $(COMPARE_UNITS_DIR)/$(run)_$(seed).txt;)) exit $$failed
+
+compare-units-case:
+	@mkdir -p $(COMPARE_UNITS_DIR)
+	$(PYTHON) scripts/compare_units.py $(COMPARE_lane_context) --seed 1 --patch tests/faults/compare_enable_fault.patch \
+	--expect-fail --work $(COMPARE_UNITS_DIR)/case $(COMPARE_UNITS_ARGS)
+
 # NETLIST VIEWS
 # The crossing and structure checks read only the netlist of the layout view, so an RTL change can be
 # judged there without a layout. The RTL is synthesized on its own, linked into the bare outline and

@@ -138,6 +138,7 @@ module bnd (
   ) u_lane0 (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .demod_valid            (demod_valid),
     .lane_word              (demod_data[63:0]),
     .chip_event_valid       (chip_event_valid[0]),
@@ -204,6 +205,7 @@ module bnd (
   ) u_lane1 (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .demod_valid            (demod_valid),
     .lane_word              (demod_data[127:64]),
     .chip_event_valid       (chip_event_valid[1]),
@@ -303,6 +305,7 @@ module bnd (
   ) u_packet_fifo (
     .write_clk   (clk_mac),
     .write_rst_n (mac_queue_rst_n),
+    .scan_en     (scan_en),
     .write_valid (packet_write),
     .write_data  (packet_write_data),
     .full        (packet_full),
@@ -320,6 +323,7 @@ module bnd (
   ) u_status_fifo (
     .write_clk   (clk_core),
     .write_rst_n (core_queue_rst_n),
+    .scan_en     (scan_en),
     .write_valid (status_write),
     .write_data  (status_write_data),
     .full        (status_full_unused),
@@ -485,6 +489,7 @@ module bnd (
   bnd_reader u_reader (
     .clk                          (clk_core),
     .queue_rst_n                  (core_queue_rst_n),
+    .scan_en                      (scan_en),
     .request_valid                (request_valid),
     .request_what                 (request_what),
     .request_channel              (request_channel),

@@ -5,6 +5,7 @@ module bnd_async_fifo #(
 ) (
   input  logic                     write_clk,
   input  logic                     write_rst_n,
+  input  logic                     scan_en,
   input  logic                     write_valid,   // ignored while full
   input  logic [WIDTH-1:0]         write_data,
   output logic                     full,
@@ -46,14 +47,33 @@ module bnd_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        memory_q[entry] <= '0;
+  // ENTRIES
+  // Each entry has a gate of its own, open while the write reset is asserted. The hold multiplexer
+  // stays behind the gate, so the write data, which changes between pushes, stays off the entries'
+  // D pins.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data_q;
+
+    assign load = push && write_binary_q[ADDRESS-1:0] == ADDRESS'(entry);
+
+    bnd_clock_gate u_gate (
+      .clk       (write_clk),
+      .enable    (load || !write_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        data_q <= '0;
+      end else if (load) begin
+        data_q <= write_data;
       end
-    end else if (push) begin
-      memory_q[write_binary_q[ADDRESS-1:0]] <= write_data;
     end
+
+    assign memory_q[entry] = data_q;
   end
 
   // READ POINTER IN THE WRITE CLOCK

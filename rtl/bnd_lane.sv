@@ -4,6 +4,7 @@ module bnd_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        demod_valid,
   input  logic [63:0] lane_word,
   // events to the configuration at stage 0
@@ -166,6 +167,7 @@ module bnd_lane #(
   bnd_lane_context u_ctx (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .code_channel          (code_channel),
     .code_index            (index_old),
     .interval_index        (interval_old),

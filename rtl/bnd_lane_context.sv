@@ -2,6 +2,7 @@
 module bnd_lane_context (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   // code position, read and written at stage 0
   input  logic [3:0]         code_channel,
   output logic [7:0]         code_index,          // 128 while idle
@@ -67,59 +68,200 @@ module bnd_lane_context (
   logic [1:0]         result_value_stored [12];
   logic [5:0]         result_tags_stored [12];
 
-  // CODE POSITION
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int channel = 0; channel < 12; channel++) begin
-        code_index_stored[channel] <= '0;
-        interval_index_stored[channel] <= '0;
-        frame_tag_stored[channel] <= '0;
-      end
-      in_step_stored <= '0;
-      frame_done_stored <= '0;
-    end else begin
-      for (int channel = 0; channel < 12; channel++) begin
-        if (code_write && code_channel == 4'(channel)) begin
-          code_index_stored[channel] <= code_index_new ^ 8'h80;
-          interval_index_stored[channel] <= interval_index_new;
-          frame_tag_stored[channel] <= ~frame_tag_new;
-          in_step_stored[channel] <= code_in_step_new;
-          frame_done_stored[channel] <= code_frame_done_new;
-        end
+  // CLOCK GATES
+  // Stage 0, stage 5, the chip stage and the envelope each write a different channel in one edge, so
+  // every field group of a channel has a gate of its own. Each gate also opens while the reset is
+  // asserted, so the gated flops are cleared by a clock edge too. The margin and window groups keep
+  // their hold multiplexers behind the gate: their buses change on about four edges in ten, and the
+  // multiplexer keeps that activity off the flops' D pins between writes.
+  for (genvar channel = 0; channel < 12; channel++) begin : g_channel
+    logic code_load;
+    logic unused_load;
+    logic active_load;
+    logic chip_load;
+    logic window_load;
+    logic envelope_load;
+    logic result_load;
+    logic code_clk;
+    logic unused_clk;
+    logic active_clk;
+    logic chip_clk;
+    logic window_clk;
+    logic envelope_clk;
+    logic result_clk;
+
+    assign code_load = code_write && code_channel == 4'(channel);
+    assign unused_load = margin_write && (unused_select[channel] || active_select[channel] && margin_restart);
+    assign active_load = margin_write && (active_select[channel] || unused_select[channel] && margin_restart);
+    assign chip_load = chip_write && chip_channel == 4'(channel);
+    assign window_load = window_write && window_select[channel];
+    assign envelope_load = envelope_write && envelope_select[channel];
+    assign result_load = envelope_load && result_store;
+
+    bnd_clock_gate u_code_gate (
+      .clk       (clk),
+      .enable    (code_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (code_clk)
+    );
+
+    bnd_clock_gate u_unused_gate (
+      .clk       (clk),
+      .enable    (unused_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (unused_clk)
+    );
+
+    bnd_clock_gate u_active_gate (
+      .clk       (clk),
+      .enable    (active_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (active_clk)
+    );
+
+    bnd_clock_gate u_chip_gate (
+      .clk       (clk),
+      .enable    (chip_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (chip_clk)
+    );
+
+    bnd_clock_gate u_window_gate (
+      .clk       (clk),
+      .enable    (window_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    bnd_clock_gate u_envelope_gate (
+      .clk       (clk),
+      .enable    (envelope_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (envelope_clk)
+    );
+
+    bnd_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (result_load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    // CODE POSITION
+    logic [7:0] code_index_q;
+    logic [3:0] interval_index_q;
+    logic [1:0] frame_tag_q;
+    logic       in_step_q;
+    logic       frame_done_q;
+
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        code_index_q <= '0;
+        interval_index_q <= '0;
+        frame_tag_q <= '0;
+        in_step_q <= 1'b0;
+        frame_done_q <= 1'b0;
+      end else begin
+        code_index_q <= code_index_new ^ 8'h80;
+        interval_index_q <= interval_index_new;
+        frame_tag_q <= ~frame_tag_new;
+        in_step_q <= code_in_step_new;
+        frame_done_q <= code_frame_done_new;
       end
     end
+
+    assign code_index_stored[channel] = code_index_q;
+    assign interval_index_stored[channel] = interval_index_q;
+    assign frame_tag_stored[channel] = frame_tag_q;
+    assign in_step_stored[channel] = in_step_q;
+    assign frame_done_stored[channel] = frame_done_q;
+
+    // MARGINS
+    // A restart clears the channel's other margin.
+    logic signed [13:0] unused_margin_q;
+    logic signed [13:0] active_margin_q;
+
+    always_ff @(posedge unused_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unused_margin_q <= '0;
+      end else if (unused_load) begin
+        unused_margin_q <= active_select[channel] && margin_restart ? '0 : own_margin_new;
+      end
+    end
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_margin_q <= '0;
+      end else if (active_load) begin
+        active_margin_q <= active_select[channel] ? own_margin_new : '0;
+      end
+    end
+
+    assign unused_margin_stored[channel] = unused_margin_q;
+    assign active_margin_stored[channel] = active_margin_q;
+
+    // CHIP POSITION AND WINDOW SUM
+    logic [7:0]  chip_index_q;
+    logic [15:0] window_sum_q;
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chip_index_q <= '0;
+      end else begin
+        chip_index_q <= chip_index_new ^ 8'h80;
+      end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_sum_q <= '0;
+      end else if (window_load) begin
+        window_sum_q <= window_sum_new;
+      end
+    end
+
+    assign chip_index_stored[channel] = chip_index_q;
+    assign window_sum_stored[channel] = window_sum_q;
+
+    // ENVELOPE RESULTS
+    logic       interval_envelope_q;
+    logic [1:0] result_valid_q;
+    logic [1:0] result_value_q;
+    logic [5:0] result_tags_q;
+
+    always_ff @(posedge envelope_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        interval_envelope_q <= 1'b0;
+      end else begin
+        interval_envelope_q <= interval_envelope_new;
+      end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result_valid_q <= '0;
+        result_value_q <= '0;
+        result_tags_q <= '0;
+      end else begin
+        result_valid_q <= {result_valid_q[0], 1'b1};
+        result_value_q <= {result_value_q[0], interval_envelope_new};
+        result_tags_q <= {result_tags_q[2:0], result_tag};
+      end
+    end
+
+    assign interval_envelope_stored[channel] = interval_envelope_q;
+    assign result_valid_stored[channel] = result_valid_q;
+    assign result_value_stored[channel] = result_value_q;
+    assign result_tags_stored[channel] = result_tags_q;
   end
 
+  // READ PORTS
   assign code_index = code_index_stored[code_channel] ^ 8'h80;
   assign interval_index = interval_index_stored[code_channel];
   assign frame_tag = ~frame_tag_stored[code_channel];
   assign code_in_step = in_step_stored[code_channel];
   assign code_frame_done = frame_done_stored[code_channel];
-
-  // MARGINS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int channel = 0; channel < 12; channel++) begin
-        unused_margin_stored[channel] <= '0;
-        active_margin_stored[channel] <= '0;
-      end
-    end else begin
-      for (int channel = 0; channel < 12; channel++) begin
-        if (margin_write && unused_select[channel]) begin
-          unused_margin_stored[channel] <= own_margin_new;
-          if (margin_restart) begin
-            active_margin_stored[channel] <= '0;
-          end
-        end
-        if (margin_write && active_select[channel]) begin
-          active_margin_stored[channel] <= own_margin_new;
-          if (margin_restart) begin
-            unused_margin_stored[channel] <= '0;
-          end
-        end
-      end
-    end
-  end
+  assign chip_index = chip_index_stored[chip_channel] ^ 8'h80;
 
   always_comb begin
     own_margin = '0;
@@ -136,54 +278,11 @@ module bnd_lane_context (
     end
   end
 
-  // CHIP POSITION AND WINDOW SUM
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int channel = 0; channel < 12; channel++) begin
-        chip_index_stored[channel] <= '0;
-        window_sum_stored[channel] <= '0;
-      end
-    end else begin
-      for (int channel = 0; channel < 12; channel++) begin
-        if (chip_write && chip_channel == 4'(channel)) begin
-          chip_index_stored[channel] <= chip_index_new ^ 8'h80;
-        end
-        if (window_write && window_select[channel]) begin
-          window_sum_stored[channel] <= window_sum_new;
-        end
-      end
-    end
-  end
-
-  assign chip_index = chip_index_stored[chip_channel] ^ 8'h80;
   always_comb begin
     window_sum = '0;
     for (int channel = 0; channel < 12; channel++) begin
       if (window_select[channel]) begin
         window_sum |= window_sum_stored[channel];
-      end
-    end
-  end
-
-  // ENVELOPE RESULTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      interval_envelope_stored <= '0;
-      for (int channel = 0; channel < 12; channel++) begin
-        result_valid_stored[channel] <= '0;
-        result_value_stored[channel] <= '0;
-        result_tags_stored[channel] <= '0;
-      end
-    end else begin
-      for (int channel = 0; channel < 12; channel++) begin
-        if (envelope_write && envelope_select[channel]) begin
-          interval_envelope_stored[channel] <= interval_envelope_new;
-          if (result_store) begin
-            result_valid_stored[channel] <= {result_valid_stored[channel][0], 1'b1};
-            result_value_stored[channel] <= {result_value_stored[channel][0], interval_envelope_new};
-            result_tags_stored[channel] <= {result_tags_stored[channel][2:0], result_tag};
-          end
-        end
       end
     end
   end

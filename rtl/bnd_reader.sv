@@ -4,6 +4,7 @@
 module bnd_reader (
   input  logic             clk,
   input  logic             queue_rst_n,             // either reset, for the queue, the answer and the counters
+  input  logic             scan_en,
 
   // REQUESTS
   input  logic             request_valid,
@@ -118,24 +119,52 @@ module bnd_reader (
     if (!queue_rst_n) begin
       head_q <= '0;
       count_q <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        what_q[entry] <= '0;
-        channel_q[entry] <= '0;
-        minislot_q[entry] <= '0;
-        selector_q[entry] <= '0;
-        tag_q[entry] <= '0;
-      end
     end else begin
-      if (push) begin
-        what_q[tail] <= request_what;
-        channel_q[tail] <= request_channel;
-        minislot_q[tail] <= request_minislot;
-        selector_q[tail] <= request_selector;
-        tag_q[tail] <= request_tag;
-      end
       head_q <= head_q + {1'b0, pop};
       count_q <= count_q + {2'd0, push} - {2'd0, pop};
     end
+  end
+
+  // Each entry has a gate of its own, open while the queue reset is asserted.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic load;
+    logic entry_clk;
+    logic [1:0] what_entry_q;
+    logic [4:0] channel_entry_q;
+    logic [5:0] minislot_entry_q;
+    logic [1:0] selector_entry_q;
+    logic [7:0] tag_entry_q;
+
+    assign load = push && tail == 2'(entry);
+
+    bnd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load || !queue_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge queue_rst_n) begin
+      if (!queue_rst_n) begin
+        what_entry_q <= '0;
+        channel_entry_q <= '0;
+        minislot_entry_q <= '0;
+        selector_entry_q <= '0;
+        tag_entry_q <= '0;
+      end else begin
+        what_entry_q <= request_what;
+        channel_entry_q <= request_channel;
+        minislot_entry_q <= request_minislot;
+        selector_entry_q <= request_selector;
+        tag_entry_q <= request_tag;
+      end
+    end
+
+    assign what_q[entry] = what_entry_q;
+    assign channel_q[entry] = channel_entry_q;
+    assign minislot_q[entry] = minislot_entry_q;
+    assign selector_q[entry] = selector_entry_q;
+    assign tag_q[entry] = tag_entry_q;
   end
 
   // HEAD REQUEST

@@ -65,7 +65,7 @@ reason = "each reset port is released through a reset synchronizer in each clock
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_packet_fifo.memory_q", "u_status_fifo.memory_q"]
+from = ["u_packet_fifo.g_entry*.data_q", "u_status_fifo.g_entry*.data_q"]
 reason = "queue words are written in one clock and read in the other only once the synchronized write pointer shows them"
 
 # STRUCTURE
