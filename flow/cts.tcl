@@ -121,19 +121,32 @@ foreach clock [dict keys $macro_clocks] {
 # EARLY TAPS
 # Each macro takes its clock from the branch that serves the registers nearest its clock pins, at the
 # level whose arrival lies nearest the target. The branch is walked from its leaf up to the root.
+# The search passes through the clock gates but takes neither its registers nor its tap behind one,
+# since a bank's clock must never stop with a gate.
 proc tree_nets {root} {
-    # Nets reached from the root through buffers alone, each with the net that feeds it.
+    # Nets reached from the root through buffers and clock gates, each with the net that feeds it.
+    # Nets behind a gate are listed in ::gated_nets, since a bank must never take its clock there.
     set parents [dict create [$root getName] ""]
+    set ::gated_nets [dict create]
     set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-            set next [[$inst findITerm X] getNet]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                set next [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_slgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
             if {$next eq "NULL" || [dict exists $parents [$next getName]]} continue
             dict set parents [$next getName] [$net getName]
+            if {[regexp {^sg13g2_slgcp_} $master] || [dict exists $::gated_nets [$net getName]]} {
+                dict set ::gated_nets [$next getName] 1
+            }
             lappend queue $next
         }
     }
@@ -164,8 +177,9 @@ dict for {clock iterms} $macro_clocks {
         set leaf ""
         set nearest 0
         dict for {net_name parent} $parents {
+            if {[dict exists $::gated_nets $net_name]} continue
             foreach iterm [[$block findNet $net_name] getITerms] {
-                if {![$iterm isInputSignal] || [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
+                if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|slgcp)_} [[[$iterm getInst] getMaster] getName]]} continue
                 lassign [iterm_center $iterm] sink_x sink_y
                 set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
                 if {$leaf eq "" || $distance < $nearest} { set leaf $net_name; set nearest $distance }

@@ -19,6 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # net the same way again. A faulted net therefore loses its wire and its diodes and is routed again,
 # and the antenna check must then pass on it without them.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set fault_nets [wiring_fault_nets]
 puts "eco: [llength $fault_nets] nets with wiring faults[expr {[llength $fault_nets] ? ": [join $fault_nets {, }]" : ""}]"
 if {[llength $fault_nets]} {
@@ -39,10 +40,69 @@ if {[llength $fault_nets]} {
     detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
         -top_routing_layer $route_top_layer -verbose 1
     set remaining [wiring_faults]
+
+    # A ring that closes through its driver's output pin comes back when the net alone is routed
+    # again, and moves with the driver. The driver then takes the next drive strength, whose output
+    # pin has another shape, at the nearest free place in its row, and its nets are routed again.
+    if {$remaining} {
+        set site [[[lindex [$block getRows] 0] getSite] getWidth]
+        set ring_nets [wiring_fault_nets]
+        global_route -start_incremental
+        foreach name $ring_nets {
+            set driver ""
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "eco: net $name has no driver to resize" }
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master -> family strength]} {
+                error "eco: driver [$driver getName] of $name is a $master"
+            }
+            set larger [$db findMaster ${family}_[expr {2 * $strength}]]
+            if {$larger eq "NULL"} { error "eco: no larger cell than $master" }
+            set box [$driver getBBox]
+            set width [$larger getWidth]
+            set placed 0
+            foreach step {0 -1 1 -2 2 -3 3} {
+                set x [expr {[$box xMin] + $step * $site}]
+                set free 1
+                foreach other [$block getInsts] {
+                    if {$other eq $driver} continue
+                    set other_box [$other getBBox]
+                    if {[$other_box xMin] < $x + $width && [$other_box xMax] > $x
+                            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                $driver swapMaster $larger
+                $driver setLocation $x [$box yMin]
+                foreach iterm [$driver getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                }
+                puts "eco: [$driver getName] on $name from $master to [$larger getName], moved by $step sites"
+                set placed 1
+                break
+            }
+            if {!$placed} { error "eco: no free place for [$larger getName] beside [$driver getName] on $name" }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+            -top_routing_layer $route_top_layer -verbose 1
+        set remaining [wiring_faults]
+    }
+
     set violations 0
     foreach name $fault_nets { incr violations [check_antennas -net $name] }
     puts "eco: $diodes diodes taken out, $remaining wiring faults and $violations antenna violations on those nets after routing them again"
-    if {$remaining || $violations} { error "eco: the faulted nets did not route clean" }
+    if {$remaining || $violations} {
+        sta::with_output_to_variable faults { check_wiring -verbose }
+        puts $faults
+        error "eco: the faulted nets did not route clean"
+    }
 }
 
 # The extraction drops the router's patches, so the routed database is saved first.
