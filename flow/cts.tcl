@@ -68,6 +68,34 @@ puts "cts: [llength [concat {*}[dict values $macro_clocks]]] macro clock pins ta
 # CLOCK TREES
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_inverters \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# GATED BRANCHES
+# The tree builder roots the branch behind every clock gate in the root buffer and sizes it like the
+# free tree, although such a branch loads on under one edge in ten. Each buffer behind a gate is
+# taken down to gated_branch_buffer, and the design repair below restores any slew or load limit.
+set gated_master [$db findMaster $gated_branch_buffer]
+regexp {_(\d+)$} $gated_branch_buffer -> gated_strength
+set sized 0
+set branches 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} continue
+    incr branches
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^sg13g2_buf_(\d+)$} [[$load getMaster] getName] -> strength]} continue
+            if {$strength > $gated_strength} {
+                $load swapMaster $gated_master
+                incr sized
+            }
+            lappend queue [[$load findITerm X] getNet]
+        }
+    }
+}
+puts "cts: $sized buffers behind $branches clock gates sized down to $gated_branch_buffer"
 set_propagated_clock [all_clocks]
 
 # CONSTRAINTS AFTER THE TREE

@@ -8,6 +8,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.25
+set gated_branch_buffer sg13g2_buf_4   ;# largest buffer behind a clock gate
 
 # SCAN OUTPUTS
 set scan_out_gate sg13g2_and2_1
