@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack
+.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -295,11 +295,12 @@ macro-cycle-case: $(FINAL_DEF)
 # either grade fits the chip's slot: the one just built and the grade's committed one. Release 1.0's
 # abstract, whose pins lie elsewhere, must fail.
 slot-check: handoff
-	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef $(HANDOFF_DIR)/bnd.lef
-	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd133.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef $(HANDOFF_DIR)/bnd.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133.lef
 
 slot-check-case:
-	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd.lef handoff/bnd-1.0.lef
+	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.0.lef
 
 # MARGINS
 # Hold at the bank inputs, the worst setup endpoints by class, the one-cycle loops against their
@@ -331,6 +332,13 @@ GATE_SLACK_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_
 
 gate-slack: $(FINAL_DEF)
 	$(PYTHON) scripts/gate_slack.py $(GATE_SLACK_ARGS) $(GATE_SLACK_COMPARE) --out $(BUILD)/gate_slack
+
+# CLOCK TREE STRUCTURE
+# Buffers above and below the clock gates by size, and the buffer levels to each register, from the
+# routed netlist.
+tree-structure: $(FINAL_DEF)
+	$(PYTHON) scripts/tree_structure.py --netlist $(FLOW_DIR)/6_final.v --label $(RUN)-$(CONFIG) \
+	--json $(BUILD)/tree_structure.json
 
 # POWER
 # The breakdown reads a sign-off run's per-instance power and the routed netlist. POWER_DIR and
@@ -370,14 +378,24 @@ power-estimate: enable-activity power-report
 # THE TWO GRADES
 # The arc table of the integration notes is generated from the committed Liberty of both grades, and
 # the check fails when the committed table is stale.
-ARC_TABLE_ARGS := --old handoff/bnd_slow.lib handoff/bnd_fast.lib --new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+ARC_TABLE_ARGS := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib \
+	--new handoff/bnd133-1.3_slow.lib handoff/bnd133-1.3_fast.lib \
 	--old-name 1.2 --new-name 1.3 --run-old release-1.2 --run-new release-1.3
+ARC_TABLE_115 := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+	--old-name 1.2 --new-name 1.4 --run-old release-1.2 --run-new release-1.4
+ARC_TABLE_133 := --old handoff/bnd133-1.3_slow.lib handoff/bnd133-1.3_fast.lib \
+	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--old-name 1.3 --new-name 1.4 --run-old release-1.3 --run-new release-1.4
 
 arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --out doc/arcs_grades.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_115) --out doc/arcs_1.4_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --out doc/arcs_1.4_133.rst
 
 arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --check doc/arcs_grades.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_115) --check doc/arcs_1.4_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --check doc/arcs_1.4_133.rst
 
 # Scan chains and banks of both grades, from their built files. Each grade's chains are stitched by
 # placement, so only their ports and lengths must agree.
@@ -395,7 +413,7 @@ compare-grades:
 # of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
-	arc-table-check margins
+	arc-table-check margins gate-slack power-report tree-structure compare-units compare-units-case
 SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=

@@ -23,18 +23,19 @@ FILES = [
 # own commits ('make releases'), and their Liberty and LEF stay committed under handoff/ with the
 # release in the name.
 RELEASES = {
-    "bnd": ("1.2", [
+    "bnd": ("1.4", [
         "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
-        "Release 1.2 is the function of release 1.1 (counters cleared on read), laid out again with every",
-        "bus in bit order along its edge. Port names, sides and layers are release 1.0's; pin positions",
-        "and timing arcs change. The integration notes give the pin table and the figures per release.",
+        "Release 1.4 is release 1.2's function with clock gates on the lane contexts, the entries of both",
+        "clock-crossing queues and the reader's request queue, laid out again at 8.695 ns. The outline and",
+        "every pin's name, direction, layer and position are release 1.2's; the timing arcs and the power",
+        "change. The integration notes give what changes against releases 1.2 and 1.3.",
     ]),
-    "bnd133": ("1.3, the 133 MHz grade", [
+    "bnd133": ("1.4, the 133 MHz grade", [
         "The Liberty and LEF are also committed under handoff/ as bnd133.lef and bnd133_*.lib.",
-        "Release 1.3 is release 1.2's RTL laid out again for clk_core at 7.5 ns. The outline and every",
-        "pin's name, direction, layer and position are release 1.2's, so it takes the same slot; the",
-        "timing arcs, the antenna figures of the pins and the power change. The integration notes give",
-        "what changes between the grades.",
+        "Release 1.4 of the 133 MHz grade is the same RTL as the 115 MHz grade's, laid out for clk_core at",
+        "7.5 ns. The outline and every pin's name, direction, layer and position are release 1.2's, so it",
+        "takes the same slot; the timing arcs and the power change. The integration notes give what",
+        "changes against releases 1.2 and 1.3.",
     ]),
 }
 
