@@ -9,11 +9,11 @@ SPEF at both corners, the SDC of the functional and shift modes and a SCANDEF
 of the six chains.
 
 Every figure below names the run that made it (the runs are listed in the
-record of layout runs). The block comes in two grades from the same RTL.
-Release 1.2 runs ``clk_core`` at 115 MHz (8.695 ns): the function of release
-1.1, laid out again with every bus in bit order along its edge. Release 1.3 is
-the 133 MHz grade (7.5 ns) of the same RTL in the same slot. Positions are in
-um from the lower left corner of the die.
+record of layout runs). The block comes in two grades from the same RTL, in the
+same slot: ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release
+1.4 is the current release of both, with clock gates that take about 15% off the
+power of releases 1.2 (115 MHz) and 1.3 (133 MHz). Positions are in um from the
+lower left corner of the die.
 
 Releases
 --------
@@ -37,22 +37,33 @@ Releases
      - counters cleared on read (interface specification, Read requests), as
        an ECO on release 1.0's routed block
    * - 1.2
-     - 0d769c4, built by the mainline's ``CONFIG=bnd``
-     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - 0d769c4
+     - ``handoff/bnd-1.2.lef``, ``handoff/bnd-1.2_slow.lib``,
+       ``handoff/bnd-1.2_fast.lib``
      - release 1.1's function, laid out again: buses in bit order, the
        ``clk_mac`` root and the SRAM clock feeds rebuilt, a buffer at every pin
    * - 1.3
+     - b612013
+     - ``handoff/bnd133-1.3.lef``, ``handoff/bnd133-1.3_slow.lib``,
+       ``handoff/bnd133-1.3_fast.lib``
+     - the 133 MHz grade: release 1.2's RTL laid out again for ``clk_core`` at
+       7.5 ns in release 1.2's slot
+   * - 1.4, 115 MHz
+     - the mainline's ``CONFIG=bnd``
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - clock gates on the lane contexts, queue entries and read requests, laid
+       out again in release 1.2's slot
+   * - 1.4, 133 MHz
      - the mainline's ``CONFIG=bnd133``
      - ``handoff/bnd133.lef``, ``handoff/bnd133_slow.lib``,
        ``handoff/bnd133_fast.lib``
-     - the 133 MHz grade: release 1.2's RTL laid out again for ``clk_core`` at
-       7.5 ns in release 1.2's slot
+     - the same RTL at 7.5 ns in the same slot
 
-Each release is rebuilt from its own commit by ``make release-1.0`` and
-``make release-1.1`` (both: ``make releases``), which run that commit's own
-sign-off and compare its final DEF with the released checksum. Releases 1.2 and
-1.3 are built by ``make gds handoff`` and ``make gds handoff CONFIG=bnd133``,
-into ``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
+Each earlier release is rebuilt from its own commit by ``make release-1.0`` to
+``make release-1.3`` (all four: ``make releases``), which run that commit's own
+sign-off and compare its final DEF with the released checksum. Release 1.4 is
+built by ``make gds handoff`` and ``make gds handoff CONFIG=bnd133``, into
+``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
 LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
 modes, SCANDEF and a README that names the release, commit and run.
 
@@ -137,7 +148,73 @@ therefore leave those counters with some bits updated and others not. Release
 1.0 is not changed; integrators who need exact counts from 1.0 should follow a
 MAC reset with a core reset.
 
-**Release 1.3** is the 133 MHz grade, described in the next section.
+**Release 1.3** is the 133 MHz grade, described in the section after next.
+
+Release 1.4
+-----------
+
+Release 1.4 puts clock gates on the register groups that hold between writes:
+each field group of each channel of both lane contexts, every entry of both
+clock-crossing queues and every entry of the reader's request queue, 196 gates
+in all, each with its test enable on ``scan_en`` and open while its flops'
+reset is asserted. The function at the ports is release 1.2's, cycle for cycle.
+Both grades are laid out again in release 1.2's slot. The figures of this
+section are from run ``release-1.4``, which built and signed off both grades
+from one commit, unless another run is named.
+
+.. list-table:: Taking release 1.4 in place of release 1.2 or 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against the release of the same grade
+     - Read from
+   * - Timing views
+     - new Liberty at both corners (``handoff/bnd_*.lib`` at 115 MHz,
+       ``handoff/bnd133_*.lib`` at 133 MHz, library and cell names as before),
+       new SPEF and netlist; the arcs are compared below
+     - hand-off of run ``release-1.4``
+   * - Power at the sign-off workload
+     - 62.94 mW against 74.46 mW at 115 MHz, 72.80 mW against 85.78 mW at
+       133 MHz, 15% less in both; the power grid and IR landing points stay
+     - sign-off power check, record "Power after release 1.4"
+   * - Clock insertion
+     - ``clk_core`` mean 1.848 ns slow and 0.806 ns fast at 115 MHz (1.769 and
+       0.786 before), 1.818 and 0.793 ns at 133 MHz (1.814 and 0.817); the
+       spread of the register arrivals doubles to 0.43 ns at the slow corner,
+       since the branches behind the gates are built of smaller buffers
+     - ``make clock-report``
+   * - Abstract
+     - outline and all 280 pins equal to release 1.2's in name, direction,
+       layer and position (``make slot-check``); obstructions and the pins'
+       antenna figures differ
+     - ``handoff/bnd.lef``, ``handoff/bnd133.lef``
+   * - Unchanged
+     - ports and their function, latencies (flag 9, RS erasures 10 ``clk_core``
+       cycles), throughput, outline, macro rows and banks, power grid, IR
+       landing points, scan ports, six chains of 2,769 and 2,770 flops (in
+       another order: make patterns from the release's own SCANDEF), resets
+     - sign-off of both configurations
+
+In shift mode every gate is open, so the scan chains shift as before. In
+``func`` a gate that is closed during a capture cycle holds its flops, which
+is what their functional enable asks for.
+
+**Port arcs at 115 MHz.** Most arcs move by a few tens of ps. The largest
+changes for the worse are ``demod_data`` setup to ``clk_core`` (0.026 to
+0.432 ns at the slow corner), clock to ``stat_data`` from either clock (up to
+0.40 ns), ``demod_valid`` setup (0.33 ns), ``rst_core_n`` setup (0.24 ns),
+``mac_data`` hold (0.23 ns) and ``scan_in`` hold to ``clk_mac`` (0.21 ns), all
+inside the port budgets, which both sign-offs time. The minimum pulse widths
+of both clocks grow by about 0.12 ns, far below half a period.
+
+.. include:: arcs_1.4_115.rst
+
+**Port arcs at 133 MHz.** The largest changes for the worse are the
+``clk_mac`` minimum period (7.41 to 7.91 ns against 16 ns), ``mac_valid``
+setup (0.48 ns), clock to ``stat_data`` (0.24 ns), ``mac_data`` hold
+(0.22 ns) and ``stat_ready`` setup (0.20 ns), all inside the port budgets.
+
+.. include:: arcs_1.4_133.rst
 
 The 133 MHz grade
 -----------------
@@ -738,6 +815,11 @@ edge, away from those straps, and did not move.
      - 0.23% (2.73 mV) (0.27%)
    * - limit per rail
      - 3%
+
+Release 1.4 takes 62.94 mW at 115 MHz and 72.80 mW at 133 MHz at the same
+workload and corner (run ``release-1.4``), with a static IR drop of 0.21% and
+0.17% on the worst rail. The record "Power after release 1.4" splits both by
+class and unit.
 
 Memories
 --------

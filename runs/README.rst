@@ -423,6 +423,46 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,557,804
      - b612013
+   * - gated-1, 115 MHz
+     - 2026-12-26
+     - the gated RTL with the flow unchanged but for the bank tap search; two Metal1 rings mended by the routed repair; 63.14 mW, but 15,187 um2 more cell area than release 1.2 (record "Release 1.4: layouts of both grades")
+     - 0.886
+     - 0.000
+     - 0.073
+     - 0
+     - 0
+     - 1,566,802
+     - 46dfe1b
+   * - gated-2, 115 MHz
+     - 2026-12-26
+     - buffers behind the gates sized down to ``sg13g2_buf_4``; ``make signoff-config`` without ``--release``: 30 passed, ``rebuilt`` and ``record`` failing until the views and figures were committed; 62.944 mW
+     - 1.412
+     - 0.000
+     - 0.076
+     - 0
+     - 0
+     - 1,538,003
+     - 63a05db
+   * - gated-2, 133 MHz
+     - 2026-12-26
+     - the same for the 133 MHz grade; 72.797 mW
+     - 0.316
+     - 0.000
+     - 0.061
+     - 0
+     - 0
+     - 1,535,897
+     - 63a05db
+   * - release-1.4
+     - 2026-12-26
+     - ``make signoff THREADS=8`` from a clean clone, both grades with ``--release`` (record "Release 1.4 sign-off")
+     - 1.412, 0.316
+     - 0.000
+     - 0.076, 0.061
+     - 0
+     - 0
+     - 1,538,003, 1,535,897
+     - 5487ed6
 
 Records
 -------
@@ -459,6 +499,12 @@ Records
   own-checks-1.3 and release-1.3 (record "Release 1.3 sign-off"); the grade's margins: runs
   margins-1.2 and margins-bnd133 (record "Timing margins of the 133 MHz grade"); the released
   layouts rebuilt again: run releases-1.3 (record "Released layouts rebuilt").
+- Release 1.4 (power recovery of both grades): the breakdown, enable activity and estimate before
+  any RTL change, run power-before-1.4 (record "Power before release 1.4"); the layouts, runs
+  gated-1 and gated-2 (record "Release 1.4: layouts of both grades"); the power after, runs
+  gated-2 and release-1.4 (record "Power after release 1.4"); the sign-off, run release-1.4 (record
+  "Release 1.4 sign-off"); releases 1.0 to 1.3 rebuilt, run releases-1.4 (record "Released
+  layouts rebuilt").
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -211,3 +211,39 @@ scratch folder and are not kept.
      - a parasitics file that does not exist, and a file that is no SPEF in its place
      - ``margins: FAIL missing input: .../absent.spef``; ``margins: FAIL fast: the session ended
        with 1`` with ``[ERROR STA-1670]`` from its log
+
+Checks added for release 1.4
+----------------------------
+
+Each passed on the layouts of both grades of run ``gated-2`` (the estimate on the released
+layouts of run ``release-1.3``) and failed once on the bad input given (run ``own-checks-1.4``). The bad inputs were made by hand in a scratch folder and are not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - power breakdown (``make power-report``)
+     - release 1.2's power table with line 1,000 cut to 40 characters; a value ``0.0x``; a
+       missing file; the table without a bank's row; release 1.3's report with release 1.2's table
+     - ``power_report: .../instances.tsv:1000: 5 columns, expected 6``; ``non-numeric power``;
+       ``no such file``; ``1 netlist instances missing from the table``; ``sum of rows 74.457 mW
+       differs from report.json 85.777 mW by more than 0.1 %``
+   * - enable activity and estimate (``make power-estimate``)
+     - the probe's log with ten of its seventeen groups, and with one ``loads=`` value not a number
+     - ``power_estimate: ... has 10 groups, 17 expected``; ``power_estimate: unparsed line in ...``
+   * - gate enable slack (``make gate-slack``)
+     - release 1.2's layout with a margin of 5.0 ns required (``--min-slack 5.0``), and release
+       1.2's layout read with release 1.3's parasitics
+     - ``gate_slack: FAIL 936 slacks below 5.000 ns``; ``gate_slack: FAIL slow: 6006 unparsed
+       lines in .../slow.log``, the first ``[WARNING STA-1650] ... net ... not found``
+   * - clock tree structure (``make tree-structure``)
+     - a missing netlist, and the routed netlist cut after 300,000 bytes
+     - ``tree_structure: ... no such file``; ``tree_structure: ... no cell instances``
+   * - unit comparison (``make compare-units-case``)
+     - the gated lane context with the unused-margin gate's enable missing its restart term
+       (``tests/faults/compare_enable_fault.patch``)
+     - ``COMPARE MISMATCH ... other_margin new 3fff reference 1899``, which the case run expects;
+       the same patch without ``--expect-fail`` ends in ``FAIL``
