@@ -310,8 +310,8 @@ MARGINS_COMPARE ?=
 MARGINS_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --func-sdc $(FUNC_SDC) \
 	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(MARGINS_LABEL_$(CONFIG))
-MARGINS_LABEL_bnd := margins-1.2
-MARGINS_LABEL_bnd133 := margins-bnd133
+MARGINS_LABEL_bnd := margins-1.4
+MARGINS_LABEL_bnd133 := margins-1.4-bnd133
 
 margins: $(FINAL_DEF)
 	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
@@ -403,7 +403,7 @@ compare-grades:
 	$(MAKE) --no-print-directory handoff CONFIG=bnd
 	$(MAKE) --no-print-directory handoff CONFIG=bnd133
 	@mkdir -p build/compare_grades
-	$(PYTHON) scripts/compare_grades.py --order-may-differ --old-name 1.2 --new-name 1.3 \
+	$(PYTHON) scripts/compare_grades.py --order-may-differ --old-name 115MHz --new-name 133MHz \
 	--old build/handoff/bnd.scandef build/flow/6_final.def --new build/bnd133/handoff/bnd.scandef \
 	build/bnd133/flow/6_final.def > build/compare_grades/report.txt || { cat build/compare_grades/report.txt; exit 1; }
 	sed -n '/^Summary/,$$p' build/compare_grades/report.txt

@@ -41,8 +41,18 @@ report, and on any marker.
      - 31
      - 0
      - 925 s
+   * - antenna-strict-1.4
+     - release 1.4 at 115 MHz (run ``gated-2``, final DEF ``68b80a1c...``)
+     - 31
+     - 0
+     - 1,428 s
+   * - antenna-strict-1.4-bnd133
+     - release 1.4 at 133 MHz (run ``gated-2``, final DEF ``f441d8e9...``)
+     - 31
+     - 0
+     - 1,269 s
 
-Both releases' GDS and the 133 MHz grade's pass the stricter deck with no marker, so nothing was fixed.
+Every GDS in the table passes the stricter deck with no marker, so nothing was fixed.
 The block is flat and holds no abstract of a hardened block, whose inner
 diodes are the usual source of what the stricter deck finds. The run reads the GDS that ``make gds`` writes, with
 the SRAM cells merged; KLayout used all 15 cores in its tiled mode.
