@@ -67,3 +67,49 @@ its own commit. The result files:
     checksum exit status: 0
 
 The whole target took 52 minutes and exited with status 0.
+
+
+At release 1.4
+--------------
+
+``make releases`` now rebuilds releases 1.2 and 1.3 from their own commits too, since the mainline
+builds release 1.4. Run ``releases-1.4`` used a clean clone of commit c8a0f3e with an empty
+``build/``, at 4 threads, beside the layouts and sign-offs of release 1.4, with sign-off 1.6d.
+``make releases`` rebuilt release 1.0. Release 1.1's second sign-off (``bnd_eco1``) was killed by
+the kernel when the machine ran out of memory, and the target was then stopped by hand during
+release 1.2, to free memory for release 1.4's own sign-offs. ``make release-1.1``, ``make
+release-1.2`` and ``make release-1.3`` then ran one after the other in the same clone. The
+result files:
+
+::
+
+    release 1.0, commit 211bd1494f2c0dd138ecf40f91045db8aea992c0, rebuilt in .../build/releases/1.0/src/build in 24 min
+    SIGNOFF PASS bnd: 30 passed; not applicable: lock, frozen, levels, faults
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    checksum exit status: 0
+
+    release 1.1, commit dcf7a321e592be6d6cb7c0fed71a120d96ffbff8, rebuilt in .../build/releases/1.1/src/build in 43 min
+    SIGNOFF PASS bnd: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS bnd_eco1: 32 passed; not applicable: lock, levels
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    eco1/flow/6_final.def: OK
+    checksum exit status: 0
+
+    release 1.2, commit 0d769c4226ea47e095574a4bcd3a7fbb816d0cdf, rebuilt in .../build/releases/1.2/src/build in 27 min
+    SIGNOFF PASS bnd: 31 passed; not applicable: lock, frozen, levels
+    make signoff exit status: 0
+    flow/6_final.def: OK
+    checksum exit status: 0
+
+    release 1.3, commit b612013a768d7132595410700b42703a01287799, rebuilt in .../build/releases/1.3/src/build in 56 min
+    SIGNOFF PASS bnd: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS bnd133: 31 passed; not applicable: lock, frozen, levels
+    make signoff exit status: 0
+    bnd133/flow/6_final.def: OK
+    checksum exit status: 0
+
+Every release signs off with its own commit's ``make signoff`` and every final DEF has its released
+checksum. Release 1.1's first attempt is not counted as a pass: its log ends with ``Killed`` in the
+``bnd_eco1`` sign-off and exit status 2, and the rerun above passed.

@@ -67,7 +67,7 @@ integration notes compare the ports of every release.
 | 1.1 | dcf7a32 | `738a9814...` (`runs/release-1.1-def.sha256`) | counters cleared on read, as an ECO on 1.0's routed block | `make release-1.1` (run `releases-1.4`) |
 | 1.2 | 0d769c4 | `6ec757f9...` (`runs/release-1.2-def.sha256`) | 1.1's function laid out again with buses in bit order | `make release-1.2` (run `releases-1.4`) |
 | 1.3 | b612013 | `2a644d58...` (`runs/release-1.3-def.sha256`) | the 133 MHz grade: 1.2's RTL laid out again for `clk_core` at 7.5 ns in 1.2's slot | `make release-1.3` (run `releases-1.4`) |
-| 1.4 | 5487ed6 | see `runs/release-1.4-def.sha256` | clock gates on the register groups that hold between writes, both grades laid out again in 1.2's slot | `make signoff` (run `release-1.4`) |
+| 1.4 | 5487ed6 | `68b80a1c...` (115 MHz) and `f441d8e9...` (133 MHz) (`runs/release-1.4-def.sha256`) | clock gates on the register groups that hold between writes, both grades laid out again in 1.2's slot | `make signoff` (run `release-1.4`) |
 
 The mainline builds both grades of release 1.4: `make signoff` signs off the
 115 MHz grade and then the 133 MHz grade, each in its own build and run folder
@@ -262,6 +262,10 @@ cells they share nets with, and the 9 that reach no unit are grey.
   counters on the queue's reset.
 - The lock check is not applicable in the release rebuilds, whose clones lie
   inside the build folder, away from the lock.
+- Run `releases-1.4` rebuilt all four earlier releases with their checksums,
+  but not in one `make releases`: release 1.1's first sign-off was killed when
+  the machine ran out of memory beside other runs, and releases 1.1 to 1.3
+  were then rebuilt one by one (record "Released layouts rebuilt").
 
 ## Building and testing
 
