@@ -479,12 +479,14 @@ Records
 - Release sign-off, worst paths and clock trees: runs release-trial and release-1.0.
 - Hand-off views read back: run release-1.0.
 - Release 1.1 ECO: runs eco1-trial, eco1-record and release-1.1.
-- Extra DRC rules: runs drc-extra-1.0, drc-extra-1.1 and drc-extra-1.2.
+- Extra DRC rules: runs drc-extra-1.0, drc-extra-1.1, drc-extra-1.2, drc-extra-bnd133, drc-extra-1.4
+  and drc-extra-1.4-bnd133.
 - Release 1.2 layout (pin order, clk_mac root, SRAM clock feeds, buffers at the pins, paths before
   and after): runs relayout-1, relayout-2 and release-1.2; its sign-off: runs record-1.2 and
   release-1.2.
 - Released layouts rebuilt from their commits: runs rebuild-1.0 and rebuild-1.1.
-- Stricter antenna deck: runs antenna-strict-case, antenna-strict-1.0 and antenna-strict-1.2.
+- Stricter antenna deck: runs antenna-strict-case, antenna-strict-1.0, antenna-strict-1.2,
+  antenna-strict-bnd133, antenna-strict-1.4 and antenna-strict-1.4-bnd133.
 - Mutant draws, their survivors and the tests that catch them: runs mutants-... (record "Mutant
   draws"); the bench against each check of the specification (record "Bench checks against the
   specification"); the counters past saturation: run saturation-1 (record "Saturation run").

@@ -42,6 +42,12 @@ block carries no metal fill.
      - 862
      - 0
      - 3,781 s
+   * - ``drc-extra-1.4``
+     - release 1.4 at 115 MHz (run ``gated-2``, final DEF ``68b80a1c...``, the layout of run
+       ``release-1.4``)
+     - 862
+     - 0
+     - 4,114 s
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
 the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
@@ -72,3 +78,15 @@ other sign-off runs. It found no marker either:
 
 Run ``drc-extra-bnd133`` is ``make CONFIG=bnd133 drc-extra`` at commit b16e477, on the grade's GDS,
 beside the grade's stricter antenna deck and its sign-off. It found no marker.
+
+Run ``drc-extra-1.4`` is ``make drc-extra`` on the 115 MHz grade's GDS of run ``gated-2`` (built by
+the flow of commit 63a05db), which run ``release-1.4`` rebuilt with the same final DEF. A first start was stopped
+by a watchdog when the machine ran low on memory beside other sign-offs, and the run was started
+again. It found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4114 s
+   gds/wires pass 0 shapes of the database are missing from the GDS
+   gds/cells pass 0 cells differ between the GDS and the database
+   deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd/drc
