@@ -48,6 +48,12 @@ block carries no metal fill.
      - 862
      - 0
      - 4,114 s
+   * - ``drc-extra-1.4-bnd133``
+     - release 1.4 at 133 MHz (run ``gated-2``, final DEF ``f441d8e9...``, the layout of run
+       ``release-1.4``)
+     - 862
+     - 0
+     - 3,865 s
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
 the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
@@ -90,3 +96,7 @@ again. It found no marker:
    gds/wires pass 0 shapes of the database are missing from the GDS
    gds/cells pass 0 cells differ between the GDS and the database
    deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd/drc
+
+Run ``drc-extra-1.4-bnd133`` is ``make drc-extra CONFIG=bnd133`` on the 133 MHz grade's GDS of the
+same runs. Its first start was stopped by the same watchdog, and the second found no marker
+(``deck pass ran 862 KLayout rules``, 3,865 s).

@@ -147,7 +147,20 @@ cell origin, gate slack, power breakdown and unit comparison.
 Layout checks of the new GDS
 ----------------------------
 
-The kit's extra DRC rules and the stricter antenna deck were run on both GDS of runs ``gated-2``;
-see records "Extra DRC rules" and "Stricter antenna deck" for their rows.
+The kit's extra DRC rules and the stricter antenna deck ran on both GDS of runs ``gated-2``, which
+run ``release-1.4`` rebuilt with the same final DEFs (records "Extra DRC rules" and "Stricter
+antenna deck").
+
+=========================  ==========================  ==========================
+Deck                       115 MHz                     133 MHz
+=========================  ==========================  ==========================
+Extra DRC rules (862)      0 markers, run              0 markers, run
+                           ``drc-extra-1.4``, 4,114 s  ``drc-extra-1.4-bnd133``,
+                                                       3,865 s
+Stricter antenna (31)      0 markers, run              0 markers, run
+                           ``antenna-strict-1.4``,     ``antenna-strict-1.4-bnd133``,
+                           1,428 s                     1,269 s
+=========================  ==========================  ==========================
+
 
 Pictures: ``doc/layout_1.4.png`` (115 MHz) and ``doc/layout_1.4_bnd133.png`` (133 MHz).

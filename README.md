@@ -48,7 +48,7 @@ throughput of at least 266.6 M codes/s, in `signoff/bnd133.limits.toml`.
 | Static IR drop | <= 3% per rail | 0.21% (2.49 mV) | 0.17% (2.03 mV) |
 | Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent |
 | Scan | six chains balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation | the same lengths, another order (`make compare-grades`) |
-| DRC and LVS | clean, no waiver | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.4`); stricter antenna deck 0 markers (run `antenna-strict-1.4`); LVS 10 of 10 | 0 markers; stricter antenna deck 0 markers (run `antenna-strict-1.4-bnd133`); LVS 10 of 10 |
+| DRC and LVS | clean, no waiver | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.4`); stricter antenna deck 0 markers (run `antenna-strict-1.4`); LVS 10 of 10 | 0 markers; extra rules 0 markers of 862 (run `drc-extra-1.4-bnd133`); stricter antenna deck 0 markers (run `antenna-strict-1.4-bnd133`); LVS 10 of 10 |
 | Cells and area | may only fall against the last release of the grade | 50,827 synthesized, 67,235 routed, 1,538,003 um2 (1.2: 52,937, 68,625, 1,551,615) | 51,000, 67,275, 1,535,897 um2 (1.3: 52,677, 69,145, 1,557,804) |
 | Coverage | 90% lines and branches | 100% lines, 97.79% branches | 100% lines, 97.79% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
