@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
+.PHONY: spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -156,9 +156,41 @@ $(FLOW_DIR)/5_2_eco.def: $(STAMPS)/eco.sum
 
 eco: $(FLOW_DIR)/5_2_eco.def
 
+# START OF THE SPARE STAGE
+# The routed database that the spare stage starts from must be release 1.4's. The finishing stage is
+# run on it without spares, in a folder of its own, and its final DEF must carry release 1.4's
+# checksum for this grade.
+SPARE_START_DIR := $(BUILD)/spare_start
+SPARE_START_KEY := $(patsubst build/%,%,$(BUILD)/flow/6_final.def)
+
+spare-start-finish:
+	$(call run_stage,finish)
+
+spare-start-check: $(FLOW_DIR)/5_2_eco.def
+	rm -rf $(SPARE_START_DIR) && mkdir -p $(SPARE_START_DIR)
+	cp $(FLOW_DIR)/5_2_eco.odb $(SPARE_START_DIR)/5_3_spares.odb
+	$(MAKE) --no-print-directory spare-start-finish FLOW_DIR=$(SPARE_START_DIR)
+	@expected=$$(awk '$$2 == "$(SPARE_START_KEY)" {print $$1}' runs/release-1.4-def.sha256); \
+	actual=$$(sha256sum < $(SPARE_START_DIR)/6_final.def | cut -d' ' -f1); \
+	start=$$(sha256sum < $(BUILD)/flow/5_2_eco.def | cut -d' ' -f1); \
+	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no release 1.4 checksum for $(SPARE_START_KEY)"; exit 1; fi; \
+	if [ "$$actual" != "$$expected" ]; then \
+	  echo "spare-start-check: FAIL the start finished without spares gives $$actual, release 1.4 has $$expected"; exit 1; fi; \
+	echo "spare-start-check: PASS start $(BUILD)/flow/5_2_eco.def $$start finishes without spares to release 1.4's $(SPARE_START_KEY) $$actual"
+
+# SPARE CLUSTERS
+$(STAMPS)/spares.sum: FORCE $(FLOW_DIR)/5_2_eco.def
+	$(call inputs,spares,$(FLOW_DIR)/5_2_eco.def tools/tools.mk tools/router_hooks.tcl flow/spares.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_3_spares.def: $(STAMPS)/spares.sum
+	$(call run_stage,spares)
+	@grep '^spares:' $(FLOW_DIR)/spares.log
+
+spares: $(FLOW_DIR)/5_3_spares.def
+
 # FILL AND FINAL VIEWS
-$(STAMPS)/finish.sum: FORCE $(FLOW_DIR)/5_2_eco.def
-	$(call inputs,finish,$(FLOW_DIR)/5_2_eco.def tools/tools.mk tools/router_hooks.tcl flow/finish.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
+$(STAMPS)/finish.sum: FORCE $(FLOW_DIR)/5_3_spares.def
+	$(call inputs,finish,$(FLOW_DIR)/5_3_spares.def tools/tools.mk tools/router_hooks.tcl flow/finish.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(SDC_FILES))
 
 $(FINAL_DEF): $(STAMPS)/finish.sum
 	$(call run_stage,finish)
@@ -302,6 +334,23 @@ slot-check: handoff
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.0.lef
 
+# SPARE CLUSTERS
+# Every cluster complete, its inputs tied within the cluster, its outputs open, and every standard
+# cell within the reach of a complete cluster. The case run plants faults in copies of the final DEF.
+SPARE_CLUSTERS_ARGS = --settings flow/settings/spares.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+spare-clusters: $(FINAL_DEF)
+	$(PYTHON) scripts/spare_clusters.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) --out $(BUILD)/spare_clusters
+
+spare-clusters-case: $(FINAL_DEF)
+	$(PYTHON) tests/faults/spare_cluster_cases.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) \
+	--work $(BUILD)/spare_clusters_case
+
+# The spare map of the integration notes, from both grades' final DEFs.
+spare-map:
+	$(PYTHON) scripts/spare_clusters.py --def 115MHz=build/flow/6_final.def \
+	--def 133MHz=build/bnd133/flow/6_final.def $(SPARE_CLUSTERS_ARGS) --out build/spare_map --rst doc/spare_map.rst
+
 # MARGINS
 # Hold at the bank inputs, the worst setup endpoints by class, the one-cycle loops against their
 # budget and the bank reads, on the sign-off's own parasitics. margins-grades sets the grade's
@@ -413,7 +462,8 @@ compare-grades:
 # of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
-	arc-table-check margins gate-slack power-report tree-structure compare-units compare-units-case
+	arc-table-check margins gate-slack power-report tree-structure compare-units compare-units-case \
+	spare-start-check spare-clusters spare-clusters-case
 SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=

@@ -4,7 +4,7 @@ source flow/settings/finish.tcl
 source $::env(ROUTER_HOOKS)
 
 set out $::env(FLOW_DIR)
-read_db $out/5_2_eco.odb
+read_db $out/5_3_spares.odb
 source flow/views.tcl
 source flow/strict_sdc.tcl
 set ::clock_tree_built 1

@@ -21,6 +21,15 @@ synth = "build/synth/bnd.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# SPARE STAGE
+# The spare stage adds its clusters to the routed database after the routed repair, and nothing else
+# of that database may change but wires: every cell, place, clock tree cell and pin stays.
+[frozen]
+start = "build/flow/5_2_eco.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "logic"]
+except = ["spare_*"]
+reason = "spare cells and their ties, with their tie nets, are added by the spare stage; they drive nothing and no clock reaches them"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "handoff/bnd.lef"

@@ -21,6 +21,15 @@ synth = "build/bnd133/synth/bnd.v"
 def = "build/bnd133/flow/6_final.def"
 gds = "build/bnd133/flow/6_final.gds"
 
+# SPARE STAGE
+# The spare stage adds its clusters to the routed database after the routed repair, and nothing else
+# of that database may change but wires: every cell, place, clock tree cell and pin stays.
+[frozen]
+start = "build/bnd133/flow/5_2_eco.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "logic"]
+except = ["spare_*"]
+reason = "spare cells and their ties, with their tie nets, are added by the spare stage; they drive nothing and no clock reaches them"
+
 # HAND-OFF VIEWS
 # The grade's views are committed under names of their own. Its abstract keeps release 1.2's outline
 # and pins ('make slot-check'), but the wiring behind the pins, and with it the antenna figures, differ.
