@@ -199,7 +199,7 @@ $(FINAL_DEF): $(STAMPS)/finish.sum
 	$(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
 
-finish: $(FINAL_DEF) $(FLOW_DIR)/units.png
+finish: $(FINAL_DEF) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
 
 # PICTURE OF THE UNITS
 $(STAMPS)/units.sum: FORCE $(FINAL_DEF)
@@ -210,6 +210,16 @@ $(FLOW_DIR)/units.png: $(STAMPS)/units.sum
 	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(cat $(KIT_DIR)/sram_lef.txt) \
 	--out $@ > $(FLOW_DIR)/unit_image.log 2>&1 || { tail -20 $(FLOW_DIR)/unit_image.log; exit 1; }
 	@grep '^unit_image:' $(FLOW_DIR)/unit_image.log
+
+# PICTURE OF THE SPARE CLUSTERS
+$(STAMPS)/spare_image.sum: FORCE $(FINAL_DEF)
+	$(call inputs,spare_image,$(FINAL_DEF) flow/spare_image.py $(KIT_DIR)/sram_lef.txt)
+
+$(FLOW_DIR)/spares.png: $(STAMPS)/spare_image.sum
+	$(PYTHON) flow/spare_image.py --def $(FINAL_DEF) \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(KIT_DIR)/sram_lef.txt \
+	--out $@ > $(FLOW_DIR)/spare_image.log 2>&1 || { tail -20 $(FLOW_DIR)/spare_image.log; exit 1; }
+	@grep '^spare_image:' $(FLOW_DIR)/spare_image.log
 
 # ORIGIN OF THE FLOW'S CELLS
 cell-origin: $(FINAL_DEF)
@@ -226,7 +236,7 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	@grep '^gds:' $(FLOW_DIR)/gds.log
 	scripts/check_topmetal2.py $@
 
-gds: $(FINAL_GDS) $(FLOW_DIR)/units.png
+gds: $(FINAL_GDS) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
 
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD)/handoff
@@ -430,21 +440,30 @@ power-estimate: enable-activity power-report
 ARC_TABLE_ARGS := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib \
 	--new handoff/bnd133-1.3_slow.lib handoff/bnd133-1.3_fast.lib \
 	--old-name 1.2 --new-name 1.3 --run-old release-1.2 --run-new release-1.3
-ARC_TABLE_115 := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+ARC_TABLE_115 := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib --new handoff/bnd-1.4_slow.lib handoff/bnd-1.4_fast.lib \
 	--old-name 1.2 --new-name 1.4 --run-old release-1.2 --run-new release-1.4
 ARC_TABLE_133 := --old handoff/bnd133-1.3_slow.lib handoff/bnd133-1.3_fast.lib \
-	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--new handoff/bnd133-1.4_slow.lib handoff/bnd133-1.4_fast.lib \
 	--old-name 1.3 --new-name 1.4 --run-old release-1.3 --run-new release-1.4
+ARC_TABLE_1.5_115 := --old handoff/bnd-1.4_slow.lib handoff/bnd-1.4_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+	--old-name 1.4 --new-name 1.5 --run-old release-1.4 --run-new release-1.5
+ARC_TABLE_1.5_133 := --old handoff/bnd133-1.4_slow.lib handoff/bnd133-1.4_fast.lib \
+	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--old-name 1.4 --new-name 1.5 --run-old release-1.4 --run-new release-1.5
 
 arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --out doc/arcs_grades.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_115) --out doc/arcs_1.4_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --out doc/arcs_1.4_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_115) --out doc/arcs_1.5_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --out doc/arcs_1.5_133.rst
 
 arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --check doc/arcs_grades.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_115) --check doc/arcs_1.4_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --check doc/arcs_1.4_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_115) --check doc/arcs_1.5_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --check doc/arcs_1.5_133.rst
 
 # Scan chains and banks of both grades, from their built files. Each grade's chains are stitched by
 # placement, so only their ports and lengths must agree.

@@ -347,3 +347,64 @@ budgets, and the plan was changed after it.
        timed as an enable.
      - the four-state simulation of the final netlist, the bench's ``resets`` and
        ``resetsweep`` runs, and the unit comparison benches, which assert resets in mid-run
+
+Review of the spare-cell plan
+-----------------------------
+
+Release 1.5 adds spare cells to both grades for later metal-only changes, with release 1.4's
+function, slot and targets. Its plan was reviewed from the requirements, the plan's first draft and
+the released design, looking for faults against the budgets and the checks and at their limits, and
+the plan was changed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The first draft placed the spares after global placement, ahead of the clock tree, which
+       lays both grades out again. The 133 MHz grade meets its power goal by 0.10 mW, a re-layout
+       moved power by 0.23 mW before, and it moved lane 0 bank 3's clock lead from 0.594 to
+       0.715 ns, while the 7.5 ns bank read keeps 15 ps without the lead. The bank clock feeds
+       that the spares must keep clear of are only made with the tree.
+     - high
+     - The spare stage works on each grade's routed database after the routed repair and before
+       fill: the clusters go into free sites with every other cell where it was, and only their
+       tie nets are routed. A ``[frozen]`` table in each grade's configuration holds placement,
+       clock tree, pins, pin order, outline and logic against the database before the stage,
+       with ``spare_*`` excepted.
+     - sign-off's ``frozen`` check in both grades; ``make spare-start-check`` (the start,
+       finished without spares, gives release 1.4's final DEF); power, margins and gate slack
+       measured again (record "Release 1.5: spare cells")
+   * - SP-2
+     - A 15 by 6 grid over the band leaves a worst distance of 198.4 um, 1.6 um inside the
+       200 um reach before any shift, and the north pin gap's port buffers lie over 200 um from
+       the band.
+     - medium
+     - A staggered grid, rows about 170 um and columns about 340 um apart with alternate rows
+       shifted by half a column and closed at both ends, and one cluster in the pin gap below the
+       pin buffers.
+     - ``make spare-clusters`` in both grades, which fails on any design cell beyond 200 um
+       from its nearest complete cluster, and its planted cases
+   * - SP-3
+     - A cluster has about 40 tied inputs against the library's fanout limit of 8, and the
+       flow's tie repair would give each pin its own tie, with flow names and about 25,000 um²
+       more.
+     - medium
+     - The spare stage makes its own ties, at most 8 loads a net, inside the cluster, named and
+       counted with the spares and set ``dont_touch``.
+     - ``make spare-clusters``, which fails on a tie net above 8 loads or one that leaves its
+       cluster, and its planted cases
+   * - SP-4
+     - The draft's mix had no clock gate, while most flops sit behind gates; a new register
+       built from spares would run on the free clock at about 7 uW a flop at 133 MHz, so a 16-bit
+       field breaks the 72.9 mW goal.
+     - medium
+     - Each cluster carries a tied-off ``sg13g2_slgcp_1``, and the specification states how many
+       ungated spare flops the 133 MHz power margin allows.
+     - the specification, section "Spare cells"; the metal-only change that uses the spares,
+       which is not made in this release

@@ -399,9 +399,33 @@ set handle [open $out/spares_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 set faults [wiring_faults]
+
+# WIRING FAULTS
+# A small ring of wire that the router closes on Metal1 is taken out with its net's wire, and the net
+# is routed again, as in the routed repair.
+for {set round 1} {$faults && $round <= $spare_reroute_rounds} {incr round} {
+    set fault_nets [wiring_fault_nets]
+    puts "spares: round $round, $faults wiring faults on [join $fault_nets {, }]"
+    global_route -start_incremental
+    foreach name $fault_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/spares_drc.rpt -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -verbose 1
+    set handle [open $out/spares_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    set faults [wiring_faults]
+}
 set antennas [check_antennas -report_file $out/spares_antennas.rpt]
 puts "spares: $markers router violations, $faults wiring faults, $antennas antenna violations"
-if {$markers || $faults || $antennas} { error "spares: the tie nets did not route clean" }
+if {$markers || $faults || $antennas} {
+    sta::with_output_to_variable report { check_wiring -verbose }
+    puts $report
+    error "spares: the tie nets did not route clean"
+}
 
 write_db $out/5_3_spares.odb
 write_def $out/5_3_spares.def

@@ -39,3 +39,6 @@ set spare_tie_cell sg13g2_tielo
 set spare_tie_name tielo
 set spare_tie_fanout 8
 set spare_prefix spare
+
+# Rounds of routing again for nets with wiring faults after the tie nets are routed.
+set spare_reroute_rounds 2
