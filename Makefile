@@ -52,7 +52,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
+.PHONY: margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -375,6 +375,20 @@ MARGINS_LABEL_bnd133 := margins-1.4-bnd133
 margins: $(FINAL_DEF)
 	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
 
+# The check seen failing: the final layout read with the parasitics of the layout before the spare
+# stage, which lack the tie nets. The session must stop on the loaded drivers without parasitics.
+MARGINS_CASE := $(BUILD)/margins_case
+
+margins-case: $(FINAL_DEF)
+	@mkdir -p $(MARGINS_CASE)
+	! $(PYTHON) scripts/margins.py --def $(FINAL_DEF) \
+	--spef-slow $(FLOW_DIR)/5_2_eco_slow.spef --spef-fast $(FLOW_DIR)/5_2_eco_fast.spef \
+	--func-sdc $(FUNC_SDC) --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label margins-case \
+	--out $(MARGINS_CASE)/out > $(MARGINS_CASE)/result.txt 2>&1
+	grep '^margins: FAIL' $(MARGINS_CASE)/result.txt
+	grep -q 'loaded drivers without parasitics in .*5_2_eco_slow\.spef' $(MARGINS_CASE)/out/slow.log
+	grep -q 'loaded drivers without parasitics in .*5_2_eco_fast\.spef' $(MARGINS_CASE)/out/fast.log
+
 margins-grades:
 	$(MAKE) --no-print-directory margins CONFIG=bnd
 	$(MAKE) --no-print-directory margins CONFIG=bnd133 MARGINS_COMPARE="--compare build/margins"
@@ -481,7 +495,7 @@ compare-grades:
 # of what the command does not measure. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
-	arc-table-check margins gate-slack power-report tree-structure compare-units compare-units-case \
+	arc-table-check margins margins-case gate-slack power-report tree-structure compare-units compare-units-case \
 	spare-start-check spare-clusters spare-clusters-case
 SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_RUN_ARGS ?= --release
@@ -544,12 +558,13 @@ RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
 RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
 RELEASE_1.2 := 0d769c4226ea47e095574a4bcd3a7fbb816d0cdf
 RELEASE_1.3 := b612013a768d7132595410700b42703a01287799
+RELEASE_1.4 := 5487ed6bb238abc009d53dc6f7a07d5b1bacecbb
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
 
 releases:
-	@status=0; for release in 1.0 1.1 1.2 1.3; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
+	@status=0; for release in 1.0 1.1 1.2 1.3 1.4; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing

@@ -6,9 +6,11 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-STAGES = ["1_floorplan", "3_place", "4_cts", "5_route", "5_2_eco", "6_final"]
+STAGES = ["1_floorplan", "3_place", "4_cts", "5_route", "5_2_eco", "5_3_spares", "6_final"]
 STAGE_NAMES = {"3_place": "placement", "4_cts": "clock tree", "5_route": "routing", "5_2_eco": "routed repair",
-               "6_final": "fill and final"}
+               "5_3_spares": "spare cells", "6_final": "fill and final"}
+# The spare stage names its spare cells and their ties with this prefix, and adds nothing else.
+SPARE_PREFIX = "spare_"
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 DELAY_MASTER = re.compile(r"sg13g2_dlygate")
 TIE_MASTER = re.compile(r"sg13g2_tie(hi|lo)")
@@ -189,6 +191,8 @@ def clock_root(netlist, inst):
 
 
 def classify(name, master, netlist, added, macro):
+    if name.startswith(SPARE_PREFIX):
+        return "spare cells", "tie" if TIE_MASTER.match(master) else master.replace("sg13g2_", "")
     if TIE_MASTER.match(master):
         kinds = Counter(sink_class(netlist, sink, pin, macro) for sink, pin in netlist.leaves(name, added))
         return "tie cells", kinds.most_common(1)[0][0] if kinds else "unloaded"
@@ -255,6 +259,9 @@ def main():
     for name in sorted(added):
         master = final[name]
         stage = next(stage for stage in STAGES[1:] if name in stages[stage])
+        if (stage == "5_3_spares") != name.startswith(SPARE_PREFIX):
+            fail(f"{name} ({master}) first appears in {stage}.def, yet the spare cells ({SPARE_PREFIX}*) "
+                 f"and only they come from 5_3_spares.def")
         kind, detail = classify(name, master, netlist, added, arguments.macro)
         rows.append({"instance": name, "master": master, "stage": STAGE_NAMES[stage], "class": kind,
                      "detail": detail, "area_um2": sizes[master]})

@@ -18,6 +18,10 @@ CORNERS = ("slow", "fast")
 CLOCKS = ("clk_core", "clk_mac")
 MAX_JOBS = 4
 
+# The spare stage's flops carry this prefix. Their clock pins are tied off, so they are left out of
+# the sinks and only counted, and a clock that reaches one fails the run.
+SPARE_PREFIX = "spare_"
+
 # Fields after the record name, for every record the session writes.
 RECORD_FIELDS = {
     "session": 2,
@@ -131,7 +135,8 @@ def check_log(mode, corner, status, log):
 def read_records(mode, corner, path):
     if not path.is_file():
         raise Failure(f"{mode}/{corner}: no result file {path}")
-    session = {"clocks": {}, "sinks": [], "tree": [], "unannotated": [], "annotation": None, "done": None}
+    session = {"clocks": {}, "sinks": [], "spares": [], "tree": [], "unannotated": [], "annotation": None,
+               "done": None}
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         kind, values = fields[0], fields[1:]
@@ -153,6 +158,11 @@ def read_records(mode, corner, path):
             clocks = [clock for clock in clocks.split(",") if clock]
             if sink_kind not in ("flop", "latch", "sram") or gated not in ("0", "1"):
                 raise Failure(f"{where}: unparsed line '{line}'")
+            if pin.startswith(SPARE_PREFIX):
+                if clocks:
+                    raise Failure(f"{where}: {pin} of a spare flop is reached by {','.join(clocks)}")
+                session["spares"].append(pin)
+                continue
             if len(clocks) != 1:
                 raise Failure(f"{where}: {pin} is reached by {len(clocks)} clocks ({','.join(clocks)}), expected one")
             if early == "---" or late == "---" or transition not in ("r", "f"):
@@ -174,9 +184,9 @@ def read_records(mode, corner, path):
             session["done"] = [count_of(value, where) for value in values]
     if session["done"] is None:
         raise Failure(f"{path}: the session stopped before its last record")
-    if session["done"] != [len(session["sinks"]), len(session["tree"])]:
-        raise Failure(f"{path}: {len(session['sinks'])} sinks and {len(session['tree'])} tree pins read, "
-                      f"the session counted {session['done']}")
+    if session["done"] != [len(session["sinks"]) + len(session["spares"]), len(session["tree"])]:
+        raise Failure(f"{path}: {len(session['sinks'])} sinks, {len(session['spares'])} spares and "
+                      f"{len(session['tree'])} tree pins read, the session counted {session['done']}")
     if session["unannotated"]:
         raise Failure(f"{mode}/{corner}: {len(session['unannotated'])} clock nets lack parasitics in the SPEF, "
                       f"for example the one driven by {session['unannotated'][0]}")
@@ -254,7 +264,7 @@ def write_csv(path, figures):
                     put("sram_lead", lead, pin)
 
 
-def table(figures):
+def table(figures, spares):
     lines = ["CLOCK TREES (ns, arrival midway between early and late)", ""]
     lines.append(f"{'mode':<6}{'corner':<7}{'clock':<9}{'period':>7}{'regs':>7}{'latch':>6}{'gated':>7}"
                  f"{'gates':>6}{'min':>7}{'mean':>7}{'max':>7}{'skew':>7}{'slew':>7}{'regslew':>8}  worst slew pin")
@@ -264,6 +274,8 @@ def table(figures):
                          f"{row['latches']:>6}{row['gated']:>7}{row['clock_gates']:>6}"
                          f"{row['min'][0]:>7.3f}{row['mean']:>7.3f}{row['max'][0]:>7.3f}{row['skew']:>7.3f}"
                          f"{row['tree_slew'][0]:>7.3f}{row['register_slew'][0]:>8.3f}  {row['tree_slew'][1]}")
+    counts = ", ".join(f"{count} in {mode}/{corner}" for (mode, corner), count in spares.items())
+    lines.append(f"spare flops ({SPARE_PREFIX}*) left out, clock pins tied off: {counts}")
 
     lines += ["", "EARLIEST AND LATEST REGISTERS", ""]
     for (mode, corner), clocks in figures.items():
@@ -321,13 +333,14 @@ def main():
         changed = [path for path, stamp in stamps(args).items() if stamp != before[path]]
         if changed:
             failures.append("rewritten during the run: " + ", ".join(changed))
-        figures = {}
+        figures, spares = {}, {}
         for mode, corner, status, seconds in runs:
             print(f"clock_report: {mode}/{corner} session {seconds:.0f} s")
             try:
                 check_log(mode, corner, status, args.out / f"{mode}_{corner}.log")
                 session = read_records(mode, corner, args.out / f"{mode}_{corner}.tsv")
                 figures[(mode, corner)] = summarize(mode, corner, session)
+                spares[(mode, corner)] = len(session["spares"])
             except Failure as failure:
                 failures.append(str(failure))
         if failures:
@@ -337,7 +350,7 @@ def main():
             print(f"clock_report: FAIL {line}" if not line.startswith("    ") else line)
         return 1
 
-    text = table(figures)
+    text = table(figures, spares)
     (args.out / "clock_tree.txt").write_text(text)
     write_csv(args.out / "clock_tree.csv", figures)
     print(text, end="")

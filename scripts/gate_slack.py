@@ -18,6 +18,9 @@ HEADS = ("setup slow", "setup fast", "hold slow", "hold fast")
 WORST_GATES = 10
 GATE_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+sg13g2_slgcp_\w+\s", re.MULTILINE)
 
+# Spare cells of the spare stage carry this prefix. Their gates are tied off and have no clock.
+SPARE_PREFIX = "spare_"
+
 # Every line of a session log must be one of these. A SPEF of another layout only warns, so any
 # other line fails the run.
 KNOWN_LOG_LINE = re.compile(r"^(\[INFO ODB-\d+\] .*|\[WARNING STA-1010\] No common period was found between "
@@ -59,9 +62,10 @@ def netlist_gates(def_file):
     text = def_file.read_text(errors="replace")
     components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
     gates = {name.replace("\\", "") for name in GATE_COMPONENT.findall(components)}
-    if not gates:
+    spares = {name for name in gates if name.startswith(SPARE_PREFIX)}
+    if not gates - spares:
         raise Failure(f"{def_file}: no sg13g2_slgcp component")
-    return gates
+    return gates - spares, spares
 
 
 # SESSIONS
@@ -73,7 +77,7 @@ def run_session(args, corner):
     env = dict(os.environ, PLATFORM_DIR=str(args.platform), KIT_DIR=str(args.kit), GATE_SLACK_CORNER=corner,
                GATE_SLACK_DEF=str(args.def_file), GATE_SLACK_SPEF=str(getattr(args, f"spef_{corner}")),
                GATE_SLACK_SDC=str(args.func_sdc), GATE_SLACK_RESULT=str(result),
-               GATE_SLACK_REPORTS=str(args.out / "paths"))
+               GATE_SLACK_REPORTS=str(args.out / "paths"), GATE_SLACK_SPARE_PREFIX=SPARE_PREFIX)
     command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SESSION_SCRIPT)]
     start = time.monotonic()
     with open(args.out / f"{corner}.log", "w") as handle:
@@ -100,8 +104,8 @@ def check_log(corner, status, log):
 def read_records(corner, path):
     if not path.is_file():
         raise Failure(f"{corner}: no result file {path}")
-    fields_of = {"session": 1, "gate": 10, "check": 3, "done": 1}
-    gates, checks, done = {}, set(), None
+    fields_of = {"session": 1, "spare": 1, "gate": 10, "check": 3, "done": 1}
+    gates, spares, checks, done = {}, set(), set(), None
     lines = path.read_text().splitlines()
     for number_of_line, line in enumerate(lines, 1):
         kind, *values = line.split("\t")
@@ -117,6 +121,8 @@ def read_records(corner, path):
             gates[name] = {"clock": clock, "fanout": int(fanout), "start": start, "kind": path_kind,
                            "hold_start": hold_start, "setup": None if setup == "-" else number(setup, where),
                            "hold": None if hold == "-" else number(hold, where)}
+        elif kind == "spare":
+            spares.add(values[0])
         elif kind == "check":
             checks.add(values[0])
         elif kind == "done":
@@ -127,13 +133,14 @@ def read_records(corner, path):
         raise Failure(f"{path}: {len(lines)} records read, the session wrote {done}")
     if checks != {"max", "min"}:
         raise Failure(f"{path}: the expanded report was not checked on both sides")
-    return gates
+    return gates, spares
 
 
 # FIGURES
 # A gate missing from a session, or one without a timed enable, stops the report before any figure.
-def check_gates(sessions, expected):
-    problems = []
+def check_gates(sessions, expected, left_out, spares):
+    problems = [f"{corner}: {len(names)} spare gates left out, the netlist has {len(spares)}"
+                for corner, names in left_out.items() if names != spares]
     for corner, gates in sessions.items():
         if set(gates) != expected:
             problems.append(f"{corner}: {len(gates)} gates timed, the netlist has {len(expected)}"
@@ -169,7 +176,8 @@ def summarize(sessions):
 # REPORT
 def report(args, figures, other):
     lines = [f"CLOCK GATE ENABLE SLACK, run {args.label}", "", f"layout {args.def_file}",
-             f"constraints {args.func_sdc}, func mode, worst slack in ns at GATE against the gate's CLK"]
+             f"constraints {args.func_sdc}, func mode, worst slack in ns at GATE against the gate's CLK",
+             f"{figures['spare_gates']} spare gates ({SPARE_PREFIX}*) left out, tied off and unclocked"]
     if other:
         lines.append(f"compared with run {other['label']} ({other['def']})")
     lines += ["", f"{'corner':24}{'gates':>7}{'setup':>10}{'hold':>10}"]
@@ -247,21 +255,22 @@ def main():
     try:
         check_inputs(args)
         other = load_other(args.compare / "figures.json") if args.compare else None
-        expected = netlist_gates(args.def_file)
+        expected, spares = netlist_gates(args.def_file)
         with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
             runs = list(pool.map(lambda corner: run_session(args, corner), CORNERS))
-        sessions, failures = {}, []
+        sessions, left_out, failures = {}, {}, []
         for corner, status, seconds in runs:
             print(f"gate_slack: {corner} session {seconds:.0f} s")
             try:
                 check_log(corner, status, args.out / f"{corner}.log")
-                sessions[corner] = read_records(corner, args.out / f"{corner}_records.tsv")
+                sessions[corner], left_out[corner] = read_records(corner, args.out / f"{corner}_records.tsv")
             except Failure as failure:
                 failures.append(str(failure))
         if failures:
             raise Failure("\n".join(failures))
-        check_gates(sessions, expected)
+        check_gates(sessions, expected, left_out, spares)
         figures = summarize(sessions)
+        figures["spare_gates"] = len(spares)
         lines = report(args, figures, other)
     except Failure as failure:
         for line in str(failure).splitlines():
@@ -289,7 +298,8 @@ def main():
     if short:
         print(f"gate_slack: FAIL {len(short)} slacks below {args.min_slack:.3f} ns")
         return 1
-    print(f"gate_slack: PASS run {args.label}, {len(expected)} gates, report {args.out / 'gate_slack.txt'}")
+    print(f"gate_slack: PASS run {args.label}, {len(expected)} gates, {len(spares)} spare gates ({SPARE_PREFIX}*) "
+          f"left out, report {args.out / 'gate_slack.txt'}")
     return 0
 
 

@@ -30,6 +30,34 @@ read_def $::env(GATE_SLACK_DEF)
 # PARASITICS AND CONSTRAINTS
 # The SPEF goes in ahead of the SDC, which places the port delays on the registers' mean clock arrival.
 read_spef $::env(GATE_SLACK_SPEF)
+
+# A net that the SPEF leaves out is timed without its wire, so a SPEF of another layout that lacks
+# some of this layout's nets fails here. Drivers of open outputs have no net to annotate.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $annotation -> count listing]} {
+    error "unreadable parasitic annotation report"
+}
+set unannotated {}
+foreach name [split [string trim $listing] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+    } else {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} { error "unannotated driver $name not found" }
+        set net [get_nets -quiet -of_objects $port]
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] loaded drivers without parasitics in $::env(GATE_SLACK_SPEF), the first [lindex $unannotated 0]"
+}
 source flow/strict_sdc.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(GATE_SLACK_SDC)
@@ -39,7 +67,16 @@ sta::set_report_path_digits 4
 record session $corner
 
 # GATES
-set gates [get_cells -quiet * -filter "ref_name =~ sg13g2_slgcp_*"]
+# The spare stage's gates are tied off, with no clock and no enable path, so they are left out by
+# name and only listed.
+set gates {}
+foreach gate [get_cells -quiet * -filter "ref_name =~ sg13g2_slgcp_*"] {
+    if {[string match "$::env(GATE_SLACK_SPARE_PREFIX)*" [get_full_name $gate]]} {
+        record spare [get_full_name $gate]
+    } else {
+        lappend gates $gate
+    }
+}
 if {![llength $gates]} { error "gate_slack: no sg13g2_slgcp cell in the layout" }
 set enables [lmap gate $gates { get_pins [get_full_name $gate]/GATE }]
 

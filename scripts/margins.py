@@ -48,6 +48,11 @@ CONTEXT = re.compile(r"^u_lane\d+\.u_ctx\.")
 MAP = re.compile(r"^u_lane\d+\.u_map\.")
 BANK = re.compile(r"^u_lane(\d+)\.u_map\.u_bank(\d+)\.u_macro$")
 
+# Every line of a session log must be one of these. The timer only warns when the SPEF is another
+# layout's, so any other line fails the run.
+KNOWN_LOG_LINE = re.compile(r"^(\[INFO ODB-\d+\] .*|\[WARNING STA-1010\] No common period was found between "
+                            r"clocks clk_core and clk_mac\.|)$")
+
 
 class Failure(Exception):
     pass
@@ -100,13 +105,13 @@ def run_session(args, corner):
 
 
 def check_log(corner, status, log):
-    text = log.read_text(errors="replace") if log.is_file() else ""
+    lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
     if status != 0:
-        tail = "".join(f"\n    {line}" for line in text.splitlines()[-12:])
+        tail = "".join(f"\n    {line}" for line in lines[-12:])
         raise Failure(f"{corner}: the session ended with {status}, see {log}{tail}")
-    errors = [line for line in text.splitlines() if line.startswith(("[ERROR", "Error:"))]
-    if errors:
-        raise Failure(f"{corner}: {len(errors)} errors in {log}, the first: {errors[0]}")
+    unknown = [line for line in lines if not KNOWN_LOG_LINE.match(line)]
+    if unknown:
+        raise Failure(f"{corner}: {len(unknown)} unparsed lines in {log}, the first: {unknown[0]}")
 
 
 def read_records(corner, path):

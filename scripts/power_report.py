@@ -20,6 +20,11 @@ MACRO_CLOCK_PINS = ("A_CLK", "B_CLK")
 BUFFER_OUTPUTS = ("X", "Y")
 LANE = re.compile(r"^u_lane\d+$")
 
+# The spare stage names every spare cell and tie with this prefix. They are tied off and unclocked,
+# so they form a class and a unit of their own, and are kept out of the flop and clock tree figures.
+SPARE_PREFIX = "spare_"
+SPARE_UNIT = "spare cells"
+
 CLASSES = [
     ("flops_gated", "Flops behind a clock gate"),
     ("flops_free", "Flops on the free clock"),
@@ -33,6 +38,7 @@ CLASSES = [
     ("sram", "SRAM macros"),
     ("other_buffers", "Other buffers"),
     ("logic", "Logic"),
+    ("spare_cells", "Spare cells"),
 ]
 
 DECLARATIONS = ("module", "input", "output", "inout", "wire")
@@ -180,6 +186,8 @@ def trace_clocks(instances, path):
 # CLASSES AND UNITS
 def unit_of(instance):
     parts = instance.split(".")
+    if instance.startswith(SPARE_PREFIX):
+        return SPARE_UNIT
     if len(parts) == 1:
         return "top"
     if LANE.match(parts[0]) and len(parts) > 2:
@@ -193,7 +201,15 @@ def classify(rows, instances, reached):
     unclocked = []
     for name, (cell, total) in rows.items():
         kind, clock, below = reached.get(name, (None, None, False))
-        if SEQUENTIAL.match(cell):
+        if name.startswith(SPARE_PREFIX):
+            if kind is not None:
+                raise Failure(f"spare cell {name} is reached from clock {clock}")
+            key = "spare_cells"
+            if SEQUENTIAL.match(cell):
+                unit = units.setdefault(unit_of(name), {"gated": [0, 0.0], "free": [0, 0.0], "spare": [0, 0.0]})
+                unit["spare"][0] += 1
+                unit["spare"][1] += total
+        elif SEQUENTIAL.match(cell):
             key = "flops_gated" if below else "flops_free"
             if kind != "flop":
                 unclocked.append(name)
@@ -242,6 +258,8 @@ def figures_tables(figures):
 
     unit_rows = []
     for unit, row in sorted(figures["units"].items()):
+        if unit == SPARE_UNIT:
+            continue
         count = row["gated"] + row["free"]
         mw = row["gated_mw"] + row["free_mw"]
         unit_rows.append([unit, f"{row['gated']:,}", per_flop(row["gated"], row["gated_mw"]), f"{row['free']:,}",
@@ -250,6 +268,10 @@ def figures_tables(figures):
     free = (figures["classes"]["flops_free"]["cells"], figures["classes"]["flops_free"]["mw"])
     unit_rows.append(["All flops", f"{gated[0]:,}", per_flop(*gated), f"{free[0]:,}", per_flop(*free),
                       f"{gated[1] + free[1]:.3f}", per_flop(gated[0] + free[0], gated[1] + free[1])])
+    spare = figures["units"].get(SPARE_UNIT)
+    if spare:
+        unit_rows.append([f"{SPARE_UNIT} ({spare['spare']:,} unclocked)", "-", "-", "-", "-",
+                          f"{spare['spare_mw']:.3f}", per_flop(spare["spare"], spare["spare_mw"])])
     return ((["Class", "Cells", "mW", "Share"], class_rows),
             (["Unit", "Gated flops", "uW/gated", "Free flops", "uW/free", "mW", "uW/flop"], unit_rows))
 
@@ -311,8 +333,9 @@ def main():
         "physical_only_absent": len(allowed),
         "stray_clock_loads": stray,
         "classes": {key: {"cells": count, "mw": 1000 * watts} for key, (count, watts) in classes.items()},
-        "units": {unit: {"gated": row["gated"][0], "gated_mw": 1000 * row["gated"][1],
-                         "free": row["free"][0], "free_mw": 1000 * row["free"][1]} for unit, row in units.items()},
+        "units": {unit: {key: value for group, (count, watts) in row.items()
+                         for key, value in ((group, count), (f"{group}_mw", 1000 * watts))}
+                  for unit, row in units.items()},
         "clocks": {clock: {kind: sum(1 for found, at, below in reached.values()
                                      if found == kind and at == clock and not below)
                            for kind in ("flop", "gate", "macro")} for clock in CLOCK_PORTS},
@@ -329,6 +352,9 @@ def main():
     print("\n".join(table(*unit_table)))
     print()
     print(f"{len(allowed):,} physical-only cells of the table are absent from the netlist (counted under logic).")
+    spares = figures["classes"]["spare_cells"]
+    print(f"{spares['cells']:,} spare cells and ties ({SPARE_PREFIX}*) take {1000 * spares['mw']:.3f} uW, "
+          f"outside the flop, clock tree and gate classes.")
     if stray:
         print(f"{len(stray)} clock loads are neither tree, gate, flop nor macro pins: {', '.join(stray[:5])}")
     if old:

@@ -21,6 +21,10 @@ FLOP_SAMPLES = 16
 # down the tree, so the run-time copy of the cell models gives every flop and latch output 0.1 ns.
 Q_DELAY = "buf #(0.1) (Q, int_fwire_IQ);"
 
+# The spare stage's flops carry this prefix. They are tied off and on no chain, so only the design's
+# own scan flops are counted.
+SPARE_PREFIX = "spare_"
+
 TESTBENCH = """`timescale 1ns/10ps
 module scan_shift_tb;
   reg clock = 0;
@@ -219,8 +223,10 @@ class ChainTracer:
                         self.unknown[one] = name
                 elif pin in outputs and isinstance(net, str):
                     self.drivers.setdefault(net, []).append((name, pin))
-        self.scan_flops = {name for name, (master, _) in instances.items()
-                           if master in cells and "SCD" in cells[master]["input"] and "Q" in cells[master]["output"]}
+        scan_flops = {name for name, (master, _) in instances.items()
+                      if master in cells and "SCD" in cells[master]["input"] and "Q" in cells[master]["output"]}
+        self.spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+        self.scan_flops = scan_flops - self.spare_flops
 
     def driver(self, net):
         if self.ports.get(net) == "input":
@@ -352,7 +358,8 @@ def main():
             print(f"scan_shift_sim: FAIL {error}")
             return 1
         print(f"scan_shift_sim: {len(scandef_chains)} chains in {arguments.scandef}, "
-              f"{len(tracer.scan_flops)} scan flops in {netlist}")
+              f"{len(tracer.scan_flops)} scan flops in {netlist}, {len(tracer.spare_flops)} spare flops "
+              f"({SPARE_PREFIX}*) left out")
 
         traced = []
         for chain in range(check_floorplan.SCAN_CHAINS):
@@ -366,13 +373,14 @@ def main():
         on_chains = [name for one in traced if one for name, _ in one[0]]
         loose = len(tracer.scan_flops - set(on_chains))
         repeated = len(on_chains) - len(set(on_chains))
+        spares = len(tracer.spare_flops & set(on_chains))
         starts = {f"scan_in[{chain}]" for chain in range(check_floorplan.SCAN_CHAINS)}
         strangers = [one["name"] for one in scandef_chains if one["start"] not in starts]
-        if design_name != module or loose or repeated or strangers:
+        if design_name != module or loose or repeated or spares or strangers:
             failed += 1
             print(f"scan_shift_sim: FAIL SCANDEF design {design_name}, netlist module {module}, "
-                  f"{loose} scan flops on no chain, {repeated} on two, SCANDEF chains on no scan input: "
-                  f"{' '.join(strangers) or 'none'}")
+                  f"{loose} scan flops on no chain, {repeated} on two, {spares} spare flops on a chain, "
+                  f"SCANDEF chains on no scan input: {' '.join(strangers) or 'none'}")
         else:
             passed += 1
             print(f"scan_shift_sim: ok design {module}: every scan flop on exactly one traced chain")
