@@ -11,8 +11,9 @@ of the six chains.
 Every figure below names the run that made it (the runs are listed in the
 record of layout runs). The block comes in two grades from the same RTL, in the
 same slot: ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release
-1.4 is the current release of both, with clock gates that take about 15% off the
-power of releases 1.2 (115 MHz) and 1.3 (133 MHz). Positions are in um from the
+1.5 is the current release of both: release 1.4, whose clock gates take about
+15% off the power of releases 1.2 (115 MHz) and 1.3 (133 MHz), with clusters of
+spare cells for metal-only changes. Positions are in um from the
 lower left corner of the die.
 
 Releases
@@ -49,19 +50,30 @@ Releases
      - the 133 MHz grade: release 1.2's RTL laid out again for ``clk_core`` at
        7.5 ns in release 1.2's slot
    * - 1.4, 115 MHz
-     - the mainline's ``CONFIG=bnd``
-     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - 5487ed6
+     - ``handoff/bnd-1.4.lef``, ``handoff/bnd-1.4_slow.lib``,
+       ``handoff/bnd-1.4_fast.lib``
      - clock gates on the lane contexts, queue entries and read requests, laid
        out again in release 1.2's slot
    * - 1.4, 133 MHz
+     - 5487ed6
+     - ``handoff/bnd133-1.4.lef``, ``handoff/bnd133-1.4_slow.lib``,
+       ``handoff/bnd133-1.4_fast.lib``
+     - the same RTL at 7.5 ns in the same slot
+   * - 1.5, 115 MHz
+     - the mainline's ``CONFIG=bnd``
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - 85 clusters of spare cells for metal-only changes, added to release
+       1.4's routed layout
+   * - 1.5, 133 MHz
      - the mainline's ``CONFIG=bnd133``
      - ``handoff/bnd133.lef``, ``handoff/bnd133_slow.lib``,
        ``handoff/bnd133_fast.lib``
-     - the same RTL at 7.5 ns in the same slot
+     - the same clusters in the 133 MHz grade
 
 Each earlier release is rebuilt from its own commit by ``make release-1.0`` to
-``make release-1.3`` (all four: ``make releases``), which run that commit's own
-sign-off and compare its final DEF with the released checksum. Release 1.4 is
+``make release-1.4`` (all five: ``make releases``), which run that commit's own
+sign-off and compare its final DEF with the released checksum. Release 1.5 is
 built by ``make gds handoff`` and ``make gds handoff CONFIG=bnd133``, into
 ``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
 LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
@@ -169,8 +181,8 @@ from one commit, unless another run is named.
      - Release 1.4 against the release of the same grade
      - Read from
    * - Timing views
-     - new Liberty at both corners (``handoff/bnd_*.lib`` at 115 MHz,
-       ``handoff/bnd133_*.lib`` at 133 MHz, library and cell names as before),
+     - new Liberty at both corners (``handoff/bnd-1.4_*.lib`` at 115 MHz,
+       ``handoff/bnd133-1.4_*.lib`` at 133 MHz, library and cell names as before),
        new SPEF and netlist; the arcs are compared below
      - hand-off of run ``release-1.4``
    * - Power at the sign-off workload
@@ -187,7 +199,7 @@ from one commit, unless another run is named.
      - outline and all 280 pins equal to release 1.2's in name, direction,
        layer and position (``make slot-check``); obstructions and the pins'
        antenna figures differ
-     - ``handoff/bnd.lef``, ``handoff/bnd133.lef``
+     - ``handoff/bnd-1.4.lef``, ``handoff/bnd133-1.4.lef``
    * - Unchanged
      - ports and their function, latencies (flag 9, RS erasures 10 ``clk_core``
        cycles), throughput, outline, macro rows and banks, power grid, IR
@@ -216,6 +228,100 @@ setup (0.48 ns), clock to ``stat_data`` (0.24 ns), ``mac_data`` hold
 
 .. include:: arcs_1.4_133.rst
 
+Release 1.5
+-----------
+
+Release 1.5 adds 85 clusters of spare cells to both grades, so that a later
+change of function can be made in the metal and via layers alone. The function
+at the ports, the slot, the clock trees and every cell of release 1.4 stay; the
+spares drive nothing and no clock reaches them. The figures of this section are
+from run ``release-1.5``, which built and signed off both grades from one
+commit, unless another run is named.
+
+.. list-table:: Taking release 1.5 in place of release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against release 1.4 of the same grade
+     - Read from
+   * - Slot
+     - nothing changes: outline, all 280 pins in name, direction, layer and
+       position, macro rows and orientation, power grid and IR landing points
+     - ``make slot-check`` against release 1.2's abstract
+   * - Timing views
+     - new Liberty at both corners (``handoff/bnd_*.lib`` at 115 MHz,
+       ``handoff/bnd133_*.lib`` at 133 MHz, library and cell names as before),
+       new SPEF and netlist; the router moved some wires beside the spares, so
+       the arcs move by a few ps (tables below)
+     - hand-off of run ``release-1.5``
+   * - Abstract
+     - pins and outline unchanged; the obstructions may differ
+     - ``handoff/bnd.lef``, ``handoff/bnd133.lef``
+   * - Netlist
+     - 2,125 more instances, all named ``spare_*``: 1,615 spares and 510 tie
+       cells on 510 tie nets; no spare output is connected
+     - ``handoff/bnd.v`` of the hand-off
+   * - Spare map
+     - the clusters, their places and contents, below
+     - ``make spare-map``
+   * - Unchanged
+     - ports and their function, latencies (flag 9, RS erasures 10 ``clk_core``
+       cycles), throughput, six chains of 2,769 and 2,770 flops in release
+       1.4's order, resets, clock insertion
+     - sign-off of both configurations, ``[frozen]`` check against release
+       1.4's routed database
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A change of function after release 1.5 is made on that release's routed
+database of the grade (the finishing stage's database, fill included), as a
+release of its own:
+
+1. Synthesize the changed RTL and list the logic that the change adds: its new
+   gates and registers, each matched to a spare of the mix in the nearest
+   complete cluster (the spare map gives each cluster's place; every design
+   cell lies within 200 um of one).
+2. In a script of the flow, open the routed database, disconnect each chosen
+   spare's inputs from their tie net, connect them and its output to the
+   design's nets, and take the replaced cells' outputs off their loads. A tie
+   that keeps no load stays in place with its net empty.
+3. Destroy the wires of every net whose pins changed, route those nets
+   incrementally, and repeat the antenna repair and the router's check. Fill is
+   not placed again: no cell may move or be added, so a change that needs a
+   cell that no cluster has is not a metal-only change.
+4. Sign off the new database with a ``[frozen]`` table whose start is release
+   1.5's final DEF of the grade and whose ``keep`` is ``base_layers``,
+   ``pins``, ``pin_order`` and ``outline``: ``base_layers`` holds the same cells
+   in the same places, fill included, so only the metal and via layers may
+   differ. The equivalence check is then made against the changed RTL.
+
+Such a change may alter Metal1 to Metal5 and Via1 to Via4, the block's signal
+layers. TopMetal1 (the power grid and supply pins), TopVia1, the contacts and
+every layer below them stay. A register built from spares on the free clock
+costs about 7 uW a flop at 133 MHz; the specification's section "Spare cells"
+states how many the 133 MHz power goal allows. Each cluster carries a spare
+clock gate for a register of more bits. The cluster check (``make
+spare-clusters``) fails on a used spare, so a change also lists the spares it
+takes.
+
+**Port arcs at 115 MHz.** The router moved 1,127 nets beside the spares, so
+some arcs move by a few ps; the largest change is 0.011 ns (clock to
+``stat_data``, earliest).
+
+.. include:: arcs_1.5_115.rst
+
+**Port arcs at 133 MHz.** 1,083 nets were routed again; the largest change is
+0.023 ns (``clk_core`` to ``erase_valid`` at the slow corner), inside the
+3.9 ns output budget.
+
+.. include:: arcs_1.5_133.rst
+
+Spare map
+~~~~~~~~~
+
+.. include:: spare_map.rst
+
 The 133 MHz grade
 -----------------
 
@@ -237,14 +343,14 @@ named.
        (40 ns), the port budgets in ns and the uncertainties stay.
      - ``constraints/bnd133_func.sdc``, hand-off SDC
    * - Timing views
-     - new Liberty at both corners (``handoff/bnd133_slow.lib`` and
-       ``bnd133_fast.lib``, libraries ``bnd133_slow`` and ``bnd133_fast``,
+     - new Liberty at both corners (``handoff/bnd133-1.3_slow.lib`` and
+       ``bnd133-1.3_fast.lib``, libraries ``bnd133_slow`` and ``bnd133_fast``,
        cell ``bnd``), new SPEF and netlist; the arcs are compared below
      - hand-off of run ``release-1.3``
    * - Abstract
      - outline and all 280 pins equal in name, direction, layer and position
        (``make slot-check``); the obstructions and the pins' antenna figures
-       differ, so the chip's antenna check must read ``handoff/bnd133.lef``
+       differ, so the chip's antenna check must read ``handoff/bnd133-1.3.lef``
      - ``scripts/compare_views.py --same-slot``
    * - Power
      - 85.78 mW against 74.46 mW (below)

@@ -404,6 +404,95 @@ them. The integration notes give the order and the places. After each repair
 the flow puts a buffer within 25 um of every pin other than the clocks, so that
 no port carries a long wire.
 
+Spare cells
+-----------
+
+From release 1.5 both grades carry clusters of unused cells, so that a later
+change of function can be made in the metal and via layers alone, on the
+release's routed database. The spare stage of the flow adds them to the routed
+database after the routed repair and before fill: each cluster's cells go into
+the free sites nearest its grid point, no other cell moves, and only their tie
+nets are routed. Every cell, clock tree and the power grid of release 1.4 stay.
+
+**Reach and pitch.** Every standard cell of the design lies within 200 um
+(Manhattan) of a complete cluster. On a staggered grid with rows *p* apart,
+columns 2 *p* apart and alternate rows shifted by half a column, no point of
+the band lies much more than *p* from a cluster, so *p* is held to 170 um,
+30 um under the reach, which leaves room for a cluster's own spread (up to
+about 60 um across where the band is full) and for the insets below. The band
+is the stack of rows that span the core, 2,972.64 x 1,190.70 um between the
+macro rows' halos. Its outer rows of clusters stay 12 um inside it, and its
+outer columns 40 um inside the core, clear of the west and east pin buffers.
+That gives 8 rows 166.67 um apart and 9 columns 321.40 um apart. The even rows
+are the shifted ones, so that the bottom row meets the cells in the south gap
+at the middle of the core, and they carry a cluster at each end as well, since
+the band's west and east edges are otherwise over one column from a cluster:
+4 x 11 + 4 x 10 = 84 clusters. The north pin gap, whose pin buffers lie over
+200 um from the band, gets one more, halfway between the band and its lowest
+pin buffer: 85 clusters in all. A grid point closer than 20 um to a pin buffer
+or to a bank clock feed cell moves along its row.
+
+**What a cluster holds.** The mix follows the cell use of the design's own
+netlist (flops, ``a22oi``, inverters, then ``nand2``, ``o21ai``, ``nor2``,
+buffers, ``xnor2`` and ``a21oi``), with a multiplexer for a changed select and
+buffers that can repair a wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+   * - ``sg13g2_sdfrbpq_1``, the design's own scan flop
+     - 2
+     - ``sdfrbpq0``, ``sdfrbpq1``
+   * - ``sg13g2_slgcp_1``, clock gate with test enable
+     - 1
+     - ``slgcp0``
+   * - ``sg13g2_inv_1``
+     - 3
+     - ``inv0`` to ``inv2``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - ``a22oi0``, ``a22oi1``
+   * - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - ``o21ai0``, ``a21oi0``
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - ``xor0``, ``xnor0``, ``mux0``
+   * - ``sg13g2_buf_4``, ``sg13g2_buf_2``
+     - 1 each
+     - ``buf0`` (``buf_4``), ``buf1`` (``buf_2``)
+   * - ``sg13g2_tielo``
+     - 6
+     - ``tielo0`` to ``tielo5``
+
+That is 19 spares with 47 inputs and 6 ties, 357.4 um² a cluster. Every name is
+``spare_r<row>_c<column>_<name>``, rows counted from the south and the pin
+gap's cluster as row 8; the tie nets are named after their tie with
+``_net`` added.
+
+**Wiring.** Every input of a spare, clock, reset, scan and enable pins
+included, is tied low by a tie of its own cluster, at most 8 loads a tie (the
+library's fanout limit), so that a change cuts only a short local net. A spare
+flop is thus held in reset with its output at 0, and a spare gate is closed. No
+output is connected, no spare is clocked and none is in a scan chain: the scan
+figures and the shift simulation count the design's own flops only. The spares
+and ties are set ``dont_touch`` and placed ``FIRM``.
+
+**Ungated spare flops.** A register built from spares on the free clock costs
+about 7 uW a flop at 133 MHz: release 1.4's flops on the free clock take
+36.24 mW for 5,184 flops, 6.99 uW each (record "Power after release 1.4").
+A register behind the cluster's spare clock gate costs a fraction of that.
+Release 1.5 at 133 MHz takes 72.81 mW against the goal of 72.9 mW (run
+``spares-1``), which leaves 0.09 mW: **at most 13 ungated spare flops** may be
+put on the free clock in that grade, and a wider register goes behind a spare
+clock gate. The 115 MHz grade leaves 0.34 mW (62.96 mW against 63.3 mW).
+
 Power grid
 ----------
 
