@@ -1,6 +1,7 @@
 # CONFIGURATION
-# CONFIG names the sign-off configuration: bnd is release 1.2 at 115 MHz, bnd133 release 1.3, the
-# 133 MHz grade, which builds in a folder of its own. 'make signoff' with no CONFIG signs off both.
+# CONFIG names the sign-off configuration: bnd is the 115 MHz grade, bnd133 the 133 MHz grade, which
+# builds in a folder of its own; the mainline builds release 1.5 of both. 'make signoff' with no
+# CONFIG signs off both.
 SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd bnd133,$(CONFIG))
 CONFIG ?= bnd
 ifeq ($(CONFIG),bnd)
@@ -157,26 +158,33 @@ $(FLOW_DIR)/5_2_eco.def: $(STAMPS)/eco.sum
 eco: $(FLOW_DIR)/5_2_eco.def
 
 # START OF THE SPARE STAGE
-# The routed database that the spare stage starts from must be release 1.4's. The finishing stage is
-# run on it without spares, in a folder of its own, and its final DEF must carry release 1.4's
-# checksum for this grade.
+# The routed database that the spare stage starts from must be release 1.4's: its checksum must be
+# the one that release 1.4's commit builds (runs/release-1.4-def.sha256), and the finishing stage,
+# run on it without spares in a folder of its own, must give release 1.4's final DEF.
 SPARE_START_DIR := $(BUILD)/spare_start
 SPARE_START_KEY := $(patsubst build/%,%,$(BUILD)/flow/6_final.def)
+SPARE_START_ROUTED := $(patsubst build/%,%,$(BUILD)/flow/5_2_eco.def)
+SPARE_START_SUMS ?= runs/release-1.4-def.sha256
 
 spare-start-finish:
 	$(call run_stage,finish)
 
 spare-start-check: $(FLOW_DIR)/5_2_eco.def
+	@expected=$$(awk '$$2 == "$(SPARE_START_ROUTED)" {print $$1}' $(SPARE_START_SUMS)); \
+	start=$$(sha256sum < $(FLOW_DIR)/5_2_eco.def | cut -d' ' -f1); \
+	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no checksum for $(SPARE_START_ROUTED) in $(SPARE_START_SUMS)"; exit 1; fi; \
+	if [ "$$start" != "$$expected" ]; then \
+	  echo "spare-start-check: FAIL the start $(FLOW_DIR)/5_2_eco.def is $$start, release 1.4's routed database $$expected"; exit 1; fi; \
+	echo "spare-start-check: start $(FLOW_DIR)/5_2_eco.def $$start is release 1.4's routed database"
 	rm -rf $(SPARE_START_DIR) && mkdir -p $(SPARE_START_DIR)
 	cp $(FLOW_DIR)/5_2_eco.odb $(SPARE_START_DIR)/5_3_spares.odb
 	$(MAKE) --no-print-directory spare-start-finish FLOW_DIR=$(SPARE_START_DIR)
-	@expected=$$(awk '$$2 == "$(SPARE_START_KEY)" {print $$1}' runs/release-1.4-def.sha256); \
+	@expected=$$(awk '$$2 == "$(SPARE_START_KEY)" {print $$1}' $(SPARE_START_SUMS)); \
 	actual=$$(sha256sum < $(SPARE_START_DIR)/6_final.def | cut -d' ' -f1); \
-	start=$$(sha256sum < $(BUILD)/flow/5_2_eco.def | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no release 1.4 checksum for $(SPARE_START_KEY)"; exit 1; fi; \
+	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no checksum for $(SPARE_START_KEY) in $(SPARE_START_SUMS)"; exit 1; fi; \
 	if [ "$$actual" != "$$expected" ]; then \
 	  echo "spare-start-check: FAIL the start finished without spares gives $$actual, release 1.4 has $$expected"; exit 1; fi; \
-	echo "spare-start-check: PASS start $(BUILD)/flow/5_2_eco.def $$start finishes without spares to release 1.4's $(SPARE_START_KEY) $$actual"
+	echo "spare-start-check: PASS the start finishes without spares to release 1.4's $(SPARE_START_KEY) $$actual"
 
 # SPARE CLUSTERS
 $(STAMPS)/spares.sum: FORCE $(FLOW_DIR)/5_2_eco.def
@@ -369,8 +377,8 @@ MARGINS_COMPARE ?=
 MARGINS_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --func-sdc $(FUNC_SDC) \
 	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(MARGINS_LABEL_$(CONFIG))
-MARGINS_LABEL_bnd := margins-1.4
-MARGINS_LABEL_bnd133 := margins-1.4-bnd133
+MARGINS_LABEL_bnd := margins-1.5
+MARGINS_LABEL_bnd133 := margins-1.5-bnd133
 
 margins: $(FINAL_DEF)
 	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
