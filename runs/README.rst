@@ -463,6 +463,26 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,538,003, 1,535,897
      - 5487ed6
+   * - spares-1, 115 MHz
+     - 2026-12-26
+     - the spare stage on release 1.4's routed database (85 clusters, 2,125 cells, farthest design cell 178.2 um), fill, views; ``make signoff-config``: 32 passed, ``rebuilt`` failing until the views were committed; ``frozen`` 7 of 7; 62.956 mW (record "Release 1.5: spare cells")
+     - 1.410
+     - 0.000
+     - 0.076
+     - 0
+     - 0
+     - 1,568,386
+     - 27128a7
+   * - spares-1, 133 MHz
+     - 2026-12-26
+     - the same for the 133 MHz grade, a tie net routed again twice; SIGNOFF PASS bnd133, 33 passed, with ``--release``; 72.808 mW
+     - 0.315
+     - 0.000
+     - 0.061
+     - 0
+     - 0
+     - 1,566,279
+     - 58b92fa
 
 Records
 -------
@@ -507,6 +527,12 @@ Records
   gated-2 and release-1.4 (record "Power after release 1.4"); the sign-off, run release-1.4 (record
   "Release 1.4 sign-off"); releases 1.0 to 1.3 rebuilt, run releases-1.4 (record "Released
   layouts rebuilt").
+- Release 1.5 (spare cells in both grades): the layouts, run spares-1 (record "Release 1.5: spare
+  cells"); the checks added and seen failing, run own-checks-1.5 (record "Own checks on bad
+  inputs"); the sign-off, run release-1.5 (record "Release 1.5 sign-off"); release 1.4 rebuilt,
+  run releases-1.5 (record "Released layouts rebuilt"); the extra DRC rules and the stricter
+  antenna deck, runs drc-extra-1.5, drc-extra-1.5-bnd133, antenna-strict-1.5 and
+  antenna-strict-1.5-bnd133.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -51,6 +51,17 @@ report, and on any marker.
      - 31
      - 0
      - 1,269 s
+   * - antenna-strict-1.5
+     - release 1.5 at 115 MHz with its spare clusters (run ``spares-1``, final DEF ``9c3a5b1a...``,
+       the layout of run ``release-1.5``), beside other runs
+     - 31
+     - 0
+     - 2,453 s
+   * - antenna-strict-1.5-bnd133
+     - release 1.5 at 133 MHz (run ``spares-1``, final DEF ``4fb0b3e1...``), beside other runs
+     - 31
+     - 0
+     - 2,417 s
 
 Every GDS in the table passes the stricter deck with no marker, so nothing was fixed.
 The block is flat and holds no abstract of a hardened block, whose inner

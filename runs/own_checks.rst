@@ -247,3 +247,58 @@ kept.
        (``tests/faults/compare_enable_fault.patch``)
      - ``COMPARE MISMATCH ... other_margin new 3fff reference 1899``, which the case run expects;
        the same patch without ``--expect-fail`` ends in ``FAIL``
+
+Checks added or changed for release 1.5
+---------------------------------------
+
+Each passed on the layouts of both grades of run ``spares-1`` and failed once on the bad input
+given (run ``own-checks-1.5``). The bad inputs were made in scratch folders and are not kept, but
+for the planted cluster faults and the two failing cases, which ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - spare clusters (``make spare-clusters``, ``make spare-clusters-case``)
+     - ten copies of the final DEF, each with one fault planted by
+       ``tests/faults/spare_cluster_cases.py``; by hand, a missing setting, a missing DEF, a DEF
+       with no spares (``5_2_eco.def``), a master with no LEF size, and a reach wider than the
+       settings'
+     - each case fails with its reason, for instance ``cluster r3_c4: no spare_r3_c4_nand1``,
+       ``tie net spare_r1_c5_tielo0_net has 9 loads, more than 8``, ``output spare_r4_c2_inv1/Y is
+       on net _000001_``, ``... lies 214.6 um from ... r5_c3, beyond the reach``
+   * - start of the spare stage (``make spare-start-check``)
+     - a checksum file with one digit of the 115 MHz routed database's checksum changed
+     - ``spare-start-check: FAIL the start build/flow/5_2_eco.def is 7074a3b4..., release 1.4's
+       routed database 0074a3b4...``
+   * - margins on another layout's parasitics (``make margins-case``)
+     - the final DEF with the parasitics of the layout before the spare stage (the case that
+       ``make signoff`` runs); the layout before the spare stage with the final layout's SPEF
+     - ``510 loaded drivers without parasitics in .../5_2_eco_slow.spef, the first
+       spare_r0_c0_tielo0/L_LO``; ``margins: FAIL slow: 2002 unparsed lines ..., the first:
+       [WARNING STA-1650] ... net spare_r4_c3_tielo3_net not found``
+   * - gate enable slack (``make gate-slack``)
+     - the final DEF with the parasitics of the layout before the spare stage; a copy with one
+       spare gate renamed out of the ``spare_`` prefix in the DEF and both SPEFs
+     - ``510 loaded drivers without parasitics in .../5_2_eco_slow.spef``; ``1 unparsed lines
+       ... STA-0101``
+   * - power breakdown (``make power-report``)
+     - the final netlist with one spare flop renamed out of the prefix
+     - ``1 sequential cells not reached from a clock port, e.g. kept_r0_c0_sdfrbpq0``
+   * - scan shift simulation (``make scan-sim``)
+     - the same renamed spare flop, which then counts as a design flop
+     - ``FAIL ... 1 scan flops on no chain``
+   * - clock report (``make clock-report``)
+     - a session record with ``clk_core`` on a spare flop's clock pin
+     - ``... spare_r0_c0_sdfrbpq0/CLK of a spare flop is reached by clk_core``
+   * - cell origin (``make cell-origin``)
+     - a flow folder whose ``5_3_spares.def`` is the routed database before the stage, and one
+       without it
+     - ``FAIL spare_r0_c0_a21oi0 (sg13g2_a21oi_1) first appears in 6_final.def``; ``...
+       5_3_spares.def is missing``
+   * - spare picture (``flow/spare_image.py``)
+     - a missing DEF or LEF, a DEF with no spares, a component line cut short or without its
+       ``-``, a spare name out of the pattern
+     - ``spare_image: error: ...`` and exit 1 on each

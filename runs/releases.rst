@@ -113,3 +113,30 @@ result files:
 Every release signs off with its own commit's ``make signoff`` and every final DEF has its released
 checksum. Release 1.1's first attempt is not counted as a pass: its log ends with ``Killed`` in the
 ``bnd_eco1`` sign-off and exit status 2, and the rerun above passed.
+
+At release 1.5
+--------------
+
+``make releases`` now rebuilds release 1.4 from commit 5487ed6 as well, and ``make release-1.4``
+checks both grades' final DEFs and the routed databases that release 1.5's spare stage starts from
+(``flow/5_2_eco.def`` and ``bnd133/flow/5_2_eco.def``, added to ``runs/release-1.4-def.sha256``).
+
+It was not run in one go for release 1.5. Rebuilding all five releases takes eight sign-offs of a
+grade (releases 1.1, 1.3 and 1.4 sign off two each), about four hours on this machine at the speed
+of run ``releases-1.4``, and the session that made release 1.5 had less than that left beside its
+own layouts, sign-offs and decks. Releases 1.0 to 1.3 were therefore not rebuilt again; their last
+rebuild is run ``releases-1.4`` above, and none of their commits or checksum files has changed.
+
+Run ``releases-1.5`` ran ``make release-1.4`` at 8 threads in the working copy, beside the
+development sign-offs of release 1.5 and the extra DRC rules. It built release 1.4's 115 MHz grade
+from its own commit, and both files had their released checksums::
+
+    7074a3b45e4599fa12bcd5175917b8190a5b0410835893c603bbc1d02401869f  build/flow/5_2_eco.def
+    68b80a1c56ddd81ec3f203b69982dd17ac260f674b16f7acf7fbb4676aeaeac7  build/flow/6_final.def
+
+Its sign-off of that grade had passed 25 groups (up to ``ir``) when the machine's memory fell below
+3 GB and the run was stopped on purpose, to keep the release 1.5 sign-off alive. It is not counted
+as a pass: the 133 MHz grade was not built, and the target did not reach its checksum comparison.
+Both grades' starts are also checked on every sign-off of release 1.5 by ``make
+spare-start-check``, which compares the routed database with these checksums and finishes it
+without spares to release 1.4's final DEF (run ``release-1.5``).
