@@ -463,6 +463,16 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,538,003, 1,535,897
      - 5487ed6
+   * - spares-trial, 115 MHz
+     - 2026-12-26
+     - the spare stage's first tries on release 1.4's routed database: 77 clusters legalized by the detailed placer around locked cells (spread up to 75 um from their grid point, 11 cells beyond 200 um, the worst 208.0 um), then a free-room search ahead of it (still 69 um); replaced by the site search of run ``spares-1`` (record "Release 1.5: spare cells")
+     - 1.407
+     - 0.000
+     - 0.059
+     - 0
+     - n/a
+     - n/a
+     - 27128a7
    * - spares-1, 115 MHz
      - 2026-12-26
      - the spare stage on release 1.4's routed database (85 clusters, 2,125 cells, farthest design cell 178.2 um), fill, views; ``make signoff-config``: 32 passed, ``rebuilt`` failing until the views were committed; ``frozen`` 7 of 7; 62.956 mW (record "Release 1.5: spare cells")
@@ -483,6 +493,16 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,566,279
      - 58b92fa
+   * - release-1.5
+     - 2026-12-26
+     - ``make signoff THREADS=8`` from a clean clone, both grades with ``--release``, every own check, 2 h 12 min (record "Release 1.5 sign-off")
+     - 1.410, 0.315
+     - 0.000
+     - 0.076, 0.061
+     - 0
+     - 0
+     - 1,568,386, 1,566,279
+     - 99a5c7c
 
 Records
 -------
