@@ -54,6 +54,17 @@ block carries no metal fill.
      - 862
      - 0
      - 3,865 s
+   * - ``drc-extra-1.5``
+     - release 1.5 at 115 MHz with its spare clusters (run ``spares-1``, final DEF
+       ``9c3a5b1a...``, the layout of run ``release-1.5``)
+     - 862
+     - 0
+     - 11,129 s
+   * - ``drc-extra-1.5-bnd133``
+     - release 1.5 at 133 MHz (run ``spares-1``, final DEF ``4fb0b3e1...``)
+     - 862
+     - 0 in the 7 of 9 deck parts that finished; 2 not finished
+     - not finished
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
 the same one-line change in its configuration. Run ``drc-extra-1.1`` is ``make drc-extra-eco1`` at
@@ -100,3 +111,23 @@ again. It found no marker:
 Run ``drc-extra-1.4-bnd133`` is ``make drc-extra CONFIG=bnd133`` on the 133 MHz grade's GDS of the
 same runs. Its first start was stopped by the same watchdog, and the second found no marker
 (``deck pass ran 862 KLayout rules``, 3,865 s).
+
+Run ``drc-extra-1.5`` is ``make drc-extra`` on the 115 MHz grade's GDS of run ``spares-1``, whose
+final DEF run ``release-1.5`` rebuilt. It ran beside the sign-offs of both grades, the stricter
+antenna decks and a rebuild of release 1.4, which is why it took three times as long as before, and
+found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11129 s
+   gds/wires pass 0 shapes of the database are missing from the GDS
+   gds/cells pass 0 cells differ between the GDS and the database
+   deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd/drc
+
+Run ``drc-extra-1.5-bnd133`` is ``make drc-extra CONFIG=bnd133`` on the 133 MHz grade's GDS of run
+``spares-1``, whose final DEF run ``release-1.5`` rebuilt. Its first start was stopped by a
+watchdog when the machine's memory fell below 3 GB beside the release sign-off, and it was started
+again at 12:49. When release 1.5 was landed it had not finished: the deck parts ``extra1``,
+``extra2``, ``extra3``, ``extra5``, ``front``, ``back`` and ``wells`` had ended with 0 markers in
+their reports, and ``extra0`` and ``extra4``, the longest (about three hours each beside other
+runs on the 115 MHz GDS), were still running. No verdict of the check is claimed for that GDS.
