@@ -63,7 +63,7 @@ block carries no metal fill.
    * - ``drc-extra-1.5-bnd133``
      - release 1.5 at 133 MHz (run ``spares-1``, final DEF ``4fb0b3e1...``)
      - 862
-     - 0 in the 7 of 9 deck parts that finished; 2 not finished
+     - 0 in the 8 of 9 deck parts that finished; 1 not finished
      - not finished
 
 Run ``drc-extra-1.0`` was made before the make target existed, from a clone of commit 211bd14 with
@@ -128,6 +128,6 @@ Run ``drc-extra-1.5-bnd133`` is ``make drc-extra CONFIG=bnd133`` on the 133 MHz 
 ``spares-1``, whose final DEF run ``release-1.5`` rebuilt. Its first start was stopped by a
 watchdog when the machine's memory fell below 3 GB beside the release sign-off, and it was started
 again at 12:49. When release 1.5 was landed it had not finished: the deck parts ``extra1``,
-``extra2``, ``extra3``, ``extra5``, ``front``, ``back`` and ``wells`` had ended with 0 markers in
-their reports, and ``extra0`` and ``extra4``, the longest (about three hours each beside other
-runs on the 115 MHz GDS), were still running. No verdict of the check is claimed for that GDS.
+``extra2``, ``extra3``, ``extra4``, ``extra5``, ``front``, ``back`` and ``wells`` had ended with 0
+markers in their reports, and ``extra0``, the longest (about three hours beside other runs on the
+115 MHz GDS), was still running. No verdict of the check is claimed for that GDS.

@@ -161,7 +161,7 @@ antenna deck"), beside the release sign-off.
 =========================  ==========================  ==========================
 Deck                       115 MHz                     133 MHz
 =========================  ==========================  ==========================
-Extra DRC rules (862)      0 markers, run              not finished: 7 of 9
+Extra DRC rules (862)      0 markers, run              not finished: 8 of 9
                            ``drc-extra-1.5``,          parts 0 markers, run
                            11,129 s                    ``drc-extra-1.5-bnd133``
 Stricter antenna (31)      0 markers, run              0 markers, run

@@ -46,7 +46,7 @@ where they gave a figure. The 133 MHz grade is held to the same specification wi
 | Static IR drop | <= 3% per rail | 0.21% (2.49 mV) | 0.17% (2.03 mV) |
 | Withdrawn SRAM shape | absent from netlist, DEF, GDS, every hand-off file and the macro view lists | release check: absent | absent |
 | Scan | six chains of the design's own flops balanced within 10% | 2,769 to 2,770 flops; the SCANDEF agrees with the netlist and the shift simulation; no spare flop in a chain | the same lengths, another order (`make compare-grades`) |
-| DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10; extra rules 0 markers of 862 (run `drc-extra-1.5`); stricter antenna deck 0 markers (run `antenna-strict-1.5`) | 0 markers; LVS 10 of 10; extra rules not finished: 7 of the 9 deck parts 0 markers, the two longest still running when the release was landed (run `drc-extra-1.5-bnd133`); stricter antenna deck 0 markers (run `antenna-strict-1.5-bnd133`) |
+| DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10; extra rules 0 markers of 862 (run `drc-extra-1.5`); stricter antenna deck 0 markers (run `antenna-strict-1.5`) | 0 markers; LVS 10 of 10; extra rules not finished: 8 of the 9 deck parts 0 markers, the longest still running when the release was landed (run `drc-extra-1.5-bnd133`); stricter antenna deck 0 markers (run `antenna-strict-1.5-bnd133`) |
 | Cells and area | design cells within 1% of release 1.4's; spares stated apart | 67,235 design cells, 1,538,003 um2, equal to release 1.4's; with the spares 69,360 and 1,568,386 um2 | 67,275 and 1,535,897 um2, equal to 1.4's; with the spares 69,400 and 1,566,279 um2 |
 | Coverage | 90% lines and branches | 100% lines, 97.79% branches | 100% lines, 97.79% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -124,8 +124,8 @@ releases 1.2 and 1.3 from run `release-1.3`, unless another run is named.
   folder, away from the lock.
 - The kit's extra DRC rules did not finish on release 1.5's 133 MHz GDS before the release was
   landed. Run `drc-extra-1.5-bnd133` was stopped once for memory beside the release sign-off and
-  started again; 7 of its 9 deck parts had finished with 0 markers, and the two longest (`extra0`,
-  `extra4`) were still running (record "Extra DRC rules"). The same rules gave 0 markers on the
+  started again; 8 of its 9 deck parts had finished with 0 markers, and the longest (`extra0`) was still
+  running (record "Extra DRC rules"). The same rules gave 0 markers on the
   115 MHz GDS (run `drc-extra-1.5`) and on release 1.4's 133 MHz GDS (run `drc-extra-1.4-bnd133`).
 - `make releases` was not run in one go for release 1.5. Releases 1.0 to 1.3 were rebuilt with
   their checksums in run `releases-1.4` (one by one after a sign-off was killed for memory) and
