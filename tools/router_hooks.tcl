@@ -34,3 +34,25 @@ proc wiring_fault_nets {} {
     }
     return $nets
 }
+
+# Detailed routing of the nets that a metal-only change touched, between the given layers, with the
+# router's own antenna cure left out, because it may add diodes. Returns the markers left.
+proc route_changed_nets {drc_file bottom top} {
+    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+        -skip_antennas -verbose 1
+    return [route_check $drc_file]
+}
+
+# The markers of the routed database, counted from a fresh check.
+proc route_check {drc_file} {
+    detailed_route -check_only -output_drc $drc_file
+    set handle [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $markers
+}
+
+# Antenna repair by metal bridges alone: no diode, repeater or other cell.
+proc repair_antennas_by_layers {} {
+    repair_antennas -jumper_only
+}
