@@ -544,7 +544,8 @@ A packet is taken at each rising edge of ``clk_mac`` at which ``mac_valid`` and
 until the core side can take packets, and whenever the input queue is full. A
 packet is never taken while the logic behind the port is in reset. Bits 63..62
 give its type. A packet for a channel above 23 is dropped and counted as
-refused.
+refused. From release 1.6 a read request for such a channel is also answered
+(see `Release 1.6: read requests for unknown channels`_).
 
 .. list-table:: Read request (type 00)
    :header-rows: 1
@@ -694,7 +695,8 @@ Read requests
 Read requests go into a queue of 4 entries in the core, apart from the other
 packets, so that descriptors and settings never wait behind a read. The MAC
 must keep at most 4 reads unanswered; a read that finds the queue full is
-dropped and counted. Requests are answered in order. Each answer is three status
+dropped and counted. From release 1.6 a read request for a channel above 23
+counts among them. Requests are answered in order. Each answer is three status
 words:
 
 .. list-table:: Answer header (first word)
@@ -703,7 +705,7 @@ words:
    * - Bits
      - Field
    * - 15..14
-     - what, as in the request
+     - what, as in the request, or 3 for a channel above 23 (release 1.6)
    * - 13..12
      - status: 0 good, 1 no data, 2 bad request
    * - 11..4
@@ -741,7 +743,9 @@ Settings reads return the settings in effect on the code side (``env_prod`` and
 ``window_log2`` from the chip side).
 
 A *no data* answer has frame tag 0 and data 0. A packet for a channel above 23
-is refused whatever its type, and a read request refused so gets no answer.
+is refused whatever its type. In releases 1.0 to 1.5 a read request refused so
+gets no answer, and from release 1.6 it is answered as a bad request (see
+`Release 1.6: read requests for unknown channels`_).
 
 **Map reads.** The last completed frame of a channel is the frame before its
 current one; its frame tag is ``f - 1``. A map read answers *no data* until the
@@ -828,6 +832,59 @@ unanswered, a header never waits for room.
        without contention. Each cycle that the map read waits moves the
        capture edge one edge later, and the events of those cycles go into
        this answer.
+
+Release 1.6: read requests for unknown channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 a read request for a channel 24 to 31 is answered. It is still
+refused, and the refused-packet counter counts it at the ``clk_core`` edge at
+which the core takes it from the packet queue. At that same edge it enters the
+read queue as a read request whose what is 3, and from then on it is handled as
+any read request of what 3. Its answer has status 2 (bad request), what 3 in the
+header, the request tag, frame tag 0 and data 0. The header carries what 3
+whatever the request's own what, because the read queue keeps no bit for it.
+
+Releases 1.0 to 1.5 refuse such a read request and give it no answer. In every
+release a descriptor or a settings packet for a channel above 23 is refused and
+has no other effect.
+
+The request is a read in every rule of `Read requests`_. The MAC counts it
+among its 4 unanswered reads, it waits behind the answers ahead of it, and its
+answer is formed at a bad-request answer's times (see `Counters cleared on read
+(release 1.1)`_ and `Status stream`_). Being of what 3, a counters read for an
+unknown channel has no capture edge and clears nothing. No register is added or
+removed, and the latencies, the throughput, the answers to every other read and
+the capture edge of a counters read are those of release 1.5.
+
+.. list-table:: Read requests for channels 24 to 31 (release 1.6)
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Request of what 0, 1, 2 or 3, no contention
+     - Refused at the edge at which the core takes it, and answered with what 3,
+       status 2, its tag, frame tag 0 and data 0, as a bad request that meets
+       no contention
+   * - Counters read (what 2)
+     - Answered as above. It clears nothing, so the next counters read carries
+       every event since the previous capture edge, this refusal included
+   * - Read queue full
+     - Counted as a refused packet and as a dropped read at the edge at which
+       the core takes it. It gets no answer
+   * - Behind a map read that waits for its bank
+     - Waits in the read queue and starts at the third ``clk_core`` edge after
+       the map answer's header is written. Each cycle that the map read waits
+       moves its answer one edge later
+   * - Back to back with a good read
+     - Both are answered in the order of the requests. The read behind starts
+       at the third ``clk_core`` edge after the header ahead of it is written,
+       or at the edge after the core takes it, whichever is later
+   * - Reset of either side while the answer is open
+     - The answer is lost with the read queue and the status queue, as any
+       answer: the words that the MAC has not taken never appear. The refusal
+       counted before the assertion is cleared with the counters. A request
+       that the core has not yet taken is lost with the packet queue and is
+       not counted
 
 Status stream
 -------------
