@@ -1,8 +1,9 @@
 # CONFIGURATION
-# CONFIG names the sign-off configuration: bnd is the 115 MHz grade, bnd133 the 133 MHz grade, which
-# builds in a folder of its own; the mainline builds release 1.5 of both. 'make signoff' with no
-# CONFIG signs off both.
-SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd bnd133,$(CONFIG))
+# CONFIG names the sign-off configuration. bnd is the 115 MHz grade and bnd133 the 133 MHz grade of
+# release 1.5, which the mainline builds, the 133 MHz grade in a folder of its own. bnd_eco2 and
+# bnd133_eco2 are release 1.6 of each grade, the metal-only change made on release 1.5's final
+# database of that grade. 'make signoff' with no CONFIG signs off release 1.6 in both grades.
+SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd_eco2 bnd133_eco2,$(CONFIG))
 CONFIG ?= bnd
 ifeq ($(CONFIG),bnd)
 BUILD ?= build
@@ -10,8 +11,24 @@ DESIGN_JSON ?= design.json
 else ifeq ($(CONFIG),bnd133)
 BUILD ?= build/bnd133
 DESIGN_JSON ?= design133.json
+else ifeq ($(CONFIG),bnd_eco2)
+BASE_CONFIG := bnd
+BASE_BUILD := build
+BASE_DESIGN_JSON := design.json
+BUILD ?= build/bnd_eco2
+else ifeq ($(CONFIG),bnd133_eco2)
+BASE_CONFIG := bnd133
+BASE_BUILD := build/bnd133
+BASE_DESIGN_JSON := design133.json
+BUILD ?= build/bnd133_eco2
 else
-$(error CONFIG must be bnd or bnd133, not $(CONFIG))
+$(error CONFIG must be bnd, bnd133, bnd_eco2 or bnd133_eco2, not $(CONFIG))
+endif
+ifdef BASE_CONFIG
+DESIGN_JSON := $(BUILD)/design.json
+GRADE := $(BASE_CONFIG)
+else
+GRADE := $(CONFIG)
 endif
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
@@ -19,13 +36,13 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
 # CONSTRAINTS
 # Each configuration has its own functional and flow constraints, which set the core period and read
 # the shared files. Shift mode is the same in both.
-FUNC_SDC := constraints/$(CONFIG)_func.sdc
-FLOW_SDC := constraints/$(CONFIG)_flow.sdc
+FUNC_SDC := constraints/$(GRADE)_func.sdc
+FLOW_SDC := constraints/$(GRADE)_flow.sdc
 SHIFT_SDC := constraints/bnd_shift.sdc
 export FUNC_SDC FLOW_SDC SHIFT_SDC
 
-# The hand-off views of a grade carry its name.
-HANDOFF_VIEW := $(CONFIG)
+# The hand-off views of a grade carry its name in every release.
+HANDOFF_VIEW := $(GRADE)
 export HANDOFF_VIEW
 
 # SETTINGS
@@ -40,9 +57,9 @@ FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 
 TOP := bnd
-DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SYNTH_SDC := $(FUNC_SDC)
-SDC_FILES := $(sort $(wildcard constraints/bnd_*.sdc constraints/$(CONFIG)_*.sdc))
+SDC_FILES := $(sort $(wildcard constraints/bnd_*.sdc constraints/$(GRADE)_*.sdc))
 CORE_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
@@ -53,7 +70,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
+.PHONY: eco2-bench-fault eco2-points eco2-plan eco2-proof mask-layers-table eco2-base eco2-src eco2 eco2-image eco2-spares-list eco2-derive eco2-derive-check eco2-bench-case mask-layers mask-layers-case signoff-bench signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 release-1.5 margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -93,6 +110,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 
 synth: $(NETLIST)
 
+ifndef BASE_CONFIG
 # FLOORPLAN
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST)
 	$(call inputs,floorplan,$(NETLIST) tools/tools.mk flow/floorplan.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/floorplan.tcl $(SDC_FILES) $(KIT_LISTS))
@@ -208,6 +226,139 @@ $(FINAL_DEF): $(STAMPS)/finish.sum
 	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
 
 finish: $(FINAL_DEF) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
+else
+# RELEASE 1.6: THE METAL-ONLY CHANGE
+# The base is release 1.5's final database of the grade, built by the mainline's own flow and held to
+# its released checksum. The patched copy of the RTL, model and bench is synthesized for the
+# equivalence proof and the change's derivation; the layout stage changes only wires and spare pins.
+BASE_FLOW_DIR := $(BASE_BUILD)/flow
+BASE_FINAL_DEF := $(BASE_FLOW_DIR)/6_final.def
+BASE_SUMS ?= runs/release-1.5-def.sha256
+BASE_KEY := $(patsubst build/%,%,$(BASE_FINAL_DEF))
+ECO_SRC := $(BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PLAN := eco/eco2_$(GRADE).plan
+ECO_SPARES_USED := eco/spares_used_$(GRADE).tsv
+ECO_BASE_FLOW_DIR := $(BASE_FLOW_DIR)
+ECO_GRADE_NAME := $(if $(filter bnd133,$(GRADE)),133 MHz,115 MHz)
+
+# Nothing is placed by the change, so the floorplan checks read the base's placement.
+PLACED_DEF := $(BASE_FLOW_DIR)/3_place.def
+export ECO_PLAN ECO_BASE_FLOW_DIR ECO_GRADE_NAME
+
+eco2-base:
+	$(MAKE) --no-print-directory gds CONFIG=$(BASE_CONFIG)
+	@expected=$$(awk '$$2 == "$(BASE_KEY)" {print $$1}' $(BASE_SUMS)); \
+	actual=$$(sha256sum < $(BASE_FINAL_DEF) | cut -d' ' -f1); \
+	if [ -z "$$expected" ]; then echo "eco2-base: FAIL no checksum for $(BASE_KEY) in $(BASE_SUMS)"; exit 1; fi; \
+	if [ "$$actual" != "$$expected" ]; then \
+	  echo "eco2-base: FAIL $(BASE_FINAL_DEF) is $$actual, release 1.5's is $$expected"; exit 1; fi; \
+	echo "eco2-base: PASS $(BASE_FINAL_DEF) $$actual is release 1.5's"
+
+# PATCHED COPY
+$(STAMPS)/eco2-src.sum: FORCE
+	$(call inputs,eco2-src,$(ECO_PATCHES) eco/design.py $(BASE_DESIGN_JSON) $(wildcard rtl/* model/* tb/*))
+
+$(DESIGN_JSON): $(STAMPS)/eco2-src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(BASE_DESIGN_JSON) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "eco2-src: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/design.py --in $(ECO_SRC)/$(notdir $(BASE_DESIGN_JSON)) --prefix $(ECO_SRC) --out $@
+
+eco2-src: $(DESIGN_JSON)
+
+$(STAMPS)/synth.sum: $(DESIGN_JSON)
+
+# THE CHANGE ON THE FINAL DATABASE
+$(STAMPS)/eco2.sum: FORCE eco2-base
+	$(call inputs,eco2,$(BASE_FINAL_DEF) $(BASE_FLOW_DIR)/6_final.odb $(ECO_PLAN) tools/tools.mk tools/router_hooks.tcl \
+	flow/eco2.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl \
+	flow/settings/route.tcl flow/settings/finish.tcl flow/settings/spares.tcl flow/settings/eco2.tcl $(SDC_FILES))
+
+$(FINAL_DEF): $(STAMPS)/eco2.sum
+	@mkdir -p $(FLOW_DIR)
+	cp $(BASE_FLOW_DIR)/scan_chains.scandef $(FLOW_DIR)/scan_chains.scandef
+	$(call run_stage,eco2)
+	@grep '^eco2:' $(FLOW_DIR)/eco2.log
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
+
+eco2: $(FINAL_DEF)
+
+finish: $(FINAL_DEF) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
+
+# DERIVATION
+# Release 1.5's final netlist against the patched synthesis gives the points that differ, and the
+# derivation the smallest change of the 1.5 netlist that mends them, written as the plan that the
+# stage reads. eco2-plan writes the committed plan; eco2-derive-check derives it again and compares.
+# eco2-proof applies the plan to the netlist alone and proves it against the patched synthesis.
+ECO_WORK := $(BUILD)/eco2
+ECO_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--lib $$(grep RM_IHPSG13_2P_512x32_c2_bm_bist $(KIT_DIR)/sram_lib_slow.txt)
+ECO_COMPARE = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) DESIGN_TOP=$(TOP) tools/eco_compare.sh
+ECO_DERIVE_ARGS = --netlist $(BASE_FLOW_DIR)/6_final.v --def $(BASE_FINAL_DEF) --synth $(NETLIST) $(ECO_LIBS) \
+	--points $(ECO_WORK)/points/points.txt --grade "$(ECO_GRADE_NAME)"
+
+eco2-points: $(NETLIST) eco2-base
+	@status=0; $(ECO_COMPARE) $(BASE_FLOW_DIR)/6_final.v $(NETLIST) $(ECO_WORK)/points || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco2-points: FAIL release 1.5 against the patched synthesis ends with $$status, not 1"; exit 1; fi; \
+	echo "eco2-points: $$(grep -c . $(ECO_WORK)/points/points.txt) points differ"
+
+eco2-plan: eco2-points
+	$(PYTHON) scripts/eco_derive.py $(ECO_DERIVE_ARGS) --plan $(ECO_PLAN)
+
+eco2-derive-check: eco2-points
+	$(PYTHON) scripts/eco_derive.py $(ECO_DERIVE_ARGS) --plan $(ECO_WORK)/plan
+	cmp $(ECO_WORK)/plan $(ECO_PLAN)
+	@echo "eco2-derive-check: PASS $(ECO_PLAN) is derived again"
+
+eco2-proof: $(NETLIST) eco2-base
+	@mkdir -p $(ECO_WORK)/proof
+	$(PYTHON) scripts/eco_apply_netlist.py --plan $(ECO_PLAN) --netlist $(BASE_FLOW_DIR)/6_final.v \
+	--out $(ECO_WORK)/proof/6_final_eco2.v
+	$(ECO_COMPARE) $(ECO_WORK)/proof/6_final_eco2.v $(NETLIST) $(ECO_WORK)/proof
+	@echo "eco2-proof: PASS the plan applied to release 1.5's netlist equals the patched synthesis"
+
+# The release 1.6 bench and model on release 1.5's RTL must fail.
+eco2-bench-case: $(KIT_DIR)/stamp
+	tests/faults/eco2_bench_on_1.5.sh $(BASE_DESIGN_JSON) $(BUILD)/bench_case "$(SIMULATOR)" $(CELL_MODELS) \
+	$(KIT_DIR)/sram_verilog.txt $(ECO_PATCHES)
+
+# The release 1.6 bench must also fail on the patched RTL with request_what kept as the request's own.
+BENCH_FAULT_DIR := $(BUILD)/bench_fault
+
+eco2-bench-fault: $(DESIGN_JSON) $(KIT_DIR)/stamp
+	rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(BENCH_FAULT_DIR)/
+	patch -p1 -s -d $(BENCH_FAULT_DIR) < tests/faults/eco2_what_kept.patch
+	{ echo $(CELL_MODELS)/sg13g2_stdcell.v; echo $(CELL_MODELS)/sg13g2_udp.v; cat $(KIT_DIR)/sram_verilog.txt; \
+	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(f.replace("$(ECO_SRC)", "$(BENCH_FAULT_DIR)") for f in d["files"] + d["bench"]["files"]))'; \
+	} > $(BENCH_FAULT_DIR)/files.f
+	! $(SIMULATOR) $(BENCH_FAULT_DIR)/files.f bnd_tb +test=status +period_ns=$(CORE_PERIOD) > $(BENCH_FAULT_DIR)/status.log 2>&1
+	grep -q '^BENCH FAIL' $(BENCH_FAULT_DIR)/status.log
+	grep -q 'read what=3 channel=[0-9]* .*answered' $(BENCH_FAULT_DIR)/status.log
+	@echo "eco2-bench-fault: PASS the release 1.6 bench fails with request_what kept"
+
+saturation: $(DESIGN_JSON)
+
+# PICTURE OF THE CHANGE
+$(STAMPS)/eco2-image.sum: FORCE $(FINAL_DEF)
+	$(call inputs,eco2-image,$(FINAL_DEF) $(FLOW_DIR)/spares_used.tsv $(FLOW_DIR)/eco2_nets.txt flow/eco_image.tcl)
+
+$(FLOW_DIR)/eco2.png: $(STAMPS)/eco2-image.sum
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(OPENROAD) -gui -no_splash -exit flow/eco_image.tcl > $(FLOW_DIR)/eco_image.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/eco_image.log; exit 1; }
+	@grep '^eco_image:' $(FLOW_DIR)/eco_image.log
+
+eco2-image: $(FLOW_DIR)/eco2.png
+
+# The list of used spares is written by the stage and committed with it.
+eco2-spares-list: $(FINAL_DEF)
+	cmp $(FLOW_DIR)/spares_used.tsv $(ECO_SPARES_USED)
+	@echo "eco2-spares-list: PASS $(ECO_SPARES_USED) is the stage's list"
+endif
 
 # PICTURE OF THE UNITS
 $(STAMPS)/units.sum: FORCE $(FINAL_DEF)
@@ -348,6 +499,8 @@ slot-check: handoff
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef $(HANDOFF_DIR)/bnd.lef
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd.lef
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.5.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133-1.5.lef
 
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.0.lef
@@ -357,17 +510,41 @@ slot-check-case:
 # cell within the reach of a complete cluster. The case run plants faults in copies of the final DEF.
 SPARE_CLUSTERS_ARGS = --settings flow/settings/spares.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
+# Release 1.6 reads its list of used spares: a used spare must be wired as listed, and every design
+# cell must lie within the reach of an unused spare of each kind. The planted cases start from the
+# base's final DEF, which has no used spare.
+SPARES_USED = $(if $(BASE_CONFIG),--used eco/spares_used_$(GRADE).tsv)
+SPARE_CASES_DEF = $(if $(BASE_CONFIG),$(BASE_FINAL_DEF),$(FINAL_DEF))
+
 spare-clusters: $(FINAL_DEF)
-	$(PYTHON) scripts/spare_clusters.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) --out $(BUILD)/spare_clusters
+	$(PYTHON) scripts/spare_clusters.py --def $(FINAL_DEF) $(SPARES_USED) $(SPARE_CLUSTERS_ARGS) --out $(BUILD)/spare_clusters
 
 spare-clusters-case: $(FINAL_DEF)
-	$(PYTHON) tests/faults/spare_cluster_cases.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) \
+	$(PYTHON) tests/faults/spare_cluster_cases.py --def $(SPARE_CASES_DEF) $(SPARE_CLUSTERS_ARGS) \
 	--work $(BUILD)/spare_clusters_case
 
-# The spare map of the integration notes, from both grades' final DEFs.
+# The spare map of the integration notes, from both grades' release 1.6 DEFs with the used spares.
 spare-map:
-	$(PYTHON) scripts/spare_clusters.py --def 115MHz=build/flow/6_final.def \
-	--def 133MHz=build/bnd133/flow/6_final.def $(SPARE_CLUSTERS_ARGS) --out build/spare_map --rst doc/spare_map.rst
+	$(PYTHON) scripts/spare_clusters.py --def 115MHz=build/bnd_eco2/flow/6_final.def --used 115MHz=eco/spares_used_bnd.tsv \
+	--def 133MHz=build/bnd133_eco2/flow/6_final.def --used 133MHz=eco/spares_used_bnd133.tsv \
+	$(SPARE_CLUSTERS_ARGS) --out build/spare_map --rst doc/spare_map.rst
+
+# MASK LAYERS
+# Release 1.6 against release 1.5 of the grade, layer by layer: only Metal1 to Metal5 and Via1 to Via4
+# may differ, and no instance or cell. The table of the integration notes is generated here, and the
+# check fails where the committed table differs.
+MASK_LAYERS_ALLOW := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+MASK_LAYERS_TABLE := doc/mask_layers_1.6_$(GRADE).rst
+
+mask-layers: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/mask_layers
+	$(PYTHON_EXE) scripts/compare_layers.py 1.5=$(BASE_FLOW_DIR)/6_final.gds 1.6=$(FINAL_GDS) --pdk $(PDK_ROOT) \
+	--allow $(MASK_LAYERS_ALLOW) --rst $(BUILD)/mask_layers/table.rst
+	cmp $(BUILD)/mask_layers/table.rst $(MASK_LAYERS_TABLE)
+
+mask-layers-table: $(FINAL_GDS)
+	$(MAKE) --no-print-directory mask-layers MASK_LAYERS_TABLE=$(BUILD)/mask_layers/table.rst
+	cp $(BUILD)/mask_layers/table.rst $(MASK_LAYERS_TABLE)
 
 # MARGINS
 # Hold at the bank inputs, the worst setup endpoints by class, the one-cycle loops against their
@@ -379,23 +556,27 @@ MARGINS_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p0
 	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(MARGINS_LABEL_$(CONFIG))
 MARGINS_LABEL_bnd := margins-1.5
 MARGINS_LABEL_bnd133 := margins-1.5-bnd133
+MARGINS_LABEL_bnd_eco2 := margins-1.6
+MARGINS_LABEL_bnd133_eco2 := margins-1.6-bnd133
 
 margins: $(FINAL_DEF)
 	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
 
-# The check seen failing: the final layout read with the parasitics of the layout before the spare
-# stage, which lack the tie nets. The session must stop on the loaded drivers without parasitics.
+# The check seen failing: the final layout read with the parasitics of an earlier layout, which lack
+# the nets that came after it (the tie nets before the spare stage, the change's nets before release
+# 1.6). The session must stop on the loaded drivers without parasitics.
 MARGINS_CASE := $(BUILD)/margins_case
+MARGINS_CASE_STEM := $(if $(BASE_CONFIG),$(BASE_BUILD)/flow/6_final,$(FLOW_DIR)/5_2_eco)
 
 margins-case: $(FINAL_DEF)
 	@mkdir -p $(MARGINS_CASE)
 	! $(PYTHON) scripts/margins.py --def $(FINAL_DEF) \
-	--spef-slow $(FLOW_DIR)/5_2_eco_slow.spef --spef-fast $(FLOW_DIR)/5_2_eco_fast.spef \
+	--spef-slow $(MARGINS_CASE_STEM)_slow.spef --spef-fast $(MARGINS_CASE_STEM)_fast.spef \
 	--func-sdc $(FUNC_SDC) --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label margins-case \
 	--out $(MARGINS_CASE)/out > $(MARGINS_CASE)/result.txt 2>&1
 	grep '^margins: FAIL' $(MARGINS_CASE)/result.txt
-	grep -q 'loaded drivers without parasitics in .*5_2_eco_slow\.spef' $(MARGINS_CASE)/out/slow.log
-	grep -q 'loaded drivers without parasitics in .*5_2_eco_fast\.spef' $(MARGINS_CASE)/out/fast.log
+	grep -q 'loaded drivers without parasitics in .*$(notdir $(MARGINS_CASE_STEM))_slow\.spef' $(MARGINS_CASE)/out/slow.log
+	grep -q 'loaded drivers without parasitics in .*$(notdir $(MARGINS_CASE_STEM))_fast\.spef' $(MARGINS_CASE)/out/fast.log
 
 margins-grades:
 	$(MAKE) --no-print-directory margins CONFIG=bnd
@@ -467,11 +648,17 @@ ARC_TABLE_115 := --old handoff/bnd-1.2_slow.lib handoff/bnd-1.2_fast.lib --new h
 ARC_TABLE_133 := --old handoff/bnd133-1.3_slow.lib handoff/bnd133-1.3_fast.lib \
 	--new handoff/bnd133-1.4_slow.lib handoff/bnd133-1.4_fast.lib \
 	--old-name 1.3 --new-name 1.4 --run-old release-1.3 --run-new release-1.4
-ARC_TABLE_1.5_115 := --old handoff/bnd-1.4_slow.lib handoff/bnd-1.4_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+ARC_TABLE_1.5_115 := --old handoff/bnd-1.4_slow.lib handoff/bnd-1.4_fast.lib \
+	--new handoff/bnd-1.5_slow.lib handoff/bnd-1.5_fast.lib \
 	--old-name 1.4 --new-name 1.5 --run-old release-1.4 --run-new release-1.5
 ARC_TABLE_1.5_133 := --old handoff/bnd133-1.4_slow.lib handoff/bnd133-1.4_fast.lib \
-	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--new handoff/bnd133-1.5_slow.lib handoff/bnd133-1.5_fast.lib \
 	--old-name 1.4 --new-name 1.5 --run-old release-1.4 --run-new release-1.5
+ARC_TABLE_1.6_115 := --old handoff/bnd-1.5_slow.lib handoff/bnd-1.5_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+	--old-name 1.5 --new-name 1.6 --run-old release-1.5 --run-new release-1.6
+ARC_TABLE_1.6_133 := --old handoff/bnd133-1.5_slow.lib handoff/bnd133-1.5_fast.lib \
+	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--old-name 1.5 --new-name 1.6 --run-old release-1.5 --run-new release-1.6
 
 arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --out doc/arcs_grades.rst
@@ -479,6 +666,8 @@ arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --out doc/arcs_1.4_133.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_115) --out doc/arcs_1.5_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --out doc/arcs_1.5_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_115) --out doc/arcs_1.6_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_133) --out doc/arcs_1.6_133.rst
 
 arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --check doc/arcs_grades.rst
@@ -486,6 +675,8 @@ arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_133) --check doc/arcs_1.4_133.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_115) --check doc/arcs_1.5_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --check doc/arcs_1.5_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_115) --check doc/arcs_1.6_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_133) --check doc/arcs_1.6_133.rst
 
 # Scan chains and banks of both grades, from their built files. Each grade's chains are stitched by
 # placement, so only their ports and lengths must agree.
@@ -506,11 +697,25 @@ SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-
 	arc-table-check margins margins-case gate-slack power-report tree-structure compare-units compare-units-case \
 	spare-start-check spare-clusters spare-clusters-case
 SIGNOFF_OWN_bnd133 := compare-grades
+
+# Release 1.6 of each grade: the base's checksum, the change's derivation and list of spares, the
+# checks of release 1.5 that read a layout, and the mask layers against release 1.5's GDS. The unit
+# comparison and the origin of the flow's cells concern the base, which the change leaves as it is.
+SIGNOFF_OWN_ECO := eco2-base eco2-derive-check eco2-proof eco2-spares-list eco2-bench-case eco2-bench-fault check-release check-floorplan \
+	check-topmetal2 scan-sim fourstate-sim clock-report worst-paths views-check saturation macro-cycle \
+	macro-cycle-case slot-check arc-table-check margins margins-case gate-slack power-report tree-structure \
+	spare-clusters spare-clusters-case mask-layers
+SIGNOFF_OWN_bnd_eco2 := $(SIGNOFF_OWN_ECO)
+SIGNOFF_OWN_bnd133_eco2 := $(SIGNOFF_OWN_ECO)
+SIGNOFF_OWN_CONFIG := $(if $(BASE_CONFIG),$(SIGNOFF_OWN_$(CONFIG)),$(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG)))
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; verdicts=""; \
+	for config in $(filter %_eco2,$(SIGNOFF_CONFIGS)); do \
+	  $(MAKE) --no-print-directory eco2-base CONFIG=$$config || { echo "signoff: $$config has no release 1.5 base"; status=1; }; \
+	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if $(MAKE) --no-print-directory signoff-config CONFIG=$$config; then result=passed; else result=failed; status=1; fi; \
 	  verdicts="$$verdicts signoff: $$config and its own checks $$result;"; \
@@ -518,10 +723,10 @@ signoff:
 	echo "$$verdicts" | tr ';' '\n' | sed 's/^ //;/^$$/d'; \
 	exit $$status
 
-signoff-config: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
+signoff-config: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources $(if $(BASE_CONFIG),$(FLOW_DIR)/eco2.png)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG)); do \
+	for check in $(SIGNOFF_OWN_CONFIG); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -557,22 +762,25 @@ pin-table: $(FINAL_DEF)
 	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --run $(RUN) --out doc/pin_positions.rst
 
 # RELEASED LAYOUTS
-# Each release is rebuilt from its own commit in a folder of its own, signed off by that commit's own
-# 'make signoff', and its final DEF compared with the released checksum. Release 1.1's sign-off
-# rebuilds release 1.0 as well, which is the start of its ECO, and release 1.3's rebuilds release 1.2
-# beside the 133 MHz grade.
+# Each release is rebuilt from its own commit in a folder of its own, and its final DEFs compared with
+# the released checksums. 'make releases' builds only the layouts that the checksums name, since each
+# release's verdicts stand in its release record; RELEASE_MODE=signoff runs each commit's own 'make
+# signoff' instead. Release 1.1's layout is its change on release 1.0's, which it builds first, and
+# release 1.3's commit builds release 1.2 beside the 133 MHz grade.
 RELEASES_DIR := $(BUILD)/releases
+RELEASE_MODE ?= layouts
 RELEASE_1.0 := 211bd1494f2c0dd138ecf40f91045db8aea992c0
 RELEASE_1.1 := dcf7a321e592be6d6cb7c0fed71a120d96ffbff8
 RELEASE_1.2 := 0d769c4226ea47e095574a4bcd3a7fbb816d0cdf
 RELEASE_1.3 := b612013a768d7132595410700b42703a01287799
 RELEASE_1.4 := 5487ed6bb238abc009d53dc6f7a07d5b1bacecbb
+RELEASE_1.5 := 99a5c7c553d53e496a422c77bddf27cbc9bf54e9
 
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
-	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS)
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
+	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS) $(RELEASE_MODE)
 
 releases:
-	@status=0; for release in 1.0 1.1 1.2 1.3 1.4; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
+	@status=0; for release in 1.0 1.1 1.2 1.3 1.4 1.5; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
@@ -660,13 +868,21 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
+# The bench alone on a configuration's RTL; for release 1.6 the patched bench on the patched copy.
+signoff-bench: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2: signoff-bench-%:
+	$(MAKE) --no-print-directory signoff-bench CONFIG=$*
+
 # The 133 MHz grade's function checks and saturation run, beside release 1.2's in CI.
 signoff-function-bnd133 saturation-bnd133: %-bnd133:
 	$(MAKE) --no-print-directory $* CONFIG=bnd133
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function signoff-function-bnd133 saturation saturation-bnd133 ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function signoff-function-bnd133 signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 saturation \
+	saturation-bnd133 ci-flow equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

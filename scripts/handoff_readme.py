@@ -23,19 +23,28 @@ FILES = [
 # own commits ('make releases'), and their Liberty and LEF stay committed under handoff/ with the
 # release in the name.
 RELEASES = {
-    "bnd": ("1.4", [
-        "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
-        "Release 1.4 is release 1.2's function with clock gates on the lane contexts, the entries of both",
-        "clock-crossing queues and the reader's request queue, laid out again at 8.695 ns. The outline and",
-        "every pin's name, direction, layer and position are release 1.2's; the timing arcs and the power",
-        "change. The integration notes give what changes against releases 1.2 and 1.3.",
+    "bnd": ("1.5", [
+        "Release 1.5's Liberty and LEF are also committed under handoff/ as bnd-1.5.lef and bnd-1.5_*.lib.",
+        "Release 1.5 is release 1.4 with 85 clusters of spare cells added to the routed block, for changes",
+        "made later in the metal layers alone. The outline, the pins and every cell and wire of release 1.4",
+        "stay; the integration notes give the spare map.",
     ]),
-    "bnd133": ("1.4, the 133 MHz grade", [
+    "bnd133": ("1.5, the 133 MHz grade", [
+        "Release 1.5's Liberty and LEF are also committed under handoff/ as bnd133-1.5.lef and",
+        "bnd133-1.5_*.lib. Release 1.5 of the 133 MHz grade is its release 1.4 with 85 clusters of spare",
+        "cells added, laid out for clk_core at 7.5 ns. It takes the same slot as the 115 MHz grade.",
+    ]),
+    "bnd_eco2": ("1.6", [
+        "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
+        "Release 1.6 answers a read request for a channel above 23 with a bad-request answer. It is made on",
+        "release 1.5's final layout in Metal1 to Metal5 and Via1 to Via4 alone, with spare cells; no cell is",
+        "added, moved or removed. The integration notes give the changed function and the mask layers.",
+    ]),
+    "bnd133_eco2": ("1.6, the 133 MHz grade", [
         "The Liberty and LEF are also committed under handoff/ as bnd133.lef and bnd133_*.lib.",
-        "Release 1.4 of the 133 MHz grade is the same RTL as the 115 MHz grade's, laid out for clk_core at",
-        "7.5 ns. The outline and every pin's name, direction, layer and position are release 1.2's, so it",
-        "takes the same slot; the timing arcs and the power change. The integration notes give what",
-        "changes against releases 1.2 and 1.3.",
+        "Release 1.6 of the 133 MHz grade is the same change as the 115 MHz grade's, made on the grade's",
+        "release 1.5 layout in Metal1 to Metal5 and Via1 to Via4 alone, with spare cells. It takes the same",
+        "slot as the 115 MHz grade.",
     ]),
 }
 

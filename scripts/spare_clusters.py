@@ -16,6 +16,7 @@ COMPONENT_KEYWORDS = {"SOURCE", "WEIGHT", "EEQMASTER", "GENERATE", "HALO", "ROUT
 NET_KEYWORDS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "SHIELDNET",
                 "VPIN", "SUBNET", "XTALK", "FIXEDBUMP", "FREQUENCY", "ORIGINAL", "PATTERN", "ESTCAP", "PROPERTY"}
 FAILURES_SHOWN = 30
+USED_HEADER = ["cluster", "instance", "cell", "function", "pins"]
 
 
 class Failure(Exception):
@@ -196,6 +197,40 @@ def read_def(path):
     return design
 
 
+# USED SPARES
+def read_used(path):
+    if not path.is_file():
+        raise Failure(f"missing input: {path}")
+    rows, header = {}, False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != USED_HEADER:
+                raise Failure(f"{where}: header '{line}' is not {', '.join(USED_HEADER)} (tab-separated)")
+            header = True
+            continue
+        if len(fields) != len(USED_HEADER) or not all(field.strip() for field in fields):
+            raise Failure(f"{where}: unparsed line '{line}', {len(USED_HEADER)} tab-separated fields expected")
+        cluster, instance, cell, function, pin_list = (field.strip() for field in fields)
+        if instance in rows:
+            raise Failure(f"{where}: {instance} listed twice")
+        pins = {}
+        for entry in pin_list.split():
+            found = re.fullmatch(r"([^=]+)=(\S+)", entry)
+            if not found:
+                raise Failure(f"{where}: unparsed pin '{entry}' of {instance}, PIN=NET expected")
+            if found[1] in pins:
+                raise Failure(f"{where}: pin {found[1]} of {instance} listed twice")
+            pins[found[1]] = found[2]
+        rows[instance] = {"where": where, "cluster": cluster, "cell": cell, "function": function, "pins": pins}
+    if not header:
+        raise Failure(f"{path}: no header line")
+    return rows
+
+
 # CLUSTERS
 def box_of(component, masters, scale):
     x, y, orient = component["place"]
@@ -219,12 +254,20 @@ def expected_cells(settings, masters):
     return cells
 
 
+def doubled_centre(component, masters, scale):
+    x, y, orient = component["place"]
+    width, height = (round(size * scale) for size in masters[component["master"]]["size"])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return 2 * x + width, 2 * y + height
+
+
 def signal_pins(master, direction):
     return [name for name, pin in master["pins"].items()
             if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
 
 
-def check_layout(design, settings, masters, reach):
+def check_layout(design, settings, masters, reach, used=None):
     problems = []
     components, nets, scale = design["components"], design["nets"], design["scale"]
     unknown = sorted({component["master"] for component in components.values()
@@ -265,6 +308,39 @@ def check_layout(design, settings, masters, reach):
     for net, pins in nets.items():
         for pin in pins:
             pin_net[pin] = net
+
+    # Used spares
+    kinds = list(dict.fromkeys(cell for cell, _, _ in settings["mix"]))
+    spares = {name for name in owner if not (name.rpartition("_")[2].startswith(settings["tie_name"])
+                                             and components[name]["master"] == settings["tie_cell"])}
+    listed, used_counts = {}, Counter()
+    for instance, row in (used or {}).items():
+        where = row["where"]
+        if instance not in components:
+            problems.append(f"{where}: {instance} is not in the layout")
+            continue
+        master = components[instance]["master"]
+        if instance not in spares:
+            problems.append(f"{where}: {instance} ({master}) is not a spare")
+            continue
+        listed[instance] = row["pins"]
+        key = owner[instance]
+        used_counts[key, master] += 1
+        cluster = f"{settings['prefix']}_r{key[0]}_c{key[1]}"
+        if row["cluster"] != cluster:
+            problems.append(f"{where}: {instance} is in cluster {cluster}, not {row['cluster']}")
+        if row["cell"] != master:
+            problems.append(f"{where}: {instance} is a {master}, not a {row['cell']}")
+        pins = signal_pins(masters[master], "INPUT") + signal_pins(masters[master], "OUTPUT") \
+            + signal_pins(masters[master], "INOUT")
+        for pin, net in row["pins"].items():
+            if pin not in pins:
+                problems.append(f"{where}: {master} has no signal pin {pin}")
+                continue
+            found = pin_net.get((instance, pin))
+            if found != net:
+                problems.append(f"{where}: {instance}/{pin} is on {f'net {found}' if found else 'no net'} "
+                                f"in the layout, the list says {net}")
 
     for key, cluster in sorted(clusters.items()):
         label = f"r{key[0]}_c{key[1]}"
@@ -312,24 +388,38 @@ def check_layout(design, settings, masters, reach):
             if name in ties:
                 continue
             master = masters[components[name]["master"]]
-            clean = True
+            clean = name not in listed
+            if name in listed:
+                unlisted = ", and the list gives no net for it"
+            else:
+                unlisted = "" if used is None else f", and {name} is not in the list of used spares"
             for pin in signal_pins(master, "INPUT"):
                 net = pin_net.get((name, pin))
+                if pin in listed.get(name, ()):
+                    continue
                 if net is None:
                     problems.append(f"cluster {label}: input {name}/{pin} is on no net")
                 elif net not in tie_nets:
                     kind = "clock pin" if pin == CLOCK_PIN else "input"
                     problems.append(f"cluster {label}: {kind} {name}/{pin} is on net {net}, "
-                                    f"not a tie net of its own cluster")
+                                    f"not a tie net of its own cluster{unlisted}")
                 clean = clean and net in tie_nets
             for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT"):
                 net = pin_net.get((name, pin))
                 cluster["outputs"].append((f"{short}/{pin}", net))
-                if net is not None:
-                    problems.append(f"cluster {label}: output {name}/{pin} is on net {net}")
+                if net is not None and pin not in listed.get(name, ()):
+                    problems.append(f"cluster {label}: output {name}/{pin} is on net {net}{unlisted}")
                 clean = clean and net is None
             if all(pin in master["pins"] for pin in SCAN_PINS):
                 flops.append((name, clean))
+
+        # Last of a kind
+        cluster["used"] = sorted(name for name in cells.values() if name in listed)
+        for cell in kinds:
+            taken = used_counts[key, cell]
+            if taken and taken >= cluster["counts"][cell]:
+                problems.append(f"cluster {label}: no unused {cell} left, the list takes {taken} of "
+                                f"{cluster['counts'][cell]}")
 
     # Scan chains
     chained = []
@@ -338,22 +428,23 @@ def check_layout(design, settings, masters, reach):
         problems += [f"{name} is in a scan chain" for name in chained]
 
     # Coverage
-    complete = [(key, cluster["position"]) for key, cluster in sorted(clusters.items()) if cluster["complete"]]
-    worst = None
-    design_cells = 0
-    for name, component in components.items() if complete else ():
+    design_cells = []
+    for name, component in components.items():
         master = component["master"]
         if name in owner or FILL_MASTER.match(master) or MACRO_NAME.match(master) \
                 or masters[master]["class"] == "BLOCK":
             continue
         if component["place"] is None:
             raise Failure(f"{design['path']}: design cell {name} is not placed")
+        design_cells.append((name.replace("\\", ""), component))
+
+    complete = [(key, cluster["position"]) for key, cluster in sorted(clusters.items()) if cluster["complete"]]
+    worst = None
+    for name, component in design_cells if complete else ():
         box = box_of(component, masters, scale)
         x = (box[0] + box[2]) / 2 - design["origin"][0] / scale
         y = (box[1] + box[3]) / 2 - design["origin"][1] / scale
         distance, key = min((abs(x - cx) + abs(y - cy), key) for key, (cx, cy) in complete)
-        name = name.replace("\\", "")
-        design_cells += 1
         farthest = clusters[key].get("farthest")
         if farthest is None or distance > farthest[0]:
             clusters[key]["farthest"] = (distance, name)
@@ -366,8 +457,67 @@ def check_layout(design, settings, masters, reach):
         problems.append("no complete cluster, so the coverage cannot be measured")
     elif not design_cells:
         problems.append("no design cell, so the coverage cannot be measured")
-    return {"clusters": clusters, "problems": problems, "worst": worst, "design_cells": design_cells,
-            "flops": flops, "chained": chained}
+
+    # Coverage by kind
+    unused = {cell: [] for cell in kinds}
+    for name in spares - set(used or ()):
+        if components[name]["master"] in unused:
+            unused[components[name]["master"]].append((*doubled_centre(components[name], masters, scale), name))
+    cells = [(*doubled_centre(component, masters, scale), name) for name, component in design_cells]
+    kind_worst = {}
+    for cell in kinds:
+        if not unused[cell]:
+            problems.append(f"no unused {cell} is left in any cluster")
+            kind_worst[cell] = None
+            continue
+        nearest = nearest_spares(cells, unused[cell])
+        limit = reach * 2 * scale
+        kind_worst[cell] = None
+        for (_, _, name), (distance, spare) in zip(cells, nearest):
+            if kind_worst[cell] is None or distance > kind_worst[cell][0]:
+                kind_worst[cell] = (distance, name, spare)
+            if distance > limit:
+                problems.append(f"design cell {name} lies {distance / 2 / scale:.1f} um from the nearest unused "
+                                f"{cell}, {spare}, beyond the reach of {reach:.1f} um")
+        if kind_worst[cell]:
+            kind_worst[cell] = (kind_worst[cell][0] / 2 / scale, *kind_worst[cell][1:])
+
+    return {"clusters": clusters, "problems": problems, "worst": worst, "design_cells": len(design_cells),
+            "flops": flops, "chained": chained, "kinds": kind_worst, "used": used,
+            "listed": {name: used[name] for name in listed}}
+
+
+def nearest_spares(cells, spares):
+    # Cells share a centre line per row, so each row is a one-dimensional search: a sweep from the
+    # left keeps the best of |y - sy| - sx over the spares passed, one from the right |y - sy| + sx.
+    # Coordinates are integers (twice the DEF units), so the distances are exact.
+    spares = sorted(spares)
+    rows = {}
+    for index, (x, y, _) in enumerate(cells):
+        rows.setdefault(y, []).append((x, index))
+    nearest = [None] * len(cells)
+    for y, row in rows.items():
+        row.sort()
+        offsets = [(abs(y - sy), sx, name) for sx, sy, name in spares]
+        best, position = None, 0
+        for x, index in row:
+            while position < len(offsets) and offsets[position][1] <= x:
+                rise, sx, name = offsets[position]
+                if best is None or rise - sx < best[0]:
+                    best = (rise - sx, name)
+                position += 1
+            if best is not None:
+                nearest[index] = (x + best[0], best[1])
+        best, position = None, len(offsets) - 1
+        for x, index in reversed(row):
+            while position >= 0 and offsets[position][1] >= x:
+                rise, sx, name = offsets[position]
+                if best is None or rise + sx < best[0]:
+                    best = (rise + sx, name)
+                position -= 1
+            if best is not None and (nearest[index] is None or best[0] - x < nearest[index][0]):
+                nearest[index] = (best[0] - x, best[1])
+    return nearest
 
 
 # REPORT
@@ -393,14 +543,30 @@ def summary(result, settings, reach):
         distance, name, key = result["worst"]
         lines.append(f"worst coverage {distance:.1f} um (reach {reach:.1f} um), {name} "
                      f"from cluster r{key[0]}_c{key[1]}, over {result['design_cells']} design cells")
+    if result["used"] is not None:
+        taken = Counter(cluster_of(name, result) for name in result["listed"])
+        lines.append(f"{len(result['listed'])} used spare{'' if len(result['listed']) == 1 else 's'} "
+                     f"of {len(result['used'])} listed, from {len(taken)} cluster{'' if len(taken) == 1 else 's'}"
+                     + (": " + ", ".join(f"r{key[0]}_c{key[1]} {count}" for key, count in sorted(taken.items()))
+                        if taken else ""))
+    width = max(len(cell) for cell in result["kinds"])
+    for cell, worst in result["kinds"].items():
+        lines.append(f"unused {cell:{width}} " + (f"worst {worst[0]:6.1f} um, {worst[1]} from {worst[2]}"
+                                                  if worst else "none left"))
     return lines
+
+
+def cluster_of(name, result):
+    return next(key for key, cluster in result["clusters"].items() if name in cluster["used"])
 
 
 def listing(design, result, settings, reach):
     lines = [f"SPARE CLUSTERS, layout {design['path']}", "",
              "Positions are the centre of the bounding box of a cluster's cells, in um from the die's lower left",
              "corner. Tie nets count loads, the tie's own output left out. The farthest design cell is the",
-             f"farthest of those whose nearest complete cluster this is (Manhattan, reach {reach:.1f} um).", ""]
+             f"farthest of those whose nearest complete cluster this is (Manhattan, reach {reach:.1f} um).",
+             "The worst distance of each kind runs from a design cell's centre to the nearest spare of that kind",
+             "that the list of used spares does not take.", ""]
     lines += summary(result, settings, reach)
     lines += ["", f"{'cluster':10}{'x':>10}{'y':>10}  {'complete':9}{'farthest':>10}  design cell"]
     for key, cluster in sorted(result["clusters"].items()):
@@ -418,6 +584,8 @@ def listing(design, result, settings, reach):
                   "  tie nets   " + ", ".join(f"{net} {loads}" for net, loads in cluster["ties"]),
                   f"  outputs    {len(open_outputs)} open: {' '.join(open_outputs)}",
                   f"  connected  {', '.join(connected) if connected else 'none'}"]
+        for index, name in enumerate(cluster["used"]):
+            lines.append(f"  {'used' if index == 0 else '':11}{name}: {result['listed'][name]['function']}")
     return lines
 
 
@@ -434,17 +602,33 @@ def rst_table(rows, widths=None):
 def spare_map(results, settings):
     # No title: the integration notes include the map under a heading of their own, and its headings
     # take the level below that one.
-    lines = [".. Generated by make spare-map from the final DEF of each grade. Do not edit.", "",
+    lists = [label for label, (_, result) in results.items() if result["used"] is not None]
+    source = "the final DEF" + (" and the list of used spares" if lists else "")
+    lines = [f".. Generated by scripts/spare_clusters.py (make spare-map) from {source}",
+             "   of each grade. Do not edit.", "",
              "Each grade of the bnd block carries identical clusters of spare cells for metal-only changes.",
-             "The clusters sit on a staggered grid over the band of standard cells between the north and",
-             "south macro rows, and one more sits in the north pin gap. Every spare input is tied by a",
-             f"``{settings['tie_cell']}`` of its own cluster, and no spare output is connected. The position of",
-             "a cluster is the centre of the bounding box of its cells, measured from the lower left corner of",
-             "the die.", "",
-             f"Every standard cell must lie within {settings['reach']:g} um (Manhattan) of a complete cluster.",
-             "The farthest cell of each grade is:", ""]
+             "The clusters sit on a staggered grid over the band of standard cells between the north and"]
+    if lists:
+        lines += ["south macro rows, and one more sits in the north pin gap. Every input of an unused spare is",
+                  f"tied by a ``{settings['tie_cell']}`` of its own cluster, and no output of an unused spare is "
+                  "connected.",
+                  "A used spare is wired as the list of used spares of its grade gives it, and its unlisted",
+                  "inputs stay tied. The position of a cluster is the centre of the bounding box of its cells,",
+                  "measured from the lower left corner of the die.", ""]
+    else:
+        lines += ["south macro rows, and one more sits in the north pin gap. Every spare input is tied by a",
+                  f"``{settings['tie_cell']}`` of its own cluster, and no spare output is connected. The position of",
+                  "a cluster is the centre of the bounding box of its cells, measured from the lower left corner of",
+                  "the die.", ""]
+    lines += [f"Every standard cell must lie within {settings['reach']:g} um (Manhattan) of a complete cluster.",
+              "The farthest cell of each grade is:", ""]
     for label, (_, result) in results.items():
-        lines.append(f"* {label}: {result['worst'][0]:.1f} um, {len(result['clusters'])} clusters")
+        line = f"* {label}: {result['worst'][0]:.1f} um, {len(result['clusters'])} clusters"
+        if result["used"] is not None:
+            taken = {cluster_of(name, result) for name in result["listed"]}
+            line += (f", {len(result['listed'])} spare{'' if len(result['listed']) == 1 else 's'} used in "
+                     f"{len(taken)} cluster{'' if len(taken) == 1 else 's'}")
+        lines.append(line)
     lines += ["", "Cluster mix", "^^^^^^^^^^^", ""]
     rows = [["Cell", "Name", "Count"]]
     rows += [[f"``{cell}``", f"``{short}``", str(count)] for cell, short, count in settings["mix"]]
@@ -456,15 +640,35 @@ def spare_map(results, settings):
     lines += [f"Instances are named ``{settings['prefix']}_r<row>_c<column>_<name><n>``, and each tie net after "
               "its tie with ``_net`` added.", ""]
 
+    lines += ["Reach of each kind", "^^^^^^^^^^^^^^^^^^", "",
+              f"Every standard cell must also lie within {settings['reach']:g} um of an unused spare of each kind,",
+              "measured between the centres of the two cells. The worst distance of each kind is:", ""]
+    rows = [["Cell"] + [f"{label} (um)" for label in results]]
+    for cell in dict.fromkeys(cell for cell, _, _ in settings["mix"]):
+        worst = [result["kinds"][cell] for _, result in results.values()]
+        rows.append([f"``{cell}``"] + [f"{value[0]:.1f}" if value else "none left" for value in worst])
+    lines += rst_table(rows)
+
     for label, (_, result) in results.items():
         lines += [f"Clusters at {label}", "^" * len(f"Clusters at {label}"), ""]
-        rows = [["Cluster", "x (um)", "y (um)", "Cells", "Tie nets (loads)"]]
+        header = ["Cluster", "x (um)", "y (um)", "Cells", "Tie nets (loads)"]
+        if result["used"] is not None:
+            count = len(result["listed"])
+            lines += [f"{count} spare{' is' if count == 1 else 's are'} used in this grade. The last column names "
+                      "each used spare and its function.", ""]
+            header.append("Used")
+        rows = [header]
         for key, cluster in sorted(result["clusters"].items()):
+            prefix = f"{settings['prefix']}_r{key[0]}_c{key[1]}_"
             cells = mix_counts(cluster["counts"], settings, strip="sg13g2_")
-            rows.append([f"``{settings['prefix']}_r{key[0]}_c{key[1]}``", f"{cluster['position'][0]:,.2f}",
-                         f"{cluster['position'][1]:,.2f}", cells,
-                         f"{len(cluster['ties'])} ({', '.join(str(loads) for _, loads in cluster['ties'])})"])
-        lines += rst_table(rows, widths=(18, 10, 10, 46, 16))
+            row = [f"``{prefix[:-1]}``", f"{cluster['position'][0]:,.2f}", f"{cluster['position'][1]:,.2f}", cells,
+                   f"{len(cluster['ties'])} ({', '.join(str(loads) for _, loads in cluster['ties'])})"]
+            if result["used"] is not None:
+                row.append("; ".join(f"``{name.removeprefix(prefix)}`` ({result['listed'][name]['function']})"
+                                     for name in cluster["used"]) or "none")
+            rows.append(row)
+        widths = (18, 10, 10, 46, 16) if result["used"] is None else (16, 9, 9, 34, 12, 20)
+        lines += rst_table(rows, widths=widths)
     return "\n".join(lines).rstrip() + "\n"
 
 
@@ -472,6 +676,8 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cell clusters of a layout: completeness, ties and reach.")
     parser.add_argument("--def", dest="layouts", action="append", required=True, metavar="[LABEL=]DEF",
                         help="layout, labelled when several are given")
+    parser.add_argument("--used", action="append", default=[], metavar="[LABEL=]TSV",
+                        help="list of the used spares of the layout with that label")
     parser.add_argument("--settings", type=Path, required=True, help="the spare stage's settings")
     parser.add_argument("--lef", type=Path, action="append", required=True, help="LEF files, or a file listing them")
     parser.add_argument("--out", type=Path, required=True, help="folder of the listing")
@@ -479,13 +685,23 @@ def main():
     parser.add_argument("--rst", type=Path, help="file for the spare map of every layout given")
     args = parser.parse_args()
 
-    layouts = {}
+    layouts, lists = {}, {}
     for entry in args.layouts:
         label, _, path = entry.rpartition("=")
         layouts[label or "layout"] = Path(path)
     if len(layouts) != len(args.layouts):
         print("spare_clusters: FAIL two layouts with one label")
         return 1
+    for entry in args.used:
+        label, _, path = entry.rpartition("=")
+        if not label and len(layouts) == 1:
+            label = next(iter(layouts))
+        if label not in layouts or label in lists:
+            reason = "a second list for one layout" if label in lists else \
+                f"no layout labelled {label}" if label else "no label, and several layouts"
+            print(f"spare_clusters: FAIL --used {entry}: {reason}")
+            return 1
+        lists[label] = Path(path)
 
     results, failed = {}, False
     try:
@@ -499,13 +715,14 @@ def main():
         for label, path in layouts.items():
             if not path.is_file():
                 raise Failure(f"missing input: {path}")
+            used = read_used(lists[label]) if label in lists else None
             design = read_def(path)
-            result = check_layout(design, settings, masters, reach)
+            result = check_layout(design, settings, masters, reach, used)
             out = args.out / label if len(layouts) > 1 else args.out
             out.mkdir(parents=True, exist_ok=True)
             (out / "spare_clusters.txt").write_text("\n".join(listing(design, result, settings, reach)) + "\n")
             head = f"spare_clusters: {label}: " if len(layouts) > 1 else "spare_clusters: "
-            print(f"{head}layout {path}")
+            print(f"{head}layout {path}" + (f", used spares {lists[label]}" if label in lists else ""))
             for line in summary(result, settings, reach):
                 print(head + line)
             for problem in result["problems"][:FAILURES_SHOWN]:

@@ -92,41 +92,133 @@ def net_unparsed(text):
     return replace(text, r"^( *- _000002_ .*) \+ USE SIGNAL", r"\1 + USAGE SIGNAL")
 
 
-# Each case: a name, the edit, extra options and the failure it must give.
-CASES = [
-    ("spare_removed", spare_removed, [], r"cluster r3_c4: no spare_r3_c4_nand1 \(sg13g2_nand2_1\)"),
-    ("input_open", input_open, [], r"input spare_r2_c3_xor0/A is on no net"),
-    ("ninth_load", ninth_load, [], r"tie net spare_r1_c5_tielo\d+_net has 9 loads, more than 8"),
-    ("output_connected", output_connected, [], r"output spare_r4_c2_inv1/Y is on net _000001_"),
-    ("cluster_moved", cluster_moved, [], r"lies \d+\.\d um from the nearest complete cluster r[3-5]_c[3-5], "
-                                         r"beyond the reach"),
-    ("reach_lowered", None, ["--reach", "150"], r"beyond the reach of 150\.0 um"),
-    ("tie_net_leaves", tie_net_leaves, [], r"tie net spare_r0_c0_tielo\d+_net leaves its cluster's spare inputs "
-                                           r"at spare_r0_c1_inv0/A"),
-    ("clock_on_design_net", clock_on_design_net, [], r"clock pin spare_r5_c1_sdfrbpq0/CLK is on net clknet_leaf_"),
-    ("placement_unparsed", placement_unparsed, [], r"unparsed placement of spare_r6_c6_inv0"),
-    ("net_unparsed", net_unparsed, [], r"unparsed net _000002_, keyword USAGE"),
+# USED SPARES
+# A metal-only change planted in cluster r3_c4: inv0 drives eco2_what0_n from _010386_, and nand0
+# drives eco2_what0 from eco2_what0_n and _001531_.
+USED_ROWS = [
+    ("spare_r3_c4", "spare_r3_c4_inv0", "sg13g2_inv_1", "what bit 0 inverted", "A=_010386_ Y=eco2_what0_n"),
+    ("spare_r3_c4", "spare_r3_c4_nand0", "sg13g2_nand2_1", "what bit 0 of the read queue",
+     "A=eco2_what0_n B=_001531_ Y=eco2_what0"),
 ]
 
 
-def run(args, name, layout, options):
+def used_list(rows):
+    lines = ["# Spares used by the planted change", "\t".join(("cluster", "instance", "cell", "function", "pins"))]
+    return "\n".join(lines + ["\t".join(row) for row in rows]) + "\n"
+
+
+def nets_added(text, nets):
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M)[1])
+    text = replace(text, r"^NETS \d+ ;", f"NETS {count + len(nets)} ;")
+    lines = "".join(f"    - {name} {' '.join(f'( {inst} {pin} )' for inst, pin in pins)} + USE SIGNAL ;\n"
+                    for name, pins in nets.items())
+    return replace(text, r"^END NETS", lines + "END NETS")
+
+
+def spares_used(text):
+    text = move_pin(text, ("spare_r3_c4_inv0", "A"), "_010386_")
+    text = move_pin(text, ("spare_r3_c4_nand0", "B"), "_001531_")
+    text = replace(text, r" \( spare_r3_c4_nand0 A \)", "")
+    return nets_added(text, {"eco2_what0_n": [("spare_r3_c4_inv0", "Y"), ("spare_r3_c4_nand0", "A")],
+                             "eco2_what0": [("spare_r3_c4_nand0", "Y")]})
+
+
+def last_a21oi_used(text):
+    text = move_pin(spares_used(text), ("spare_r3_c4_a21oi0", "A1"), "_001531_")
+    text = move_pin(text, ("spare_r3_c4_a21oi0", "A2"), "_010386_")
+    return nets_added(text, {"eco2_what1": [("spare_r3_c4_a21oi0", "Y")]})
+
+
+def wired_not_listed(text):
+    return output_connected(spares_used(text))
+
+
+def design_cell_listed(text):
+    inst, _ = net_of(text, "_010386_")[0]
+    master = re.search(rf"^ *- {re.escape(inst)} (\S+) ", text, re.M)
+    if not master:
+        raise Failure(f"no component {inst} in the layout")
+    return used_list(USED_ROWS + [("spare_r3_c4", inst, master[1], "a design cell", "A=_010386_")])
+
+
+def rows_edited(rows, old, new):
+    return used_list([row[:4] + (row[4].replace(old, new),) for row in rows])
+
+
+LAST_A21OI = USED_ROWS + [("spare_r3_c4", "spare_r3_c4_a21oi0", "sg13g2_a21oi_1", "what bit 1 of the read queue",
+                           "A1=_001531_ A2=_010386_ Y=eco2_what1")]
+GOOD_USED = ("good_used", spares_used, lambda text: used_list(USED_ROWS))
+
+
+# Each case: a name, the edit, the list of used spares (or None), extra options and the failure it
+# must give.
+CASES = [
+    ("spare_removed", spare_removed, None, [], r"cluster r3_c4: no spare_r3_c4_nand1 \(sg13g2_nand2_1\)"),
+    ("input_open", input_open, None, [], r"input spare_r2_c3_xor0/A is on no net"),
+    ("ninth_load", ninth_load, None, [], r"tie net spare_r1_c5_tielo\d+_net has 9 loads, more than 8"),
+    ("output_connected", output_connected, None, [], r"output spare_r4_c2_inv1/Y is on net _000001_"),
+    ("cluster_moved", cluster_moved, None, [], r"lies \d+\.\d um from the nearest complete cluster r[3-5]_c[3-5], "
+                                               r"beyond the reach"),
+    ("reach_lowered", None, None, ["--reach", "150"], r"beyond the reach of 150\.0 um"),
+    ("tie_net_leaves", tie_net_leaves, None, [], r"tie net spare_r0_c0_tielo\d+_net leaves its cluster's spare "
+                                                 r"inputs at spare_r0_c1_inv0/A"),
+    ("clock_on_design_net", clock_on_design_net, None, [],
+     r"clock pin spare_r5_c1_sdfrbpq0/CLK is on net clknet_leaf_"),
+    ("placement_unparsed", placement_unparsed, None, [], r"unparsed placement of spare_r6_c6_inv0"),
+    ("net_unparsed", net_unparsed, None, [], r"unparsed net _000002_, keyword USAGE"),
+    ("last_of_kind_used", last_a21oi_used, lambda text: used_list(LAST_A21OI), [],
+     r"cluster r3_c4: no unused sg13g2_a21oi_1 left, the list takes 1 of 1"),
+    ("listed_net_differs", spares_used, lambda text: rows_edited(USED_ROWS, "B=_001531_", "B=_001532_"), [],
+     r"spare_r3_c4_nand0/B is on net _001531_ in the layout, the list says _001532_"),
+    ("wired_not_listed", wired_not_listed, lambda text: used_list(USED_ROWS), [],
+     r"output spare_r4_c2_inv1/Y is on net _000001_, and spare_r4_c2_inv1 is not in the list of used spares"),
+    ("design_cell_listed", spares_used, design_cell_listed, [], r"_\d+_ \(sg13g2_\w+\) is not a spare"),
+    ("used_input_unlisted", spares_used, lambda text: rows_edited(USED_ROWS, " B=_001531_", ""), [],
+     r"input spare_r3_c4_nand0/B is on net _001531_, not a tie net of its own cluster, and the list gives no net"),
+    ("used_row_unparsed", spares_used, lambda text: used_list(USED_ROWS).replace("\twhat bit 0 inverted", ""), [],
+     r"unparsed line 'spare_r3_c4\tspare_r3_c4_inv0\t"),
+]
+
+
+def run(args, name, layout, options, used=None):
     command = [sys.executable, str(CHECK), "--def", str(layout), "--settings", str(args.settings),
                "--out", str(args.work / name)] + [f"--lef={lef}" for lef in args.lef] + options
+    if used is not None:
+        command += ["--used", str(used)]
     result = subprocess.run(command, capture_output=True, text=True)
     (args.work / f"{name}.txt").write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
 
 
-def run_case(args, text, case):
-    name, edit, options, reason = case
-    layout = args.def_file
+def planted(args, text, name, edit, used):
+    layout, used_file = args.def_file, None
     if edit:
         layout = args.work / f"{name}.def"
-        try:
-            layout.write_text(edit(text))
-        except Failure as failure:
-            return name, False, f"not planted: {failure}"
-    status, output = run(args, name, layout, options)
+        layout.write_text(edit(text))
+    if used:
+        used_file = args.work / f"{name}.tsv"
+        used_file.write_text(used(text))
+    return layout, used_file
+
+
+def run_good(args, text, name, edit=None, used=None):
+    try:
+        layout, used_file = planted(args, text, name, edit, used)
+    except Failure as failure:
+        return 1, f"not planted: {failure}"
+    status, _ = run(args, name, layout, [], used_file)
+    if edit and status == 0:
+        layout.unlink()
+    return status, f"exit {status}, see {args.work / name}.txt"
+
+
+def run_case(args, text, case):
+    name, edit, used, options, reason = case
+    try:
+        layout, used_file = planted(args, text, name, edit, used)
+    except Failure as failure:
+        return name, False, f"not planted: {failure}"
+    status, output = run(args, name, layout, options, used_file)
     if status == 1 and re.search(rf"^spare_clusters: FAIL .*{reason}", output, re.M):
         if edit:
             layout.unlink()
@@ -151,20 +243,26 @@ def main():
         print(f"spare_cluster_cases: FAIL {error}")
         return 1
 
+    # Baselines
+    # The layout as given must pass, and so must the planted change with its own list of used
+    # spares, so that each case below fails for the fault it adds alone.
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        baseline = pool.submit(run, args, "good", args.def_file, [])
+        baselines = [pool.submit(run_good, args, text, "good"), pool.submit(run_good, args, text, *GOOD_USED)]
         results = list(pool.map(lambda case: run_case(args, text, case), CASES))
-    status = baseline.result()[0]
-    good = status == 0
-    print(f"spare_cluster_cases: {'ok  ' if good else 'FAIL'} good layout {args.def_file} "
-          f"{'passes' if good else f'fails (exit {status}), see ' + str(args.work / 'good.txt')}")
+    failed = []
+    for (name, what), baseline in zip((("good", f"good layout {args.def_file}"),
+                                       ("good_used", "planted change with its list of used spares")), baselines):
+        status, detail = baseline.result()
+        print(f"spare_cluster_cases: {'ok  ' if status == 0 else 'FAIL'} {what} "
+              f"{'passes' if status == 0 else 'fails, ' + detail}")
+        failed += [] if status == 0 else [name]
     for name, ok, detail in results:
         print(f"spare_cluster_cases: {'ok  ' if ok else 'FAIL'} {name}: {detail}")
-    failed = [name for name, ok, _ in results if not ok] + ([] if good else ["good"])
+    failed += [name for name, ok, _ in results if not ok]
     if failed:
-        print(f"spare_cluster_cases: FAIL {len(failed)} of {len(CASES) + 1} runs: {', '.join(failed)}")
+        print(f"spare_cluster_cases: FAIL {len(failed)} of {len(CASES) + 2} runs: {', '.join(failed)}")
         return 1
-    print(f"spare_cluster_cases: PASS the good layout passes and all {len(CASES)} cases fail as planted")
+    print(f"spare_cluster_cases: PASS both good layouts pass and all {len(CASES)} cases fail as planted")
     return 0
 
 
