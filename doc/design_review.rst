@@ -407,4 +407,47 @@ the plan was changed after it.
      - Each cluster carries a tied-off ``sg13g2_slgcp_1``, and the specification states how many
        ungated spare flops the 133 MHz power margin allows.
      - the specification, section "Spare cells"; the metal-only change that uses the spares,
-       which is not made in this release
+       which is not made in this release. Release 1.6 adds no register, so SP-4 stays untested.
+
+Review of the metal-only change
+-------------------------------
+
+Release 1.6 answers read requests for channels 24 to 31 and is made on release 1.5's final
+database of each grade in Metal1 to Metal5 and Via1 to Via4 alone, with spare cells. Its plan was
+reviewed from the requirements, the plan's first draft and the released design, looking for faults
+in ordinary operation, at errors, resets and mode changes, and against the budgets, and the plan was
+changed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - The first draft put release 1.6's RTL, model and bench on the mainline. The mainline's flow
+       would then lay the changed RTL out afresh, so the routed database before the spare stage
+       would no longer be release 1.4's, one ``[frozen]`` table could not hold both the spare stage
+       and the change, and the views under ``[[rebuilt]]`` would come from new base layers.
+     - high
+     - The mainline keeps release 1.5's RTL, model, bench and flow. Release 1.6's RTL, model and
+       bench changes are patches under ``eco/`` applied to a copy in the build. The change's stage
+       reads the mainline's final database of each grade after its DEF checksum is found to be
+       release 1.5's, and each grade has a configuration of its own (``bnd_eco2``,
+       ``bnd133_eco2``) with the same locked limits and a ``[frozen]`` table against release 1.5's
+       final DEF keeping ports, pins, pin order, outline, clock tree and base layers.
+     - ``make eco2-base`` in each sign-off; ``signoff run --release`` of both configurations with
+       the ``frozen`` check and equivalence against the patched RTL (record "Release 1.6 sign-off")
+   * - ME-2
+     - Taking the nearest unused spares of each kind can empty a cluster of a kind. A cell at that
+       cluster's site is then 321.4 um from the next cluster in its row, against the 200 um reach.
+     - medium
+     - The stage never takes a cluster's last spare of a kind, so only kinds with two or more to a
+       cluster are used, and it spreads the change over clusters near its loads. It writes a list
+       of the spares used, which the cluster check reads.
+     - ``make spare-clusters`` on both changed layouts, which holds every design cell within
+       200 um of an unused spare of each kind, and its planted case of a list that takes a
+       cluster's last spare of a kind
