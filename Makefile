@@ -70,7 +70,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: eco2-bench-fault eco2-points eco2-plan eco2-proof mask-layers-table eco2-base eco2-src eco2 eco2-image eco2-spares-list eco2-derive eco2-derive-check eco2-bench-case mask-layers mask-layers-case signoff-bench signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 release-1.5 margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
+.PHONY: eco2-paths eco2-bench-fault eco2-points eco2-plan eco2-proof mask-layers-table eco2-base eco2-src eco2 eco2-image eco2-spares-list eco2-derive-check eco2-bench-case mask-layers signoff-bench signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 release-1.5 margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -341,6 +341,20 @@ eco2-bench-fault: $(DESIGN_JSON) $(KIT_DIR)/stamp
 	@echo "eco2-bench-fault: PASS the release 1.6 bench fails with request_what kept"
 
 saturation: $(DESIGN_JSON)
+
+# CHANGED PATHS
+# Worst setup and hold slack at the registers and gates that read the change, on release 1.5's layout
+# and on release 1.6's, each with the flow's own extraction.
+eco2-paths: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/eco2_paths
+	@for corner in slow fast; do for layout in 1.5=$(BASE_FLOW_DIR) 1.6=$(FLOW_DIR); do \
+	  name=$${layout%%=*}; dir=$${layout#*=}; log=$(BUILD)/eco2_paths/$$name-$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) ECO_PATHS_CORNER=$$corner ECO_PATHS_DEF=$$dir/6_final.def \
+	  ECO_PATHS_SPEF=$$dir/6_final_$$corner.spef ECO_PATHS_SDC=$(FUNC_SDC) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	  sed -n "s/^eco_paths: /eco2-paths: release $$name /p" $$log; \
+	done; done
 
 # PICTURE OF THE CHANGE
 $(STAMPS)/eco2-image.sum: FORCE $(FINAL_DEF)
@@ -704,7 +718,7 @@ SIGNOFF_OWN_bnd133 := compare-grades
 SIGNOFF_OWN_ECO := eco2-base eco2-derive-check eco2-proof eco2-spares-list eco2-bench-case eco2-bench-fault check-release check-floorplan \
 	check-topmetal2 scan-sim fourstate-sim clock-report worst-paths views-check saturation macro-cycle \
 	macro-cycle-case slot-check arc-table-check margins margins-case gate-slack power-report tree-structure \
-	spare-clusters spare-clusters-case mask-layers
+	spare-clusters spare-clusters-case mask-layers eco2-paths
 SIGNOFF_OWN_bnd_eco2 := $(SIGNOFF_OWN_ECO)
 SIGNOFF_OWN_bnd133_eco2 := $(SIGNOFF_OWN_ECO)
 SIGNOFF_OWN_CONFIG := $(if $(BASE_CONFIG),$(SIGNOFF_OWN_$(CONFIG)),$(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG)))

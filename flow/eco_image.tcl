@@ -42,13 +42,14 @@ set area [list [expr {double([tcl::mathfunc::min {*}$xs] - $margin) / $dbu}] \
     [expr {double([tcl::mathfunc::max {*}$xs] + $margin) / $dbu}] \
     [expr {double([tcl::mathfunc::max {*}$ys] + $margin) / $dbu}]]
 
+# Cells are left out of the picture, so that the changed wires and the used spares stand out.
+gui::set_display_controls "Instances/*" visible false
 gui::clear_highlights -1
 foreach net $nets { gui::highlight_net [$net getName] 0 }
 foreach inst $spares { gui::highlight_inst [$inst getName] 1 }
-save_image -area $area -width 1400 \
+save_image -area $area -width 800 \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill\ cell false} \
     $::env(FLOW_DIR)/eco2.png
 puts [format "eco_image: %d nets and %d spares in a window of %.0f x %.0f um" [llength $nets] [llength $spares] \
     [expr {[lindex $area 2] - [lindex $area 0]}] [expr {[lindex $area 3] - [lindex $area 1]}]]
