@@ -270,7 +270,9 @@ eco2-src: $(DESIGN_JSON)
 $(STAMPS)/synth.sum: $(DESIGN_JSON)
 
 # THE CHANGE ON THE FINAL DATABASE
-$(STAMPS)/eco2.sum: FORCE eco2-base
+# The stage follows the synthesis of the patched copy, from which its plan is derived, and reads the
+# kit's view lists.
+$(STAMPS)/eco2.sum: FORCE eco2-base $(KIT_DIR)/stamp $(NETLIST)
 	$(call inputs,eco2,$(BASE_FINAL_DEF) $(BASE_FLOW_DIR)/6_final.odb $(ECO_PLAN) tools/tools.mk tools/router_hooks.tcl \
 	flow/eco2.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl \
 	flow/settings/route.tcl flow/settings/finish.tcl flow/settings/spares.tcl flow/settings/eco2.tcl $(SDC_FILES))
