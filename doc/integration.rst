@@ -11,10 +11,11 @@ of the six chains.
 Every figure below names the run that made it (the runs are listed in the
 record of layout runs). The block comes in two grades from the same RTL, in the
 same slot: ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release
-1.5 is the current release of both: release 1.4, whose clock gates take about
-15% off the power of releases 1.2 (115 MHz) and 1.3 (133 MHz), with clusters of
-spare cells for metal-only changes. Positions are in um from the
-lower left corner of the die.
+1.6 is the current release of both: release 1.5's layout, whose clock gates take
+about 15% off the power of releases 1.2 (115 MHz) and 1.3 (133 MHz) and which
+carries clusters of spare cells, with read requests for unknown channels
+answered, changed in the metal and via layers alone. Positions are in um from
+the lower left corner of the die.
 
 Releases
 --------
@@ -61,21 +62,34 @@ Releases
        ``handoff/bnd133-1.4_fast.lib``
      - the same RTL at 7.5 ns in the same slot
    * - 1.5, 115 MHz
-     - the mainline's ``CONFIG=bnd``
-     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - 99a5c7c; the mainline's ``CONFIG=bnd``
+     - ``handoff/bnd-1.5.lef``, ``handoff/bnd-1.5_slow.lib``,
+       ``handoff/bnd-1.5_fast.lib``
      - 85 clusters of spare cells for metal-only changes, added to release
        1.4's routed layout
    * - 1.5, 133 MHz
-     - the mainline's ``CONFIG=bnd133``
+     - 99a5c7c; the mainline's ``CONFIG=bnd133``
+     - ``handoff/bnd133-1.5.lef``, ``handoff/bnd133-1.5_slow.lib``,
+       ``handoff/bnd133-1.5_fast.lib``
+     - the same clusters in the 133 MHz grade
+   * - 1.6, 115 MHz
+     - the mainline's ``CONFIG=bnd_eco2``
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - read requests for channels 24 to 31 answered, as a metal-only change
+       of release 1.5's layout with its spare cells
+   * - 1.6, 133 MHz
+     - the mainline's ``CONFIG=bnd133_eco2``
      - ``handoff/bnd133.lef``, ``handoff/bnd133_slow.lib``,
        ``handoff/bnd133_fast.lib``
-     - the same clusters in the 133 MHz grade
+     - the same change on the 133 MHz grade's release 1.5 layout
 
 Each earlier release is rebuilt from its own commit by ``make release-1.0`` to
-``make release-1.4`` (all five: ``make releases``), which run that commit's own
-sign-off and compare its final DEF with the released checksum. Release 1.5 is
-built by ``make gds handoff`` and ``make gds handoff CONFIG=bnd133``, into
-``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
+``make release-1.5`` (all six: ``make releases``), which build that commit's
+layouts and compare their final DEFs with the released checksums. The mainline
+builds release 1.5 by ``make gds handoff`` and ``make gds handoff
+CONFIG=bnd133``, into ``build/handoff`` and ``build/bnd133/handoff``, and
+release 1.6 on it by ``make gds handoff CONFIG=bnd_eco2`` and ``CONFIG=bnd133_eco2``,
+into ``build/bnd_eco2/handoff`` and ``build/bnd133_eco2/handoff``. Every hand-off holds the same set of files: GDS,
 LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
 modes, SCANDEF and a README that names the release, commit and run.
 
@@ -228,6 +242,119 @@ setup (0.48 ns), clock to ``stat_data`` (0.24 ns), ``mac_data`` hold
 
 .. include:: arcs_1.4_133.rst
 
+Release 1.6
+-----------
+
+Release 1.6 answers a read request for a channel 24 to 31, which releases 1.0
+to 1.5 refuse without an answer (interface specification, section "Release
+1.6: read requests for unknown channels"). It is made on release 1.5's final
+layout of each grade in the metal and via layers alone, with the grade's spare
+cells: every cell, fill cell, pin and clock tree of release 1.5 stays where it
+was. The figures of this section are from run ``release-1.6``, which built and
+signed off both grades from one commit, unless another run is named.
+
+.. list-table:: Taking release 1.6 in place of release 1.5
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 against release 1.5 of the same grade
+     - Read from
+   * - Function at the MAC port
+     - a read request (type 00) for a channel 24 to 31 is still counted as a
+       refused packet, and is then queued as a read of what 3, or dropped and
+       counted as a dropped read when the read queue is full; the other three
+       packet types for such a channel are refused as before
+     - interface specification, section "Release 1.6: read requests for
+       unknown channels"
+   * - Function at the status port
+     - such a read is answered with status 2 (bad request), what 3 in the
+       header whatever the request's own what, its tag, frame tag 0 and data 0,
+       at a bad-request answer's times; every other answer, the latencies, the
+       throughput and the counters' capture edge are unchanged
+     - the same section; the MAC's count of unanswered reads now sees every
+       read answered or dropped
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4 only (tables below); no instance,
+       cell view, base layer, TopVia1 or TopMetal layer differs
+     - ``make mask-layers``, layer by layer against release 1.5's GDS
+   * - Slot and abstract
+     - nothing changes: the LEF of each grade is byte for byte release 1.5's
+     - ``make slot-check``; ``handoff/bnd.lef``, ``handoff/bnd133.lef``
+   * - Timing views
+     - new Liberty at both corners (``handoff/bnd_*.lib``,
+       ``handoff/bnd133_*.lib``, library and cell names as before); the arcs
+       move by at most 3 ps (tables below)
+     - hand-off of run ``release-1.6``
+   * - Netlist
+     - the same instances; 4 spares at 115 MHz and 5 at 133 MHz now have a
+       function (below), and 3 pins of design cells moved to other nets
+     - ``handoff/bnd.v`` of the hand-off; ``eco/spares_used_bnd.tsv`` and
+       ``eco/spares_used_bnd133.tsv``
+   * - Scan and test
+     - the six chains, their order and the SCANDEF are release 1.5's; no flop
+       was added, so the spare flops and the spare clock gates are still
+       unused
+     - sign-off of both configurations, ``[frozen]`` check against release
+       1.5's final DEF
+
+What the chip team takes: the new GDS of the grade, whose masks differ from
+release 1.5's only on the nine layers below, the new Liberty, netlist and SPEF
+of the hand-off, and the same LEF, SDC and SCANDEF. A chip that used release
+1.5 changes nothing in its floorplan, power grid, scan patterns or clock
+balancing.
+
+**Spares used.** Each change takes inverters and ``nand2`` gates only, the
+kinds that a cluster holds two or more of, so no cluster loses its last spare
+of a kind and every design cell still lies within 200 um of an unused spare of
+each kind (``make spare-clusters``). The spare map below marks them.
+
+.. list-table:: Spares used by release 1.6
+   :header-rows: 1
+
+   * - Grade
+     - Cluster
+     - Cells
+     - Function
+   * - 115 MHz
+     - ``spare_r5_c5``
+     - ``inv0``, ``nand0``
+     - ``what`` bit 0 forced to 3 for an unknown channel
+   * - 115 MHz
+     - ``spare_r6_c5``
+     - ``inv0``, ``nand0``
+     - ``what`` bit 1, the same
+   * - 133 MHz
+     - ``spare_r5_c5``
+     - ``inv0``; ``inv1``, ``nand0``
+     - the read decode without the channel term; ``what`` bit 1
+   * - 133 MHz
+     - ``spare_r6_c5``
+     - ``inv0``, ``nand0``
+     - ``what`` bit 0
+
+At 115 MHz the read decode needs no spare: one input of the decode's gate
+moves from the net that combines "channel known" with "queue not empty" to
+the "queue empty" net. SP-4 of the design review (a spare flop's place in the
+clock leaves) stays untested, because this change needs no register.
+
+**Mask layers at 115 MHz.**
+
+.. include:: mask_layers_1.6_bnd.rst
+
+**Mask layers at 133 MHz.**
+
+.. include:: mask_layers_1.6_bnd133.rst
+
+**Port arcs at 115 MHz.** Only the wires of the changed nets and a few
+neighbours moved, and the largest change is 1 ps.
+
+.. include:: arcs_1.6_115.rst
+
+**Port arcs at 133 MHz.** The largest change is 3 ps (``clk_mac`` minimum
+period at the slow corner, 7.908 to 7.911 ns against 16 ns).
+
+.. include:: arcs_1.6_133.rst
+
 Release 1.5
 -----------
 
@@ -301,9 +428,10 @@ layers. TopMetal1 (the power grid and supply pins), TopVia1, the contacts and
 every layer below them stay. A register built from spares on the free clock
 costs about 7 uW a flop at 133 MHz; the specification's section "Spare cells"
 states how many the 133 MHz power goal allows. Each cluster carries a spare
-clock gate for a register of more bits. The cluster check (``make
-spare-clusters``) fails on a used spare, so a change also lists the spares it
-takes.
+clock gate for a register of more bits. A change lists the spares it takes,
+and the cluster check (``make spare-clusters``) reads that list: a used spare
+must be wired as listed, and no cluster may lose its last spare of a kind.
+Release 1.6 is the first such change (section "Release 1.6").
 
 **Port arcs at 115 MHz.** The router moved 1,127 nets beside the spares, so
 some arcs move by a few ps; the largest change is 0.011 ns (clock to

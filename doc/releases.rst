@@ -2,13 +2,14 @@ Releases of the bnd block
 =========================
 
 Every release of ``bnd`` keeps release 1.0's outline, macro rows, pin sides, pin layers and power
-grid. Release 1.2 put every bus in bit order, and its pin positions are the slot that releases 1.3
-and 1.4 keep, so the chip takes either grade in the same place. The block ships in two grades from
-the same RTL, with ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release 1.4 is the
+grid. Release 1.2 put every bus in bit order, and its pin positions are the slot that every later
+release keeps, so the chip takes either grade in the same place. The block ships in two grades from
+the same RTL, with ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release 1.6 is the
 current release of both.
 
-The mainline builds release 1.4, and releases 1.0 to 1.3 are rebuilt from their own commits to
-their released final DEF checksums (record "Released layouts rebuilt").
+The mainline builds release 1.5 of both grades and release 1.6 on it, and releases 1.0 to 1.5 are
+rebuilt from their own commits to their released final DEF checksums (record "Released layouts
+rebuilt").
 
 RTL freeze
 ----------
@@ -23,6 +24,11 @@ report, a review or a failing test, recorded in ``runs/``.
 * Release 1.4 adds the clock gates. Its reason is the power breakdown and estimate in the record
   "Power before release 1.4", which was committed before the RTL change, and the design review's
   PR-1 to PR-3 cover it.
+* Release 1.5 changes no RTL.
+* Release 1.6 changes two lines of the parser, so that a read request for an unknown channel is
+  answered (interface specification, section "Release 1.6: read requests for unknown channels").
+  The change is functional and was reviewed as ME-1 and ME-2. It is made as patches under ``eco/``
+  applied to a copy, and the mainline keeps release 1.5's RTL.
 
 Release 1.0
 -----------
@@ -231,3 +237,41 @@ and ``doc/spares_1.5_bnd133.png``.
 
    Release 1.5 at 115 MHz: design cells in grey, spare and tie cells in red, a ring at each
    cluster's centre (``flow/spare_image.py``, final DEF of run ``release-1.5``).
+
+Release 1.6: read requests for unknown channels
+-----------------------------------------------
+
+Release 1.6 is commit 615149e. A read request for a channel 24 to 31, which releases 1.0 to 1.5
+refuse without an answer, is still counted as refused and is then answered as a bad request of what
+3, or dropped and counted when the read queue is full. The MAC's count of unanswered reads thus sees
+every read answered or dropped. The change is made on release 1.5's final layout of each grade in
+the metal and via layers alone, with spare cells (design review, ME-1 and ME-2).
+
+* The mainline keeps release 1.5's RTL, model, bench and flow. The patches under ``eco/`` change
+  two lines of the parser, the model's expected answers and the bench, which adds every what on
+  the channels above 23, the full read queue, a read behind a waiting map read, back-to-back reads,
+  counters reads that clear nothing and resets of either side in mid-answer.
+* The change is derived from the points where release 1.5's final netlist and the synthesis of the
+  patched RTL differ: 4 spares and 3 pin moves at 115 MHz, 5 spares and 3 pin moves at 133 MHz,
+  against an estimate of 6 to 12 spares a grade. It is proved on the netlist before any layout.
+* A stage of its own takes inverters and ``nand2`` gates from two clusters in each grade, never a
+  cluster's last spare of a kind, cuts their inputs from their ties, routes only the changed nets
+  on Metal1 to Metal5, and checks that no cell moved. Each grade has a configuration of its own
+  (``bnd_eco2``, ``bnd133_eco2``) with the same locked limits and a ``[frozen]`` table that keeps
+  ports, pins, pin order, outline, clock tree and base layers against release 1.5's final DEF.
+
+The figures below are from run ``release-1.6`` (records "Release 1.6: metal-only change" and
+"Release 1.6 sign-off").
+
+* No cell is added, moved, resized or removed; 9 mask layers differ, all of them Metal1 to Metal5
+  and Via1 to Via4; the router moved 13 nets at 115 MHz and 16 at 133 MHz.
+* Power is 62.957 and 72.810 mW (release 1.5: 62.956 and 72.808 mW). Setup, hold, gate enables and
+  bank reads are release 1.5's within a few ps; the paths through the changed nets keep at least +2.9 ns at the slow
+  corner.
+* The LEF of each grade is release 1.5's byte for byte, and the port arcs move by at most 3 ps.
+
+.. figure:: eco2_1.6.png
+
+   Release 1.6 at 115 MHz: the changed nets and the four used spares, with every other cell and
+   wire left out (``flow/eco_image.tcl``, final DEF of run ``eco2-1``).
+

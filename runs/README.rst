@@ -504,6 +504,57 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 1,568,386, 1,566,279
      - 99a5c7c
 
+   * - eco2-1, 115 MHz
+     - 2026-12-26
+     - release 1.6's stage on release 1.5's final database: 4 spares in two clusters, 3 pins moved, 12 nets changed, 0 router violations, every cell in place; GDS, views, picture (record "Release 1.6: metal-only change")
+     - 1.407
+     - 0.000
+     - 0.059
+     - 0
+     - 0
+     - 1,568,386
+     - 2987902
+   * - eco2-1, 133 MHz
+     - 2026-12-26
+     - the same for the 133 MHz grade: 5 spares in two clusters, 16 nets changed
+     - 0.236
+     - 0.000
+     - 0.043
+     - 0
+     - 0
+     - 1,566,279
+     - 2987902
+   * - eco2-2
+     - 2026-12-26
+     - ``make signoff THREADS=8`` of both ECO configurations with ``--record`` and without ``--release``: SIGNOFF PASS bnd_eco2, 32 passed, every own check passing; SIGNOFF PASS bnd133_eco2, 32 passed, every own check passing (2 h 32 min, beside the deck runs and CI in a clean clone)
+     - 1.410, +0.315
+     - 0.000
+     - 0.076, 0.061
+     - 0
+     - 0
+     - 1,568,386, 1,566,279
+     - 3d0b13d
+   * - releases-1.6
+     - 2026-12-26
+     - ``make releases THREADS=8``: releases 1.0 to 1.5 rebuilt from their commits, 11 of 11 checksums matching, 41 min (record "Released layouts rebuilt")
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3d0b13d
+   * - release-1.6
+     - 2026-12-26
+     - ``make signoff THREADS=8`` from a clean clone, both ECO configurations with ``--release``, every own check, @TIME@ (record "Release 1.6 sign-off")
+     - 1.410, +0.315
+     - 0.000
+     - 0.076, 0.061
+     - 0
+     - 0
+     - 1,568,386, 1,566,279
+     - 615149e
+
 Records
 -------
 
@@ -551,8 +602,15 @@ Records
   cells"); the checks added and seen failing, run own-checks-1.5 (record "Own checks on bad
   inputs"); the sign-off, run release-1.5 (record "Release 1.5 sign-off"); release 1.4 rebuilt,
   run releases-1.5 (record "Released layouts rebuilt"); the extra DRC rules and the stricter
-  antenna deck, runs drc-extra-1.5, drc-extra-1.5-bnd133, antenna-strict-1.5 and
-  antenna-strict-1.5-bnd133.
+  antenna deck, runs drc-extra-1.5, drc-extra-1.5-bnd133, drc-extra-1.5-bnd133-2, antenna-strict-1.5
+  and antenna-strict-1.5-bnd133.
+- Release 1.6 (read requests for unknown channels answered, as a metal-only change of both grades):
+  the derivation, the stage and the before and after, runs eco2-1 and eco2-2 (record "Release 1.6:
+  metal-only change"); the checks added and seen failing, run own-checks-1.6 (record "Own checks on
+  bad inputs"); releases 1.0 to 1.5 rebuilt, run releases-1.6 (record "Released layouts rebuilt");
+  the sign-off, run release-1.6 (record "Release 1.6 sign-off"); the extra DRC rules and the
+  stricter antenna deck, runs drc-extra-1.6, drc-extra-1.6-bnd133, antenna-strict-1.6 and
+  antenna-strict-1.6-bnd133.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

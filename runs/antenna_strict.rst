@@ -62,6 +62,17 @@ report, and on any marker.
      - 31
      - 0
      - 2,417 s
+   * - antenna-strict-1.6
+     - release 1.6 at 115 MHz (run ``eco2-1``, final DEF ``022a0c97...``), beside the sign-off of run
+       ``eco2-2`` and the other grade's run
+     - 31
+     - 0
+     - 2,656 s
+   * - antenna-strict-1.6-bnd133
+     - release 1.6 at 133 MHz (run ``eco2-1``, final DEF ``54d7f2a1...``), beside the same runs
+     - 31
+     - 0
+     - 2,676 s
 
 Every GDS in the table passes the stricter deck with no marker, so nothing was fixed.
 The block is flat and holds no abstract of a hardened block, whose inner

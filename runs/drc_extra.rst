@@ -131,3 +131,33 @@ again at 12:49. When release 1.5 was landed it had not finished: the deck parts 
 ``extra2``, ``extra3``, ``extra4``, ``extra5``, ``front``, ``back`` and ``wells`` had ended with 0
 markers in their reports, and ``extra0``, the longest (about three hours beside other runs on the
 115 MHz GDS), was still running. No verdict of the check is claimed for that GDS.
+
+Run ``drc-extra-1.5-bnd133-2`` is ``make drc-extra CONFIG=bnd133`` again on the same GDS, whose
+final DEF is release 1.5's (``4fb0b3e1...``), started at 16:11 the next day with no sign-off
+running. It was not alone for long: the release 1.6 layout stages, two rebuilds of both grades'
+release 1.5 databases from synthesis (both back to their released checksums), ``make releases``,
+the function checks of release 1.6, a CI run in a clean clone and, from 18:13, the whole sign-off
+of run ``eco2-2`` ran beside it. It finished at 19:13 with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10877 s
+   gds/wires pass 0 shapes of the database are missing from the GDS
+   gds/cells pass 0 cells differ between the GDS and the database
+   deck pass ran 862 KLayout rules; markers in .../drc_extra/bnd133/drc
+
+So every GDS of release 1.5 has 0 markers under the extra rules.
+
+Runs ``drc-extra-1.6`` and ``drc-extra-1.6-bnd133`` are the extra rules on release 1.6's GDS of
+both grades (final DEFs ``022a0c97...`` and ``54d7f2a1...`` of run ``eco2-1``), each ``signoff run
+--only drc`` on a copy of the ECO configuration with ``extra_rules = true``, as ``make drc-extra
+CONFIG=bnd_eco2`` makes it. They were started at 19:07 beside the sign-off of run ``eco2-2``, not
+alone as they should be, and the memory watchdog stopped both (19:40 and 19:47, under 3 GB free)
+while that sign-off ran its own decks::
+
+   ERROR drc          2 of 3 items passed, 2444 s
+           error run: klayout exited with -9: ... see .../drc_extra/bnd_eco2/drc/extra4.log
+
+Neither has a verdict, and no run alone was possible before release 1.6 was landed. The change
+touches only the wires of 13 and 16 nets on Metal1 to Metal5; the sign-off's own DRC of both GDS
+passes, and the router's check found no violation.

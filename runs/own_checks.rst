@@ -302,3 +302,55 @@ for the planted cluster faults and the two failing cases, which ``make signoff``
      - a missing DEF or LEF, a DEF with no spares, a component line cut short or without its
        ``-``, a spare name out of the pattern
      - ``spare_image: error: ...`` and exit 1 on each
+
+Checks added or changed for release 1.6
+---------------------------------------
+
+Each passed on both grades' release 1.6 layouts of run ``eco2-1`` (the sign-off's own checks of
+run ``eco2-2``) and failed once on the bad input given (run ``own-checks-1.6``). The planted cluster
+cases, the bench on release 1.5's RTL and the bench fault are run by ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - base of the change (``make eco2-base``)
+     - a checksum file with one wrong digit in the 115 MHz grade's final DEF
+     - ``eco2-base: FAIL build/flow/6_final.def is 9c3a5b1a..., release 1.5's is 9c3a5b1b...``
+   * - derivation (``scripts/eco_derive.py``)
+     - a missing, an empty and an unparsable list of points; a listed point that does not differ
+       (``head_q[0]``); a small netlist whose fix needs more than two spares
+     - exit 1 on each, and no plan written
+   * - netlist proof of the plan (``scripts/eco_apply_netlist.py``, ``make eco2-proof``)
+     - a malformed plan line; a plan whose FROM net is wrong; the request fix alone
+     - exit 1 on the first two; the comparison ends with exit 1 and exactly the eight
+       ``what_entry_q`` points on the third
+   * - netlist comparison (``tools/eco_compare.sh``)
+     - a missing netlist or kit folder; a truncated netlist; a netlist whose ports differ
+     - exit 2 on the first two, exit 3 on the others, never 0 or 1
+   * - spare clusters with the used list (``make spare-clusters-case``)
+     - six new planted cases beside the ten of release 1.5: the list takes the only ``a21oi`` of
+       ``spare_r3_c4``; a listed net differs from the DEF; a wired spare is not listed; the list
+       names a design cell; an input of a used spare is on a design net but not listed; a row of
+       four fields
+     - each fails with its own message (the first also finds 902 design cells beyond 200 um of an
+       unused ``a21oi``); a planted change of two spares with its list passes
+   * - mask layers (``scripts/compare_layers.py``, ``make mask-layers``)
+     - release 1.4's GDS against release 1.5's; copies of release 1.5's GDS with one Activ box and
+       one inverter moved by a site, and with an inverter's Activ grown
+     - exit 1: 10,957 instances added and 10,906 removed; ``Activ.drawing`` and the moved instance
+       named; ``sg13g2_inv_1`` differs on ``Activ.drawing``
+   * - release 1.6 bench on release 1.5's RTL (``make eco2-bench-case``)
+     - the same script given the release 1.6 RTL patch under another name, so that the bench runs
+       on the changed RTL
+     - ``eco2-bench-case: FAIL the release 1.6 bench passes all 12 runs``; on release 1.5's RTL it
+       passes with ``status``, ``mapread``, ``overload`` and ``resetsweep`` failing
+   * - release 1.6 bench against a planted fault (``make eco2-bench-fault``)
+     - ``tests/faults/eco2_what_kept.patch`` on the patched copy: the request's own what kept
+     - ``status`` fails with 302 errors at 8.695 ns and 271 at 7.5 ns, such as ``read what=3
+       channel=31 ... answered 01940001940f, expected e19000000000``
+   * - list of used spares (``make eco2-spares-list``)
+     - the stage's list against a copy with other clusters (``r4_c5`` and ``r5_c5``)
+     - ``... spares_used.tsv /tmp/x/other.tsv differ: byte 120, line 3`` and the target fails

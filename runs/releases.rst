@@ -140,3 +140,34 @@ as a pass: the 133 MHz grade was not built, and the target did not reach its che
 Both grades' starts are also checked on every sign-off of release 1.5 by ``make
 spare-start-check``, which compares the routed database with these checksums and finishes it
 without spares to release 1.4's final DEF (run ``release-1.5``).
+
+At release 1.6
+--------------
+
+From release 1.6 ``make releases`` rebuilds releases 1.0 to 1.5, each from its own commit in a clone
+of its own under ``build/releases/``, and builds only the layouts that the release's checksum file
+names: ``make build/PATH`` in the clone for each line, with ``CONFIG=bnd133`` for a path under
+``bnd133/``. Each release's verdicts stand in its own release record, so its sign-off is not run
+again unless ``RELEASE_MODE=signoff`` asks for it. Release 1.1's layout is its change on release
+1.0's final database, so its clone builds release 1.0 first, and release 1.4's checksums include
+the routed databases that release 1.5's spare stage starts from.
+
+Run ``releases-1.6`` ran ``make releases THREADS=8`` in the working copy, in one go, from 17:32 to
+18:13 (41 minutes). No sign-off of the design ran beside it; the function checks of release 1.6
+(bench, coverage and mutants, ``signoff run --only`` of both configurations) and the extra DRC
+rules on release 1.5's 133 MHz GDS did. Every release was rebuilt and all eleven files had their
+released checksums:
+
+=======  =======  =========  ==============================================================
+Release  Commit   Time       Files checked (``runs/release-VERSION-def.sha256``)
+=======  =======  =========  ==============================================================
+1.0      211bd14  5 min      ``flow/6_final.def``
+1.1      dcf7a32  6 min      ``flow/6_final.def`` (1.0), ``eco1/flow/6_final.def``
+1.2      0d769c4  5 min      ``flow/6_final.def``
+1.3      b612013  5 min      ``bnd133/flow/6_final.def``
+1.4      5487ed6  10 min     ``flow/6_final.def``, ``bnd133/flow/6_final.def``, and both
+                             ``5_2_eco.def``
+1.5      99a5c7c  12 min     ``flow/6_final.def``, ``bnd133/flow/6_final.def``
+=======  =======  =========  ==============================================================
+
+Each ``rebuild_release`` line ended with ``PASS``, and the target's exit status was 0.
