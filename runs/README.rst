@@ -546,7 +546,7 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 3d0b13d
    * - release-1.6
      - 2026-12-26
-     - ``make signoff THREADS=8`` from a clean clone, both ECO configurations with ``--release``, every own check, @TIME@ (record "Release 1.6 sign-off")
+     - ``make signoff THREADS=8`` from a clean clone, both ECO configurations with ``--release``, every own check of the 115 MHz grade, 1 h 27 min to the second verdict; the 133 MHz grade's own checks unfinished at landing (record "Release 1.6 sign-off")
      - 1.410, +0.315
      - 0.000
      - 0.076, 0.061
