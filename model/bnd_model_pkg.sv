@@ -96,6 +96,7 @@ package bnd_model_pkg;
     int last_edge;  // edge that sampled the last code
     int latency;    // 9 or 10
     int entry;      // entry of the output queue's ring that holds it
+    int frame;      // frame tag of the channel's frame that gave an RS word
   } erase_t;
 
   // READ EXPECTATIONS
@@ -363,6 +364,11 @@ package bnd_model_pkg;
       queue_reset();
     endfunction
 
+    // A MAC reset alone reaches both clocks through sampled synchronizers. Packets that the core takes
+    // and status words that the MAC takes up to the second edge of each clock after its assertion count
+    // as usual, so the bench calls this after the second clk_mac edge. The second clk_core edge may come
+    // before or after it, which cannot be seen: reads that the core takes up to that edge are cleared with
+    // the read queue, the words it writes are flushed, and the counters take no event meanwhile.
     function void mac_reset();
       reads.delete();
       queue_take_edge = 0;
@@ -370,8 +376,7 @@ package bnd_model_pkg;
       queue_reset();
     endfunction
 
-    // Either reset clears both queues between the clocks, the read queue, the answer in progress and
-    // the counters, at its assertion.
+    // Clears the read queue, the answer in progress, the counters and the packets not yet taken.
     function void queue_reset();
       baseline = '{edge_count + 1};
       packet_last_take = -100;
@@ -814,8 +819,9 @@ package bnd_model_pkg;
           interval_index[c] = 0;
           in_step[c] = 1;
         end else begin
+          // Past the sixteenth interval the index stays at 16, so that v >= K holds at K = 16.
           interval_index[c] += (tag - interval_index[c]) & 7;
-          if (interval_index[c] > 15) interval_index[c] = 15;
+          if (interval_index[c] > 16) interval_index[c] = 16;
         end
         index = 0;
       end else begin
@@ -889,7 +895,7 @@ package bnd_model_pkg;
         bit env = envelope_result(c, tag);
         if (env || margin_unused[c] > 0 || margin_active[c] > 0) begin
           erase_t e;
-          e.word = {2'b01, 5'(c), 2'(frame_tag[c]), 4'(interval_index[c]), env,
+          e.word = {2'b01, 5'(c), 2'(frame_tag[c]), 4'(interval_index[c] > 15 ? 15 : interval_index[c]), env,
                     margin_unused[c] > 0, margin_active[c] > 0, 32'b0};
           e.last_edge = edge_count;
           e.latency = 9;
@@ -907,6 +913,7 @@ package bnd_model_pkg;
       longint first_byte = (offset * bits) / 8;
       longint last_byte = ((offset + symbols) * bits + 7) / 8 - 1;
       e.word = {2'b10, 5'(c), 8'(slot_tag[c][parity][burst]), 1'b0, 16'(first_byte), 16'(last_byte)};
+      e.frame = frame_tag[c];
       e.last_edge = edge_count;
       e.latency = 10;
       candidates[(edge_count + 10) % 16][lane * 2 + 1] = e;
@@ -921,50 +928,66 @@ package bnd_model_pkg;
 
     // MERGE CASES
     // Corner cases of the merge rule met by the queue: 0 a merge whose first byte is one past the tail's
-    // last, 1 a merge of a lower range, 2 an RS word of the tail's channel and tag two bytes past it, 3 an
-    // RS word in range whose channel or tag alone differs, 4 and 6 an RS word of lane 1 and of lane 0 that
-    // fitted the tail of the edge before while an earlier word of its edge was appended, 5 an RS word
-    // that fitted the word leaving the queue at its edge.
+    // last, 1 a merge that ends inside the tail's range, 2 an RS word of the tail's channel and tag two
+    // bytes past it, 3 an RS word in range whose channel or tag alone differs, 4 and 6 an RS word of
+    // lane 1 and of lane 0 that fitted the tail of the edge before while an earlier word of its edge was
+    // appended, 5 an RS word that fitted the word leaving the queue at its edge. A merge inside the
+    // tail's range needs a second burst of the tail's tag in its frame.
     int merge_cases[7];
-    bit [7:0] merge_entries, lower_entries;   // ring entries that took a merge, and a merge of a lower range
+    bit [7:0] merge_entries;                  // ring entries that took a merge
+
+    // Refused merges: RS words of the tail's channel and burst tag that start no further than one byte
+    // past the tail's last, 0 below the tail's first byte in its frame, 1 from the tail's first byte on
+    // in another frame, 2 below the tail's first byte in another frame.
+    int refusals[3];
     int ring_next;
     bit edge_tail_valid, leaving_valid;
-    logic [47:0] edge_tail, leaving;
+    erase_t edge_tail, leaving;
     int edge_appended;
 
-    function bit fits(logic [47:0] word, logic [47:0] tail);
+    // An RS word merges into an RS tail of its channel, burst tag and frame whose range it continues:
+    // its first byte lies from the tail's first byte to one past the tail's last.
+    function bit fits(erase_t candidate, erase_t tail_entry);
+      logic [47:0] word = candidate.word;
+      logic [47:0] tail = tail_entry.word;
       return word[47:46] == 2'b10 && tail[47:46] == 2'b10 && word[45:33] == tail[45:33] &&
+             candidate.frame == tail_entry.frame && word[31:16] >= tail[31:16] &&
              word[31:16] <= 17'(tail[15:0]) + 1;
     endfunction
 
-    function void note_merge_case(logic [47:0] word, int n);
-      logic [47:0] tail = (n > 0) ? queue[n - 1].word : '0;
+    function void note_merge_case(erase_t e, int n);
+      logic [47:0] word = e.word;
+      erase_t tail_entry;
+      logic [47:0] tail;
+      tail_entry.word = '0;
+      tail_entry.frame = -1;
+      if (n > 0) tail_entry = queue[n - 1];
+      tail = tail_entry.word;
       if (word[47:46] != 2'b10) return;
-      if (fits(word, tail)) begin
+      if (fits(e, tail_entry)) begin
         if (word[31:16] == 17'(tail[15:0]) + 1) merge_cases[0]++;
-        if (word[15:0] < tail[15:0]) begin
-          merge_cases[1]++;
-          lower_entries[queue[n - 1].entry] = 1;
-        end
+        if (word[15:0] < tail[15:0]) merge_cases[1]++;
         merge_entries[queue[n - 1].entry] = 1;
         return;
+      end
+      if (n > 0 && tail[47:46] == 2'b10 && word[45:33] == tail[45:33] && word[31:16] <= 17'(tail[15:0]) + 1) begin
+        if (e.frame == tail_entry.frame) refusals[0]++;
+        else refusals[word[31:16] >= tail[31:16] ? 1 : 2]++;
       end
       if (n > 0 && tail[47:46] == 2'b10 && word[45:33] == tail[45:33] && word[31:16] == 17'(tail[15:0]) + 2)
         merge_cases[2]++;
       if (n > 0 && tail[47:46] == 2'b10 && (word[45:41] == tail[45:41]) != (word[40:33] == tail[40:33]) &&
           word[31:16] <= 17'(tail[15:0]) + 1)
         merge_cases[3]++;
-      if (edge_appended > 0 && edge_tail_valid && fits(word, edge_tail))
+      if (edge_appended > 0 && edge_tail_valid && fits(e, edge_tail))
         merge_cases[word[45:41] < 12 ? 6 : 4]++;
-      if (n == 0 && leaving_valid && fits(word, leaving)) merge_cases[5]++;
+      if (n == 0 && leaving_valid && fits(e, leaving)) merge_cases[5]++;
     endfunction
 
     function void append(erase_t e);
       int n = queue.size();
-      note_merge_case(e.word, n);
-      if (e.word[47:46] == 2'b10 && n > 0 && queue[n - 1].word[47:46] == 2'b10 &&
-          queue[n - 1].word[45:33] == e.word[45:33] &&
-          e.word[31:16] <= 17'(queue[n - 1].word[15:0]) + 1) begin
+      note_merge_case(e, n);
+      if (n > 0 && fits(e, queue[n - 1])) begin
         if (e.word[15:0] > queue[n - 1].word[15:0]) queue[n - 1].word[15:0] = e.word[15:0];
         merges++;
       end else if (n < QUEUE_DEPTH - 1) begin
@@ -997,7 +1020,7 @@ package bnd_model_pkg;
         end
       out_direct = 0;
       leaving_valid = queue.size() == 1;
-      if (leaving_valid) leaving = queue[0].word;
+      if (leaving_valid) leaving = queue[0];
       if (queue.size() > 0) begin
         out_word = queue.pop_front();
         out_valid = 1;
@@ -1007,7 +1030,7 @@ package bnd_model_pkg;
         out_direct = 1;
       end else out_valid = 0;
       edge_tail_valid = queue.size() > 0;
-      if (edge_tail_valid) edge_tail = queue[queue.size() - 1].word;
+      if (edge_tail_valid) edge_tail = queue[queue.size() - 1];
       edge_appended = 0;
       foreach (list[i]) append(list[i]);
       if (out_valid) begin

@@ -41,14 +41,20 @@ module bnd (
     .reset_out_n (core_rst_n)
   );
 
-  bnd_reset_sync u_reset_mac_in_core (
+  // The MAC reset is sampled in each clock, so it clears nothing between edges: a register that only
+  // the core reset clears never sees logic that the MAC reset clears asynchronously.
+  bnd_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_reset_mac_in_core (
     .clk         (clk_core),
     .reset_in_n  (rst_mac_n),
     .scan_mode   (scan_mode),
     .reset_out_n (mac_in_core_rst_n)
   );
 
-  bnd_reset_sync u_reset_mac (
+  bnd_reset_sync #(
+    .SAMPLED (1'b1)
+  ) u_reset_mac (
     .clk         (clk_mac),
     .reset_in_n  (rst_mac_n),
     .scan_mode   (scan_mode),
@@ -62,7 +68,9 @@ module bnd (
     .reset_out_n (core_in_mac_rst_n)
   );
 
-  // The queues between the clocks and the read queue restart on either reset.
+  // The read queue, the reader, the counters, the settings products and the MAC side restart on either
+  // reset. The queues between the clocks restart on the core reset, which clears both sides at once,
+  // and a MAC reset flushes their read sides instead, one entry an edge.
   assign core_queue_rst_n = core_rst_n && mac_in_core_rst_n;
   assign mac_queue_rst_n = mac_rst_n && core_in_mac_rst_n;
 
@@ -304,14 +312,15 @@ module bnd (
     .DEPTH (8)
   ) u_packet_fifo (
     .write_clk   (clk_mac),
-    .write_rst_n (mac_queue_rst_n),
+    .write_rst_n (core_in_mac_rst_n),
     .scan_en     (scan_en),
     .write_valid (packet_write),
     .write_data  (packet_write_data),
     .full        (packet_full),
     .free        (packet_free_unused),
     .read_clk    (clk_core),
-    .read_rst_n  (core_queue_rst_n),
+    .read_rst_n  (core_rst_n),
+    .read_flush  (!mac_in_core_rst_n),
     .read_ready  (packet_read),
     .read_data   (packet_data),
     .empty       (packet_empty)
@@ -322,14 +331,15 @@ module bnd (
     .DEPTH (16)
   ) u_status_fifo (
     .write_clk   (clk_core),
-    .write_rst_n (core_queue_rst_n),
+    .write_rst_n (core_rst_n),
     .scan_en     (scan_en),
     .write_valid (status_write),
     .write_data  (status_write_data),
     .full        (status_full_unused),
     .free        (status_free),
     .read_clk    (clk_mac),
-    .read_rst_n  (mac_queue_rst_n),
+    .read_rst_n  (core_in_mac_rst_n),
+    .read_flush  (!mac_rst_n),
     .read_ready  (status_read),
     .read_data   (status_data),
     .empty       (status_empty)
@@ -539,6 +549,7 @@ module bnd (
   logic [1:0][47:0] trellis_word;
   logic [1:0]       rs_word_valid;
   logic [1:0][47:0] rs_word;
+  logic [1:0]       rs_word_parity;
 
   bnd_judge u_judge (
     .clk                    (clk_core),
@@ -590,16 +601,19 @@ module bnd (
     .trellis_word_valid (trellis_word_valid),
     .trellis_word       (trellis_word),
     .rs_word_valid      (rs_word_valid),
-    .rs_word            (rs_word)
+    .rs_word            (rs_word),
+    .rs_word_parity     (rs_word_parity)
   );
 
   bnd_output_queue u_output_queue (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .trellis_word_valid (trellis_word_valid),
     .trellis_word       (trellis_word),
     .rs_word_valid      (rs_word_valid),
     .rs_word            (rs_word),
+    .rs_word_parity     (rs_word_parity),
     .erase_valid        (erase_valid),
     .erase_data         (erase_data),
     .lost_words         (lost_words)

@@ -1,4 +1,6 @@
-// Queue between two asynchronous clocks with Gray-coded pointers.
+// Queue between two asynchronous clocks with Gray-coded pointers. Both sides restart on the reset of
+// the write side; the read side can also be flushed: it then shows the queue empty and drops one
+// entry at each edge, so its pointer keeps moving one step at a time.
 module bnd_async_fifo #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 8
@@ -12,6 +14,7 @@ module bnd_async_fifo #(
   output logic [$clog2(DEPTH):0]   free,          // entries the write side may still fill
   input  logic                     read_clk,
   input  logic                     read_rst_n,
+  input  logic                     read_flush,    // drop the entries and show the queue empty
   input  logic                     read_ready,    // ignored while empty
   output logic [WIDTH-1:0]         read_data,     // entry at the read pointer
   output logic                     empty
@@ -30,6 +33,7 @@ module bnd_async_fifo #(
   logic [ADDRESS:0]   write_gray_in_read;
   logic [ADDRESS:0]   used;
   logic               push;
+  logic               stored_empty;
   logic               pop;
   logic [WIDTH-1:0]   memory_q [DEPTH];
 
@@ -98,7 +102,7 @@ module bnd_async_fifo #(
   assign free = (ADDRESS + 1)'(DEPTH) - used;
 
   // READ SIDE
-  assign pop = read_ready && !empty;
+  assign pop = (read_ready || read_flush) && !stored_empty;
   assign read_binary_next = read_binary_q + {{ADDRESS{1'b0}}, pop};
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -121,7 +125,8 @@ module bnd_async_fifo #(
     .data_out (write_gray_in_read)
   );
 
-  assign empty = read_gray_q == write_gray_in_read;
+  assign stored_empty = read_gray_q == write_gray_in_read;
+  assign empty = stored_empty || read_flush;
   assign read_data = memory_q[read_binary_q[ADDRESS-1:0]];
 
 endmodule

@@ -20,7 +20,8 @@ module bnd_formatter (
   output logic [1:0]       trellis_word_valid,
   output logic [1:0][47:0] trellis_word,
   output logic [1:0]       rs_word_valid,
-  output logic [1:0][47:0] rs_word
+  output logic [1:0][47:0] rs_word,
+  output logic [1:0]       rs_word_parity            // frame parity of the RS word's code
 );
 
   localparam logic [1:0] KIND_TRELLIS = 2'b01;
@@ -41,6 +42,7 @@ module bnd_formatter (
   logic [1:0][7:0]  rs_tag_q;
   logic [1:0][15:0] first_byte_q;
   logic [1:0][15:0] last_byte_q;
+  logic [1:0]       rs_parity_q;
 
   // BIT RANGE
   always_comb begin
@@ -82,11 +84,15 @@ module bnd_formatter (
       rs_tag_q <= '0;
       first_byte_q <= '0;
       last_byte_q <= '0;
+      rs_parity_q <= '0;
     end else begin
       rs_valid_q <= range_valid_q;
       rs_channel_q <= range_channel_q;
       rs_tag_q <= range_tag_q;
       for (int lane = 0; lane < 2; lane++) begin
+        // The interval fields of edge 8 belong to the same code as the bit range, so their frame tag
+        // gives the RS word's frame parity.
+        rs_parity_q[lane] <= trellis_fields_q[lane][7];
         first_byte_q[lane] <= {1'b0, start_bit_q[lane][17:3]};
         last_byte_q[lane] <= {1'b0, last_bit[lane][17:3]};
       end
@@ -103,5 +109,6 @@ module bnd_formatter (
 
   assign trellis_word_valid = trellis_valid_q;
   assign rs_word_valid = rs_valid_q;
+  assign rs_word_parity = rs_parity_q;
 
 endmodule

@@ -128,12 +128,12 @@ module bnd_lane #(
 
   // CONTEXT
   logic [7:0]         index_old;
-  logic [3:0]         interval_old;
+  logic [4:0]         interval_old;
   logic [1:0]         frame_old;
   logic               in_step_old;
   logic               frame_done_old;
   logic [7:0]         index_new;
-  logic [3:0]         interval_new;
+  logic [4:0]         interval_new;
   logic [1:0]         frame_new;
   logic               in_step_new;
   logic               frame_done_new;
@@ -239,7 +239,8 @@ module bnd_lane #(
   );
 
   // CODE POSITION
-  // The interval index follows code_interval across skipped intervals and saturates at 15.
+  // The interval index follows code_interval across skipped intervals and saturates at 16, so that an
+  // interval past the frame's sixteenth counts as v >= K at K = 16. Words carry it saturated at 15.
   logic [2:0] interval_step;
   logic [4:0] interval_sum;
   logic       taken;
@@ -247,7 +248,7 @@ module bnd_lane #(
   logic [5:0] minislot;
 
   assign interval_step = code_interval - interval_old[2:0];
-  assign interval_sum = {1'b0, interval_old} + {2'd0, interval_step};
+  assign interval_sum = interval_old + {2'd0, interval_step};
 
   always_comb begin
     if (code_first) begin
@@ -260,17 +261,17 @@ module bnd_lane #(
     interval_new = interval_old;
     frame_new = frame_old;
     if (frame_first) begin
-      interval_new = 4'd0;
+      interval_new = 5'd0;
       frame_new = frame_old + 2'd1;
     end else if (code_first) begin
-      interval_new = interval_sum[4] ? 4'd15 : interval_sum[3:0];
+      interval_new = interval_sum > 5'd16 ? 5'd16 : interval_sum;
     end
   end
 
   assign in_step_new = in_step_old || frame_first;
   assign frame_done_new = frame_done_old || (frame_first && in_step_old);
   assign taken = code_known && !index_new[7];
-  assign update = taken && in_step_new && {1'b0, interval_new} < code_intervals;
+  assign update = taken && in_step_new && interval_new < code_intervals;
   assign minislot = 6'(index_new[6:0] >> code_cpm_log2);
 
   // MAP
@@ -348,7 +349,7 @@ module bnd_lane #(
     channel_1 <= code_channel;
     index_1 <= index_new[6:0];
     minislot_1 <= minislot;
-    interval_1 <= interval_new;
+    interval_1 <= interval_new[4] ? 4'd15 : interval_new[3:0];
     frame_1 <= frame_new;
     tag_1 <= code_interval;
     unused_1 <= code_unused;

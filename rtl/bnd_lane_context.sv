@@ -6,13 +6,13 @@ module bnd_lane_context (
   // code position, read and written at stage 0
   input  logic [3:0]         code_channel,
   output logic [7:0]         code_index,          // 128 while idle
-  output logic [3:0]         interval_index,
+  output logic [4:0]         interval_index,      // 0 to 16, 16 past the sixteenth interval
   output logic [1:0]         frame_tag,
   output logic               code_in_step,
   output logic               code_frame_done,
   input  logic               code_write,
   input  logic [7:0]         code_index_new,
-  input  logic [3:0]         interval_index_new,
+  input  logic [4:0]         interval_index_new,
   input  logic [1:0]         frame_tag_new,
   input  logic               code_in_step_new,
   input  logic               code_frame_done_new,
@@ -55,7 +55,7 @@ module bnd_lane_context (
   // Flops reset to 0, so the indices keep bit 7 inverted (idle 128 after reset) and the frame tag is
   // kept inverted (3 after reset).
   logic [7:0]         code_index_stored [12];
-  logic [3:0]         interval_index_stored [12];
+  logic [4:0]         interval_index_stored [12];
   logic [1:0]         frame_tag_stored [12];
   logic [11:0]        in_step_stored;
   logic [11:0]        frame_done_stored;
@@ -149,7 +149,7 @@ module bnd_lane_context (
 
     // CODE POSITION
     logic [7:0] code_index_q;
-    logic [3:0] interval_index_q;
+    logic [4:0] interval_index_q;
     logic [1:0] frame_tag_q;
     logic       in_step_q;
     logic       frame_done_q;

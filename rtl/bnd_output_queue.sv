@@ -2,12 +2,14 @@
 module bnd_output_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // CANDIDATES
   input  logic [1:0]       trellis_word_valid,
   input  logic [1:0][47:0] trellis_word,
   input  logic [1:0]       rs_word_valid,
   input  logic [1:0][47:0] rs_word,
+  input  logic [1:0]       rs_word_parity,           // frame parity of each RS word
 
   // ERASURE STREAM
   output logic             erase_valid,
@@ -29,6 +31,10 @@ module bnd_output_queue (
   logic [1:0]  tail_kind_q;                          // copy of the tail entry's fields
   logic [12:0] tail_key_q;
   logic [15:0] tail_last_q;
+  logic [15:0] tail_first_q;
+  logic        tail_parity_q;
+  logic        tail_load;
+  logic        tail_clk;
 
   logic [3:0]       candidate_valid;
   logic [47:0]      candidate [4];
@@ -42,6 +48,8 @@ module bnd_output_queue (
   logic [1:0]       tail_kind;
   logic [12:0]      tail_key;                        // channel and burst tag
   logic [15:0]      tail_last;
+  logic [15:0]      tail_first;
+  logic             tail_parity;
   logic             tail_rs;
   logic             tail_overflow;
   logic             fits_low;
@@ -61,7 +69,8 @@ module bnd_output_queue (
   logic [16:0]      count_sum;
   logic [15:0]      overflow_count;
   logic [47:0]      entry_next [DEPTH];
-  logic [30:0]      last_stored;                     // kind, key and last byte of the newest entry
+  logic [47:0]      last_stored;                     // kind, key, frame parity, first and last byte of the newest entry
+  logic [3:0]       candidate_parity;
 
   // CANDIDATE ORDER
   assign candidate_valid = {rs_word_valid[1], trellis_word_valid[1], rs_word_valid[0], trellis_word_valid[0]};
@@ -69,6 +78,7 @@ module bnd_output_queue (
   assign candidate[1] = rs_word[0];
   assign candidate[2] = trellis_word[1];
   assign candidate[3] = rs_word[1];
+  assign candidate_parity = {rs_word_parity[1], 1'b0, rs_word_parity[0], 1'b0};
 
   // OUTPUT CHOICE
   assign queued = count_q != 4'd0;
@@ -97,14 +107,22 @@ module bnd_output_queue (
   // TAIL MERGE
   // The tail's fields are kept in flops of their own, so the merge test does not wait for
   // the entry multiplexer. Lane 0 and lane 1 serve different channels, so the lane 1 RS word
-  // can merge only into a tail that no earlier candidate has touched.
+  // can merge only into a tail that no earlier candidate has touched. An RS word merges only where
+  // it continues the tail's burst in the tail's frame: same channel, burst tag and frame parity, and
+  // a first byte from the tail's first byte to one past its last. A tail leaves the queue within
+  // eight edges and a frame lasts at least 128 codes of its channel, so the parity tells the frames
+  // apart.
   assign tail_kind = tail_kind_q;
   assign tail_key = tail_key_q;
   assign tail_last = tail_last_q;
+  assign tail_first = tail_first_q;
+  assign tail_parity = tail_parity_q;
   assign tail_rs = kept != 3'd0 && tail_kind == KIND_RS;
   assign tail_overflow = kept != 3'd0 && tail_kind == KIND_OVERFLOW;
-  assign fits_low = tail_rs && candidate[1][45:33] == tail_key && {1'b0, candidate[1][31:16]} <= {1'b0, tail_last} + 17'd1;
-  assign fits_high = tail_rs && candidate[3][45:33] == tail_key && {1'b0, candidate[3][31:16]} <= {1'b0, tail_last} + 17'd1;
+  assign fits_low = tail_rs && candidate[1][45:33] == tail_key && rs_word_parity[0] == tail_parity &&
+                    candidate[1][31:16] >= tail_first && {1'b0, candidate[1][31:16]} <= {1'b0, tail_last} + 17'd1;
+  assign fits_high = tail_rs && candidate[3][45:33] == tail_key && rs_word_parity[1] == tail_parity &&
+                     candidate[3][31:16] >= tail_first && {1'b0, candidate[3][31:16]} <= {1'b0, tail_last} + 17'd1;
   assign merge_low = remaining[1] && !remaining[0] && fits_low;
   assign merge_high = remaining[3] && remaining[2:0] == 3'd0 && fits_high;
   assign append = remaining & ~{merge_high, 1'b0, merge_low, 1'b0};
@@ -150,27 +168,43 @@ module bnd_output_queue (
   end
 
   // TAIL COPY
+  // Bit 32 of an RS word is 0, so the copy keeps the word's frame parity there.
   always_comb begin
-    last_stored = {candidate[0][47:33], candidate[0][15:0]};
+    last_stored = {candidate[0][47:33], candidate_parity[0], candidate[0][31:0]};
     for (int index = 1; index < 4; index++) begin
       if (append[index] && {1'b0, rank[index]} == stored - 3'd1) begin
-        last_stored = {candidate[index][47:33], candidate[index][15:0]};
+        last_stored = {candidate[index][47:33], candidate_parity[index], candidate[index][31:0]};
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The copy changes only when a word is stored, merged or lost, so it has a gate of its own, open
+  // while the reset is asserted.
+  assign tail_load = overflow_new || stored != 3'd0 || merge_low || merge_high || overflow_full;
+
+  bnd_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_kind_q <= '0;
       tail_key_q <= '0;
+      tail_parity_q <= 1'b0;
+      tail_first_q <= '0;
       tail_last_q <= '0;
     end else if (overflow_new) begin
       tail_kind_q <= KIND_OVERFLOW;
       tail_key_q <= '0;
       tail_last_q <= {13'd0, lost};
     end else if (stored != 3'd0) begin
-      tail_kind_q <= last_stored[30:29];
-      tail_key_q <= last_stored[28:16];
+      tail_kind_q <= last_stored[47:46];
+      tail_key_q <= last_stored[45:33];
+      tail_parity_q <= last_stored[32];
+      tail_first_q <= last_stored[31:16];
       tail_last_q <= last_stored[15:0];
     end else if ((merge_low || merge_high) && merge_last > tail_last) begin
       tail_last_q <= merge_last;

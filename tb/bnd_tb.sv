@@ -815,12 +815,15 @@ module bnd_tb;
         if (answer_seen[47:32] !== {2'd2, 2'd0, 8'(r.tag), 4'd0})
           problem = $sformatf("header %h, expected %h", answer_seen[47:32], {2'd2, 2'd0, 8'(r.tag), 4'd0});
         if (problem != "") fail($sformatf("counters read tag=%0d: %s", r.tag, problem));
-      end else if (!r.accepts(answer_seen)) begin
-        string options = "";
-        for (int i = 0; i < r.values.size() && i < 4; i++)
-          options = {options, $sformatf(" %h/%h", r.values[i], r.masks[i])};
-        fail($sformatf("read what=%0d channel=%0d minislot=%0d selector=%0d tag=%0d answered %h, expected one of%s",
-                       r.what, r.channel, r.minislot, r.selector, r.tag, answer_seen, options));
+      end else begin
+        if (r.what == 0 && r.channel == late_channel && answer_seen[45:44] == 0) check_late_map(r);
+        if (!r.accepts(answer_seen)) begin
+          string options = "";
+          for (int i = 0; i < r.values.size() && i < 4; i++)
+            options = {options, $sformatf(" %h/%h", r.values[i], r.masks[i])};
+          fail($sformatf("read what=%0d channel=%0d minislot=%0d selector=%0d tag=%0d answered %h, expected one of%s",
+                         r.what, r.channel, r.minislot, r.selector, r.tag, answer_seen, options));
+        end
       end
     end
   endfunction
@@ -868,28 +871,62 @@ module bnd_tb;
   // Outputs are judged once the first reset has acted, because flops start from unknown values.
   bit judge = 0;
 
+  // The MAC reset reaches the MAC side through a synchronizer that samples it, so the MAC side takes
+  // packets and shows status words at the first two clk_mac edges after rst_mac_n falls. The packets are
+  // lost, because the core side flushes the packet queue from its own second edge on, and the status
+  // words belong to answers written before the assertion.
+  int mac_reset_edges = 0;      // clk_mac edges since rst_mac_n fell, up to 3
+  bit mac_clear_due = 0;        // a MAC reset alone that has not yet cleared the reads
+  int packets_lost_at_reset = 0;
+  int words_taken_at_reset = 0;
+
+  function automatic bit ports_held_low();
+    return !rst_core_n || (!rst_mac_n && mac_reset_edges >= 2);
+  endfunction
+
   always @(posedge clk_mac) begin
     model.edge_due = core_edge_due();
     mac_edges++;
     model.note_mac_edge();
     prune_dropped();
+    mac_reset_edges = rst_mac_n ? 0 : mac_reset_edges < 3 ? mac_reset_edges + 1 : 3;
     if (!judge) ;
-    else if (!rst_core_n || !rst_mac_n) begin
+    else if (!rst_core_n || mac_reset_edges > 2) begin
       if (mac_ready !== 1'b0) fail("mac_ready high while a reset is active");
       if (stat_valid !== 1'b0) fail("stat_valid high while a reset is active");
     end else begin
       if ($isunknown(mac_ready) || $isunknown(stat_valid)) fail("mac_ready or stat_valid unknown");
       if (mac_valid && !mac_ready) ready_waits++;
-      if (mac_valid && mac_ready) begin
+      if (mac_valid && mac_ready && !rst_mac_n) lose_packet();
+      else if (mac_valid && mac_ready) begin
         accept_packet(mac_data);
         void'(mac_queue.pop_front());
       end
-      if (stat_valid && stat_ready) take_status(stat_data);
+      if (stat_valid && stat_ready) begin
+        if (!rst_mac_n) words_taken_at_reset++;
+        take_status(stat_data);
+      end
+    end
+    if (mac_clear_due && mac_reset_edges == 2) begin
+      mac_clear_due = 0;
+      model.mac_reset();
+      outstanding.delete();
+      answer_word = 0;
     end
   end
 
+  // A packet taken at the first two clk_mac edges of a MAC reset. A test that empties its queue at the
+  // assertion may still drive the packet it drove before.
+  function automatic void lose_packet();
+    packets_lost_at_reset++;
+    if (trace_packets) $display("%0t lost %h at the MAC reset", $realtime, mac_data);
+    if (mac_queue.size() == 0) return;
+    if (mac_queue[0][63:62] == 0) mac_reads_queued--;
+    void'(mac_queue.pop_front());
+  endfunction
+
   always @(negedge clk_mac) begin
-    if (judge && (!rst_core_n || !rst_mac_n)) begin
+    if (judge && ports_held_low()) begin
       if (mac_ready !== 1'b0) fail("mac_ready high while a reset is active");
       if (stat_valid !== 1'b0) fail("stat_valid high while a reset is active");
     end
@@ -900,15 +937,23 @@ module bnd_tb;
     endcase
   end
 
-  // The ports fall with the assertion itself, not at the next edge.
-  always @(negedge rst_core_n or negedge rst_mac_n) begin
+  // The ports fall with the assertion of the core reset itself, and at the second clk_mac edge after
+  // the assertion of the MAC reset alone.
+  always @(negedge rst_core_n) begin
     #0.001;
-    if (judge && (!rst_core_n || !rst_mac_n) && (mac_ready !== 1'b0 || stat_valid !== 1'b0))
-      fail($sformatf("mac_ready %b, stat_valid %b just after a reset assertion", mac_ready, stat_valid));
+    if (judge && !rst_core_n && (mac_ready !== 1'b0 || stat_valid !== 1'b0))
+      fail($sformatf("mac_ready %b, stat_valid %b just after a core reset assertion", mac_ready, stat_valid));
+  end
+
+  always @(posedge clk_mac) begin
+    #0.001;
+    if (judge && rst_core_n && mac_reset_edges == 2 && (mac_ready !== 1'b0 || stat_valid !== 1'b0))
+      fail($sformatf("mac_ready %b, stat_valid %b just after the second clk_mac edge of a MAC reset", mac_ready,
+                     stat_valid));
   end
 
   always @(posedge mac_ready or posedge stat_valid)
-    if (judge && (!rst_core_n || !rst_mac_n))
+    if (judge && (!rst_core_n || mac_reset_edges > 2))
       fail($sformatf("mac_ready %b, stat_valid %b rose while a reset is active", mac_ready, stat_valid));
 
   // Both ports stay low at the first two clk_mac edges after a release, the time the reset synchronizers in clk_mac
@@ -960,6 +1005,7 @@ module bnd_tb;
     else if (mac_edges_released < 3) mac_edges_released++;
     model.queue_live = core_edges_released >= 3 && mac_edges_released >= 3;
     model.clock(core_edges_released < 3, demod_valid, demod_data);
+    if (late_channel >= 0) note_late_code();
     core_step_time = $realtime;
     if (model.race_seen) begin
       fail($sformatf("bench stimulus race: %s", model.race_text));
@@ -996,6 +1042,9 @@ module bnd_tb;
                        ", both stored envelope results carry its tag and differ" : ""));
       else begin
         words_checked++;
+        if (late_channel >= 0 && erase_data[47:46] != 2'b11 && erase_data[45:41] == late_channel &&
+            late_edge.exists(model.out_word.last_edge))
+          note_late_word();
         if (model.out_direct) begin
           int k;
           k = (erase_data[47:46] == 2'b01) ? 0 : 1;
@@ -1053,13 +1102,16 @@ module bnd_tb;
     answer_word = 0;
   endtask
 
-  // Packets accepted shortly before a MAC reset may or may not be applied.
+  // Packets accepted shortly before a MAC reset may or may not be applied. With the core side in reset
+  // nothing is taken, and the reads are cleared at once.
   task automatic mac_reset_assert();
     wait_clear_of_edges();
     rst_mac_n = 0;
-    model.mac_reset();
-    outstanding.delete();
-    answer_word = 0;
+    if (!rst_core_n) begin
+      model.mac_reset();
+      outstanding.delete();
+      answer_word = 0;
+    end else mac_clear_due = 1;
     for (int i = 0; i < history_packet.size(); i++)
       if (history_edge[i] >= model.edge_count && rst_core_n) begin
         logic [63:0] p = history_packet[i];
@@ -1620,7 +1672,7 @@ module bnd_tb;
     rst_mac_n = 1;
   endtask
 
-  int swept_applied = 0, swept_lost = 0, swept_later = 0;
+  int swept_applied = 0, swept_lost = 0, swept_later = 0, swept_at_reset = 0;
   int swept_complete = 0, swept_cut = 0, swept_unseen = 0;
 
   task automatic sweep_settle();
@@ -1638,12 +1690,15 @@ module bnd_tb;
 
   // One refused packet (channel above 23), so its effect is one count in the refused counter, and from
   // release 1.6 an answer if it is a read request. Offset -1 puts the reset after the clk_mac falling edge
-  // that drives the packet, so mac_ready is low at the write edge and the packet must be taken once after
-  // the release. Offset 0 puts it after the write edge (the entry and the write pointer hold it), offsets 1
-  // and 2 after the clk_core edges at which the two synchronizer stages take the write pointer, 3 after the
-  // core's read edge, which applies the packet, and 4 and 5 after it.
+  // that drives the packet. A core reset holds mac_ready low at the write edge, so the packet must be taken
+  // once after the release, and a MAC reset alone takes it at its first clk_mac edge and loses it. Offset 0
+  // puts the reset after the write edge (the entry and the write pointer hold it), offsets 1 and 2 after
+  // the clk_core edges at which the two synchronizer stages take the write pointer, 3 after the core's read
+  // edge, which applies the packet, and 4 and 5 after it. A MAC reset alone lets the core take packets at
+  // its first two clk_core edges and flushes the rest.
   task automatic sweep_packet(bit core, bit mac, int offset);
     int accepted = packets_accepted;
+    int lost = packets_lost_at_reset;
     int take = -1;
     bit taken;
     send(refused_packet());
@@ -1655,16 +1710,18 @@ module bnd_tb;
     end
     minimum_reset(core, mac);
     taken = packets_accepted > accepted;
-    if (!taken) swept_later++;
+    if (packets_lost_at_reset > lost) swept_at_reset++;
+    else if (!taken) swept_later++;
     else if (mac && !core) begin
-      if (take <= reset_edge) swept_applied++;
+      if (take <= reset_edge + 2) swept_applied++;
       else swept_lost++;
     end
     sweep_settle();
     if (trace_packets)
       $display("sweep packet offset %0d core %b mac %b: %s", offset, core, mac,
-               !taken ? "taken after the release" : core ? "cleared by the core reset" :
-               take <= reset_edge ? "taken before the reset" : "cleared with the queue");
+               packets_lost_at_reset > lost ? "lost at the MAC reset" : !taken ? "taken after the release" :
+               core ? "cleared by the core reset" :
+               take <= reset_edge + 2 ? "taken by the core" : "flushed from the queue");
   endtask
 
   int capture_before = 0, capture_cut = 0, capture_done = 0;
@@ -1809,15 +1866,21 @@ module bnd_tb;
     $display("swept counters reads: %0d reset before the capture, %0d after it with the answer open, %0d answered",
              capture_before, capture_cut, capture_done);
     if (capture_before == 0 || capture_cut == 0 || capture_done == 0) fail("the sweep missed a step of a counters read");
-    $display("swept packets: %0d taken by the core and %0d cleared at a MAC reset, %0d taken after the release",
+    $display("swept packets: %0d taken by the core and %0d flushed at a MAC reset, %0d taken after the release,",
              swept_applied, swept_lost, swept_later);
+    $display("  %0d lost at the first clk_mac edges of a MAC reset", swept_at_reset);
+    $display("first two clk_mac edges of MAC resets: %0d packets lost, %0d status words taken", packets_lost_at_reset,
+             words_taken_at_reset);
     $display("swept answers: %0d complete before the reset, %0d cut after their first word, %0d lost before it",
              swept_complete, swept_cut, swept_unseen);
     $display("releases watched at the MAC ports: %0d of the core reset alone, %0d of the MAC reset alone",
              core_alone_releases, mac_alone_releases);
     if (core_alone_releases < 25 || mac_alone_releases < 25) fail("a reset released alone was not watched");
-    if (swept_later != 3) fail($sformatf("%0d packets held off by mac_ready, expected 3", swept_later));
-    if (swept_applied == 0 || swept_lost == 0 || swept_complete == 0 || swept_cut == 0 || swept_unseen == 0)
+    if (swept_later != 2 || swept_at_reset != 1)
+      fail($sformatf("%0d packets held off by mac_ready and %0d lost at a MAC reset, expected 2 and 1", swept_later,
+                     swept_at_reset));
+    if (swept_applied == 0 || swept_lost == 0 || swept_complete == 0 || swept_cut == 0 || swept_unseen == 0 ||
+        words_taken_at_reset == 0)
       fail("the sweep missed a stage of the transfer");
     unknown_channel_resets();
     finish_test();
@@ -1904,6 +1967,8 @@ module bnd_tb;
     end
     stat_ready_mode = 0;
     lanes_on = 0;
+    $display("first two clk_mac edges of MAC resets: %0d packets lost, %0d status words taken", packets_lost_at_reset,
+             words_taken_at_reset);
     finish_test();
   endtask
 
@@ -2361,9 +2426,11 @@ module bnd_tb;
   // eleven channels whose RS words come in a burst that fills the queue. Each burst is started so that it
   // ends just before the single channel reaches a chosen word, which then meets the single channel's word
   // before it as the queue's tail: the first minislot of a burst of the same tag or of another tag, the
-  // first minislot of the next frame, or the minislot after one that carries no energy. With the single
-  // channel on lane 1, a twelfth channel takes every cycle after the bursts timed by the first of these, so
-  // that its RS words come at the same edges as the single channel's.
+  // first minislot of the next frame, or the minislot after one that carries no energy. The words of a
+  // second burst of the tag and of the next frame are refused, below the tail's first byte or, after a
+  // frame whose last burst is minislot 63 alone, in the tail's range. With the single channel on lane 1, a
+  // twelfth channel takes every cycle after the bursts timed by the first of these, so that its RS words
+  // come at the same edges as the single channel's.
   task automatic merge_phase(int single);
     int x = 12 * single;
     int other = 12 - x;
@@ -2379,6 +2446,11 @@ module bnd_tb;
       iv.bursts = 4;
       iv.burst_first = '{0, split, split + 16, split + 32};
       iv.burst_last = '{split - 1, split + 15, split + 31, 63};
+      // minislot 63 alone, so that the next frame's first word lies in the range of this frame's last
+      if (f % 4 == 3) begin
+        iv.burst_first[3] = 63;
+        iv.burst_last[2] = 62;
+      end
       // whole bytes or 6 bits a minislot around the quiet minislot, so that the next word starts two bytes on
       iv.burst_mod = '{modulations[f % 16], (f + 3) % 8, modulations[(f + 5) % 16],
                        (f % 2 == 0) ? 2 + f % 4 : f % 8};
@@ -2516,23 +2588,121 @@ module bnd_tb;
     merge_phase(0);
     merge_phase(1);
     // The entries that a phase reaches depend on where the ring stands when it starts, which the clock ratio
-    // moves, so phases are repeated, up to four more, while an entry has not taken both kinds of merge.
-    for (int extra = 0; extra < 4 && (model.merge_entries != 8'hff || model.lower_entries != 8'hff); extra++)
-      merge_phase(extra % 2);
+    // moves, so phases are repeated, up to four more, while an entry has taken no merge.
+    for (int extra = 0; extra < 4 && model.merge_entries != 8'hff; extra++) merge_phase(extra % 2);
     trellis_ahead_phase(6);
-    $display("merges: %0d, at one past the tail %0d, lower range %0d, two bytes past %0d, other key %0d",
+    $display("merges: %0d, at one past the tail %0d, inside the tail's range %0d, two bytes past %0d, other key %0d",
              model.merges, model.merge_cases[0], model.merge_cases[1], model.merge_cases[2], model.merge_cases[3]);
     $display("merge tests behind a word of the same edge %0d and %0d (lanes 1 and 0), after the tail left %0d",
              model.merge_cases[4], model.merge_cases[6], model.merge_cases[5]);
-    $display("queue entries that took a merge %b, a merge of a lower range %b", model.merge_entries,
-             model.lower_entries);
-    for (int i = 0; i < 7; i++) if (model.merge_cases[i] == 0) fail("a corner case of the merge rule was not met");
-    if (model.merge_entries != 8'hff || model.lower_entries != 8'hff) fail("a queue entry took no merge");
+    $display("merges refused: %0d below the tail's first byte, %0d of another frame in range, %0d of another",
+             model.refusals[0], model.refusals[1], model.refusals[2]);
+    $display("  frame below");
+    $display("queue entries that took a merge %b", model.merge_entries);
+    // A merge inside the tail's range needs two bursts of one tag in a frame, so it is not a goal.
+    for (int i = 0; i < 7; i++)
+      if (i != 1 && model.merge_cases[i] == 0) fail("a corner case of the merge rule was not met");
+    foreach (model.refusals[i]) if (model.refusals[i] == 0) fail("a merge that the rule refuses was not met");
+    if (model.merge_entries != 8'hff) fail("a queue entry took no merge");
+  endtask
+
+  // MERGES ACROSS FRAMES
+  // Channel 8 runs alone on lane 0 at one code a cycle and gives an RS word every other cycle, from one
+  // burst of tag 9 over its 64 minislots in each frame. The twelve channels of lane 1 run at full rate, in
+  // turn, so their RS words come in runs of twelve edges that fill the output queue, twelve edges apart.
+  // Where lane 1 gives no word at the edges between, the first word of a frame meets the last word of the
+  // frame before as the queue's tail (bytes 0 and 1 against 110 and 111) and must be refused. Every third
+  // frame splits the burst in four of the same tag, each of which starts below the tail's first byte, and
+  // every third ends with minislot 63 as a burst of its own, whose bytes the next frame's first word repeats.
+  int loud_noise = 600;
+
+  function automatic interval_t loud_interval(bit frame_start);
+    interval_t iv = new_interval(0, frame_start, 1);
+    iv.unused = '1;
+    iv.noise = loud_noise;
+    iv.burst_noise = loud_noise;
+    iv.bursts = 1;
+    iv.burst_first[0] = 0;
+    iv.burst_last[0] = 63;
+    iv.burst_mod[0] = rnd(0, 7);
+    iv.burst_tag[0] = rnd(0, 255);
+    return iv;
+  endfunction
+
+  task automatic merge_frames(int frames);
+    int refused[3] = model.refusals;
+    int merges = model.merges;
+    int edges = 0, queued = 0, full = 0;
+    clear_plans();
+    for (int c = 0; c < 24; c++) begin
+      profile[c] = '{env_floor: 0, k_env: 0, window: 0, code_floor: 0, k_unused: 0, k_active: 0};
+      frame_cpm[c] = 1;
+      frame_k[c] = 1;
+      frame_threshold[c] = 0;
+      frame_hits[c] = 0;
+    end
+    for (int f = 0; f < frames; f++) begin
+      interval_t iv = loud_interval(1);
+      iv.burst_mod = '{5, 5, 5, 5};
+      iv.burst_tag = '{9, 9, 9, 9};
+      if (f % 3 == 1) begin
+        iv.bursts = 4;
+        iv.burst_first = '{0, 16, 32, 48};
+        iv.burst_last = '{15, 31, 47, 63};
+      end else if (f % 3 == 2) begin
+        iv.bursts = 2;
+        iv.burst_first = '{0, 63, 0, 0};
+        iv.burst_last = '{62, 63, 0, 0};
+      end
+      plan_push(8, iv);
+    end
+    for (int c = 12; c < 24; c++)
+      for (int f = 0; f < frames / 12 + 2; f++) plan_push(c, loud_interval(1));
+    // Channel 8 pauses for one cycle after code 1 of each frame, so that its frames take 129 cycles and
+    // their words meet the runs of lane 1 at eight phases in turn.
+    code_policy = '{2, 0};
+    code_idle = '{0, 0};
+    pattern[0][0] = -1;
+    pattern_size[0] = 1;
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 0;
+    lanes_start(150);
+    for (int k = 0; k < 129; k++) pattern[0][k] = k == 2 ? -1 : 8;
+    pattern_size[0] = 129;
+    pattern_index[0] = 0;
+    fork
+      while (lanes_on) begin
+        @(posedge clk_core);
+        edges++;
+        queued += model.queue.size();
+        if (model.queue.size() >= QUEUE_DEPTH - 1) full++;
+      end
+    join_none
+    wait_channels_done(8, 8);
+    lanes_on = 0;
+    wait_core(40);
+    $display("merges across frames: %0d frames of channel 8, %0d merges, output queue %0.1f entries on average,",
+             frames, model.merges - merges, real'(queued) / edges);
+    $display("  full at %0d of %0d edges", full, edges);
+    $display("  refused: %0d first words of a frame below the tail's first byte, %0d in the tail's range,",
+             model.refusals[2] - refused[2], model.refusals[1] - refused[1]);
+    $display("  %0d first words of a second burst of the tag", model.refusals[0] - refused[0]);
+    if (model.refusals[2] == refused[2] || model.refusals[1] == refused[1] || model.refusals[0] == refused[0])
+      fail("a word that the merge rule refuses was not met across frames");
+  endtask
+
+  task automatic test_mergeframes();
+    merge_frames(48);
+    finish_test();
   endtask
 
   // OVERLOAD
+  // The merge tests and the merges across frames run first.
   task automatic test_overload();
     test_merges();
+    merge_frames(48);
     rng_state = RNG_START;
     agent_descriptors = 0;
     clear_plans();
@@ -2638,14 +2808,127 @@ module bnd_tb;
     finish_test();
   endtask
 
+  // LATE INTERVALS
+  // One channel runs frames of sixteen intervals at K = 16 and C = 32, with code_interval 0 to 7 twice, and
+  // then one to four more intervals with code_interval 0, 1 ... before the next frame starts. Past the
+  // sixteenth interval the index stays at 16, so these intervals give trellis words with index 15 and
+  // neither update the map nor give RS words. Each frame's map words are read back once it has completed
+  // and compared with the words after its sixteenth interval as well as with the model.
+  int late_channel = -1;
+  bit late_edge[int];                // clk_core edges that took a code of a late interval
+  int late_intervals = 0, late_trellis = 0, late_rs = 0, late_reads = 0;
+  logic [31:0] late_map[4][4];       // words of minislots 0 to 3 after the sixteenth interval, by frame tag
+  bit late_map_valid[4];
+
+  function automatic void note_late_code();
+    int c = late_channel;
+    logic [63:0] w = demod_data[64 * (c / 12) +: 64];
+    if (!demod_valid || !w[63] || w[62:59] != c % 12 || !model.in_step[c]) return;
+    if (model.interval_index[c] >= 16) begin
+      late_edge[model.edge_count] = 1;
+      if (w[58]) late_intervals++;
+    end
+    if (model.interval_index[c] == 15 && model.code_next[c] == 128 && !w[58]) begin
+      int tag = model.frame_tag[c];
+      for (int m = 0; m < 4; m++) late_map[tag][m] = model.map_word[c][tag % 2][m][31:0];
+      late_map_valid[tag] = 1;
+    end
+  endfunction
+
+  function automatic void note_late_word();
+    if (erase_data[47:46] == 2'b10) begin
+      late_rs++;
+      fail($sformatf("edge %0d: RS word %h from an interval past the sixteenth", model.edge_count, erase_data));
+    end else begin
+      late_trellis++;
+      if (erase_data[38:35] != 4'd15)
+        fail($sformatf("edge %0d: trellis word %h past the sixteenth interval, expected index 15", model.edge_count,
+                       erase_data));
+    end
+  endfunction
+
+  function automatic void check_late_map(read_expect r);
+    int tag = answer_seen[35:34];
+    if (!late_map_valid[tag] || r.minislot > 3) return;
+    late_reads++;
+    if (answer_seen[31:0] !== late_map[tag][r.minislot])
+      fail($sformatf("map word %h of minislot %0d, frame %0d, expected %h as after its sixteenth interval",
+                     answer_seen[31:0], r.minislot, tag, late_map[tag][r.minislot]));
+  endfunction
+
+  task automatic late_frames(int frames);
+    int c = 5;
+    int intervals_before = late_intervals, trellis_before = late_trellis, reads_before = late_reads;
+    clear_plans();
+    profile[c] = '{env_floor: 0, k_env: 0, window: 0, code_floor: 0, k_unused: 0, k_active: 0};
+    frame_cpm[c] = 5;
+    frame_k[c] = 16;
+    frame_threshold[c] = 0;
+    frame_hits[c] = 0;
+    // the last frame only starts, so that the one before completes
+    for (int f = 0; f <= frames; f++)
+      for (int v = 0; v < (f < frames ? 17 + f % 4 : 1); v++) begin
+        interval_t iv = new_interval(v % 8, v == 0, 5);
+        iv.unused = '1;
+        iv.noise = loud_noise;
+        iv.burst_noise = loud_noise;
+        iv.bursts = 1;
+        iv.burst_first[0] = 0;
+        iv.burst_last[0] = 3;
+        iv.burst_mod[0] = f % 8;
+        iv.burst_tag[0] = 16 + f;
+        plan_push(c, iv);
+      end
+    code_policy = '{2, 2};
+    pattern[0][0] = -1;
+    pattern[1][0] = -1;
+    pattern_size = '{1, 1};
+    late_channel = c;
+    late_map_valid = '{0, 0, 0, 0};
+    reset_both();
+    configure_start(0, 23);
+    agent_descriptors = 1;
+    agent_read_chance = 0;
+    lanes_start(150);
+    pattern[0][0] = c;
+    fork
+      begin
+        int tag = model.frame_tag[c];
+        while (lanes_on) begin
+          @(posedge clk_mac);
+          if (model.frame_tag[c] != tag && model.frame_completed[c] && codes_since_frame_start(c) >= 16) begin
+            tag = model.frame_tag[c];
+            for (int m = 0; m < 4; m++) read_one(0, c, m, 0);
+          end
+        end
+      end
+    join_none
+    wait_channels_done(c, c);
+    wait_core(40);
+    wait_answers();
+    lanes_on = 0;
+    late_channel = -1;
+    $display("late intervals: %0d met in %0d frames, %0d trellis words and %0d RS words from them,",
+             late_intervals - intervals_before, frames, late_trellis - trellis_before, late_rs);
+    $display("  %0d map words of their frames read back", late_reads - reads_before);
+    if (late_intervals == intervals_before) fail("no interval past the sixteenth was met");
+    if (late_reads == reads_before) fail("no map word of a frame with late intervals was read back");
+  endtask
+
+  task automatic test_lateframes();
+    late_frames(6);
+    finish_test();
+  endtask
+
   // STREAM
-  // The code split runs first and the stream cases follow after a reset of both sides. Each phase starts the
-  // random numbers from the same state, so that neither plan depends on the other.
+  // The code split and the late intervals run first and the stream cases follow after a reset of both sides.
+  // Each phase starts the random numbers from the same state, so that neither plan depends on the other.
   task automatic test_stream();
     interval_t iv;
     int tags[] = '{0, 1, 7, 0, 7, 0, 3, 4};
     int envelope_channels[] = '{7, 8, 19, 20};
     code_split();
+    late_frames(6);
     rng_state = RNG_START;
     style_unused = 25;
     clear_plans();
@@ -3296,7 +3579,8 @@ module bnd_tb;
 
   initial begin
     static string names[] = '{"workload", "resets", "resetsweep", "crossing", "mapread", "settings", "overload",
-                              "bursts", "stream", "extremes", "status", "random", "saturate"};
+                              "bursts", "stream", "extremes", "status", "random", "saturate", "mergeframes",
+                              "lateframes"};
     bit known;
     known = 0;
     foreach (names[i]) if (selected(names[i])) known = 1;
@@ -3318,6 +3602,8 @@ module bnd_tb;
   initial if (selected("extremes")) test_extremes();
   initial if (selected("status")) test_status();
   initial if (selected("random")) test_random();
+  initial if (selected("mergeframes")) test_mergeframes();
+  initial if (selected("lateframes")) test_lateframes();
   // Not one of the bench runs: about 450,000 clk_core cycles.
   initial if (selected("saturate")) begin
     watchdog_ns = 2.0e7;
