@@ -99,9 +99,9 @@ First review
    * - DR-12
      - The plan's context comes to 104 bits per channel at full precision.
      - minor
-     - A bit table with truncations, 79 bits per channel; a script counts the
+     - A bit table with truncations, 80 bits per channel; a script counts the
        context flops in the netlist.
-     - context count of each placement run: 948 flops per lane
+     - context count of each placement run: 960 flops per lane
    * - DR-13
      - Nothing in the stream pairs envelope results with code intervals, so a
        skipped interval misaligns every later mark.

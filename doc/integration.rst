@@ -857,31 +857,36 @@ arrival is taken out.
 Resets
 ------
 
-``rst_core_n`` and ``rst_mac_n`` are active low and asynchronous. Each is
-asserted at once inside the block and released through a reset synchronizer
-in each clock, so the chip may assert and release them at any time. Each must
-be held low for at least 256 ns (16 cycles of ``clk_mac``) with both clocks
-running, which covers the synchronizers of both clocks, the clearing of both
-queues between the clocks and the longest pipeline (the interface
-specification, section Resets).
+``rst_core_n`` and ``rst_mac_n`` are active low and asynchronous.
+``rst_core_n`` is asserted at once inside the block, and ``rst_mac_n`` is
+sampled by a two-stage synchronizer in each clock for its assertion as well as
+its release. Each is released through a reset synchronizer in each clock, so
+the chip may assert and release them at any time. Each must be held low for at
+least 256 ns (16 cycles of ``clk_mac``) with both clocks running, which covers
+the synchronizers of both clocks, the clearing of both queues between the
+clocks and the longest pipeline (the interface specification, section Resets).
 
 The interface specification sets no order of assertion or release. Either
 reset may be asserted alone, and when both are asserted either may be released
-first. ``mac_ready`` and ``stat_valid`` are 0 from the assertion of either
-reset. After a release:
+first. ``mac_ready`` and ``stat_valid`` are 0 from the assertion of
+``rst_core_n``, and from the second ``clk_mac`` edge after the assertion of
+``rst_mac_n``. After a release:
 
-* ``mac_ready`` rises only when both MAC-side resets are released and the core
-  can take packets, and the first packet is taken at the first edge at which it
-  is 1. Each reset reaches the MAC side through a two-stage synchronizer, so
+* ``mac_ready`` rises when both MAC-side resets are released, and the first
+  packet is taken at the first edge at which it is 1, after the core side is
+  released. Each reset reaches the MAC side through a two-stage synchronizer, so
   ``mac_ready`` and ``stat_valid`` are still 0 at the first two rising edges of
   ``clk_mac`` after either reset rises.
 * lane words sampled at the first two rising edges of ``clk_core`` after
   ``rst_core_n`` rises are ignored, and the first lane word is taken at the
   third.
 
-Inside the block the reset ports are bounded to one ``clk_core`` period
-(8.695 ns) to every flop in functional mode and to 20 ns in shift mode, and
-none is checked for hold. The Liberty shows them as setup arcs against both
+Inside the block, in functional mode, ``rst_core_n`` is bounded to one
+``clk_core`` period (8.695 ns) to every flop and is not checked for hold.
+``rst_mac_n`` is timed as a ``clk_mac`` input with no input delay, and its path
+into the ``clk_core`` synchronizer is a crossing, bounded to one ``clk_core``
+period. In shift mode both ports are bounded to 20 ns and neither is checked
+for hold. The Liberty shows them as setup arcs against both
 clocks, which the chip should treat as asynchronous. With ``scan_mode`` = 1
 both ports drive the flops directly, past the synchronizers, and the tester
 holds them released while it shifts.

@@ -173,7 +173,7 @@ each with its own valid bit.
      - first code (code 0) of a spreading interval
    * - 57
      - ``code_unused``
-     - the code is not allocated to any burst
+     - an unused spreading code, whose raw energy is measured
    * - 56
      - ``frame_first``
      - the interval begins a frame (read with ``code_first``)
@@ -357,12 +357,17 @@ later code of the channel has the next index. A code with index 128 or more is
 ignored. After a core reset, every code of a channel is ignored until the
 channel's first code that has both ``code_first`` and ``frame_first``.
 
-**Interval index.** Each channel keeps the interval index ``v`` (0 to 15) of its
+**Interval index.** Each channel keeps the interval index ``v`` (0 to 16) of its
 current interval. At a code with ``frame_first``, ``v`` becomes 0. At any other
 code with ``code_first``, ``v`` advances by ``(code_interval - v) mod 8`` and
-saturates at 15; a skipped interval therefore keeps the index in step with the
-frame. The frame tag ``f`` (2 bits) advances by one at every ``frame_first``
-and is 3 after a core reset, so the first frame has tag 0.
+saturates at 16. A skipped interval therefore keeps the index in step with the
+frame, and an interval past the frame's sixteenth counts as ``v ≥ K`` at every
+``K``, 16 included. Trellis words carry ``v`` saturated at 15. The frame tag
+``f`` (2 bits) advances by one at every ``frame_first`` and is 3 after a core
+reset, so the first frame has tag 0.
+
+Releases 1.0 to 1.6 saturate ``v`` at 15, so at ``K`` = 16 the intervals after
+the sixteenth update the map and give RS words again.
 
 **Code energy.** For an unused code (``code_unused`` = 1) the energy is
 ``e = (code_i² + code_q²) >> 10`` (0 to 8192). For an active code the burst is
@@ -396,14 +401,16 @@ Bursts
 A burst descriptor gives a burst tag, a first and a last minislot and a
 modulation. A channel holds four descriptor slots for each frame parity; slot 0
 to 3 of a frame must be written in ascending, non-overlapping minislot order.
-The code's minislot is ``m = code index >> cpm_log2`` (0 to 63).
+The bursts of one channel in one frame must carry different burst tags. The
+code's minislot is ``m = code index >> cpm_log2`` (0 to 63).
 
 Each channel keeps a burst pointer ``bp`` (0 to 3), set to 0 at every code
 index 0. At each active or unused code, if slot ``bp`` of the current frame's
 parity (``f mod 2``) is valid, ``m`` is above its last minislot and slot
 ``bp + 1`` (``bp < 3``) is valid, ``bp`` advances by one; the code's burst is
 then slot ``bp`` if it is valid and ``first ≤ m ≤ last``, and no burst
-otherwise. Each code advances the pointer at most once.
+otherwise. Each code advances the pointer at most once. An unused code has the
+burst of its minislot like an active one.
 
 At each ``frame_first`` code the slots of the ending frame's parity are
 invalidated, so that the next frame's descriptors can be written there.
@@ -447,7 +454,7 @@ A word is valid in each cycle in which ``erase_valid`` is 1, and
    * - 40..39
      - frame tag ``f``
    * - 38..35
-     - interval index ``v``
+     - interval index ``v``, saturated at 15
    * - 34
      - envelope result was 1
    * - 33
@@ -523,9 +530,11 @@ output register. At each edge ``t``:
    the first candidate; if there is none, ``erase_valid`` falls.
 3. The remaining candidates are appended in order. For each word:
 
-   a. an RS word whose queue tail is an RS word of the same channel and burst
-      tag, with ``first byte ≤ tail's last byte + 1``, is merged into the tail,
-      whose last byte becomes the larger of the two;
+   a. an RS word is merged into the queue's tail if the tail is an RS word of
+      the same channel, the same burst tag and the same frame (the frame of the
+      code that gave each word), and the word's first byte lies from the
+      tail's first byte to the tail's last byte + 1. The tail keeps its first
+      byte, and its last byte becomes the larger of the two;
    b. otherwise, with fewer than 7 words queued (counted after step 2), the
       word is appended;
    c. otherwise, if the tail is an overflow word, the word is lost and the
@@ -536,16 +545,19 @@ output register. At each edge ``t``:
 Every lost word is also counted in the block's lost-word counter (see `Read
 requests`_). No word is lost without a count.
 
+Releases 1.0 to 1.6 merge on the channel, the burst tag and
+``first byte ≤ tail's last byte + 1`` alone.
+
 MAC stream
 ----------
 
 A packet is taken at each rising edge of ``clk_mac`` at which ``mac_valid`` and
-``mac_ready`` are both 1. ``mac_ready`` is low while either reset is active and
-until the core side can take packets, and whenever the input queue is full. A
-packet is never taken while the logic behind the port is in reset. Bits 63..62
-give its type. A packet for a channel above 23 is dropped and counted as
-refused. From release 1.6 a read request for such a channel is also answered
-(see `Release 1.6: read requests for unknown channels`_).
+``mac_ready`` are both 1. ``mac_ready`` is low while either reset holds the MAC
+side (see `Resets`_) and whenever the packet queue is full. Bits 63..62 give
+its type, and bits that a packet's table does not list are ignored. A packet
+for a channel above 23 is dropped and counted as refused. From release 1.6 a
+read request for such a channel is also answered (see `Release 1.6: read
+requests for unknown channels`_).
 
 .. list-table:: Read request (type 00)
    :header-rows: 1
@@ -642,12 +654,13 @@ activation events below count whether or not the channel is in step.
   after the first code with ``code_first`` and ``code_interval = A`` after the
   packet.
 
-The MAC must send a settings packet at least 64 ``clk_core`` cycles before the
-chip stream of the channel begins interval ``A``, and must not send a second
-packet of the same type for a channel before the first has taken effect on both
-sides. A packet sent later takes effect one round of 8 intervals later. A second
-packet of the same type replaces the pending copy, and both sides then take the
-newer one at its own activation interval. A packet that finds the packet queue
+``A`` must be less than the ``K`` in effect. The MAC must send a settings
+packet at least 64 ``clk_core`` cycles before the chip stream of the channel
+begins interval ``A``, and must not send a second packet of the same type for a
+channel before the first has taken effect on both sides. A packet sent later
+waits for the next interval that carries tag ``A``. A second packet of the same
+type replaces the pending copy, and both sides then take the newer one at its
+own activation interval. A packet that finds the packet queue
 empty takes at most 12 ``clk_core`` cycles plus 4 ``clk_mac`` cycles from
 acceptance to being pending. The testbench keeps every activation event of a
 channel out of a guard of ``12 + ceil(4 Tm / Tc) + 4`` ``clk_core`` cycles after
@@ -680,14 +693,15 @@ the acceptance of each packet for that channel.
 A MAC that counts the rule in its own cycles meets it at every period in the
 range with 35 ``clk_mac`` cycles.
 
-**Packet queue.** The core takes packets from the packet queue in order, at most
-one at each ``clk_core`` edge. A packet that finds the queue empty is taken at
-the third ``clk_core`` edge after the ``clk_mac`` edge that accepts it, or at
-the fourth when the synchronizer of the queue's write pointer resolves late. An
-interval-settings packet is taken no earlier than the fifth ``clk_core`` edge
-after the previous one, because their products share one multiplier, and the
-packets behind it wait. A packet is refused at the edge at which the core takes
-it, and a read request enters the read queue at that edge.
+**Packet queue.** The packet queue holds 8 packets. The core takes them in
+order, at most one at each ``clk_core`` edge. A packet that finds the queue
+empty is taken at the third ``clk_core`` edge after the ``clk_mac`` edge that
+accepts it, or at the fourth when the synchronizer of the queue's write pointer
+resolves late. An interval-settings packet is taken no earlier than the fifth
+``clk_core`` edge after the previous one (one for a channel above 23 neither
+waits nor delays the next), because their products share one multiplier, and
+the packets behind it wait. A packet is refused at the edge at which the core
+takes it, and a read request enters the read queue at that edge.
 
 Read requests
 -------------
@@ -742,6 +756,14 @@ The second word carries data bits 31..16 and the third bits 15..0.
 Settings reads return the settings in effect on the code side (``env_prod`` and
 ``window_log2`` from the chip side).
 
+The frame tag, the in-step and completed flags and the settings in effect
+reflect a code or chip from the second ``clk_core`` edge after the edge that
+samples it. A descriptor is judged with them as they stand at the edge at which
+the core takes it, and a settings read is answered with them as they stand at
+the edge at which it starts. A descriptor for the frame after the one just
+started is therefore refused if the core takes it at the edge that samples the
+``frame_first`` code or at the edge after.
+
 A *no data* answer has frame tag 0 and data 0. A packet for a channel above 23
 is refused whatever its type. In releases 1.0 to 1.5 a read request refused so
 gets no answer, and from release 1.6 it is answered as a bad request (see
@@ -782,10 +804,12 @@ capture edge up to the edge before this one. At the capture edge each counter
 starts again from the events of that same edge, so no event is lost or counted
 twice. Saturation is as in release 1.0, counted from the last clear.
 
-Either reset clears the counters at its assertion. The counters take no event
-until the third ``clk_core`` edge after the reset is released, because the
-first two edges pass its synchronizer, and events before that edge are never
-counted. When both resets are asserted, this holds for the later release.
+A core reset clears the counters at its assertion, and a MAC reset at the
+second ``clk_core`` edge after its assertion (the third through a late
+synchronizer). The counters take no event until the third ``clk_core`` edge
+after the reset is released, because the first two edges pass its
+synchronizer, and events before that edge are never counted. When both resets
+are asserted, this holds for the later release.
 
 **Capture edge.** Edge 0 is the rising edge of ``clk_mac`` that takes the
 counters read. The read meets no contention when no earlier read is unanswered
@@ -815,9 +839,11 @@ unanswered, a header never waits for room.
    * - Case
      - Outcome
    * - Reset of either side while a counters answer is open
-     - The counters are cleared, and the answer is lost with the counts it
-       carries. The next counters read returns only events from the third
-       ``clk_core`` edge after the release.
+     - The counters are cleared, at the assertion of a core reset or at the
+       second ``clk_core`` edge after that of a MAC reset. The words of the
+       answer that the MAC has not taken are lost with the counts they carry.
+       The next counters read returns only events from the third ``clk_core``
+       edge after the release.
    * - Read dropped with the read queue full
      - Counted as a dropped read at the edge at which it is dropped. It clears
        nothing and gets no answer.
@@ -881,10 +907,10 @@ the capture edge of a counters read are those of release 1.5.
        or at the edge after the core takes it, whichever is later
    * - Reset of either side while the answer is open
      - The answer is lost with the read queue and the status queue, as any
-       answer: the words that the MAC has not taken never appear. The refusal
-       counted before the assertion is cleared with the counters. A request
-       that the core has not yet taken is lost with the packet queue and is
-       not counted
+       answer: the words that the MAC has not taken never appear. A refusal
+       counted before the counters are cleared (see `Resets`_) is cleared with
+       them. A request that the core has not taken when the reset reaches it
+       is lost with the packet queue and is not counted
 
 Status stream
 -------------
@@ -894,7 +920,7 @@ of ``clk_mac`` at which ``stat_valid`` and ``stat_ready`` are 1. ``stat_data`` i
 not defined while ``stat_valid`` is 0. The status queue
 holds 16 words, so the answers to 4 outstanding reads always fit, and a held
 ``stat_ready`` stops only the answers, never the other packets.
-``stat_valid`` is 0 while either reset is active.
+``stat_valid`` is 0 while either reset holds the MAC side (see `Resets`_).
 
 A word written into the status queue at a ``clk_core`` edge is shown by
 ``stat_valid`` from the second ``clk_mac`` edge after that edge, or from the
@@ -989,6 +1015,15 @@ Concurrent requests on one resource
      - Order of `Output queue and overload`_
    * - Descriptor for the current frame
      - Refused and counted
+   * - Descriptor taken as its channel starts a frame
+     - Judged against the frame tag at the edge at which the core takes it. At
+       the edge that samples the ``frame_first`` code and the edge after, that
+       is still the ending frame's tag, so a descriptor for the frame after
+       the new one is refused and counted
+   * - Settings read as its channel activates settings or starts a frame
+     - Answered with the settings, frame tag and flags at the edge at which the
+       read starts, which reflect a code or chip from the second ``clk_core``
+       edge after the edge that samples it
    * - Read requests beyond four
      - Dropped and counted
    * - Counted event at the capture edge of a counters read (release 1.1)
@@ -997,43 +1032,71 @@ Concurrent requests on one resource
 Resets
 ------
 
-Both resets are asserted asynchronously and released in step with their own
-clock. Each must be held low for at least 16 cycles of ``clk_mac`` (256 ns),
-with both clocks running. That covers the reset synchronizers of both domains,
-the clearing of both queues between the clocks and the longest pipeline. The
-length is set in ``clk_mac`` cycles, and it is 29.4 ``clk_core`` cycles at
-8.695 ns, 32 at 8.0 ns, 34.1 at 7.5 ns and 38.4 at 6.666 ns, so the core side's
-part of it, counted in its own cycles, fits at every period in the range.
+Both resets are asynchronous inputs. The core reset takes effect at once. The
+MAC reset is sampled by a two-stage synchronizer in each clock, for its
+assertion as well as its release, so it clears nothing between clock edges.
+Both resets are released in step with each clock. Each must be held low for at least 16 cycles of ``clk_mac``
+(256 ns), with both clocks running. That covers the reset synchronizers of both
+domains, the clearing of both queues between the clocks and the longest
+pipeline. The length is set in ``clk_mac`` cycles, and it is 29.4 ``clk_core``
+cycles at 8.695 ns, 32 at 8.0 ns, 34.1 at 7.5 ns and 38.4 at 6.666 ns, so the
+core side's part of it, counted in its own cycles, fits at every period in the
+range.
 
-**Core reset** (``rst_core_n`` low) clears all core state: lane state, settings
-(to the values in the settings table), descriptors, the output queue, the read
-queue, the counters and the completed-frame flags. In release 1.0 it is the
-only reset that clears the counters. ``erase_valid`` is 0 from the
-first edge of reset. Both queues between the clocks are cleared, so packets
-accepted and not yet applied, and answers not yet taken, are lost; ``mac_ready``
-and ``stat_valid`` are 0 from the assertion of ``rst_core_n`` until the core can
-take packets again. After release, each channel ignores its codes until a
-``frame_first`` code and its chips until a ``chip_first`` chip. Map words stay
-in the memories but are not readable until a new frame completes.
+**Core reset** (``rst_core_n`` low) clears all core state at its assertion:
+lane state, settings (to the values in the settings table), pending settings,
+descriptors, the output queue, the read queue, the counters and the
+completed-frame flags. In release 1.0 it is the only reset that clears the
+counters. ``erase_valid`` and ``erase_data`` are 0 from the assertion of
+``rst_core_n``. Both queues between the clocks are cleared, so packets that the
+core has not taken, and answers that the MAC has not taken, are lost.
+``mac_ready`` and ``stat_valid`` are 0 from the assertion of ``rst_core_n``
+until both MAC-side resets are released. After release, each channel ignores
+its codes until a ``frame_first`` code and its chips until a ``chip_first``
+chip. Map words stay in the memories but are not readable until a new frame
+completes.
 
-**MAC reset** (``rst_mac_n`` low) clears the MAC side, both queues between the
-clocks and the core's read queue. Packets not yet applied and reads not yet
-answered are lost. ``mac_ready`` and ``stat_valid`` are 0 from its assertion
-until the MAC side is released and the core side can take packets. The lanes,
-settings, descriptors and the erasure stream carry on unchanged. From release
-1.1 a MAC reset also clears the counters, because they share the reset of the
-read queue, so a counters answer that it discards is lost with its counts. In
-release 1.0 the counters keep their counts through a MAC reset.
+**MAC reset** (``rst_mac_n`` low) reaches each side at the second edge of that
+side's clock after its assertion, or at the third through a late synchronizer:
+
+* On the MAC side, ``mac_ready`` and ``stat_valid`` are 0 from that edge, and
+  the status words that the MAC has not taken are dropped. A packet accepted
+  after the assertion, at that edge or earlier (the first two ``clk_mac``
+  edges), is lost, unless a late synchronizer lets the core take it first.
+* On the core side, the read queue, the open answers, the counters and the
+  interval-settings products are cleared at that ``clk_core`` edge, and from
+  then on the packets that the core has not taken are dropped.
+
+The packets lost are therefore those that the core has not taken when the MAC
+reset reaches it, the read requests whose answers are open, and an
+interval-settings packet whose products are not yet formed (the four
+``clk_core`` edges after the core takes it). Every other packet that the core
+has taken is kept whole, because a descriptor is written, and frame settings
+are pending, at the edge that takes them. The lanes, settings, descriptors,
+pending settings and the erasure stream are never changed by a MAC reset. The
+counters are cleared from release 1.1, because they share the reset of the read
+queue, so a counters answer that a MAC reset discards is lost with its counts.
+In release 1.0 the counters keep their counts through a MAC reset.
+
+Releases 1.0 to 1.6 assert the MAC reset at once on both sides. In those
+releases a MAC reset that falls inside the setup window of the ``clk_core`` edge that takes a
+settings packet or a descriptor can leave it half written.
 
 After either release, the first packet can be accepted at the first edge at
 which ``mac_ready`` is 1. Each reset reaches the MAC side through a two-stage
 synchronizer in ``clk_mac``. ``mac_ready`` and ``stat_valid`` therefore stay 0
 at the first two rising edges of ``clk_mac`` after ``rst_core_n`` or
 ``rst_mac_n`` rises, and the first packet is accepted at the third edge at the
-earliest. The core reset leaves the design through its synchronizer, so lane
-words sampled at the first two rising edges of ``clk_core`` after
-``rst_core_n`` rises are still ignored, and the first lane word is taken at the
-third.
+earliest. ``mac_ready`` rises when both MAC-side resets are released, and the
+first packet that it accepts comes after the core side is released. After
+either reset, ``mac_ready`` can rise up to 1.4 ns before the core side is
+released, because the second ``clk_mac`` edge can come just over 16 ns after the
+release and the second ``clk_core`` edge up to 2 ``Tc`` after it (17.4 ns at
+8.695 ns). No packet is lost, since the first one is accepted at the next
+``clk_mac`` edge, 16 ns later. The core reset leaves the design through its
+synchronizer, so lane words sampled at the first two rising edges of
+``clk_core`` after ``rst_core_n`` rises are still ignored, and the first lane
+word is taken at the third.
 
 Malformed streams
 -----------------
@@ -1042,7 +1105,14 @@ Malformed streams
 * A code or chip past index 127 is ignored.
 * An interval whose code 127 never arrives gives no decision; the next
   ``code_first`` starts a new one.
-* Intervals with ``v ≥ K`` (a late frame start) are judged and give trellis
-  words with their index, saturating at 15, but do not update the map and give
-  no RS words.
+* Intervals with ``v ≥ K`` (a late frame start, or any interval past the
+  frame's sixteenth) are judged and give trellis words, with ``v`` saturated at
+  15, but do not update the map and give no RS words.
 * If the last interval of a frame is missing, the frame gives no RS words.
+* The output queue tells the frames of a channel apart by the parity of their
+  frame tag, which is enough while every frame of a channel carries at least 8
+  codes. In a stream that starts frames of one channel fewer than 8 codes
+  apart, an RS word can merge into a tail of the same channel and burst tag
+  from two frames before.
+* At ``K`` = 16 a trellis word of an interval past the sixteenth carries index
+  15, the index of the frame's last real interval.

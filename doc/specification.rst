@@ -90,26 +90,41 @@ Every crossing goes through ``bnd_async_fifo`` (Gray pointers, two-flop
 synchronizers) or ``bnd_sync``. Each reset enters through ``bnd_reset_sync`` in
 each clock: ``rst_core_n`` gives a core reset in ``clk_core`` and a "core in
 reset" reset in ``clk_mac``; ``rst_mac_n`` gives a MAC reset in ``clk_mac`` and a
-"MAC in reset" reset in ``clk_core``. Each reset synchronizer asserts its
-output at once and releases it after two edges of its clock. ``scan_mode``
+"MAC in reset" reset in ``clk_core``. Every reset synchronizer releases its
+output after two edges of its clock. The two for ``rst_core_n`` assert their
+outputs at once. The two for ``rst_mac_n`` sample it like any other input, so
+they also assert after two edges and a MAC reset clears nothing between clock
+edges. A register that only the core reset clears then never takes a value from
+logic that the MAC reset has just cleared asynchronously, which in releases 1.0
+to 1.6 could leave a descriptor or a settings packet half written. ``scan_mode``
 selects the raw reset port in place of each synchronizer output, so that the
 tester controls every asynchronous reset.
 
-Both sides of both queues, the MAC-side intake and status registers, and the
-core's read queue are reset by either reset, each through the synchronizer of
-its own clock. Both pointers of a queue therefore restart together. Because the
-synchronizers assert at once, ``mac_ready`` and ``stat_valid`` fall in the same
-instant as the core's state clears, so no packet is accepted and no stale word
-is offered while either side is in reset. After release, ``mac_ready`` rises
-only when both MAC-side resets are released; the core-in-reset synchronizer in
-``clk_mac`` (two edges of 16 ns) releases after the core's own (two edges of
-8.695 ns), so the core can take packets when ``mac_ready`` rises.
+The MAC-side intake and status registers, the core's read queue and answers,
+the counters and the interval-settings products are reset by either reset, each
+through the synchronizer of its own clock. Both sides of both queues are reset
+by the core reset, whose synchronizers assert at once in both clocks. Both
+pointers of a queue therefore restart together, and ``mac_ready`` and
+``stat_valid`` fall in the same instant as the core's state clears. A MAC reset
+leaves the pointers alone and flushes the read side of each queue instead: the
+read side shows the queue empty and drops one entry at each edge of its clock,
+so the Gray pointers still move one step at a time. The flush starts at the
+second edge after the assertion in each clock, so packets that the core has
+not taken by then are dropped, and no stale word is offered after the release.
 
-The lanes, settings and descriptors are reset by the core reset only, so a MAC
-reset does not disturb the erasure stream. Flops that drive the SRAM enables,
-addresses and data take a synchronous reset from the core reset synchronizer's
-output, so that an asynchronous assertion never moves a macro input near its
-clock edge.
+After release, ``mac_ready`` rises when both MAC-side resets are released, and
+the first packet that it accepts comes after the core side is released. Each
+reset is released in ``clk_mac`` at the second edge, which can come just over
+16 ns after the release, and in ``clk_core`` at the second edge, up to 17.4 ns
+after it at 8.695 ns. ``mac_ready`` can therefore rise up to 1.4 ns before the
+core side is released, but the first packet is accepted at the next ``clk_mac``
+edge, 16 ns later, so none is lost.
+
+The lanes, settings, pending copies and descriptors are reset by the core reset
+only, so a MAC reset does not disturb the erasure stream. Flops that drive the
+SRAM enables, addresses and data take a synchronous reset from the core reset
+synchronizer's output, so that an asynchronous assertion never moves a macro
+input near its clock edge.
 
 **Minimum reset length.** 16 cycles of ``clk_mac`` (256 ns), which is 29 cycles
 of ``clk_core``. The reset synchronizers need two edges of their clock, the
@@ -117,6 +132,14 @@ queue pointers two more on the far side, and the synchronous reset of the SRAM
 drivers three edges of ``clk_core``. The longest pipeline (12 stages) is
 cleared by the asynchronous reset at once. 256 ns covers the sum (about 80 ns)
 with room for a tester's clock phase.
+
+A MAC reset also has to flush the status queue before the MAC side is
+released. The flush drops one word at each ``clk_mac`` edge from the third edge
+after the assertion (the fourth through a late synchronizer), and the MAC side
+is released at the second edge after the release at the earliest, so a reset of
+16 cycles gives at least 15 flushing edges. While the MAC keeps at most 4 reads
+unanswered the queue holds at most 12 words, which leaves 3 edges of margin.
+The packet queue's 8 entries are flushed in 8 ``clk_core`` cycles.
 
 Configuration storage
 ---------------------
@@ -228,6 +251,11 @@ stage (6 and the envelope's sum stage), so back-to-back codes or chips of one
 channel see each other's updates. Each is a loop of a 12:1 mux, an adder and
 the write enable.
 
+**Tail merge.** An RS word has no frame field, so the formatter passes the
+frame parity of its code to the output queue beside the word, and the merge
+test compares parities. A tail leaves the queue within eight edges and a frame
+lasts at least 128 codes of its channel, so the parity tells the frames apart.
+
 Lane context
 ------------
 
@@ -253,8 +281,8 @@ Lane context
      - 8
      - 0 to 127, 128 idle
    * - interval index
-     - 4
-     - 0 to 15
+     - 5
+     - 0 to 16, 16 past the frame's sixteenth interval
    * - frame tag
      - 2
      -
@@ -271,7 +299,7 @@ Lane context
      - 1
      - a frame completed since core reset
 
-That is 79 bits per channel and 948 per lane, within the plan's 83 and 1,000.
+That is 80 bits per channel and 960 per lane, within the plan's 83 and 1,000.
 The burst pointers (2 bits per channel) sit with the descriptors in
 ``bnd_config``. A project script counts the context flops in the netlist.
 
