@@ -33,7 +33,14 @@ set_max_delay -ignore_clock_latency $core_period_ns -from [get_clocks clk_mac] -
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]
 
 # RESETS
-# The reset inputs are asynchronous and released through a synchronizer in their own domain,
-# so their paths are bounded to one core period and not hold-checked against a clock.
-set_max_delay -ignore_clock_latency $core_period_ns -from [get_ports {rst_core_n rst_mac_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_mac_n}]
+# The core reset clears the core at its assertion and is released through a synchronizer in each
+# clock, so its paths are bounded to one core period and not hold-checked against a clock.
+set_max_delay -ignore_clock_latency $core_period_ns -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+# The MAC reset is released in step with clk_mac and only sampled, by a synchronizer in each clock. It
+# has the MAC inputs' budget, and its path into the clk_core synchronizer is a crossing, bounded to one
+# core period after that budget.
+set outside [at_mean_arrival clk_mac]
+set_input_delay {*}$outside -max 8.0 [get_ports rst_mac_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_mac_n]
+set_max_delay -ignore_clock_latency [expr {8.0 + $core_period_ns}] -from [get_ports rst_mac_n] -to [get_clocks clk_core]
