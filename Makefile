@@ -1,9 +1,8 @@
 # CONFIGURATION
-# CONFIG names the sign-off configuration. bnd is the 115 MHz grade and bnd133 the 133 MHz grade of
-# release 1.5, which the mainline builds, the 133 MHz grade in a folder of its own. bnd_eco2 and
-# bnd133_eco2 are release 1.6 of each grade, the metal-only change made on release 1.5's final
-# database of that grade. 'make signoff' with no CONFIG signs off release 1.6 in both grades.
-SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd_eco2 bnd133_eco2,$(CONFIG))
+# CONFIG names the sign-off configuration: bnd is the 115 MHz grade and bnd133 the 133 MHz grade, both
+# built from the same RTL, the 133 MHz grade in a folder of its own. 'make signoff' with no CONFIG signs
+# off both.
+SIGNOFF_CONFIGS := $(if $(filter undefined,$(origin CONFIG)),bnd bnd133,$(CONFIG))
 CONFIG ?= bnd
 ifeq ($(CONFIG),bnd)
 BUILD ?= build
@@ -11,25 +10,10 @@ DESIGN_JSON ?= design.json
 else ifeq ($(CONFIG),bnd133)
 BUILD ?= build/bnd133
 DESIGN_JSON ?= design133.json
-else ifeq ($(CONFIG),bnd_eco2)
-BASE_CONFIG := bnd
-BASE_BUILD := build
-BASE_DESIGN_JSON := design.json
-BUILD ?= build/bnd_eco2
-else ifeq ($(CONFIG),bnd133_eco2)
-BASE_CONFIG := bnd133
-BASE_BUILD := build/bnd133
-BASE_DESIGN_JSON := design133.json
-BUILD ?= build/bnd133_eco2
 else
-$(error CONFIG must be bnd, bnd133, bnd_eco2 or bnd133_eco2, not $(CONFIG))
+$(error CONFIG must be bnd or bnd133, not $(CONFIG))
 endif
-ifdef BASE_CONFIG
-DESIGN_JSON := $(BUILD)/design.json
-GRADE := $(BASE_CONFIG)
-else
 GRADE := $(CONFIG)
-endif
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
 
@@ -70,7 +54,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: eco2-paths eco2-bench-fault eco2-points eco2-plan eco2-proof mask-layers-table eco2-base eco2-src eco2 eco2-image eco2-spares-list eco2-derive-check eco2-bench-case mask-layers signoff-bench signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 release-1.5 margins-case spares spare-start-check spare-start-finish spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case
+.PHONY: signoff-bench release-1.5 release-1.6 margins-case spares spare-clusters spare-clusters-case spare-map margins margins-grades signoff-config arc-table arc-table-check compare-grades all saturation releases antenna-strict antenna-strict-case pin-table release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 kit synth floorplan pdn place cts route eco finish gds handoff cell-origin clock-report worst-paths views-check netlist-view ir-sources drc-extra signoff signoff-group check-release check-floorplan check-topmetal2 scan-sim fourstate-sim ci-flow equiv signoff-function signoff-early signoff-function-bnd133 saturation-bnd133 macro-cycle macro-cycle-case slot-check slot-check-case ci FORCE power-report enable-activity power-estimate gate-slack tree-structure compare-units compare-units-case reset-domains reset-domains-case reset-domains-release-1.6 repairs-bench-case
 all:
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory gds handoff CONFIG=$$config || exit 1; done
 
@@ -110,7 +94,6 @@ $(NETLIST): $(STAMPS)/synth.sum
 
 synth: $(NETLIST)
 
-ifndef BASE_CONFIG
 # FLOORPLAN
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST)
 	$(call inputs,floorplan,$(NETLIST) tools/tools.mk flow/floorplan.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/floorplan.tcl $(SDC_FILES) $(KIT_LISTS))
@@ -175,35 +158,6 @@ $(FLOW_DIR)/5_2_eco.def: $(STAMPS)/eco.sum
 
 eco: $(FLOW_DIR)/5_2_eco.def
 
-# START OF THE SPARE STAGE
-# The routed database that the spare stage starts from must be release 1.4's: its checksum must be
-# the one that release 1.4's commit builds (runs/release-1.4-def.sha256), and the finishing stage,
-# run on it without spares in a folder of its own, must give release 1.4's final DEF.
-SPARE_START_DIR := $(BUILD)/spare_start
-SPARE_START_KEY := $(patsubst build/%,%,$(BUILD)/flow/6_final.def)
-SPARE_START_ROUTED := $(patsubst build/%,%,$(BUILD)/flow/5_2_eco.def)
-SPARE_START_SUMS ?= runs/release-1.4-def.sha256
-
-spare-start-finish:
-	$(call run_stage,finish)
-
-spare-start-check: $(FLOW_DIR)/5_2_eco.def
-	@expected=$$(awk '$$2 == "$(SPARE_START_ROUTED)" {print $$1}' $(SPARE_START_SUMS)); \
-	start=$$(sha256sum < $(FLOW_DIR)/5_2_eco.def | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no checksum for $(SPARE_START_ROUTED) in $(SPARE_START_SUMS)"; exit 1; fi; \
-	if [ "$$start" != "$$expected" ]; then \
-	  echo "spare-start-check: FAIL the start $(FLOW_DIR)/5_2_eco.def is $$start, release 1.4's routed database $$expected"; exit 1; fi; \
-	echo "spare-start-check: start $(FLOW_DIR)/5_2_eco.def $$start is release 1.4's routed database"
-	rm -rf $(SPARE_START_DIR) && mkdir -p $(SPARE_START_DIR)
-	cp $(FLOW_DIR)/5_2_eco.odb $(SPARE_START_DIR)/5_3_spares.odb
-	$(MAKE) --no-print-directory spare-start-finish FLOW_DIR=$(SPARE_START_DIR)
-	@expected=$$(awk '$$2 == "$(SPARE_START_KEY)" {print $$1}' $(SPARE_START_SUMS)); \
-	actual=$$(sha256sum < $(SPARE_START_DIR)/6_final.def | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "spare-start-check: FAIL no checksum for $(SPARE_START_KEY) in $(SPARE_START_SUMS)"; exit 1; fi; \
-	if [ "$$actual" != "$$expected" ]; then \
-	  echo "spare-start-check: FAIL the start finished without spares gives $$actual, release 1.4 has $$expected"; exit 1; fi; \
-	echo "spare-start-check: PASS the start finishes without spares to release 1.4's $(SPARE_START_KEY) $$actual"
-
 # SPARE CLUSTERS
 $(STAMPS)/spares.sum: FORCE $(FLOW_DIR)/5_2_eco.def
 	$(call inputs,spares,$(FLOW_DIR)/5_2_eco.def tools/tools.mk tools/router_hooks.tcl flow/spares.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(SDC_FILES))
@@ -226,155 +180,6 @@ $(FINAL_DEF): $(STAMPS)/finish.sum
 	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
 
 finish: $(FINAL_DEF) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
-else
-# RELEASE 1.6: THE METAL-ONLY CHANGE
-# The base is release 1.5's final database of the grade, built by the mainline's own flow and held to
-# its released checksum. The patched copy of the RTL, model and bench is synthesized for the
-# equivalence proof and the change's derivation; the layout stage changes only wires and spare pins.
-BASE_FLOW_DIR := $(BASE_BUILD)/flow
-BASE_FINAL_DEF := $(BASE_FLOW_DIR)/6_final.def
-BASE_SUMS ?= runs/release-1.5-def.sha256
-BASE_KEY := $(patsubst build/%,%,$(BASE_FINAL_DEF))
-ECO_SRC := $(BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_PLAN := eco/eco2_$(GRADE).plan
-ECO_SPARES_USED := eco/spares_used_$(GRADE).tsv
-ECO_BASE_FLOW_DIR := $(BASE_FLOW_DIR)
-ECO_GRADE_NAME := $(if $(filter bnd133,$(GRADE)),133 MHz,115 MHz)
-
-# Nothing is placed by the change, so the floorplan checks read the base's placement.
-PLACED_DEF := $(BASE_FLOW_DIR)/3_place.def
-export ECO_PLAN ECO_BASE_FLOW_DIR ECO_GRADE_NAME
-
-eco2-base:
-	$(MAKE) --no-print-directory gds CONFIG=$(BASE_CONFIG)
-	@expected=$$(awk '$$2 == "$(BASE_KEY)" {print $$1}' $(BASE_SUMS)); \
-	actual=$$(sha256sum < $(BASE_FINAL_DEF) | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "eco2-base: FAIL no checksum for $(BASE_KEY) in $(BASE_SUMS)"; exit 1; fi; \
-	if [ "$$actual" != "$$expected" ]; then \
-	  echo "eco2-base: FAIL $(BASE_FINAL_DEF) is $$actual, release 1.5's is $$expected"; exit 1; fi; \
-	echo "eco2-base: PASS $(BASE_FINAL_DEF) $$actual is release 1.5's"
-
-# PATCHED COPY
-$(STAMPS)/eco2-src.sum: FORCE
-	$(call inputs,eco2-src,$(ECO_PATCHES) eco/design.py $(BASE_DESIGN_JSON) $(wildcard rtl/* model/* tb/*))
-
-$(DESIGN_JSON): $(STAMPS)/eco2-src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(BASE_DESIGN_JSON) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do echo "eco2-src: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) eco/design.py --in $(ECO_SRC)/$(notdir $(BASE_DESIGN_JSON)) --prefix $(ECO_SRC) --out $@
-
-eco2-src: $(DESIGN_JSON)
-
-$(STAMPS)/synth.sum: $(DESIGN_JSON)
-
-# THE CHANGE ON THE FINAL DATABASE
-# The stage follows the synthesis of the patched copy, from which its plan is derived, and reads the
-# kit's view lists.
-$(STAMPS)/eco2.sum: FORCE eco2-base $(KIT_DIR)/stamp $(NETLIST)
-	$(call inputs,eco2,$(BASE_FINAL_DEF) $(BASE_FLOW_DIR)/6_final.odb $(ECO_PLAN) tools/tools.mk tools/router_hooks.tcl \
-	flow/eco2.tcl flow/views.tcl flow/strict_sdc.tcl flow/settings/flow.tcl flow/settings/place.tcl \
-	flow/settings/route.tcl flow/settings/finish.tcl flow/settings/spares.tcl flow/settings/eco2.tcl $(SDC_FILES))
-
-$(FINAL_DEF): $(STAMPS)/eco2.sum
-	@mkdir -p $(FLOW_DIR)
-	cp $(BASE_FLOW_DIR)/scan_chains.scandef $(FLOW_DIR)/scan_chains.scandef
-	$(call run_stage,eco2)
-	@grep '^eco2:' $(FLOW_DIR)/eco2.log
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
-	$(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1 \
-	|| { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
-
-eco2: $(FINAL_DEF)
-
-finish: $(FINAL_DEF) $(FLOW_DIR)/units.png $(FLOW_DIR)/spares.png
-
-# DERIVATION
-# Release 1.5's final netlist against the patched synthesis gives the points that differ, and the
-# derivation the smallest change of the 1.5 netlist that mends them, written as the plan that the
-# stage reads. eco2-plan writes the committed plan; eco2-derive-check derives it again and compares.
-# eco2-proof applies the plan to the netlist alone and proves it against the patched synthesis.
-ECO_WORK := $(BUILD)/eco2
-ECO_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	--lib $$(grep RM_IHPSG13_2P_512x32_c2_bm_bist $(KIT_DIR)/sram_lib_slow.txt)
-ECO_COMPARE = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) DESIGN_TOP=$(TOP) tools/eco_compare.sh
-ECO_DERIVE_ARGS = --netlist $(BASE_FLOW_DIR)/6_final.v --def $(BASE_FINAL_DEF) --synth $(NETLIST) $(ECO_LIBS) \
-	--points $(ECO_WORK)/points/points.txt --grade "$(ECO_GRADE_NAME)"
-
-eco2-points: $(NETLIST) eco2-base
-	@status=0; $(ECO_COMPARE) $(BASE_FLOW_DIR)/6_final.v $(NETLIST) $(ECO_WORK)/points || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eco2-points: FAIL release 1.5 against the patched synthesis ends with $$status, not 1"; exit 1; fi; \
-	echo "eco2-points: $$(grep -c . $(ECO_WORK)/points/points.txt) points differ"
-
-eco2-plan: eco2-points
-	$(PYTHON) scripts/eco_derive.py $(ECO_DERIVE_ARGS) --plan $(ECO_PLAN)
-
-eco2-derive-check: eco2-points
-	$(PYTHON) scripts/eco_derive.py $(ECO_DERIVE_ARGS) --plan $(ECO_WORK)/plan
-	cmp $(ECO_WORK)/plan $(ECO_PLAN)
-	@echo "eco2-derive-check: PASS $(ECO_PLAN) is derived again"
-
-eco2-proof: $(NETLIST) eco2-base
-	@mkdir -p $(ECO_WORK)/proof
-	$(PYTHON) scripts/eco_apply_netlist.py --plan $(ECO_PLAN) --netlist $(BASE_FLOW_DIR)/6_final.v \
-	--out $(ECO_WORK)/proof/6_final_eco2.v
-	$(ECO_COMPARE) $(ECO_WORK)/proof/6_final_eco2.v $(NETLIST) $(ECO_WORK)/proof
-	@echo "eco2-proof: PASS the plan applied to release 1.5's netlist equals the patched synthesis"
-
-# The release 1.6 bench and model on release 1.5's RTL must fail.
-eco2-bench-case: $(KIT_DIR)/stamp
-	tests/faults/eco2_bench_on_1.5.sh $(BASE_DESIGN_JSON) $(BUILD)/bench_case "$(SIMULATOR)" $(CELL_MODELS) \
-	$(KIT_DIR)/sram_verilog.txt $(ECO_PATCHES)
-
-# The release 1.6 bench must also fail on the patched RTL with request_what kept as the request's own.
-BENCH_FAULT_DIR := $(BUILD)/bench_fault
-
-eco2-bench-fault: $(DESIGN_JSON) $(KIT_DIR)/stamp
-	rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(BENCH_FAULT_DIR)/
-	patch -p1 -s -d $(BENCH_FAULT_DIR) < tests/faults/eco2_what_kept.patch
-	{ echo $(CELL_MODELS)/sg13g2_stdcell.v; echo $(CELL_MODELS)/sg13g2_udp.v; cat $(KIT_DIR)/sram_verilog.txt; \
-	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(f.replace("$(ECO_SRC)", "$(BENCH_FAULT_DIR)") for f in d["files"] + d["bench"]["files"]))'; \
-	} > $(BENCH_FAULT_DIR)/files.f
-	! $(SIMULATOR) $(BENCH_FAULT_DIR)/files.f bnd_tb +test=status +period_ns=$(CORE_PERIOD) > $(BENCH_FAULT_DIR)/status.log 2>&1
-	grep -q '^BENCH FAIL' $(BENCH_FAULT_DIR)/status.log
-	grep -q 'read what=3 channel=[0-9]* .*answered' $(BENCH_FAULT_DIR)/status.log
-	@echo "eco2-bench-fault: PASS the release 1.6 bench fails with request_what kept"
-
-saturation: $(DESIGN_JSON)
-
-# CHANGED PATHS
-# Worst setup and hold slack at the registers and gates that read the change, on release 1.5's layout
-# and on release 1.6's, each with the flow's own extraction.
-eco2-paths: $(FINAL_DEF)
-	@mkdir -p $(BUILD)/eco2_paths
-	@for corner in slow fast; do for layout in 1.5=$(BASE_FLOW_DIR) 1.6=$(FLOW_DIR); do \
-	  name=$${layout%%=*}; dir=$${layout#*=}; log=$(BUILD)/eco2_paths/$$name-$$corner.log; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) ECO_PATHS_CORNER=$$corner ECO_PATHS_DEF=$$dir/6_final.def \
-	  ECO_PATHS_SPEF=$$dir/6_final_$$corner.spef ECO_PATHS_SDC=$(FUNC_SDC) \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl > $$log 2>&1 \
-	  || { tail -20 $$log; exit 1; }; \
-	  sed -n "s/^eco_paths: /eco2-paths: release $$name /p" $$log; \
-	done; done
-
-# PICTURE OF THE CHANGE
-$(STAMPS)/eco2-image.sum: FORCE $(FINAL_DEF)
-	$(call inputs,eco2-image,$(FINAL_DEF) $(FLOW_DIR)/spares_used.tsv $(FLOW_DIR)/eco2_nets.txt flow/eco_image.tcl)
-
-$(FLOW_DIR)/eco2.png: $(STAMPS)/eco2-image.sum
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
-	$(OPENROAD) -gui -no_splash -exit flow/eco_image.tcl > $(FLOW_DIR)/eco_image.log 2>&1 \
-	|| { tail -20 $(FLOW_DIR)/eco_image.log; exit 1; }
-	@grep '^eco_image:' $(FLOW_DIR)/eco_image.log
-
-eco2-image: $(FLOW_DIR)/eco2.png
-
-# The list of used spares is written by the stage and committed with it.
-eco2-spares-list: $(FINAL_DEF)
-	cmp $(FLOW_DIR)/spares_used.tsv $(ECO_SPARES_USED)
-	@echo "eco2-spares-list: PASS $(ECO_SPARES_USED) is the stage's list"
-endif
 
 # PICTURE OF THE UNITS
 $(STAMPS)/units.sum: FORCE $(FINAL_DEF)
@@ -515,8 +320,8 @@ slot-check: handoff
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef $(HANDOFF_DIR)/bnd.lef
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd.lef
 	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133.lef
-	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.5.lef
-	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133-1.5.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.6.lef
+	$(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd133-1.6.lef
 
 slot-check-case:
 	! $(PYTHON) scripts/compare_views.py --same-slot --lef handoff/bnd-1.2.lef handoff/bnd-1.0.lef
@@ -526,41 +331,17 @@ slot-check-case:
 # cell within the reach of a complete cluster. The case run plants faults in copies of the final DEF.
 SPARE_CLUSTERS_ARGS = --settings flow/settings/spares.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# Release 1.6 reads its list of used spares: a used spare must be wired as listed, and every design
-# cell must lie within the reach of an unused spare of each kind. The planted cases start from the
-# base's final DEF, which has no used spare.
-SPARES_USED = $(if $(BASE_CONFIG),--used eco/spares_used_$(GRADE).tsv)
-SPARE_CASES_DEF = $(if $(BASE_CONFIG),$(BASE_FINAL_DEF),$(FINAL_DEF))
-
 spare-clusters: $(FINAL_DEF)
-	$(PYTHON) scripts/spare_clusters.py --def $(FINAL_DEF) $(SPARES_USED) $(SPARE_CLUSTERS_ARGS) --out $(BUILD)/spare_clusters
+	$(PYTHON) scripts/spare_clusters.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) --out $(BUILD)/spare_clusters
 
 spare-clusters-case: $(FINAL_DEF)
-	$(PYTHON) tests/faults/spare_cluster_cases.py --def $(SPARE_CASES_DEF) $(SPARE_CLUSTERS_ARGS) \
+	$(PYTHON) tests/faults/spare_cluster_cases.py --def $(FINAL_DEF) $(SPARE_CLUSTERS_ARGS) \
 	--work $(BUILD)/spare_clusters_case
 
-# The spare map of the integration notes, from both grades' release 1.6 DEFs with the used spares.
+# The spare map of the integration notes, from both grades' final DEFs.
 spare-map:
-	$(PYTHON) scripts/spare_clusters.py --def 115MHz=build/bnd_eco2/flow/6_final.def --used 115MHz=eco/spares_used_bnd.tsv \
-	--def 133MHz=build/bnd133_eco2/flow/6_final.def --used 133MHz=eco/spares_used_bnd133.tsv \
+	$(PYTHON) scripts/spare_clusters.py --def 115MHz=build/flow/6_final.def --def 133MHz=build/bnd133/flow/6_final.def \
 	$(SPARE_CLUSTERS_ARGS) --out build/spare_map --rst doc/spare_map.rst
-
-# MASK LAYERS
-# Release 1.6 against release 1.5 of the grade, layer by layer: only Metal1 to Metal5 and Via1 to Via4
-# may differ, and no instance or cell. The table of the integration notes is generated here, and the
-# check fails where the committed table differs.
-MASK_LAYERS_ALLOW := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-MASK_LAYERS_TABLE := doc/mask_layers_1.6_$(GRADE).rst
-
-mask-layers: $(FINAL_GDS)
-	@mkdir -p $(BUILD)/mask_layers
-	$(PYTHON_EXE) scripts/compare_layers.py 1.5=$(BASE_FLOW_DIR)/6_final.gds 1.6=$(FINAL_GDS) --pdk $(PDK_ROOT) \
-	--allow $(MASK_LAYERS_ALLOW) --rst $(BUILD)/mask_layers/table.rst
-	cmp $(BUILD)/mask_layers/table.rst $(MASK_LAYERS_TABLE)
-
-mask-layers-table: $(FINAL_GDS)
-	$(MAKE) --no-print-directory mask-layers MASK_LAYERS_TABLE=$(BUILD)/mask_layers/table.rst
-	cp $(BUILD)/mask_layers/table.rst $(MASK_LAYERS_TABLE)
 
 # MARGINS
 # Hold at the bank inputs, the worst setup endpoints by class, the one-cycle loops against their
@@ -570,19 +351,17 @@ MARGINS_COMPARE ?=
 MARGINS_ARGS = --def $(FINAL_DEF) --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef --func-sdc $(FUNC_SDC) \
 	--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --openroad $(OPENROAD) --label $(MARGINS_LABEL_$(CONFIG))
-MARGINS_LABEL_bnd := margins-1.5
-MARGINS_LABEL_bnd133 := margins-1.5-bnd133
-MARGINS_LABEL_bnd_eco2 := margins-1.6
-MARGINS_LABEL_bnd133_eco2 := margins-1.6-bnd133
+MARGINS_LABEL_bnd := margins-1.7
+MARGINS_LABEL_bnd133 := margins-1.7-bnd133
 
 margins: $(FINAL_DEF)
 	$(PYTHON) scripts/margins.py $(MARGINS_ARGS) $(MARGINS_COMPARE) --out $(BUILD)/margins
 
 # The check seen failing: the final layout read with the parasitics of an earlier layout, which lack
-# the nets that came after it (the tie nets before the spare stage, the change's nets before release
-# 1.6). The session must stop on the loaded drivers without parasitics.
+# the nets that came after it (the tie nets before the spare stage). The session must stop on the
+# loaded drivers without parasitics.
 MARGINS_CASE := $(BUILD)/margins_case
-MARGINS_CASE_STEM := $(if $(BASE_CONFIG),$(BASE_BUILD)/flow/6_final,$(FLOW_DIR)/5_2_eco)
+MARGINS_CASE_STEM := $(FLOW_DIR)/5_2_eco
 
 margins-case: $(FINAL_DEF)
 	@mkdir -p $(MARGINS_CASE)
@@ -670,11 +449,17 @@ ARC_TABLE_1.5_115 := --old handoff/bnd-1.4_slow.lib handoff/bnd-1.4_fast.lib \
 ARC_TABLE_1.5_133 := --old handoff/bnd133-1.4_slow.lib handoff/bnd133-1.4_fast.lib \
 	--new handoff/bnd133-1.5_slow.lib handoff/bnd133-1.5_fast.lib \
 	--old-name 1.4 --new-name 1.5 --run-old release-1.4 --run-new release-1.5
-ARC_TABLE_1.6_115 := --old handoff/bnd-1.5_slow.lib handoff/bnd-1.5_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+ARC_TABLE_1.6_115 := --old handoff/bnd-1.5_slow.lib handoff/bnd-1.5_fast.lib \
+	--new handoff/bnd-1.6_slow.lib handoff/bnd-1.6_fast.lib \
 	--old-name 1.5 --new-name 1.6 --run-old release-1.5 --run-new release-1.6
 ARC_TABLE_1.6_133 := --old handoff/bnd133-1.5_slow.lib handoff/bnd133-1.5_fast.lib \
-	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--new handoff/bnd133-1.6_slow.lib handoff/bnd133-1.6_fast.lib \
 	--old-name 1.5 --new-name 1.6 --run-old release-1.5 --run-new release-1.6
+ARC_TABLE_1.7_115 := --old handoff/bnd-1.6_slow.lib handoff/bnd-1.6_fast.lib --new handoff/bnd_slow.lib handoff/bnd_fast.lib \
+	--old-name 1.6 --new-name 1.7 --run-old release-1.6 --run-new release-1.7 --new-arcs rst_mac_n
+ARC_TABLE_1.7_133 := --old handoff/bnd133-1.6_slow.lib handoff/bnd133-1.6_fast.lib \
+	--new handoff/bnd133_slow.lib handoff/bnd133_fast.lib \
+	--old-name 1.6 --new-name 1.7 --run-old release-1.6 --run-new release-1.7 --new-arcs rst_mac_n
 
 arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --out doc/arcs_grades.rst
@@ -684,6 +469,8 @@ arc-table:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --out doc/arcs_1.5_133.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_115) --out doc/arcs_1.6_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_133) --out doc/arcs_1.6_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.7_115) --out doc/arcs_1.7_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.7_133) --out doc/arcs_1.7_133.rst
 
 arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_ARGS) --check doc/arcs_grades.rst
@@ -693,6 +480,8 @@ arc-table-check:
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.5_133) --check doc/arcs_1.5_133.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_115) --check doc/arcs_1.6_115.rst
 	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.6_133) --check doc/arcs_1.6_133.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.7_115) --check doc/arcs_1.7_115.rst
+	$(PYTHON) scripts/arc_table.py $(ARC_TABLE_1.7_133) --check doc/arcs_1.7_133.rst
 
 # Scan chains and banks of both grades, from their built files. Each grade's chains are stitched by
 # placement, so only their ports and lengths must agree.
@@ -711,27 +500,15 @@ compare-grades:
 SIGNOFF_OWN := check-release check-floorplan check-topmetal2 scan-sim fourstate-sim \
 	clock-report worst-paths cell-origin views-check saturation macro-cycle macro-cycle-case slot-check \
 	arc-table-check margins margins-case gate-slack power-report tree-structure compare-units compare-units-case \
-	spare-start-check spare-clusters spare-clusters-case
+	spare-clusters spare-clusters-case reset-domains reset-domains-case repairs-bench-case
+SIGNOFF_OWN_bnd := reset-domains-release-1.6
 SIGNOFF_OWN_bnd133 := compare-grades
-
-# Release 1.6 of each grade: the base's checksum, the change's derivation and list of spares, the
-# checks of release 1.5 that read a layout, and the mask layers against release 1.5's GDS. The unit
-# comparison and the origin of the flow's cells concern the base, which the change leaves as it is.
-SIGNOFF_OWN_ECO := eco2-base eco2-derive-check eco2-proof eco2-spares-list eco2-bench-case eco2-bench-fault check-release check-floorplan \
-	check-topmetal2 scan-sim fourstate-sim clock-report worst-paths views-check saturation macro-cycle \
-	macro-cycle-case slot-check arc-table-check margins margins-case gate-slack power-report tree-structure \
-	spare-clusters spare-clusters-case mask-layers eco2-paths
-SIGNOFF_OWN_bnd_eco2 := $(SIGNOFF_OWN_ECO)
-SIGNOFF_OWN_bnd133_eco2 := $(SIGNOFF_OWN_ECO)
-SIGNOFF_OWN_CONFIG := $(if $(BASE_CONFIG),$(SIGNOFF_OWN_$(CONFIG)),$(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG)))
+SIGNOFF_OWN_CONFIG := $(SIGNOFF_OWN) $(SIGNOFF_OWN_$(CONFIG))
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; verdicts=""; \
-	for config in $(filter %_eco2,$(SIGNOFF_CONFIGS)); do \
-	  $(MAKE) --no-print-directory eco2-base CONFIG=$$config || { echo "signoff: $$config has no release 1.5 base"; status=1; }; \
-	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if $(MAKE) --no-print-directory signoff-config CONFIG=$$config; then result=passed; else result=failed; status=1; fi; \
 	  verdicts="$$verdicts signoff: $$config and its own checks $$result;"; \
@@ -739,7 +516,7 @@ signoff:
 	echo "$$verdicts" | tr ';' '\n' | sed 's/^ //;/^$$/d'; \
 	exit $$status
 
-signoff-config: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources $(if $(BASE_CONFIG),$(FLOW_DIR)/eco2.png)
+signoff-config: $(FINAL_GDS) $(FLOW_DIR)/units.png handoff ir-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN_CONFIG); do \
@@ -791,12 +568,13 @@ RELEASE_1.2 := 0d769c4226ea47e095574a4bcd3a7fbb816d0cdf
 RELEASE_1.3 := b612013a768d7132595410700b42703a01287799
 RELEASE_1.4 := 5487ed6bb238abc009d53dc6f7a07d5b1bacecbb
 RELEASE_1.5 := 99a5c7c553d53e496a422c77bddf27cbc9bf54e9
+RELEASE_1.6 := 615149edb50dd9f970820c9a70a68954b32abce3
 
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6: release-%:
 	scripts/rebuild_release.sh $* $(RELEASE_$*) runs/release-$*-def.sha256 $(RELEASES_DIR)/$* $(THREADS) $(RELEASE_MODE)
 
 releases:
-	@status=0; for release in 1.0 1.1 1.2 1.3 1.4 1.5; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
+	@status=0; for release in 1.0 1.1 1.2 1.3 1.4 1.5 1.6; do $(MAKE) --no-print-directory release-$$release || status=1; done; exit $$status
 
 # make signoff-group ONLY=timing runs some groups of the sign-off into a folder of their own.
 ONLY ?= timing
@@ -832,24 +610,77 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv: $(PLACED_DEF)
 	$(call run_equiv,$(FLOW_DIR)/3_place.v)
 
+# BENCH ON RELEASE 1.6'S RTL
+# The bench's runs of the three repairs must fail on release 1.6's RTL, the repairs undone in a copy.
+repairs-bench-case: $(KIT_DIR)/stamp
+	tests/faults/repairs_bench_on_1.6.sh $(DESIGN_JSON) $(BUILD)/repairs_bench_case "$(SIMULATOR)" $(CELL_MODELS) \
+	$(KIT_DIR)/sram_verilog.txt tests/faults/repairs_undone.patch
+
+# RESET DOMAINS
+# No register outside a reset's domain may keep a value from logic that the reset clears at its
+# assertion, between clock edges. The synthesized netlist must pass, and a planted netlist must fail.
+RESET_DOMAINS_DIR := $(BUILD)/reset_domains
+
+reset-domains: $(NETLIST)
+	@mkdir -p $(RESET_DOMAINS_DIR)
+	$(PYTHON) scripts/reset_domains.py $(NETLIST) > $(RESET_DOMAINS_DIR)/result.txt || { cat $(RESET_DOMAINS_DIR)/result.txt; exit 1; }
+	tail -n 5 $(RESET_DOMAINS_DIR)/result.txt
+
+reset-domains-case:
+	@mkdir -p $(RESET_DOMAINS_DIR)
+	! $(PYTHON) scripts/reset_domains.py tests/cases/reset_domain_bad.v > $(RESET_DOMAINS_DIR)/case_bad.txt
+	grep -q '^rst_mac_n: u_config.setting_q.* takes D (data) from logic that rst_mac_n clears asynchronously' $(RESET_DOMAINS_DIR)/case_bad.txt
+	grep -q '^reset-domains: FAIL 1 violations$$' $(RESET_DOMAINS_DIR)/case_bad.txt
+	$(PYTHON) scripts/reset_domains.py tests/cases/reset_domain_good.v > $(RESET_DOMAINS_DIR)/case_good.txt
+	grep -q '^reset-domains: PASS' $(RESET_DOMAINS_DIR)/case_good.txt
+	@echo "reset-domains-case: PASS the planted netlist fails and the good one passes"
+
+# Release 1.6's RTL, the repairs undone in a copy, synthesized and checked: the MAC reset must be found
+# reaching the settings and descriptors.
+RTL_1.6_DIR := $(BUILD)/rtl_1.6
+
+reset-domains-release-1.6: $(KIT_DIR)/stamp
+	rm -rf $(RTL_1.6_DIR) && mkdir -p $(RTL_1.6_DIR)/synth
+	cp -r rtl $(RTL_1.6_DIR)/
+	patch -p1 -s -d $(RTL_1.6_DIR) < tests/faults/repairs_undone.patch
+	$(call run_synth_in,$(RTL_1.6_DIR)/synth,$(addprefix $(RTL_1.6_DIR)/,$(DESIGN_FILES)))
+	! $(PYTHON) scripts/reset_domains.py $(RTL_1.6_DIR)/synth/$(TOP).v > $(RTL_1.6_DIR)/result.txt
+	grep -q '^rst_mac_n: u_config\..*frame_pending_q.* takes D (data) from logic that rst_mac_n clears asynchronously' $(RTL_1.6_DIR)/result.txt
+	grep -q '^rst_mac_n: u_config\..*g_slot\[0\]\.tag_q.* takes D (data) from logic that rst_mac_n clears asynchronously' $(RTL_1.6_DIR)/result.txt
+	tail -n 3 $(RTL_1.6_DIR)/result.txt
+	@echo "reset-domains-release-1.6: PASS release 1.6's RTL fails the check on the settings and descriptors"
+
 # UNIT COMPARISON
 # Units that gain clock gates against their release 1.2 RTL, port for port before and after every
-# clock edge, on random inputs with resets asserted in mid-run. The MAC clock runs a little off
-# 16 ns so that its edges sweep across clk_core's. COMPARE_RTL can name another copy of the new RTL.
-# The case run must see the planted fault.
+# clock edge, on random inputs with resets asserted in mid-run. Where the function has changed since
+# release 1.2, a patch in tests/cases brings the reference to it and keeps its ungated structure. The
+# MAC clock runs a little off 16 ns so that its edges sweep across clk_core's. The output queue's
+# words are masked in some phases so that keys match and tails merge, and each --cover condition
+# must hold at least once. COMPARE_RTL can name another copy of the new RTL. The case run must see
+# the planted fault.
 .PHONY: compare-units compare-units-case
 COMPARE_UNITS_DIR := $(BUILD)/compare_units
 COMPARE_RTL ?= rtl
 COMPARE_UNITS_ARGS = --rtl $(COMPARE_RTL) --simulator "$(SIMULATOR)" --cells $(CELL_MODELS) --cycles 400000
 COMPARE_SEEDS := 1 2
 CLK_MAC_SWEPT := 16.0031415926
-COMPARE_lane_context = --unit bnd_lane_context --clock clk=$(CORE_PERIOD)
+COMPARE_FLUSH = --ref-patch tests/cases/ref_1.7_async_fifo.patch \
+	--cover "read_clk:u_reference.read_flush && !u_reference.stored_empty"
+COMPARE_WORD_MASK := 800300070007800300070007
+COMPARE_lane_context = --unit bnd_lane_context --clock clk=$(CORE_PERIOD) --ref-patch tests/cases/ref_1.7_lane_context.patch
 COMPARE_fifo_64x8 = --unit bnd_async_fifo --param WIDTH=64 --param DEPTH=8 \
-	--clock write_clk=$(CLK_MAC_SWEPT) --clock read_clk=$(CORE_PERIOD)
+	--clock write_clk=$(CLK_MAC_SWEPT) --clock read_clk=$(CORE_PERIOD) $(COMPARE_FLUSH)
 COMPARE_fifo_16x16 = --unit bnd_async_fifo --param WIDTH=16 --param DEPTH=16 \
-	--clock write_clk=$(CORE_PERIOD) --clock read_clk=$(CLK_MAC_SWEPT)
+	--clock write_clk=$(CORE_PERIOD) --clock read_clk=$(CLK_MAC_SWEPT) $(COMPARE_FLUSH)
 COMPARE_reader = --unit bnd_reader --clock clk=$(CORE_PERIOD)
-COMPARE_RUNS := lane_context fifo_64x8 fifo_16x16 reader
+COMPARE_output_queue = --unit bnd_output_queue --clock clk=$(CORE_PERIOD) \
+	--ref-patch tests/cases/ref_1.7_output_queue.patch --strobe trellis_word_valid --strobe rs_word_valid \
+	--mask trellis_word=$(COMPARE_WORD_MASK) --mask rs_word=$(COMPARE_WORD_MASK) \
+	--cover "clk:(u_reference.merge_low || u_reference.merge_high) && u_reference.merge_last > u_reference.tail_last" \
+	--cover "clk:u_reference.remaining[1] && !u_reference.remaining[0] && u_reference.tail_rs \
+	&& u_reference.rs_word[0][45:33] == u_reference.tail_key && u_reference.rs_word[0][31:16] <= u_reference.tail_last + 1 \
+	&& !u_reference.merge_low"
+COMPARE_RUNS := lane_context fifo_64x8 fifo_16x16 reader output_queue
 
 compare-units:
 	@mkdir -p $(COMPARE_UNITS_DIR)
@@ -884,21 +715,18 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# The bench alone on a configuration's RTL; for release 1.6 the patched bench on the patched copy.
+# The bench alone on a configuration's RTL.
 signoff-bench: $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2: signoff-bench-%:
-	$(MAKE) --no-print-directory signoff-bench CONFIG=$*
-
-# The 133 MHz grade's function checks and saturation run, beside release 1.2's in CI.
+# The 133 MHz grade's function checks and saturation run, beside the 115 MHz grade's in CI.
 signoff-function-bnd133 saturation-bnd133: %-bnd133:
 	$(MAKE) --no-print-directory $* CONFIG=bnd133
 
 # CONTINUOUS INTEGRATION
 # Each step is a target of its own; .ci/run counts the result lines.
-CI_STEPS ?= signoff-function signoff-function-bnd133 signoff-bench-bnd_eco2 signoff-bench-bnd133_eco2 saturation \
-	saturation-bnd133 ci-flow equiv signoff-early
+CI_STEPS ?= signoff-function signoff-function-bnd133 repairs-bench-case saturation saturation-bnd133 ci-flow \
+	reset-domains reset-domains-case equiv signoff-early
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/results.txt

@@ -402,13 +402,67 @@ set faults [wiring_faults]
 
 # WIRING FAULTS
 # A small ring of wire that the router closes on Metal1 is taken out with its net's wire, and the net
-# is routed again, as in the routed repair.
+# is routed again, as in the routed repair. A ring forms where a spare has several inputs side by side
+# on one tie net, and the router closes the same ring again, so every second such input first trades
+# places with a lone input of another tie net of the cluster, which keeps every tie at its fanout.
+proc tie_inputs {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
 for {set round 1} {$faults && $round <= $spare_reroute_rounds} {incr round} {
     set fault_nets [wiring_fault_nets]
     puts "spares: round $round, $faults wiring faults on [join $fault_nets {, }]"
     global_route -start_incremental
+    set touched {}
     foreach name $fault_nets {
         set net [$block findNet $name]
+        lappend touched $net
+        if {![regexp {^(.*)_[^_]+_net$} $name -> stem]} { error "spares: $name is not a tie net" }
+        set others [lmap other [$block getNets] {
+            set other_name [$other getName]
+            if {$other eq $net || ![string match "${stem}_${spare_tie_name}*_net" $other_name]} continue
+            set other
+        }]
+        set by_inst [dict create]
+        foreach iterm [tie_inputs $net] { dict lappend by_inst [[$iterm getInst] getName] $iterm }
+        dict for {inst_name iterms} $by_inst {
+            if {[llength $iterms] < 2} continue
+            foreach iterm [lmap {kept moved} $iterms {set moved}] {
+                if {$iterm eq ""} continue
+                set partner ""
+                foreach other $others {
+                    set counts [dict create]
+                    foreach load [tie_inputs $other] { dict incr counts [[$load getInst] getName] }
+                    foreach load [tie_inputs $other] {
+                        set load_inst [[$load getInst] getName]
+                        if {$load_inst eq $inst_name || [dict get $counts $load_inst] > 1 || [dict exists $by_inst $load_inst]} continue
+                        set partner [list $load $other]
+                        break
+                    }
+                    if {$partner ne ""} break
+                }
+                if {$partner eq ""} {
+                    puts "spares: no lone input in the other tie nets of $stem to trade with $inst_name"
+                    continue
+                }
+                lassign $partner load other
+                # Spares and tie nets are kept from the repairs, so the trade lifts that for a moment.
+                set guarded [list [$iterm getInst] [$load getInst] $net $other]
+                foreach object $guarded { $object setDoNotTouch 0 }
+                $iterm disconnect
+                $load disconnect
+                $iterm connect $other
+                $load connect $net
+                foreach object $guarded { $object setDoNotTouch 1 }
+                lappend touched $other
+                puts "spares: $inst_name/[[$iterm getMTerm] getName] traded with [[$load getInst] getName]/[[$load getMTerm] getName] of [$other getName]"
+            }
+        }
+    }
+    foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
@@ -424,6 +478,7 @@ puts "spares: $markers router violations, $faults wiring faults, $antennas anten
 if {$markers || $faults || $antennas} {
     sta::with_output_to_variable report { check_wiring -verbose }
     puts $report
+    write_db $out/5_3_spares_failed.odb
     error "spares: the tie nets did not route clean"
 }
 

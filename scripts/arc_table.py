@@ -220,7 +220,7 @@ def value_of(view, bits, row):
 
 
 # CONSISTENCY
-def check_arcs(views, names):
+def check_arcs(views, names, new_only=()):
     problems = []
     pin_sets = [set(view) for view in views]
     for name, view in zip(names, views):
@@ -248,7 +248,9 @@ def check_arcs(views, names):
         for pin, data in view.items():
             for key in data["arcs"]:
                 arcs.setdefault((pin,) + key, set()).add(index)
-    lonely = sorted(key for key, found in arcs.items() if len(found) != len(views))
+    # A port named as new-only may have arcs in the new views, both of them, that the old views lack.
+    lonely = sorted(key for key, found in arcs.items() if len(found) != len(views)
+                    and not (key[0] in new_only and found == {2, 3}))
     for key in lonely[:10]:
         present = ", ".join(names[index] for index in sorted(arcs[key]))
         problems.append(f"arc {key[0]} / {key[1]} / {key[2]}{' early' if key[3] else ''} is only in {present}")
@@ -280,7 +282,8 @@ def fragment(arguments):
     names = [f"{arguments.old_name} slow", f"{arguments.old_name} fast",
              f"{arguments.new_name} slow", f"{arguments.new_name} fast"]
     views = [read_liberty(path) for path in paths]
-    problems = check_arcs(views, [f"{name} ({relative(path)})" for name, path in zip(names, paths)])
+    problems = check_arcs(views, [f"{name} ({relative(path)})" for name, path in zip(names, paths)],
+                          arguments.new_arcs)
     if problems:
         raise Failure("\n".join(problems))
 
@@ -345,6 +348,11 @@ def fragment(arguments):
     silent = sorted(group for group in groups if group in UNTIMED) + bare
     if silent:
         notes.append(f"{listing(silent)} carry no arc in the functional views.")
+    for port in arguments.new_arcs:
+        kinds = sorted({f"{key[1]} against {key[0]}" for key in views[2].get(port, {}).get("arcs", {})})
+        if not kinds:
+            raise Failure(f"port {port} is named as new-only but has no arc in {relative(paths[2])}")
+        notes.append(f"``{port}`` has arcs in release {new} only ({', '.join(kinds)}), which the table leaves out.")
     if notes:
         lines += [" ".join(notes), ""]
     lines += [f"Worse than release {old}:", ""]
@@ -360,6 +368,8 @@ def main():
     parser.add_argument("--new-name", required=True)
     parser.add_argument("--run-old", required=True)
     parser.add_argument("--run-new", required=True)
+    parser.add_argument("--new-arcs", action="append", default=[], metavar="PORT",
+                        help="a port whose arcs may be in the new views only")
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument("--out", help="write the fragment here")
     target.add_argument("--check", metavar="FILE", help="fail if FILE differs from the fragment")

@@ -307,7 +307,7 @@ def main():
                          f"chain lengths {min(lengths)} to {max(lengths)} within {100 * CHAIN_BALANCE:.0f}%")
 
     # LANE CONTEXT
-    # The specification's context table gives 79 bits a channel; the plan allows 83, under 1,000 a lane.
+    # The specification's context table gives 80 bits a channel; the plan allows 83, under 1,000 a lane.
     for lane in ("u_lane0", "u_lane1"):
         context = [cell for cell in flops if cell["name"].startswith(f"{lane}.u_ctx.")]
         report.check(0 < len(context) <= CONTEXT_BITS,

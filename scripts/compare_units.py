@@ -78,6 +78,20 @@ def reference_tree(reference, folder):
         (folder / Path(name).name).write_text(text)
 
 
+def apply_patch(patch, folder, log, side):
+    if not patch.is_file():
+        raise Failure(f"{patch} is missing")
+    applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(folder), "-i", str(patch)],
+                             capture_output=True, text=True)
+    log.write_text(applied.stdout + applied.stderr)
+    if applied.returncode != 0 or re.search(r"FAILED|rejects|fuzz", applied.stdout):
+        raise Failure(f"{patch.name} does not apply cleanly to the {side} RTL, see {log}")
+    patched = ", ".join(re.findall(r"patching file (\S+)", applied.stdout))
+    if not patched:
+        raise Failure(f"{patch.name} changes no file")
+    print(f"compare_units: applied {patch.name} to the {side} RTL: {patched}")
+
+
 def rename_modules(files, names, suffix):
     for path in files:
         text = path.read_text()
@@ -241,13 +255,17 @@ def testbench(unit, parameters, common, extra, outputs, clocks, resets, domains,
         if port.get("role") in ("data", "strobe"):
             lines.append("  " + declaration(port, port["name"]))
             if port["role"] == "strobe":
-                lines.append(f"  int {port['name']}_level;   // out of 1024")
+                size = f" [{port['bits']}]" if port["bits"] > 1 else ""
+                lines.append(f"  int {port['name']}_level{size};   // out of 1024")
+            if port["name"] in arguments.mask:
+                lines.append(f"  bit {port['name']}_masked = 0;")
     lines += ["", "  // OUTPUTS"]
     for port in outputs:
         for prefix in ("new", "reference", "last"):
             lines.append("  " + declaration(port, f"{prefix}_{port['name']}"))
         lines.append(f"  int toggles_{port['name']} = 0;")
-    lines += ["", "  int cycles = 0;", "  int resets = 0;", "  int samples = 0;", "  int mismatches = 0;", ""]
+    lines += ["", "  int cycles = 0;", "  int resets = 0;", "  int samples = 0;", "  int mismatches = 0;"]
+    lines += [f"  int covered_{number} = 0;" for number in range(len(arguments.cover))] + [""]
 
     # UNITS
     parameter_list = ", ".join(f".{name}({name})" for name in parameters)
@@ -294,16 +312,22 @@ def testbench(unit, parameters, common, extra, outputs, clocks, resets, domains,
         lines.append(f"    $display(\"toggles {name} %0d\", toggles_{name});")
         if name not in arguments.constant:
             lines.append(f"    if (toggles_{name} == 0) begin silent++; $display(\"COMPARE SILENT {name} never toggled\"); end")
+    for number, cover in enumerate(arguments.cover):
+        text = cover["expression"].replace("\\", "\\\\").replace('"', '\\"').replace("%", "%%")
+        lines += [f"    $display(\"cover %0d {cover['clock']}: {text}\", covered_{number});",
+                  f"    if (covered_{number} == 0) begin silent++; $display(\"COMPARE UNCOVERED {cover['clock']}: {text}\"); end"]
     lines += ["    if (silent > 0) begin",
-              f"      $fatal(1, \"COMPARE FAIL {unit} %0d outputs never toggled\", silent);",
+              f"      $fatal(1, \"COMPARE FAIL {unit} %0d outputs never toggled or conditions never held\", silent);",
               "    end",
               f"    $display(\"COMPARE PASS {unit} cycles=%0d resets=%0d\", cycles, resets);",
               "    $finish;", "  endtask", ""]
 
     # CLOCK DOMAINS
-    # A one-bit input is set at a level redrawn every 256 to 4351 cycles, a power of two out of 1024
-    # or its complement, so that both rare and back-to-back writes occur. Inputs change 1 ns after
-    # the edge, once the settled outputs have been compared.
+    # A one-bit input, or each bit of a --strobe input, is set at a level redrawn every 256 to 4351
+    # cycles, a power of two out of 1024 or its complement, so that both rare and back-to-back writes
+    # occur. A masked input keeps only its mask's bits in about half of these phases, so that fields
+    # which must match, such as keys, match often. Inputs change 1 ns after the edge, once the settled
+    # outputs have been compared.
     fastest = min(clocks, key=lambda clock: clock["period"])
     for number, clock in enumerate(clocks):
         name = clock["name"]
@@ -314,21 +338,37 @@ def testbench(unit, parameters, common, extra, outputs, clocks, resets, domains,
         lines += [f"    if ({name}_phase == 0) begin",
                   f"      {name}_phase = 256 + $unsigned($random({state})) % 4096;"]
         for port in members:
-            if port["role"] == "strobe":
+            if port["role"] == "strobe" and port["bits"] == 1:
                 level = f"{port['name']}_level"
                 lines += [f"      {level} = 1 << ($unsigned($random({state})) % 11);",
                           f"      if ($random({state}) & 1) {level} = 1024 - {level};"]
+            elif port["role"] == "strobe":
+                level = f"{port['name']}_level[bit_index]"
+                lines += [f"      for (int bit_index = 0; bit_index < {port['bits']}; bit_index++) begin",
+                          f"        {level} = 1 << ($unsigned($random({state})) % 11);",
+                          f"        if ($random({state}) & 1) {level} = 1024 - {level};", "      end"]
+            if port["name"] in arguments.mask:
+                lines.append(f"      {port['name']}_masked = $random({state}) & 1;")
         lines += ["    end", f"    {name}_phase--;"]
         for port in members:
+            if port["role"] == "strobe" and port["bits"] > 1:
+                lines += [f"    for (int bit_index = 0; bit_index < {port['bits']}; bit_index++) begin",
+                          f"      {port['name']}[bit_index] = ($unsigned($random({state})) % 1024) < {port['name']}_level[bit_index];",
+                          "    end"]
+                continue
             if port["role"] == "strobe":
                 value = f"($unsigned($random({state})) % 1024) < {port['name']}_level"
             else:
                 value = random_word(port["bits"], state)
+                if port["name"] in arguments.mask:
+                    value = f"{value} & ({port['name']}_masked ? {port['bits']}'h{arguments.mask[port['name']]:x} : '1)"
             lines += ["    " + line for line in element_loop(port, lambda index, port=port, value=value: f"{port['name']}{index} = {value};")]
         lines += ["  endtask", ""]
         half = clock["period"] / 2
-        lines += ["  initial begin", f"    drive_{name}();", "    forever begin", f"      #({half:.6f});",
-                  f"      compare(\"before\", \"{name}\");", f"      {name} = 1;", "      #1;",
+        counts = [f"      if ({cover['expression']}) covered_{number}++;"
+                  for number, cover in enumerate(arguments.cover) if cover["clock"] == name]
+        lines += ["  initial begin", f"    drive_{name}();", "    forever begin", f"      #({half:.6f});"] + counts
+        lines += [f"      compare(\"before\", \"{name}\");", f"      {name} = 1;", "      #1;",
                   f"      compare(\"after\", \"{name}\");", f"      drive_{name}();"]
         if clock is fastest:
             lines += ["      cycles++;", "      if (cycles == CYCLES) report();"]
@@ -408,6 +448,34 @@ def roles(ports, values, periods):
     return clocks, resets, domains
 
 
+def masks(items, ports):
+    data = {port["name"]: port for port in ports if port.get("role") == "data"}
+    parsed = {}
+    for item in items:
+        name, _, text = item.partition("=")
+        if name not in data:
+            raise Failure(f"--mask {item} names no data input of the reference ({', '.join(data) or 'none'})")
+        try:
+            value = int(text, 16)
+        except ValueError:
+            raise Failure(f"--mask {item} is not NAME=HEX") from None
+        if value == 0 or value >> data[name]["bits"]:
+            raise Failure(f"--mask {item} must be nonzero and fit {name}'s {data[name]['bits']} bits")
+        parsed[name] = value
+    return parsed
+
+
+def covers(items, clocks):
+    names = [clock["name"] for clock in clocks]
+    parsed = []
+    for item in items:
+        clock, _, expression = item.partition(":")
+        if clock not in names or not expression.strip():
+            raise Failure(f"--cover {item} is not CLOCK:EXPRESSION with a clock among {', '.join(names)}")
+        parsed.append({"clock": clock, "expression": expression.strip()})
+    return parsed
+
+
 # RUN
 def main():
     parser = argparse.ArgumentParser()
@@ -422,6 +490,14 @@ def main():
     parser.add_argument("--work", required=True, help="scratch folder, emptied first")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the new RTL")
     parser.add_argument("--patch", help="patch applied with -p1 to a copy of rtl/ before simulation")
+    parser.add_argument("--ref-patch", action="append", default=[], metavar="FILE",
+                        help="patch applied with -p1 to the copy of the reference RTL, in the order given")
+    parser.add_argument("--strobe", action="append", default=[], metavar="NAME",
+                        help="multi-bit input driven as one-bit inputs, each at a level of its own")
+    parser.add_argument("--mask", action="append", default=[], metavar="NAME=HEX",
+                        help="bits of a data input that are drawn at random, the others held at 0")
+    parser.add_argument("--cover", action="append", default=[], metavar="CLOCK:EXPRESSION",
+                        help="condition counted before every edge of CLOCK, which must hold at least once")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if a mismatch is seen")
     parser.add_argument("--simulator", required=True, help="command that simulates a file list and a top")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
@@ -466,23 +542,15 @@ def compare(arguments):
         raise Failure(f"{source} holds no SystemVerilog source")
     shutil.copytree(source, new_rtl)
     if arguments.patch:
-        patch = Path(arguments.patch).resolve()
-        if not patch.is_file():
-            raise Failure(f"{patch} is missing")
-        applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(work / "new"), "-i", str(patch)],
-                                 capture_output=True, text=True)
-        (work / "patch.log").write_text(applied.stdout + applied.stderr)
-        if applied.returncode != 0 or re.search(r"FAILED|rejects|fuzz", applied.stdout):
-            raise Failure(f"{patch.name} does not apply cleanly to rtl/, see {work / 'patch.log'}")
-        patched = ", ".join(re.findall(r"patching file (\S+)", applied.stdout))
-        if not patched:
-            raise Failure(f"{patch.name} changes no file")
-        print(f"compare_units: applied {patch.name} to the new RTL: {patched}")
+        apply_patch(Path(arguments.patch).resolve(), work / "new", work / "patch.log", "new")
     new_files, _ = closure(arguments.unit, module_files(new_rtl))
 
     # REFERENCE RTL
+    # Patches bring the reference up to the new unit's function before its modules are renamed.
     reference_rtl = work / "reference" / "rtl"
     reference_tree(arguments.ref, reference_rtl)
+    for number, name in enumerate(arguments.ref_patch, 1):
+        apply_patch(Path(name).resolve(), work / "reference", work / f"reference_patch_{number}.log", "reference")
     reference_files, reference_modules = closure(arguments.unit, module_files(reference_rtl))
     rename_modules(reference_files, sorted(reference_modules, key=len, reverse=True), "_reference")
 
@@ -510,6 +578,13 @@ def compare(arguments):
             raise Failure(f"--clock {item}: the bench needs periods of 4 ns or more")
 
     clocks, resets, domains = roles(reference_ports, values, periods)
+    for name in arguments.strobe:
+        port = next((port for port in reference_ports if port["name"] == name and port.get("role") == "data"), None)
+        if port is None or port["unpacked"]:
+            raise Failure(f"--strobe {name} names no packed data input of the reference")
+        port["role"] = "strobe"
+    arguments.mask = masks(arguments.mask, reference_ports)
+    arguments.cover = covers(arguments.cover, clocks)
     by_name = {port["name"]: port for port in new_ports}
     for port in new_ports:
         port["bits"], port["elements"] = shape(port, values)
@@ -563,7 +638,7 @@ def compare(arguments):
     mismatch = [line.strip() for line in output.splitlines() if "COMPARE MISMATCH" in line]
     passing = [line.strip() for line in output.splitlines() if line.startswith("COMPARE PASS")]
     for line in output.splitlines():
-        if line.startswith("toggles ") or "COMPARE " in line:
+        if line.startswith(("toggles ", "cover ")) or "COMPARE " in line:
             print(line.strip())
 
     if code is None:

@@ -23,28 +23,17 @@ FILES = [
 # own commits ('make releases'), and their Liberty and LEF stay committed under handoff/ with the
 # release in the name.
 RELEASES = {
-    "bnd": ("1.5", [
-        "Release 1.5's Liberty and LEF are also committed under handoff/ as bnd-1.5.lef and bnd-1.5_*.lib.",
-        "Release 1.5 is release 1.4 with 85 clusters of spare cells added to the routed block, for changes",
-        "made later in the metal layers alone. The outline, the pins and every cell and wire of release 1.4",
-        "stay; the integration notes give the spare map.",
+    "bnd": ("1.7", [
+        "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib, beside those of",
+        "earlier releases (bnd-1.6.lef and so on). Release 1.7 mends three faults of release 1.6: the output",
+        "queue's merge, which could drop RS erasures, the interval index of a late frame start at K = 16, and",
+        "a MAC reset that could half write a channel's settings or a descriptor. It is laid out anew in",
+        "release 1.2's slot, with 85 clusters of spare cells; the integration notes give the spare map.",
     ]),
-    "bnd133": ("1.5, the 133 MHz grade", [
-        "Release 1.5's Liberty and LEF are also committed under handoff/ as bnd133-1.5.lef and",
-        "bnd133-1.5_*.lib. Release 1.5 of the 133 MHz grade is its release 1.4 with 85 clusters of spare",
-        "cells added, laid out for clk_core at 7.5 ns. It takes the same slot as the 115 MHz grade.",
-    ]),
-    "bnd_eco2": ("1.6", [
-        "The Liberty and LEF are also committed under handoff/ as bnd.lef and bnd_*.lib.",
-        "Release 1.6 answers a read request for a channel above 23 with a bad-request answer. It is made on",
-        "release 1.5's final layout in Metal1 to Metal5 and Via1 to Via4 alone, with spare cells; no cell is",
-        "added, moved or removed. The integration notes give the changed function and the mask layers.",
-    ]),
-    "bnd133_eco2": ("1.6, the 133 MHz grade", [
-        "The Liberty and LEF are also committed under handoff/ as bnd133.lef and bnd133_*.lib.",
-        "Release 1.6 of the 133 MHz grade is the same change as the 115 MHz grade's, made on the grade's",
-        "release 1.5 layout in Metal1 to Metal5 and Via1 to Via4 alone, with spare cells. It takes the same",
-        "slot as the 115 MHz grade.",
+    "bnd133": ("1.7, the 133 MHz grade", [
+        "The Liberty and LEF are also committed under handoff/ as bnd133.lef and bnd133_*.lib, beside those",
+        "of earlier releases. Release 1.7 of the 133 MHz grade has the same RTL as the 115 MHz grade's, laid",
+        "out anew for clk_core at 7.5 ns. It takes the same slot as the 115 MHz grade.",
     ]),
 }
 

@@ -31,17 +31,17 @@ except = ["spare_*"]
 reason = "spare cells and their ties, with their tie nets, are added by the spare stage; they drive nothing and no clock reaches them"
 
 # HAND-OFF VIEWS
-# Release 1.5's views are kept under names of their own beside release 1.6's.
+# The views of earlier releases are kept under names of their own beside the current ones.
 [[rebuilt]]
-committed = "handoff/bnd-1.5.lef"
+committed = "handoff/bnd.lef"
 built = "build/handoff/bnd.lef"
 
 [[rebuilt]]
-committed = "handoff/bnd-1.5_slow.lib"
+committed = "handoff/bnd_slow.lib"
 built = "build/handoff/bnd_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/bnd-1.5_fast.lib"
+committed = "handoff/bnd_fast.lib"
 built = "build/handoff/bnd_fast.lib"
 
 # IR-DROP SOURCES

@@ -31,19 +31,19 @@ except = ["spare_*"]
 reason = "spare cells and their ties, with their tie nets, are added by the spare stage; they drive nothing and no clock reaches them"
 
 # HAND-OFF VIEWS
-# The grade's views are committed under names of their own, release 1.5's beside release 1.6's. Its
+# The grade's views are committed under names of their own, beside those of earlier releases. Its
 # abstract keeps release 1.2's outline and pins ('make slot-check'), but the wiring behind the pins,
 # and with it the antenna figures, differ.
 [[rebuilt]]
-committed = "handoff/bnd133-1.5.lef"
+committed = "handoff/bnd133.lef"
 built = "build/bnd133/handoff/bnd.lef"
 
 [[rebuilt]]
-committed = "handoff/bnd133-1.5_slow.lib"
+committed = "handoff/bnd133_slow.lib"
 built = "build/bnd133/handoff/bnd_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/bnd133-1.5_fast.lib"
+committed = "handoff/bnd133_fast.lib"
 built = "build/bnd133/handoff/bnd_fast.lib"
 
 # IR-DROP SOURCES

@@ -55,15 +55,15 @@ max = 200
 # HAND-OFF VIEWS
 # Release 1.6's views keep the grade's library and cell names; release 1.5's are kept beside them.
 [[rebuilt]]
-committed = "handoff/bnd133.lef"
+committed = "handoff/bnd133-1.6.lef"
 built = "build/bnd133_eco2/handoff/bnd.lef"
 
 [[rebuilt]]
-committed = "handoff/bnd133_slow.lib"
+committed = "handoff/bnd133-1.6_slow.lib"
 built = "build/bnd133_eco2/handoff/bnd_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/bnd133_fast.lib"
+committed = "handoff/bnd133-1.6_fast.lib"
 built = "build/bnd133_eco2/handoff/bnd_fast.lib"
 
 # IR-DROP SOURCES
