@@ -93,13 +93,48 @@ def net_unparsed(text):
 
 
 # USED SPARES
-# A metal-only change planted in cluster r3_c4: inv0 drives eco2_what0_n from _010386_, and nand0
-# drives eco2_what0 from eco2_what0_n and _001531_.
+# A metal-only change planted in cluster r3_c4: inv0 drives eco2_what0_n from one design net, and nand0
+# drives eco2_what0 from eco2_what0_n and another. The rows below name the nets _010386_ and _001531_,
+# and design_nets() puts two design nets of the layout in their place.
 USED_ROWS = [
     ("spare_r3_c4", "spare_r3_c4_inv0", "sg13g2_inv_1", "what bit 0 inverted", "A=_010386_ Y=eco2_what0_n"),
     ("spare_r3_c4", "spare_r3_c4_nand0", "sg13g2_nand2_1", "what bit 0 of the read queue",
      "A=eco2_what0_n B=_001531_ Y=eco2_what0"),
 ]
+
+
+def design_nets(text):
+    """The first two signal nets of the layout whose pins are all on design cells, the first a logic cell."""
+    found = []
+    for name, pins in re.findall(r"^ *- (_\d+_) ((?:\( \S+ \S+ \) ?)+)", text, re.M):
+        insts = re.findall(r"\( (\S+) \S+ \)", pins)
+        if len(insts) >= 2 and re.match(r"_\d+_$", insts[0]) and not any(inst.startswith("spare_") for inst in insts):
+            found.append(name)
+        if len(found) == 2:
+            return found
+    raise Failure("fewer than two design nets in the layout")
+
+
+def adopt_nets(text):
+    """Puts two design nets of the layout in place of the rows' and cases' _010386_ and _001531_."""
+    global USED_ROWS, LAST_A21OI, CASES, NET_A, NET_B
+    NET_A, NET_B = design_nets(text)
+    swap = {"_010386_": NET_A, "_001531_": NET_B, "_001532_": NET_B + "x"}
+
+    def renamed(value):
+        if isinstance(value, str):
+            for old, new in swap.items():
+                value = value.replace(old, new)
+        elif isinstance(value, tuple):
+            value = tuple(renamed(part) for part in value)
+        elif isinstance(value, list):
+            value = [renamed(part) for part in value]
+        return value
+
+    USED_ROWS, LAST_A21OI, CASES = renamed(USED_ROWS), renamed(LAST_A21OI), renamed(CASES)
+
+
+NET_A, NET_B = "_010386_", "_001531_"
 
 
 def used_list(rows):
@@ -116,16 +151,16 @@ def nets_added(text, nets):
 
 
 def spares_used(text):
-    text = move_pin(text, ("spare_r3_c4_inv0", "A"), "_010386_")
-    text = move_pin(text, ("spare_r3_c4_nand0", "B"), "_001531_")
+    text = move_pin(text, ("spare_r3_c4_inv0", "A"), NET_A)
+    text = move_pin(text, ("spare_r3_c4_nand0", "B"), NET_B)
     text = replace(text, r" \( spare_r3_c4_nand0 A \)", "")
     return nets_added(text, {"eco2_what0_n": [("spare_r3_c4_inv0", "Y"), ("spare_r3_c4_nand0", "A")],
                              "eco2_what0": [("spare_r3_c4_nand0", "Y")]})
 
 
 def last_a21oi_used(text):
-    text = move_pin(spares_used(text), ("spare_r3_c4_a21oi0", "A1"), "_001531_")
-    text = move_pin(text, ("spare_r3_c4_a21oi0", "A2"), "_010386_")
+    text = move_pin(spares_used(text), ("spare_r3_c4_a21oi0", "A1"), NET_B)
+    text = move_pin(text, ("spare_r3_c4_a21oi0", "A2"), NET_A)
     return nets_added(text, {"eco2_what1": [("spare_r3_c4_a21oi0", "Y")]})
 
 
@@ -134,11 +169,11 @@ def wired_not_listed(text):
 
 
 def design_cell_listed(text):
-    inst, _ = net_of(text, "_010386_")[0]
+    inst, _ = net_of(text, NET_A)[0]
     master = re.search(rf"^ *- {re.escape(inst)} (\S+) ", text, re.M)
     if not master:
         raise Failure(f"no component {inst} in the layout")
-    return used_list(USED_ROWS + [("spare_r3_c4", inst, master[1], "a design cell", "A=_010386_")])
+    return used_list(USED_ROWS + [("spare_r3_c4", inst, master[1], "a design cell", f"A={NET_A}")])
 
 
 def rows_edited(rows, old, new):
@@ -168,12 +203,12 @@ CASES = [
     ("net_unparsed", net_unparsed, None, [], r"unparsed net _000002_, keyword USAGE"),
     ("last_of_kind_used", last_a21oi_used, lambda text: used_list(LAST_A21OI), [],
      r"cluster r3_c4: no unused sg13g2_a21oi_1 left, the list takes 1 of 1"),
-    ("listed_net_differs", spares_used, lambda text: rows_edited(USED_ROWS, "B=_001531_", "B=_001532_"), [],
+    ("listed_net_differs", spares_used, lambda text: rows_edited(USED_ROWS, f"B={NET_B}", f"B={NET_B}x"), [],
      r"spare_r3_c4_nand0/B is on net _001531_ in the layout, the list says _001532_"),
     ("wired_not_listed", wired_not_listed, lambda text: used_list(USED_ROWS), [],
      r"output spare_r4_c2_inv1/Y is on net _000001_, and spare_r4_c2_inv1 is not in the list of used spares"),
     ("design_cell_listed", spares_used, design_cell_listed, [], r"_\d+_ \(sg13g2_\w+\) is not a spare"),
-    ("used_input_unlisted", spares_used, lambda text: rows_edited(USED_ROWS, " B=_001531_", ""), [],
+    ("used_input_unlisted", spares_used, lambda text: rows_edited(USED_ROWS, f" B={NET_B}", ""), [],
      r"input spare_r3_c4_nand0/B is on net _001531_, not a tie net of its own cluster, and the list gives no net"),
     ("used_row_unparsed", spares_used, lambda text: used_list(USED_ROWS).replace("\twhat bit 0 inverted", ""), [],
      r"unparsed line 'spare_r3_c4\tspare_r3_c4_inv0\t"),
@@ -241,6 +276,11 @@ def main():
         text = args.def_file.read_text()
     except OSError as error:
         print(f"spare_cluster_cases: FAIL {error}")
+        return 1
+    try:
+        adopt_nets(text)
+    except Failure as failure:
+        print(f"spare_cluster_cases: FAIL {failure}")
         return 1
 
     # Baselines
