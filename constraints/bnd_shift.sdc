@@ -34,12 +34,9 @@ set_output_delay {*}$outside -max 10.0 [get_ports {mac_ready stat_valid stat_dat
 set_output_delay {*}$outside -min 0.0 [get_ports {mac_ready stat_valid stat_data[*]}]
 
 # RESETS
-# The tester holds the core reset released while it shifts, so it is bounded and not hold-checked.
-# The MAC reset reaches only the first stages of its synchronizers and is timed as a MAC input.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-set_input_delay {*}$outside -max 10.0 [get_ports rst_mac_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_mac_n]
+# The tester holds the resets released while it shifts, so they are bounded and not hold-checked.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_mac_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_mac_n}]
 
 # SYNCHRONIZERS
 # With scan_en at 1 every flop captures its scan input, so the functional data input of a

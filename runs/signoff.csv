@@ -2,35 +2,35 @@ name,figure,value
 bnd,bench_code_msps,230.02
 bnd,bench_flag_latency_cycles,9
 bnd,bench_rs_latency_cycles,10
-bnd,cell_area_um2,1.56839e+06
+bnd,cell_area_um2,1.57759e+06
 bnd,core_area_um2,4.91039e+06
 bnd,die_area_um2,5.01156e+06
-bnd,excepted_endpoints,41036
-bnd,exceptions,14
-bnd,hold_slack_ns,0.076389
-bnd,max_delays_ns,44.695
+bnd,excepted_endpoints,41115
+bnd,exceptions,15
+bnd,hold_slack_ns,0.058421
+bnd,max_delays_ns,61.39
 bnd,period_ns,8.695
-bnd,power_mw,62.9558
-bnd,setup_slack_ns,1.4102
-bnd,synth_cells,50827
-bnd,timed_endpoints,94304
-bnd,wire_length_um,5.10631e+06
+bnd,power_mw,62.6814
+bnd,setup_slack_ns,1.18024
+bnd,synth_cells,51225
+bnd,timed_endpoints,94559
+bnd,wire_length_um,5.2156e+06
 bnd133,bench_code_msps,266.67
 bnd133,bench_flag_latency_cycles,9
 bnd133,bench_rs_latency_cycles,10
-bnd133,cell_area_um2,1.56628e+06
+bnd133,cell_area_um2,1.57095e+06
 bnd133,core_area_um2,4.91039e+06
 bnd133,die_area_um2,5.01156e+06
-bnd133,excepted_endpoints,41036
-bnd133,exceptions,14
-bnd133,hold_slack_ns,0.060617
-bnd133,max_delays_ns,43.5
+bnd133,excepted_endpoints,41109
+bnd133,exceptions,15
+bnd133,hold_slack_ns,0.091692
+bnd133,max_delays_ns,59
 bnd133,period_ns,7.5
-bnd133,power_mw,72.8084
-bnd133,setup_slack_ns,0.314959
-bnd133,synth_cells,51000
-bnd133,timed_endpoints,94304
-bnd133,wire_length_um,5.09757e+06
+bnd133,power_mw,71.6311
+bnd133,setup_slack_ns,0.183485
+bnd133,synth_cells,51010
+bnd133,timed_endpoints,94558
+bnd133,wire_length_um,5.07855e+06
 bnd133_eco2,bench_code_msps,266.67
 bnd133_eco2,bench_flag_latency_cycles,9
 bnd133_eco2,bench_rs_latency_cycles,10

@@ -52,7 +52,12 @@ else
     signoff_status=0
     : > "$dir/signoff.log"
     for path in $(awk '{print $2}' "$checksums"); do
-        case $path in bnd133/*) config=(CONFIG=bnd133) ;; *) config=() ;; esac
+        case $path in
+            bnd133/*) config=(CONFIG=bnd133) ;;
+            bnd_eco2/*) config=(CONFIG=bnd_eco2) ;;
+            bnd133_eco2/*) config=(CONFIG=bnd133_eco2) ;;
+            *) config=() ;;
+        esac
         echo "rebuild_release: make build/$path ${config[*]}" >> "$dir/signoff.log"
         make -C "$dir/src" "build/$path" "${config[@]}" THREADS="$threads" >> "$dir/signoff.log" 2>&1 || signoff_status=1
     done

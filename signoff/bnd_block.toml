@@ -41,16 +41,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # The MAC reset is released in step with clk_mac and sampled by a synchronizer in each clock, so it
-# has the MAC inputs' budget, in shift the tester's.
+# has the MAC inputs' budget.
 [[timing.port]]
 name = "rst_mac_n"
 modes = ["func"]
 input_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = "rst_mac_n"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
 
 # Outside shift the scan ports carry no tester data and are held to a share of the core period.
 [[timing.port]]
