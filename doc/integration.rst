@@ -11,11 +11,10 @@ of the six chains.
 Every figure below names the run that made it (the runs are listed in the
 record of layout runs). The block comes in two grades from the same RTL, in the
 same slot: ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release
-1.6 is the current release of both: release 1.5's layout, whose clock gates take
-about 15% off the power of releases 1.2 (115 MHz) and 1.3 (133 MHz) and which
-carries clusters of spare cells, with read requests for unknown channels
-answered, changed in the metal and via layers alone. Positions are in um from
-the lower left corner of the die.
+1.7 is the current release of both: the RTL of release 1.6 with three faults
+mended, laid out anew, with the clock gates of release 1.4, the clusters of
+spare cells of release 1.5 and the answered read requests of release 1.6.
+Positions are in um from the lower left corner of the die.
 
 Releases
 --------
@@ -73,23 +72,32 @@ Releases
        ``handoff/bnd133-1.5_fast.lib``
      - the same clusters in the 133 MHz grade
    * - 1.6, 115 MHz
-     - the mainline's ``CONFIG=bnd_eco2``
-     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - 615149e, ``CONFIG=bnd_eco2``
+     - ``handoff/bnd-1.6.lef``, ``handoff/bnd-1.6_slow.lib``,
+       ``handoff/bnd-1.6_fast.lib``
      - read requests for channels 24 to 31 answered, as a metal-only change
        of release 1.5's layout with its spare cells
    * - 1.6, 133 MHz
-     - the mainline's ``CONFIG=bnd133_eco2``
+     - 615149e, ``CONFIG=bnd133_eco2``
+     - ``handoff/bnd133-1.6.lef``, ``handoff/bnd133-1.6_slow.lib``,
+       ``handoff/bnd133-1.6_fast.lib``
+     - the same change on the 133 MHz grade's release 1.5 layout
+   * - 1.7, 115 MHz
+     - the mainline's ``CONFIG=bnd``
+     - ``handoff/bnd.lef``, ``handoff/bnd_slow.lib``, ``handoff/bnd_fast.lib``
+     - three faults of release 1.6 mended (output queue merge, late
+       intervals at K = 16, MAC reset), laid out anew in the same slot
+   * - 1.7, 133 MHz
+     - the mainline's ``CONFIG=bnd133``
      - ``handoff/bnd133.lef``, ``handoff/bnd133_slow.lib``,
        ``handoff/bnd133_fast.lib``
-     - the same change on the 133 MHz grade's release 1.5 layout
+     - the same RTL at 7.5 ns in the same slot
 
 Each earlier release is rebuilt from its own commit by ``make release-1.0`` to
-``make release-1.5`` (all six: ``make releases``), which build that commit's
+``make release-1.6`` (all seven: ``make releases``), which build that commit's
 layouts and compare their final DEFs with the released checksums. The mainline
-builds release 1.5 by ``make gds handoff`` and ``make gds handoff
-CONFIG=bnd133``, into ``build/handoff`` and ``build/bnd133/handoff``, and
-release 1.6 on it by ``make gds handoff CONFIG=bnd_eco2`` and ``CONFIG=bnd133_eco2``,
-into ``build/bnd_eco2/handoff`` and ``build/bnd133_eco2/handoff``. Every hand-off holds the same set of files: GDS,
+builds release 1.7 by ``make gds handoff`` and ``make gds handoff
+CONFIG=bnd133``, into ``build/handoff`` and ``build/bnd133/handoff``. Every hand-off holds the same set of files: GDS,
 LEF, Liberty at both corners, netlist, SPEF at both corners, the SDC of both
 modes, SCANDEF and a README that names the release, commit and run.
 

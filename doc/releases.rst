@@ -4,12 +4,11 @@ Releases of the bnd block
 Every release of ``bnd`` keeps release 1.0's outline, macro rows, pin sides, pin layers and power
 grid. Release 1.2 put every bus in bit order, and its pin positions are the slot that every later
 release keeps, so the chip takes either grade in the same place. The block ships in two grades from
-the same RTL, with ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release 1.6 is the
+the same RTL, with ``clk_core`` at 115 MHz (8.695 ns) and at 133 MHz (7.5 ns). Release 1.7 is the
 current release of both.
 
-The mainline builds release 1.5 of both grades and release 1.6 on it, and releases 1.0 to 1.5 are
-rebuilt from their own commits to their released final DEF checksums (record "Released layouts
-rebuilt").
+The mainline builds release 1.7 of both grades, and releases 1.0 to 1.6 are rebuilt from their own
+commits to their released final DEF checksums (record "Released layouts rebuilt").
 
 RTL freeze
 ----------
@@ -29,6 +28,10 @@ report, a review or a failing test, recorded in ``runs/``.
   answered (interface specification, section "Release 1.6: read requests for unknown channels").
   The change is functional and was reviewed as ME-1 and ME-2. It is made as patches under ``eco/``
   applied to a copy, and the mainline keeps release 1.5's RTL.
+* Release 1.7 takes release 1.6's change into the mainline RTL and mends three faults of release
+  1.6, each shown by a test that fails on release 1.6's RTL (record "Release 1.7: three RTL
+  repairs"): the output queue's merge, the interval index past the sixteenth interval, and the MAC
+  reset's assertion.
 
 Release 1.0
 -----------
