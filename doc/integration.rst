@@ -250,6 +250,82 @@ setup (0.48 ns), clock to ``stat_data`` (0.24 ns), ``mac_data`` hold
 
 .. include:: arcs_1.4_133.rst
 
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of release 1.6 in the RTL and lays out both
+grades anew in release 1.2's slot: the output queue merges an RS word only
+into the tail of its own burst and frame, an interval past the sixteenth at
+K = 16 no longer updates the map or gives RS words, and a MAC reset can no
+longer leave a channel's settings or a descriptor half written. The figures of
+this section are from run ``repairs-signoff-1``, whose layouts run
+``release-1.7`` rebuilt to the same checksums, unless another run is named.
+
+.. list-table:: Taking release 1.7 in place of release 1.6
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7 against release 1.6 of the same grade
+     - Read from
+   * - Erasure stream
+     - RS words of another frame or below the tail's range are no longer
+       merged into the queue's tail, so the decoders see every erased byte
+       range; at K = 16 an interval past the sixteenth gives its trellis word
+       (index 15) but no RS word and no map update. Latencies (flag 9, RS 10
+       ``clk_core`` cycles) and throughput are unchanged
+     - interface specification, sections "Output queue and overload" and
+       "Malformed streams"
+   * - MAC reset
+     - sampled in each clock: ``mac_ready`` and ``stat_valid`` fall at the
+       second ``clk_mac`` edge after the assertion (a packet accepted before
+       that is lost), the read queue and counters clear at the second
+       ``clk_core`` edge; settings, descriptors and lanes are never touched.
+       The core reset is unchanged
+     - interface specification, section "Resets"; ``make reset-domains``
+   * - Masks
+     - every layer: both grades are laid out anew
+     - GDS of the hand-off
+   * - Slot and abstract
+     - the same outline, pin names, directions, layers and positions as
+       release 1.2 (280 of 280 pins); obstructions and the pins' antenna
+       figures differ
+     - ``make slot-check``; ``handoff/bnd.lef``, ``handoff/bnd133.lef``
+   * - Timing views
+     - new Liberty at both corners; ``rst_mac_n`` now has setup and hold arcs
+       against both clocks, since it is sampled; the other arcs are compared
+       below
+     - hand-off of run ``release-1.7``
+   * - Power at the sign-off workload
+     - 62.68 mW (1.6: 62.96) and 71.63 mW (1.6: 72.81), against 63.3 and
+       72.9 mW; power grid and IR landing points unchanged
+     - sign-off power check
+   * - Netlist, scan and spares
+     - a new netlist; six chains of 2,777 flops in a new order (make patterns
+       from the release's own SCANDEF); 85 spare clusters in the same grid,
+       none used (spare map below)
+     - ``handoff/bnd.v``, ``handoff/bnd.scandef`` of the hand-off
+
+What the chip team takes: the whole hand-off of the grade (GDS, LEF, Liberty,
+netlist, SPEF, SDC, SCANDEF). A chip that used release 1.6 keeps its
+floorplan, power grid and port timing budgets, and makes new scan patterns and
+clock balancing from the new views. The MAC must keep the burst tags of one
+channel's bursts in one frame apart, which the interface now states.
+
+**Port arcs at 115 MHz.** The largest changes for the worse are ``mac_valid``
+setup to ``clk_mac`` (2.16 to 3.31 ns at the slow corner), ``scan_in`` setup
+to ``clk_core`` (-0.07 to 0.81 ns), clock to ``stat_valid`` (3.65 to 4.17 ns)
+and the ``clk_mac`` minimum period (6.42 to 6.79 ns against 16 ns), all inside
+the port budgets, which both sign-offs time.
+
+.. include:: arcs_1.7_115.rst
+
+**Port arcs at 133 MHz.** The largest changes for the worse are clock to
+``mac_ready`` (4.82 to 5.93 ns at the slow corner, against a budget of 8 ns)
+and the ``clk_mac`` minimum period (7.91 to 9.00 ns against 16 ns), both
+inside the port budgets.
+
+.. include:: arcs_1.7_133.rst
+
 Release 1.6
 -----------
 

@@ -278,3 +278,52 @@ The figures below are from run ``release-1.6`` (records "Release 1.6: metal-only
    Release 1.6 at 115 MHz: the changed nets and the four used spares, with every other cell and
    wire left out (``flow/eco_image.tcl``, final DEF of run ``eco2-1``).
 
+
+Release 1.7: three RTL repairs
+------------------------------
+
+Release 1.7 is commit 8fce120. It mends three faults of release 1.6's RTL, each shown by a test
+that fails on release 1.6's RTL and passes on release 1.7's (record "Release 1.7: three RTL
+repairs"), and lays out both grades anew in release 1.2's slot.
+
+* The output queue merges an RS word only into the tail of its own burst and frame: same channel,
+  burst tag and frame parity, and a first byte from the tail's first byte to one past its last.
+  Before, a word of the next frame with the same burst tag, or a word below the tail's range, was
+  merged and its bytes reported nowhere.
+* The interval index saturates at 16, so that at K = 16 an interval past the sixteenth neither
+  updates the map nor gives its RS words again.
+* The MAC reset is sampled by a two-stage synchronizer in each clock, for its assertion too, and a
+  MAC reset flushes the read sides of the queues between the clocks instead of clearing them. No
+  register that only the core reset clears can take a value from logic that the MAC reset clears
+  between edges, so a settings packet or a descriptor is never half written. ``mac_ready`` and
+  ``stat_valid`` fall at the second ``clk_mac`` edge after the assertion, and the counters and read
+  queue clear at the second ``clk_core`` edge (interface specification, section Resets).
+* Release 1.6's function is now in the mainline RTL, model and bench, and its metal-only change
+  (``eco/``, ``flow/eco2.tcl`` and the derivation) runs only at release 1.6's commit.
+
+The repairs add 43 flops: the tail copy's first byte and frame parity (17, behind a new clock gate
+of their own that also takes the tail copy's existing 31 flops), the formatter's frame parity (2)
+and one more bit of the interval index in each channel (24, behind the context's gates). The spare
+stage now trades inputs between the tie nets of a cluster where the router closes a ring on one
+spare's inputs.
+
+The figures below are from run ``repairs-signoff-1`` (``signoff run --record`` and every own check
+on the layouts of run ``repairs-1``), whose final DEFs run ``release-1.7`` rebuilt.
+
+* Power is 62.68 mW at 115 MHz and 71.63 mW at 133 MHz, against goals of 63.3 and 72.9 mW (release
+  1.6: 62.96 and 72.81 mW). The tail copy's gate opens at 11% and 5% of the edges at the workload (115 and 133 MHz).
+* Setup slack is +1.180 and +0.183 ns at the slow corner (release 1.6: +1.410 and +0.315 ns); the
+  133 MHz grade's worst path is now the reader's answer registers, and the output queue keeps
+  +0.630 ns. Hold slack is +0.058 and +0.092 ns at the fast corner.
+* 70,606 and 69,803 placed cells, 1,577,586 and 1,570,947 um2; six scan chains of 2,777 flops; 509
+  clock gates; IR drop 0.17% and 0.18%.
+* The outline and all 280 pins are release 1.2's; the timing views are new (the integration
+  notes, section "Release 1.7", compare their arcs with release 1.6's).
+
+The routed layouts are ``doc/layout_1.7.png`` (115 MHz) and ``doc/layout_1.7_bnd133.png``
+(133 MHz), and the spare clusters are drawn in ``doc/spares_1.7.png`` and
+``doc/spares_1.7_bnd133.png``.
+
+.. figure:: layout_1.7.png
+
+   Release 1.7 at 115 MHz (``flow/final_image.tcl``, final DEF of run ``repairs-1``).

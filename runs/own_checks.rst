@@ -354,3 +354,44 @@ cases, the bench on release 1.5's RTL and the bench fault are run by ``make sign
    * - list of used spares (``make eco2-spares-list``)
      - the stage's list against a copy with other clusters (``r4_c5`` and ``r5_c5``)
      - ``... spares_used.tsv /tmp/x/other.tsv differ: byte 120, line 3`` and the target fails
+
+Checks added or changed for release 1.7
+---------------------------------------
+
+Each passed on both grades' release 1.7 layouts of run ``repairs-1`` (the own checks of run
+``repairs-signoff-1``) and failed on the bad input given. The start of the spare stage against
+release 1.4's database (``make spare-start-check``) is no longer run, since release 1.7 is laid out
+anew, and release 1.6's checks of its metal-only change run only at its own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - reset domains (``scripts/reset_domains.py``, ``make reset-domains``)
+     - release 1.6's RTL, synthesized (``make reset-domains-release-1.6``); a hand-made netlist
+       whose settings flop takes its input from a queue flop that the MAC reset clears
+       (``tests/cases/reset_domain_bad.v``, ``make reset-domains-case``); a missing file, an
+       unparsed line, an unknown cell, an undeclared net and a missing reset port
+     - ``reset-domains: FAIL 7232 violations`` on release 1.6, among them
+       ``u_config...frame_pending_q`` and ``g_slot[0].tag_q``; ``FAIL 1 violations`` on the planted
+       netlist, which its good twin passes; exit 1 on each of the others
+   * - bench of the repairs on release 1.6's RTL (``make repairs-bench-case``)
+     - the same script with a patch that undoes nothing, and with a simulator that fails at once
+     - ``FAIL`` with all three runs passing, and ``no BENCH line``; on release 1.6's RTL it passes
+       with ``mergeframes``, ``lateframes`` and ``resetsweep`` failing on the repaired rules
+   * - unit comparison (``make compare-units``)
+     - each new reference patch applied twice or to the wrong unit; the lane context without its
+       reference patch; a FIFO cover on a signal that the new unit lacks; six faults planted in the
+       new units (flush without a pop or without the empty flag, the parity or first-byte test
+       taken out of the merge, the merges taken out of the tail gate's enable, the index narrowed)
+     - exit 1 with a clear message on the patches; ``port interval_index differs``;
+       ``COMPARE UNCOVERED``; a mismatch on each planted fault
+   * - spare cluster cases (``make spare-clusters-case``)
+     - the used-spare cases now take two design nets of the layout at hand; run on both grades
+     - all 16 cases fail as planted and both good layouts pass
+   * - arc table (``make arc-table-check``)
+     - release 1.7's views, whose ``rst_mac_n`` has arcs that release 1.6's lacks, without
+       ``--new-arcs``
+     - ``arc rst_mac_n / clk_core / hold_rising is only in 1.7 slow``, and the table is not written

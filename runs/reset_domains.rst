@@ -43,11 +43,11 @@ Runs
      - ``rst_core_n``: inputs reached, violations
      - ``rst_mac_n``: inputs reached, violations
      - Result
-   * - repaired RTL, ``make synth`` (sha256 ``9765e0f1``)
+   * - repaired RTL, ``make synth`` (sha256 ``9765e0f1``), ``make reset-domains``
      - 1383, 0
      - 0, 0
      - PASS
-   * - release 1.6, ``build/base16/synth/bnd.v`` (sha256 ``27edf943``)
+   * - release 1.6's RTL, synthesized (sha256 ``27edf943``; ``make reset-domains-release-1.6`` gives the same counts)
      - 1382, 0
      - 7272, 7232
      - FAIL
