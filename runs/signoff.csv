@@ -21,7 +21,7 @@ bnd133,bench_rs_latency_cycles,10
 bnd133,cell_area_um2,1.57095e+06
 bnd133,core_area_um2,4.91039e+06
 bnd133,die_area_um2,5.01156e+06
-bnd133,excepted_endpoints,41109
+bnd133,excepted_endpoints,41113
 bnd133,exceptions,15
 bnd133,hold_slack_ns,0.091692
 bnd133,max_delays_ns,59
