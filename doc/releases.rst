@@ -282,7 +282,7 @@ The figures below are from run ``release-1.6`` (records "Release 1.6: metal-only
 Release 1.7: three RTL repairs
 ------------------------------
 
-Release 1.7 is commit 8fce120. It mends three faults of release 1.6's RTL, each shown by a test
+Release 1.7 is commit 7569a84. It mends three faults of release 1.6's RTL, each shown by a test
 that fails on release 1.6's RTL and passes on release 1.7's (record "Release 1.7: three RTL
 repairs"), and lays out both grades anew in release 1.2's slot.
 

@@ -554,6 +554,66 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - 1,568,386, 1,566,279
      - 615149e
+   * - repairs-1
+     - 2026-12-27
+     - ``make gds handoff`` of both grades from the repaired RTL, to GDS and hand-off; the first tries stopped at the MAC reset's unconstrained synchronizer input, at global route on the reset's combinational path to ``mac_ready`` through the scan bypass (-1.29 ns, mended by holding the sampled reset released in scan mode), and at the spare stage on Metal1 rings over several inputs of one spare on one tie net (mended by trading inputs between tie nets); final DEFs ``d92b00ca...`` and ``51f3d07c...`` (record "Release 1.7: three RTL repairs")
+     - 1.176, 0.205
+     - 0.000
+     - 0.058, 0.054
+     - 0
+     - 0
+     - 1,577,586, 1,570,947
+     - bba338d
+   * - repairs-signoff-1
+     - 2026-12-27
+     - ``signoff run --record`` of both grades on the layouts of run repairs-1, and every own check: SIGNOFF PASS bnd, 32 passed; bnd133 failed only ``constrained`` (``rst_mac_n`` clocked in shift with its hold cut) and ``faults`` (a planted patch's reject), both mended and passed again alone (``--early`` and ``--only faults``); 62.681 and 71.631 mW; every own check passing
+     - 1.180, 0.183
+     - 0.000
+     - 0.058, 0.092
+     - 0
+     - 0
+     - 1,577,586, 1,570,947
+     - bf72c7c
+   * - antenna-strict-1.7
+     - 2026-12-27
+     - the stricter antenna deck on both grades' GDS of run repairs-1, each beside a sign-off run: 0 markers of 31 rules in each grade (about 30 min each)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 8fce120
+   * - drc-extra-1.7-bnd133
+     - 2026-12-27
+     - ``make drc-extra CONFIG=bnd133`` on the 133 MHz GDS of run repairs-1 (the same final DEF as run release-1.7): PASS drc, 0 markers of 862 rules, 1 h 37 min, beside the release sign-off and CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 8fce120
+   * - ci-1.7
+     - 2026-12-27
+     - ``.ci/run`` in a clean clone of 8fce120 with an empty ``HOME``: 10 passed, 0 failed, 25 min, beside the sign-off of run release-1.7 and the extra DRC rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8fce120
+   * - release-1.7
+     - 2026-12-27
+     - ``make signoff THREADS=8`` from a clean clone of 8fce120 with an empty ``build/``: final DEFs equal to run repairs-1's; SIGNOFF PASS bnd, 33 passed, with ``--release``; bnd133 failed only ``record`` (41,113 excepted endpoints against 41,109 recorded), and after the figures were renewed (commit 7569a84) ``signoff run --release`` in the same clone gave SIGNOFF PASS bnd133, 33 passed; every own check of both grades passing; 1 h 35 min to the own checks, 26 min for the second run (record "Release 1.7 sign-off")
+     - 1.180, 0.183
+     - 0.000
+     - 0.058, 0.092
+     - 0
+     - 0
+     - 1,577,586, 1,570,947
+     - 7569a84
 
 Records
 -------
@@ -611,6 +671,11 @@ Records
   the sign-off, run release-1.6 (record "Release 1.6 sign-off"); the extra DRC rules and the
   stricter antenna deck, runs drc-extra-1.6, drc-extra-1.6-bnd133, antenna-strict-1.6 and
   antenna-strict-1.6-bnd133.
+- Release 1.7 (three RTL faults of release 1.6 mended, both grades laid out anew): the faults, their
+  repairs and the tests that fail on release 1.6's RTL, runs repairs-1 and repairs-signoff-1 (record
+  "Release 1.7: three RTL repairs"); the netlist check of the reset domains (record "Reset domain
+  check"); the sign-off, run release-1.7 (record "Release 1.7 sign-off"); the stricter antenna
+  deck and the extra DRC rules, runs antenna-strict-1.7 and drc-extra-1.7-bnd133.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the
