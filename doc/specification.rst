@@ -97,8 +97,10 @@ they also assert after two edges and a MAC reset clears nothing between clock
 edges. A register that only the core reset clears then never takes a value from
 logic that the MAC reset has just cleared asynchronously, which in releases 1.0
 to 1.6 could leave a descriptor or a settings packet half written. ``scan_mode``
-selects the raw reset port in place of each synchronizer output, so that the
-tester controls every asynchronous reset.
+selects the raw ``rst_core_n`` in place of its synchronizers' outputs and holds
+the MAC reset's released, so that the tester controls every asynchronous reset
+through ``rst_core_n`` and ``rst_mac_n`` reaches nothing but the first stages
+of its synchronizers.
 
 The MAC-side intake and status registers, the core's read queue and answers,
 the counters and the interval-settings products are reset by either reset, each
