@@ -967,21 +967,24 @@ first. ``mac_ready`` and ``stat_valid`` are 0 from the assertion of
 
 Inside the block, in functional mode, ``rst_core_n`` is bounded to one
 ``clk_core`` period (8.695 ns) to every flop and is not checked for hold.
-``rst_mac_n`` is timed as a ``clk_mac`` input with no input delay, and its path
-into the ``clk_core`` synchronizer is a crossing, bounded to one ``clk_core``
-period. In shift mode both ports are bounded to 20 ns and neither is checked
-for hold. The Liberty shows them as setup arcs against both
-clocks, which the chip should treat as asynchronous. With ``scan_mode`` = 1
-both ports drive the flops directly, past the synchronizers, and the tester
-holds them released while it shifts.
+``rst_mac_n`` is timed as a ``clk_mac`` input with the MAC ports' budget of
+8.0 ns, and its path into the ``clk_core`` synchronizer is a crossing, bounded
+to one ``clk_core`` period after that budget. In shift mode both ports are
+bounded to 20 ns and neither is checked for hold. The Liberty shows
+``rst_core_n`` with setup arcs and ``rst_mac_n`` with setup and hold arcs
+against both clocks, which the chip should treat as asynchronous. With
+``scan_mode`` = 1 ``rst_core_n`` drives the flops directly, past the
+synchronizers, the MAC reset's synchronizers are held released, and the tester
+holds both ports released while it shifts.
 
 Scan
 ----
 
-The block has six full-scan chains of ``sg13g2_sdfrbpq_1`` flops, 16,619 in
-all, from ``scan_in[n]`` to ``scan_out[n]``. The order of each chain is in the
-SCANDEF of the hand-off, which lists the flops only. The lengths and clocks
-below are taken from that SCANDEF and the netlist of run ``release-1.2``.
+The block has six full-scan chains of ``sg13g2_sdfrbpq_1`` flops, 16,662 in
+all in release 1.7 (2,777 a chain) and 16,619 in release 1.2, from
+``scan_in[n]`` to ``scan_out[n]``. The order of each chain is in the SCANDEF of
+the hand-off, which lists the flops only. The lengths and clocks below are
+taken from that SCANDEF and the netlist of run ``release-1.2``.
 
 .. list-table::
    :header-rows: 1
