@@ -604,6 +604,16 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - n/a
      - n/a
      - 8fce120
+   * - ci-1.7-2
+     - 2026-12-27
+     - ``.ci/run`` in a clean clone of 6d734f5 with an empty ``HOME``: 10 passed, 0 failed, 17 min, beside the extra DRC rules on the 115 MHz GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6d734f5
    * - release-1.7
      - 2026-12-27
      - ``make signoff THREADS=8`` from a clean clone of 8fce120 with an empty ``build/``: final DEFs equal to run repairs-1's; SIGNOFF PASS bnd, 33 passed, with ``--release``; bnd133 failed only ``record`` (41,113 excepted endpoints against 41,109 recorded), and after the figures were renewed (commit 7569a84) ``signoff run --release`` in the same clone gave SIGNOFF PASS bnd133, 33 passed; every own check of both grades passing; 1 h 35 min to the own checks, 26 min for the second run (record "Release 1.7 sign-off")

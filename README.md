@@ -149,7 +149,7 @@ more for `make releases`), or let the build create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (25 minutes beside a sign-off, run `ci-1.7`): sign-off function checks (lock, design, bench, coverage, mutants) of both grades, the bench of the repairs failing on release 1.6's RTL, the saturation run of both grades, synthesis through global placement with the floorplan, scan and release checks, the reset-domain check of the synthesized netlist and its planted case, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make ci` | the test command (17 minutes beside one DRC run, run `ci-1.7-2`; 25 beside a sign-off, run `ci-1.7`): sign-off function checks (lock, design, bench, coverage, mutants) of both grades, the bench of the repairs failing on release 1.6's RTL, the saturation run of both grades, synthesis through global placement with the floorplan, scan and release checks, the reset-domain check of the synthesized netlist and its planted case, equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 | `make gds handoff` | the whole flow of the 115 MHz grade to a filled GDS and the hand-off in `build/handoff/` (GDS, LEF, Liberty at slow and fast, netlist, SPEF at both corners, SDC of both modes, SCANDEF, and a README that lists them with the commit and run); with `CONFIG=bnd133` the same for the 133 MHz grade in `build/bnd133/`; `make` builds both |
 | `make signoff` | rebuilds what changed and signs off release 1.7 in both grades: for `signoff/bnd.toml` and `signoff/bnd133.toml` in turn `signoff run --release` into the configuration's own folder and the project's own checks (release files, floorplan, TopMetal2, scan shift, four-state, clock trees, worst paths, cell origin, hand-off read-back, the saturation run, the macro cycle check and its failing case, the slot check and its failing case, the arc tables' staleness, margins and their failing case, gate enable slack, power breakdown, clock tree structure, the unit comparison and its planted fault, the spare cluster check and its planted faults, the reset-domain check and its planted case, the bench of the repairs on release 1.6's RTL; at 115 MHz also the reset-domain check on release 1.6's synthesized RTL, at 133 MHz the comparison of both grades' chains and banks); it fails if either fails |
 | `make repairs-bench-case` | the bench's runs of the three repairs on release 1.6's RTL (`tests/faults/repairs_undone.patch` on a copy): `mergeframes`, `lateframes` and `resetsweep` must fail there on the repaired rules |
