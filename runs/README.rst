@@ -584,6 +584,16 @@ checker's markers after fill, area the standard-cell area without fill (macros a
      - 0
      - n/a
      - 8fce120
+   * - drc-extra-1.7
+     - 2026-12-27
+     - ``make drc-extra`` on the 115 MHz GDS of run repairs-1 (the same final DEF as run release-1.7): PASS drc, 0 markers of 862 rules, 1 h 28 min, beside CI for its first 37 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 8fce120
    * - drc-extra-1.7-bnd133
      - 2026-12-27
      - ``make drc-extra CONFIG=bnd133`` on the 133 MHz GDS of run repairs-1 (the same final DEF as run release-1.7): PASS drc, 0 markers of 862 rules, 1 h 37 min, beside the release sign-off and CI
@@ -685,7 +695,7 @@ Records
   repairs and the tests that fail on release 1.6's RTL, runs repairs-1 and repairs-signoff-1 (record
   "Release 1.7: three RTL repairs"); the netlist check of the reset domains (record "Reset domain
   check"); the sign-off, run release-1.7 (record "Release 1.7 sign-off"); the stricter antenna
-  deck and the extra DRC rules, runs antenna-strict-1.7 and drc-extra-1.7-bnd133.
+  deck and the extra DRC rules, runs antenna-strict-1.7, drc-extra-1.7 and drc-extra-1.7-bnd133.
 
 On run ``final`` the sign-off groups timing and layout passed and logic failed structure
 (``mac_data[0]`` never read, since allowed with its reason) and the register comparison, and the

@@ -170,5 +170,5 @@ The kit's extra DRC rules ran on the 133 MHz grade's GDS of run ``repairs-1``, w
 the one above, in a run of their own (``make drc-extra CONFIG=bnd133``, run
 ``drc-extra-1.7-bnd133``, 07:14 to 08:52, beside this run and CI): ``PASS drc``, 0 markers of 862
 rules. The stricter antenna deck gave 0 markers of 31 rules on both grades' GDS (run
-``antenna-strict-1.7``). The same DRC run on the 115 MHz grade's GDS was started at 08:55 (run
-``drc-extra-1.7``); its result is given in the README.
+``antenna-strict-1.7``). The same DRC run on the 115 MHz grade's GDS (run ``drc-extra-1.7``, 08:55
+to 10:24, beside CI at first) also gave ``PASS drc``, 0 markers of 862 rules.

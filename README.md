@@ -41,7 +41,7 @@ a figure. Each grade is held to its locked limits (`signoff/bnd.limits.toml`,
 | Static IR drop | <= 3% per rail | 0.17% (2.02 mV) | 0.18% (2.13 mV) |
 | Scan | six chains of the design's own flops balanced within 10% | six chains of 2,777 flops | six chains of 2,777 flops |
 | Spares (`make spare-clusters`) | 85 complete clusters; every design cell within 200 um of a complete cluster and of a spare of each kind | 85 clusters, 2,125 cells; farthest design cell 182.5 um | 85 clusters; 183.7 um |
-| DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10; extra rules: no verdict (below); stricter antenna deck 0 markers (run `antenna-strict-1.7`) | 0 markers; LVS 10 of 10; extra rules 0 markers (run `drc-extra-1.7-bnd133`); stricter antenna deck 0 markers (run `antenna-strict-1.7`) |
+| DRC and LVS | clean, no waiver | 0 markers; LVS 10 of 10; extra rules 0 markers (run `drc-extra-1.7`); stricter antenna deck 0 markers (run `antenna-strict-1.7`) | 0 markers; LVS 10 of 10; extra rules 0 markers (run `drc-extra-1.7-bnd133`); stricter antenna deck 0 markers (run `antenna-strict-1.7`) |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 100% lines, 97.82% branches; 28 of 30, 19 of 20 | the same |
 
 ## Releases
@@ -74,9 +74,9 @@ check on the layouts of run `repairs-1`) and `release-1.7`, which rebuilt those 
 checksums (records "Release 1.7: three RTL repairs" and "Release 1.7 sign-off"). Figures of earlier
 releases name their runs in the release records.
 
-- The kit's extra DRC rules gave 0 markers of 862 rules on the 133 MHz grade's GDS (run
-  `drc-extra-1.7-bnd133`, 1 h 37 min), beside the release sign-off and CI, not alone. The same run on the 115 MHz grade's GDS (run `drc-extra-1.7`, started at
-  08:55) had no verdict when release 1.7 was landed.
+- The kit's extra DRC rules gave 0 markers of 862 rules on both grades' GDS (runs
+  `drc-extra-1.7-bnd133`, 1 h 37 min, and `drc-extra-1.7`, 1 h 28 min), but neither ran alone: the
+  release sign-off and CI ran beside them.
 - The bench never has a settings packet or a descriptor in flight when a MAC reset lands: the
   netlist check (`make reset-domains`) is the only test of that repair. It is structural, steps
   16 edges with the reset held, treats the map banks as scratch under the core reset (their words
